@@ -1,0 +1,154 @@
+Fiesole-RXE design review
+=========================
+
+The plan was reviewed against the customer's requirements before design work
+began, by reviewers who had no part in it and saw only the requirements and
+the plan. Each finding below comes with the case that fails, and each fix is
+now part of the plan and the interface specification. A second review of the
+plan added findings S1 to S6. The last column names the test or run that covers
+each finding. A row marked open has no such test or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Word w of every record was in bank w mod 4, so the first word of every
+       record hit bank 0. Records of 16 bytes at full input rate needed three
+       bank-0 accesses each and gave 5.3 bytes per cycle (10.7 at 32 bytes,
+       13.3 at 80).
+     - serious
+     - Each record gets a rotating start bank.
+     - top bench runs ``tput16``, ``tput32`` and ``tput80``, each held to the
+       floor in the plan (section Throughput)
+   * - R2
+     - Substitution made one read and one chunk per cycle, so a 256-byte
+       record with a five-item template took 21 to 22 cycles for 16 output
+       beats, and one match in eight gave 15.3 bytes per cycle.
+     - serious
+     - Up to two reads and two chunks per cycle, literal chunks without a bank
+       access, and no idle cycle between records.
+     - top bench run ``workload``, goal ``bench_bytes_per_cycle`` of at least
+       15.5
+   * - R3
+     - The record length was sent with the first word, but a record is fed
+       while it still arrives, so a 40-byte record whose source paused after
+       its first beat ended at the wrong byte.
+     - serious
+     - Every transfer carries a byte count and a last flag, and the lane counts
+       the length.
+     - top bench run ``backpressure`` (pauses inside records, with the lane
+       slot idle)
+   * - R4
+     - A 0-byte record had no feed word, no done copy and no span report, so
+       its buffer slot leaked and 64 of them deadlocked the input. A 256-byte
+       record with an empty 17th beat wrote into the next slot.
+     - serious
+     - Length is counted in bytes, empty beats and bytes past the 256th are
+       not written, and a 0-byte record is one transfer of count 0 that yields
+       a done copy and a report.
+     - top bench run ``lengths`` (0, 1, 16, 17, 255, 256 and 257 bytes,
+       256 bytes with an empty last beat, two 0-byte records in a row)
+   * - R5
+     - Choosing ``LANES`` by instance count alone could pick 3, which caps the
+       block at 12 bytes per cycle.
+     - serious
+     - ``LANES`` is chosen from 4 and 5.
+     - trial synthesis record in runs, with the count at each value
+   * - R6
+     - A core reset in mid-record left the source holding the rest of a record,
+       which became a new record under a valid row index, and the sink saw a
+       record cut without its last beat.
+     - serious
+     - The record source and sink are in the core reset domain, as the
+       integration notes state.
+     - top bench run ``core_reset``
+   * - R7
+     - A table read under way at a core reset was never answered, so every
+       later command was refused, and the AXI4-Lite side learned of the reset
+       two cycles late.
+     - serious
+     - A command under way ends with SLVERR, and the AXI4-Lite side refuses
+       core accesses while the core is in reset.
+     - top bench run ``core_reset``
+   * - R8
+     - A ready register cleared on the same edge as its logic still took a
+       beat in the first reset cycle, and the beat was lost.
+     - minor
+     - Ready registers clear from an earlier reset stage than their logic and
+       open only after it.
+     - top bench runs ``core_reset`` and ``axil_reset`` (valid held across
+       reset)
+   * - R9
+     - Both ends of the 8-cycle span latency lie inside the partition, so the
+       top bench could not measure it.
+     - serious
+     - An assertion in the partition checks the bound, and the partition has
+       its own testbench.
+     - partition bench run ``latency``, with the assertion active in every
+       simulation
+   * - R10
+     - A core sized from synthesized area reached 58 to 62% after hold buffers
+       and growth to routing, against 56%.
+     - serious
+     - The core is sized for routed area, about 190 by 112 um.
+     - open: utilization of the first routed partition
+   * - R11
+     - With the fixup at the east end, about 1,500 wires crossed the east
+       transition table, 90% of the tracks there.
+     - minor
+     - The fixup sits between the lane pairs, and each pair multiplexes its
+       done copies onto one bus.
+     - open: congestion map of the partition at global route
+   * - S1
+     - An asynchronously asserted copy of ``rst_n`` fed running AXI4-Lite
+       logic, so a reset edge inside a setup window could leave a table
+       command waiting for ever.
+     - serious
+     - The AXI4-Lite domain reads only clean core-domain reset stages, and
+       the core logic enters reset two cycles after the stage that it reads.
+     - top bench run ``core_reset`` (reset during table commands); the path
+       is timed as an ordinary synchronous path
+   * - S2
+     - Seventeen beats of one byte each, only the last marked, wrote a 17th
+       word into the next record's slot.
+     - serious
+     - Every beat before the last counts as 16 bytes whatever its mask, and a
+       short mask is counted as malformed.
+     - top bench run ``lengths`` (case ``malformed``)
+   * - S3
+     - A 0-byte record loaded the done copy in the slot's next cycle, ahead of
+       the record before it, and one of the two was lost.
+     - serious
+     - A 0-byte record passes through the pipeline as an end marker and obeys
+       the same stall.
+     - partition bench run ``stall`` (a 0-byte record behind a record, with
+       the done copy full)
+   * - S4
+     - An AXI4-Lite reset during a table write let the core finish the row
+       with cleared data.
+     - serious
+     - The whole command is copied into core registers when it starts, it
+       finishes after an AXI4-Lite reset, and its response is discarded.
+     - top bench run ``axil_reset`` (reset during a table write)
+   * - S5
+     - The skew allowed between the two clock ports was not in the
+       constraints, so a crossing that signed off at 0 ps could miss hold on
+       the chip.
+     - serious
+     - The allowed skew (20 ps) is added to the uncertainty between the two
+       clocks in both directions and every mode.
+     - sign-off timing with the constraints of both modes
+   * - S6
+     - A record whose empty last beat arrived late was ended by a count-0
+       transfer, which lost the match and broke the 8-cycle latency.
+     - serious
+     - The feed holds a record's newest word until the next byte-carrying beat
+       or the last beat, so the last byte always travels with the last flag.
+     - top bench run ``lengths`` (a pause before an empty last beat), with the
+       partition's latency assertion active

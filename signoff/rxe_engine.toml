@@ -1,0 +1,36 @@
+include = "signoff/rxe_engine.limits.toml"
+design = "designs/rxe_engine.json"
+
+[files]
+synth = "build/rxe_engine/synth/synth.v"
+def = "build/rxe_engine/final/final.def"
+gds = "build/rxe_engine/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/macros/fakeram7_64x21.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,49 @@
+include = "signoff/rxe_top.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axil_clk"]]
+
+[files]
+synth = "build/rxe_top/synth/synth.v"
+def = "build/rxe_top/final/final.def"
+gds = "build/rxe_top/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/macros/fakeram7_64x21.v"]
+
+[[macro]]
+name = "rxe_engine"
+lef = "build/rxe_engine/abstract/rxe_engine.lef"
+gds = "build/rxe_engine/final/final.gds"
+lib = { slow = "build/rxe_engine/abstract/rxe_engine_SS.lib", typical = "build/rxe_engine/abstract/rxe_engine_TT.lib", fast = "build/rxe_engine/abstract/rxe_engine_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_aresetn"]
+modes = ["func"]
+reason = "outside asynchronous resets, each through its own two-stage synchronizer"
+
+[power]
+workload = "test=workload"
