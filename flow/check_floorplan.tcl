@@ -1,0 +1,308 @@
+# Placed level against its floorplan and scan settings
+
+set flow_dir [file normalize [file dirname [info script]]]
+source $::env(KIT_TCL)
+source [file join $flow_dir common macros.tcl]
+source [file join $flow_dir common scan.tcl]
+source $::env(SETTINGS)
+
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+
+proc fail {message} {
+  puts "FAIL: $message"
+  incr ::failures
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc is_buffer {master} {
+  return [regexp {^(BUF|HB|INV|CKINV|CKBUF)} [$master getName]]
+}
+
+# Check utilization: cells, taps and macros over the core, as sign-off counts it
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set utilization [expr {100.0 * $used / $core_area}]
+if {[info exists target_utilization]} {
+  set low [expr {$target_utilization - $utilization_below}]
+  set high [expr {$target_utilization + $utilization_above}]
+  puts [format "utilization %.1f%% (target %.1f%%, allowed %.1f to %.1f%%)" $utilization $target_utilization $low $high]
+  if {$utilization < $low || $utilization > $high} {
+    fail [format "utilization %.1f%% lies outside %.1f to %.1f%%" $utilization $low $high]
+  }
+} else {
+  puts [format "utilization %.1f%% (no target at this level)" $utilization]
+}
+
+# Check each macro's orientation against its rule
+set macros {}
+foreach {master_name word orientations} $macro_rules {
+  foreach inst [macros_of $master_name] {
+    lappend macros $inst
+    if {$word eq ""} {
+      set expected $orientations
+    } else {
+      set index [index_after $word [$inst getName]]
+      set expected [dict get $orientations $index]
+    }
+    set orient [$inst getOrient]
+    puts "macro [$inst getName] $master_name $orient"
+    if {$orient ne $expected} {
+      fail "[$inst getName] is $orient, expected $expected"
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $macros $inst] < 0} {
+    fail "[$inst getName] ([[$inst getMaster] getName]) has no orientation rule"
+  }
+}
+
+# Check that no macro or cell lies in another macro's halo
+set halo [dbu $macro_halo]
+set halos {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend halos [list $inst [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set in_halo 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach item $halos {
+    lassign $item owner xl yl xu yu
+    if {$owner eq $inst} {
+      continue
+    }
+    if {[$box xMin] < $xu && [$box xMax] > $xl && [$box yMin] < $yu && [$box yMax] > $yl} {
+      if {[[$inst getMaster] isBlock]} {
+        fail "[$inst getName] overlaps the halo of [$owner getName]"
+      } else {
+        incr in_halo
+      }
+    }
+  }
+}
+if {$in_halo > 0} {
+  fail "$in_halo cells lie in macro halos"
+}
+
+# Check each pin's side and every layer against the level's top layers
+set die [$block getDieArea]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set top_supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+set pins 0
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set limit [expr {$supply ? $top_supply_level : $top_level}]
+      if {[$layer getRoutingLevel] > $limit} {
+        fail "pin [$bterm getName] is on [$layer getName], above [expr {$supply ? $top_supply_layer : $top_layer}]"
+      }
+      if {$supply} {
+        continue
+      }
+      incr pins
+      set side ""
+      if {[$box xMin] <= [$die xMin]} {
+        set side west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set side north
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+      }
+      set expected [pin_side [$bterm getName]]
+      if {$side ne $expected} {
+        fail "pin [$bterm getName] is on the [expr {$side eq "" ? "inside" : $side}] edge, expected $expected"
+      }
+    }
+  }
+}
+puts "checked $pins signal pins"
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  set limit [expr {$supply ? $top_supply_level : $top_level}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+        fail "net [$net getName] has a wire on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+
+# Return the pins and ports that a net reaches through buffers and inverters
+proc sinks_of {net} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend sinks $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer [$inst getMaster]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[sinks_of [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Return the port that drives a net through buffers and inverters
+proc source_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [is_buffer [$inst getMaster]]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Walk one chain from its input port to its output port
+proc walk_chain {chain visited_name} {
+  upvar $visited_name visited
+  set block [ord::get_db_block]
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  if {$start eq "NULL" || [$start getNet] eq "NULL"} {
+    fail "chain $chain: no port scan_in\[$chain\]"
+    return 0
+  }
+  set net [$start getNet]
+  set length 0
+  while {1} {
+    set scan_pins {}
+    set ports {}
+    foreach sink [sinks_of $net] {
+      if {[string match *dbBTerm* $sink]} {
+        lappend ports [$sink getName]
+      } elseif {[regexp {^(SI|scan_in\[\d+\])$} [[$sink getMTerm] getName]]} {
+        lappend scan_pins $sink
+      }
+    }
+    if {[llength $scan_pins] == 0} {
+      if {"scan_out\[$chain\]" in $ports} {
+        return $length
+      }
+      fail "chain $chain ends after $length flops at net [$net getName] without reaching scan_out\[$chain\]"
+      return $length
+    }
+    if {[llength $scan_pins] > 1} {
+      fail "chain $chain forks after $length flops"
+      return $length
+    }
+    set iterm [lindex $scan_pins 0]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      # Go through the partition's own chain to its matching output
+      set pin [[$iterm getMTerm] getName]
+      regexp {\[(\d+)\]} $pin -> bit
+      set output [$inst findITerm "scan_out\[$bit\]"]
+      puts "chain $chain passes through [$inst getName] $pin"
+      set net [$output getNet]
+      continue
+    }
+    if {[info exists visited($inst)]} {
+      fail "chain $chain meets [$inst getName] again"
+      return $length
+    }
+    set visited($inst) $chain
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      fail "chain $chain stops at [$inst getName], whose output is open"
+      return $length
+    }
+  }
+}
+
+# Check the chains, the scan enable and the flops
+set all_chains $scan_chains
+if {[info exists partition_chains]} {
+  set all_chains [concat $partition_chains $scan_chains]
+}
+array set visited {}
+foreach chain $all_chains {
+  set length [walk_chain $chain visited]
+  puts "chain $chain: $length flops of this level"
+  if {$chain in $scan_chains && $length == 0} {
+    fail "chain $chain holds no flop"
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_flop $master]} {
+    continue
+  }
+  if {![is_scan_flop $master]} {
+    if {![is_synchronizer $inst]} {
+      fail "[$inst getName] is a plain flop ([$master getName]) outside the synchronizers"
+    }
+    continue
+  }
+  incr scan_flops
+  if {![info exists visited($inst)]} {
+    fail "scan flop [$inst getName] is on no chain"
+  }
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL" || [source_port $enable] ne "scan_en"} {
+    fail "scan flop [$inst getName] takes SE from elsewhere than scan_en"
+  }
+}
+puts "checked $scan_flops scan flops on [llength $all_chains] chains"
+
+if {$failures > 0} {
+  puts "CHECK FAILED: $failures failures in $::env(DEF)"
+  exit 1
+}
+puts "CHECK PASSED: $::env(DEF)"
+exit 0

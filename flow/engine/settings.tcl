@@ -1,0 +1,51 @@
+# Engine partition settings
+
+set level rxe_engine
+
+# Outline
+set target_utilization 56.0
+# The clock tree and the hold buffers at the SRAM inputs come after placement
+set utilization_below 3.0
+set utilization_above 1.0
+set core_height 112.05
+set core_space 0.54
+set port_channel 8.0
+set macro_halo 2.0
+
+# Allowances on the synthesized cell area for the routed layout
+set cell_growth 0.12
+set hold_buffers_per_sram_input 5
+
+# Layers and pins
+set top_layer M6
+set top_supply_layer M6
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5}
+set pin_sides {* east}
+
+proc pin_side {name} {
+  return east
+}
+
+# Scan
+set scan_chains {0 1 2 3}
+set synchronizer_pattern {*reset_sync*}
+
+# SRAM orientations, so that each pin edge faces its logic
+set macro_rules {
+  fakeram_256x128 lane {0 MY 1 R0 2 MY 3 R0}
+  fakeram7_64x21  lane {0 MY 1 R0 2 MY 3 R0}
+  fakeram7_64x256 {}   MY
+}
+
+# Taps, as the kit spaces them; sign-off allows 30 um
+set tap_distance 25
+
+# Placement
+set placement_density 0.65
+set port_buffer BUFx4_ASAP7_75t_L
+
+proc place_level_pins {} {
+  place_pins -hor_layers $::pin_hor_layers -ver_layers $::pin_ver_layers \
+    -exclude left:* -exclude top:* -exclude bottom:*
+}

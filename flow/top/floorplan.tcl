@@ -1,0 +1,124 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join $flow_dir top settings.tcl]
+
+read_views $::env(BLOCK_LEFS)
+read_verilog $::env(NETLIST)
+link_design $level
+read_constraints
+
+# Size the die around the four partitions and the centre column
+set site_name asap7sc7p5t
+set placement_site [find_site $site_name]
+set engines [macros_by_index rxe_engine engine 4]
+set engine_width [macro_width [dict get $engines 0]]
+set engine_height [macro_height [dict get $engines 0]]
+set site_width [microns [$placement_site getWidth]]
+set row_height [microns [$placement_site getHeight]]
+set sites [expr {int(ceil((2 * $engine_width + $centre_column) / $site_width))}]
+set rows [expr {int(ceil((2 * $engine_height + $partition_channel) / $row_height))}]
+initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_space
+source $kit_tracks_tcl
+align_tracks
+
+set core [[block] getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+puts [format "outline: die %.1f by %.1f um, partitions %.1f by %.1f um" \
+  [microns [[[block] getDieArea] dx]] [microns [[[block] getDieArea] dy]] $engine_width $engine_height]
+
+# Put the partitions in the corners, port edges towards the centre
+place_fixed [dict get $engines 0] $core_lx $core_ly R0
+place_fixed [dict get $engines 1] $core_lx [expr {$core_uy - $engine_height}] R0
+place_fixed [dict get $engines 2] [expr {$core_ux - $engine_width}] $core_ly MY
+place_fixed [dict get $engines 3] [expr {$core_ux - $engine_width}] [expr {$core_uy - $engine_height}] MY
+
+# Put the banks at the column's edges, pins inward, one pair below and one above the middle
+set banks [macros_by_index fakeram_256x128 bank 4]
+set bank_width [macro_width [dict get $banks 0]]
+set bank_height [macro_height [dict get $banks 0]]
+set column_lx [expr {$core_lx + $engine_width + $engine_gap}]
+set column_ux [expr {$core_ux - $engine_width - $engine_gap - $bank_width}]
+place_fixed [dict get $banks 0] $column_lx $core_ly MY
+place_fixed [dict get $banks 1] $column_lx [expr {$core_uy - $bank_height}] MY
+place_fixed [dict get $banks 2] $column_ux $core_ly R0
+place_fixed [dict get $banks 3] $column_ux [expr {$core_uy - $bank_height}] R0
+
+# Put the template store in the middle, between the bank pairs
+set templates [macros_of fakeram7_64x256]
+if {[llength $templates] != 1} {
+  error "expected one fakeram7_64x256 for the templates"
+}
+set template [lindex $templates 0]
+set middle_x [expr {($core_lx + $core_ux) / 2.0}]
+set middle_y [expr {($core_ly + $core_uy) / 2.0}]
+place_fixed $template [expr {$middle_x - [macro_width $template] / 2.0}] \
+  [expr {$middle_y - [macro_height $template] / 2.0}] MY
+
+# Cut rows around the macros and add taps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the grid of the top's own rows
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+
+# Lay the M8 and M9 mesh under the bump rows and columns
+set die [[block] getDieArea]
+set mesh_spacing [expr {$bump_pitch / 2.0 - 1.6}]
+set mesh_x [expr {$bump_offset - [microns [$core xMin]]}]
+set mesh_y [expr {$bump_offset - [microns [$core yMin]]}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_x -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the M6 to M7 and M8 to M9 cuts apart, since the default arrays break the via spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions' M6 pins from the M7 straps, and the SRAMs' M4 pins from M5
+define_pdn_grid -name partitions -macro -cells rxe_engine -voltage_domains CORE -halo 0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Write the bumps as sign-off's power sources, three points on the strap under each pad
+file mkdir $::env(OUT)
+set sources [open [file join $::env(OUT) power_sources.toml] w]
+foreach net {VDD VSS} shift {0.0 0.5} {
+  set points {}
+  for {set x [expr {$bump_offset + $shift * $bump_pitch}]} {$x < [microns [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$bump_offset + $shift * $bump_pitch}]} {$y < [microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
+      foreach step {-1 0 1} {
+        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $bump_pad * 0.4}]]
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts "bumps: [expr {[llength $points] / 3}] $net bumps"
+}
+close $sources
+
+# Put each interface's pins on its side
+set_routing_layers -signal M2-$top_layer
+place_level_pins
+
+report_utilization floorplan
+save_stage $::env(OUT) floorplan
