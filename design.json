@@ -13,24 +13,48 @@
     "rtl/rxe_distributor.sv",
     "rtl/rxe_buffer.sv",
     "rtl/rxe_feed.sv",
+    "rtl/rxe_subst_rotate.sv",
+    "rtl/rxe_subst_setup.sv",
+    "rtl/rxe_subst_pack.sv",
     "rtl/rxe_subst.sv",
+    "rtl/rxe_table_sequencer.sv",
     "rtl/rxe_csr.sv",
     "rtl/rxe_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "axil_aclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "axil_aclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axil_aresetn", "active": "low", "sync": false}
+    {
+      "port": "axil_aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxe_top_tb",
-    "files": ["tb/rxe_top_tb.sv"],
+    "files": [
+      "tb/rxe_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=patterns",
@@ -48,9 +72,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/rxe_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_64x21", "rxe_engine"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_64x21",
+    "rxe_engine"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/rxe_top.func.sdc"]},
-  "goal": {"figure": "bench_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rxe_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
