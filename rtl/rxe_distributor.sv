@@ -337,13 +337,13 @@ module rxe_distributor (
   end
 
   // Check the slot accounting
-  slot_returned_once : assert property (@(posedge clk) disable iff (rst)
+  slot_returned_once : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     free_valid |-> !free_map[free_buf] && !(cand_valid && cand_buf == free_buf));
 
-  skid_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  skid_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(skid_count == 2'd2 && skid_push && !skid_pop));
 
-  slot_count_in_range : assert property (@(posedge clk) disable iff (rst)
+  slot_count_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     unreserved_next <= 7'd64);
 
 endmodule

@@ -422,13 +422,13 @@ module rxe_feed (
 
   // Check the credits and the queue
   for (genvar i = 0; i < SLOTS; i++) begin : gen_check
-    credit_in_range : assert property (@(posedge clk) disable iff (rst)
+    credit_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(credit_in[i] && slot_credits[i] == 2'd2 && !grant[i]));
-    current_matches : assert property (@(posedge clk) disable iff (rst)
+    current_matches : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       slot_current[i] && slot_busy[i] && !new_valid |-> slot_buf[i] == cur_buf);
   end
 
-  queue_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  queue_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(new_valid && !assign_valid && queue_count == 6'(QUEUE_DEPTH)));
 
 endmodule
