@@ -1,5 +1,6 @@
 // Simulation model of the LVT integrated clock gate
 
+/* verilator lint_off LATCH */
 module ICGx1_ASAP7_75t_L (
   input  CLK,
   input  ENA,
