@@ -244,10 +244,21 @@ module rxe_fixup #(
 
   always_ff @(posedge clk) begin
     if (out_load && (skid_valid || s2_go))
-      {span_buf, span_match, span_error, span_template, span_length, span_tags}
-        <= skid_valid ? skid : report;
+      {span_buf, span_template, span_length, span_tags}
+        <= skid_valid ? {skid[166:161], skid[158:0]} : {report[166:161], report[158:0]};
     else if (s2_go)
       skid <= report;
+  end
+
+  // Reset the report flags, so that they are never unknown at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      span_match <= 1'b0;
+      span_error <= 1'b0;
+    end else if (out_load && (skid_valid || s2_go)) begin
+      span_match <= skid_valid ? skid[160] : report[160];
+      span_error <= skid_valid ? skid[159] : report[159];
+    end
   end
 
 endmodule

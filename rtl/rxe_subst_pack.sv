@@ -148,8 +148,18 @@ module rxe_subst_pack #(
         rec_out_data[8*j +: 8] <= head_keep[j] ? slot_data[head][8*j +: 8] : 8'd0;
       end
       rec_out_keep <= head_keep;
-      rec_out_last <= slot_last[head];
       rec_out_row <= slot_row[head];
+    end
+  end
+
+  // Reset the beat flags, so that they are never unknown at the port
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      rec_out_last <= 1'b0;
+      rec_out_match <= 1'b0;
+      rec_out_error <= 1'b0;
+    end else if (load) begin
+      rec_out_last <= slot_last[head];
       rec_out_match <= slot_match[head];
       rec_out_error <= slot_error[head];
     end
