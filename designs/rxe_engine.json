@@ -12,14 +12,26 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "rxe_engine_tb",
-    "files": ["tb/rxe_engine_tb.sv"],
+    "files": [
+      "tb/rxe_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
     "plusargs": [
       "+test=latency",
@@ -27,14 +39,30 @@
       "+test=lengths",
       "+test=parity",
       "+test=stall",
+      "+test=throughput",
       "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rxe_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_64x21"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/rxe_engine.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rxe_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
