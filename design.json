@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=patterns",
       "+test=lengths",
@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=axil_reset",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rxe_model.py",

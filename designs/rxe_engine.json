@@ -41,7 +41,8 @@
       "+test=stall",
       "+test=throughput",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rxe_model.py",
