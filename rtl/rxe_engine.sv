@@ -397,9 +397,11 @@ module rxe_engine #(
 
   // Update the staging row
   always_ff @(posedge clk) begin
-    if (cfg_valid_q && cfg_staging && cfg_write_q)
-      staging[32*cfg_word +: 32] <= cfg_wdata_q;
-    else if (table_step[1] && table_read && table_rules)
+    if (cfg_valid_q && cfg_staging && cfg_write_q) begin
+      for (int w = 0; w < 8; w++)
+        if (cfg_word == 3'(w))
+          staging[32*w +: 32] <= cfg_wdata_q;
+    end else if (table_step[1] && table_read && table_rules)
       staging <= rules_rdata;
     else if (table_step[1] && table_read)
       staging <= {128'd0, lane_tbl_rdata[table_lane]};
@@ -414,10 +416,11 @@ module rxe_engine #(
   end
 
   always_ff @(posedge clk) begin
+    cfg_rdata <= 32'd0;
     if (cfg_valid_q && cfg_staging && !cfg_write_q)
-      cfg_rdata <= staging[32*cfg_word +: 32];
-    else
-      cfg_rdata <= 32'd0;
+      for (int w = 0; w < 8; w++)
+        if (cfg_word == 3'(w))
+          cfg_rdata <= staging[32*w +: 32];
   end
 
   assign scan_out = 4'd0;
