@@ -1,0 +1,120 @@
+# Fiesole-RXE implementation flow
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help kit synth-engine synth-top trial versions FORCE
+
+# Shared with the layout stages (flow/pnr.mk)
+#   THREADS         thread count of every tool run (PNR_THREADS too)
+#   KIT_TCL         the set-up's file lists, for Tcl: kit_tech_lef, kit_cell_lefs,
+#                   kit_macro_lefs, kit_macro_libs, kit_cell_libs(CORNER) and
+#                   kit_libs(CORNER) for SS, TT and FF (LVT first, SRAMs last),
+#                   kit_rc_tcl and kit_tracks_tcl
+#   CELLS_TCL       cell lists, sourced by every stage: dont_use_cells,
+#                   clock_buffers, clock_root_buffer, clock_inverters,
+#                   clock_gate_cell, hold_buffers, hold_buffer, tie_high,
+#                   tie_low, tap_cell, filler_cells, decap_cells, fill_cells,
+#                   scan_flop, scan_flop_map and lockup_latch
+#   MARGINS_TCL     margins in ps: setup_margin_place, setup_margin_cts,
+#                   setup_margin_grt, setup_margin_drt and hold_margin
+#   ENGINE_NETLIST  synthesized partition, with cells.txt and summary.txt beside it
+#   TOP_NETLIST     synthesized top, rxe_engine left as a black box
+#   SYNTHESIS, ROUTER, SIMULATOR, EQUIVALENCE and PNR come from tools/tools.mk
+THREADS := 4
+PNR_THREADS := $(THREADS)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_DIR := build/kit
+KIT_TCL := $(KIT_DIR)/kit.tcl
+CELLS_TCL := flow/cells.tcl
+MARGINS_TCL := flow/margins.tcl
+ENGINE_SYNTH := build/rxe_engine/synth
+TOP_SYNTH := build/rxe_top/synth
+ENGINE_NETLIST := $(ENGINE_SYNTH)/synth.v
+TOP_NETLIST := $(TOP_SYNTH)/synth.v
+
+# RTL file lists from the designs' descriptions
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ENGINE_RTL := $(call design_files,designs/rxe_engine.json)
+TOP_RTL := $(if $(wildcard design.json),$(call design_files,design.json),$(wildcard rtl/*.sv))
+
+# Rewrite a stamp only when the contents of its inputs or the run's words
+# change, so that a stage reruns for new contents and never for a new date
+define stamp_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+help: ## list the targets
+	@awk -F':.*## ' '/^[a-z][a-z0-9-]*:.*## / { printf "  %-18s %s\n", $$1, $$2 }' $(MAKEFILE_LIST)
+
+# Technology set-up
+KIT_INPUTS := flow/kit/build_kit.py $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib*) \
+  $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x21,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib $(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+$(KIT_DIR)/inputs.sha256: $(KIT_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(KIT_TCL): $(KIT_DIR)/inputs.sha256
+	python3 flow/kit/build_kit.py $(PLATFORM_DIR) $(KIT_DIR)
+	@touch $@
+
+kit: $(KIT_TCL) ## ASAP7 set-up in build/kit
+
+# Synthesis of the partition
+SYNTH_COMMON := tools/synth.tcl tools/tools.mk $(CELLS_TCL) $(KIT_DIR)/inputs.sha256
+
+$(ENGINE_SYNTH)/inputs.sha256: private STAMP_WORDS = $(ENGINE_RTL)
+$(ENGINE_SYNTH)/inputs.sha256: $(ENGINE_RTL) constraints/rxe_engine.func.sdc $(SYNTH_COMMON) FORCE
+	$(stamp_inputs)
+
+$(ENGINE_NETLIST): $(ENGINE_SYNTH)/inputs.sha256 | $(KIT_TCL)
+	@echo "synthesis of rxe_engine"
+	@$(call synthesize,rxe_engine,$(ENGINE_RTL),constraints/rxe_engine.func.sdc,$(ENGINE_SYNTH),,)
+	@cat $(ENGINE_SYNTH)/summary.txt
+
+synth-engine: $(ENGINE_NETLIST) ## synthesis of rxe_engine
+
+# Synthesis of the top, the partition a black box
+$(TOP_SYNTH)/inputs.sha256: private STAMP_WORDS = $(TOP_RTL)
+$(TOP_SYNTH)/inputs.sha256: $(TOP_RTL) constraints/rxe_top.func.sdc $(SYNTH_COMMON) FORCE
+	$(stamp_inputs)
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256 | $(KIT_TCL)
+	@echo "synthesis of rxe_top"
+	@$(call synthesize,rxe_top,$(TOP_RTL),constraints/rxe_top.func.sdc,$(TOP_SYNTH),rxe_engine,)
+	@cat $(TOP_SYNTH)/summary.txt
+
+synth-top: $(TOP_NETLIST) ## synthesis of rxe_top, rxe_engine a black box
+
+# Lane trial: the partition at LANES=4 and LANES=5
+TRIAL_LANES := 4 5
+
+$(ENGINE_SYNTH)/trial_lanes%/inputs.sha256: private STAMP_WORDS = $(ENGINE_RTL) LANES=$*
+$(ENGINE_SYNTH)/trial_lanes%/inputs.sha256: $(ENGINE_RTL) constraints/rxe_engine.func.sdc $(SYNTH_COMMON) FORCE
+	$(stamp_inputs)
+
+$(ENGINE_SYNTH)/trial_lanes%/synth.v: $(ENGINE_SYNTH)/trial_lanes%/inputs.sha256 | $(KIT_TCL)
+	@echo "synthesis of rxe_engine at LANES=$*"
+	@$(call synthesize,rxe_engine,$(ENGINE_RTL),constraints/rxe_engine.func.sdc,$(ENGINE_SYNTH)/trial_lanes$*,,LANES=$*)
+
+.SECONDARY: $(foreach lanes,$(TRIAL_LANES),$(ENGINE_SYNTH)/trial_lanes$(lanes)/inputs.sha256)
+
+trial: $(foreach lanes,$(TRIAL_LANES),$(ENGINE_SYNTH)/trial_lanes$(lanes)/synth.v) ## rxe_engine at LANES=4 and 5
+	@printf "%-6s %8s %8s %10s %8s\n" LANES cells flops area_um2 SLVT
+	@for lanes in $(TRIAL_LANES); do \
+	  awk -v lanes=$$lanes '{ value[$$1] = $$2 } END { printf "%-6s %8s %8s %10s %8s\n", lanes, value["cells"], value["flops"], value["area_um2"], value["SLVT_share"] }' \
+	    $(ENGINE_SYNTH)/trial_lanes$$lanes/summary.txt; \
+	done
+
+versions: ## print the tools' versions
+	@$(TOOL_VERSIONS)
+
+FORCE:
+
+# Layout stages
+-include flow/pnr.mk
+-include flow/route.mk
