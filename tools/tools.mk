@@ -16,3 +16,7 @@ synthesize = env SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4)
 
 # Run one layout stage script
 PNR = $(ROUTER) -exit -no_splash
+
+# Four-state simulation, and its options for a netlist on the kit's cell models
+SIM4 = $(SIMULATOR) sim
+SIM4_GATE_FLAGS = -nospecify
