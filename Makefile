@@ -118,3 +118,6 @@ FORCE:
 # Layout stages
 -include flow/pnr.mk
 -include flow/route.mk
+
+# Own checks
+-include checks/checks.mk
