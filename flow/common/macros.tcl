@@ -37,7 +37,8 @@ proc macros_by_index {master_name word count} {
   return $result
 }
 
-# Place a macro with its lower-left corner at x y (um), snapped to the site and row grid
+# Place a macro with its lower-left corner at x y (um), snapped to the site grid and down to a row,
+# so that a macro flush with the top of the core stays inside it
 proc place_fixed {inst x y orient} {
   set block [ord::get_db_block]
   set site_width [$::placement_site getWidth]
@@ -46,7 +47,7 @@ proc place_fixed {inst x y orient} {
   set xl [$core xMin]
   set yl [$core yMin]
   set x_dbu [expr {$xl + round(([dbu $x] - $xl) / double($site_width)) * $site_width}]
-  set y_dbu [expr {$yl + round(([dbu $y] - $yl) / double($row_height)) * $row_height}]
+  set y_dbu [expr {$yl + int(floor(([dbu $y] - $yl) / double($row_height))) * $row_height}]
   $inst setOrient $orient
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM

@@ -21,6 +21,7 @@ report_setup global_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin_place
 detailed_placement
+connect_supplies
 check_placement -verbose
 optimize_mirroring
 

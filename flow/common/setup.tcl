@@ -79,3 +79,10 @@ proc find_site {name} {
   }
   error "no site $name"
 }
+
+# Join every supply pin to its net, after any step that adds or swaps cells
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
