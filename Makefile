@@ -121,3 +121,32 @@ FORCE:
 
 # Own checks
 -include checks/checks.mk
+
+# Placed-design checks: unconstrained endpoints, constraints that match
+# nothing, illegal macros and supply pins on no net
+check_placed = env $(1) INPUT=$(2) $(PNR) flow/common/check_placed.tcl > $(3) 2>&1; status=$$?; \
+  grep -E '^CHECK|not found|unconstrained endpoint|missing set_(input|output)_delay' $(3); \
+  if [ $$status -ne 0 ] || grep -qE 'not found|unconstrained endpoint|missing set_(input|output)_delay' $(3) \
+    || ! grep -q '^CHECK PASSED' $(3); then echo "placed-design check of $(2) FAILED"; exit 1; fi
+
+.PHONY: check-placed-engine check-placed-top ci signoff-ci
+
+check-placed-engine: $(ENGINE_DIR)/place/placed.odb ## constraints, macros and supplies of the placed partition
+	@$(call check_placed,$(ENGINE_ENV),$<,$(ENGINE_DIR)/place/check.log)
+
+check-placed-top: $(TOP_DIR)/place/placed.odb ## constraints, macros and supplies of the placed top
+	@$(call check_placed,$(TOP_ENV),$<,$(TOP_DIR)/place/check.log)
+
+# Sign-off groups that continuous integration runs, each into a folder of its own
+CI_SIGNOFF := lock,design,bench,mutants
+signoff-ci: ## sign-off of the sources at both levels
+	signoff run signoff/rxe_engine.toml --only $(CI_SIGNOFF) -j $(THREADS) --out build/signoff/ci-rxe_engine
+	signoff run signoff/rxe_top.toml --only $(CI_SIGNOFF) -j $(THREADS) --out build/signoff/ci-rxe_top
+
+# Early sign-off of the partition on its placed DEF and of the top on its placed DEF
+early: $(ENGINE_DIR)/place/placed.def $(TOP_DIR)/place/placed.def ## constraints and taps of both levels before routing
+	signoff run signoff/rxe_engine.toml --early $(ENGINE_DIR)/place/placed.def -j $(THREADS) --out build/signoff/early-rxe_engine
+	signoff run signoff/rxe_top.toml --early $(TOP_DIR)/place/placed.def -j $(THREADS) --out build/signoff/early-rxe_top
+
+ci: signoff-ci place-engine check-placed-engine equiv-engine place-top early check-targets ## what continuous integration runs
+	@echo "ci: all steps passed"
