@@ -1,0 +1,88 @@
+# Equivalence of the placed partition with its RTL
+
+.PHONY: equiv-engine
+
+EQUIV_DIR := build/rxe_engine/equiv
+EQUIV_LAYOUT := build/rxe_engine/place/placed.odb
+EQUIV_NETLIST ?= $(EQUIV_DIR)/placed.v
+EQUIV_BUDGET_S := 600
+EQUIV_RSS_GB := 8
+
+# The checker refuses a path through a symbolic link, and build/ is one, so
+# every path that it reads is resolved first
+equiv_libraries = $(realpath $(sort $(wildcard $(KIT_DIR)/lib/asap7sc7p5t_*_SS.lib)) $(wildcard $(KIT_DIR)/lib/fakeram*.lib))
+equiv_comma := ,
+equiv_empty :=
+equiv_space := $(equiv_empty) $(equiv_empty)
+
+# Write the netlist of the placed partition
+$(EQUIV_DIR)/placed.v: $(EQUIV_LAYOUT) flow/common/write_netlist.tcl flow/cells.tcl
+	@mkdir -p $(@D)
+	@echo "equiv: netlist of $<"
+	@env INPUT=$< NETLIST=$@ $(PNR) flow/common/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; exit 1; }
+
+# Copy it without the scan outputs, which the RTL ties low. The buffers that
+# drove them are left on a plain wire, where nothing reads them.
+$(EQUIV_DIR)/in/netlist.v: $(EQUIV_NETLIST) tools/equivalence.mk
+	@mkdir -p $(@D)
+	@echo "equiv: netlist copy without scan_out"
+	@sed -E -e '/^ *scan_out,$$/d' -e 's/^ *output (\[[0-9]+:0\] )?scan_out;/ wire \1scan_out;/' $< > $@
+	@if grep -q -E '^ *output .*scan_out' $@ || ! grep -q -E '^ *wire .*scan_out;' $@; then \
+	  echo "equiv: scan_out not taken off $@"; rm -f $@; exit 1; \
+	fi
+
+# Write the reference from the RTL, without the scan outputs
+$(EQUIV_DIR)/in/rtl.v: $(ENGINE_RTL) designs/rxe_engine.json tools/equivalence.mk | $(KIT_TCL)
+	@mkdir -p $(@D)
+	@echo "equiv: reference of rxe_engine"
+	@$(SYNTHESIS) ref --top rxe_engine $(addprefix --lib ,$(equiv_libraries)) \
+	  --remove-port scan_out --threads $(THREADS) --findings $(EQUIV_DIR)/findings.txt \
+	  -o $@ $(ENGINE_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@grep -v -E '^(wire|memory|module|file|box) ' $(EQUIV_DIR)/findings.txt | sed 's/^/equiv: finding: /' || true
+
+# Job of the check
+define equiv_job
+input_paths:
+  - [in/rtl.v, in/rtl.v.boxes]
+  - [in/netlist.v, in/rtl.v.boxes]
+verilog_design1_top: rxe_engine
+verilog_design2_top: rxe_engine
+liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(equiv_libraries)))]
+# The reference holds the word-level cells of the reference writer.
+coarse_cells: true
+# Registers pair by function, not by name. Under paired registers the checker
+# leaves them unmatched (exit 2), even on the synthesized netlist. Each power-up
+# state of the netlist must then act as some power-up state of the RTL.
+mode: replace
+golden_x: free
+clock: [clk]
+# Hold the functional mode. scan_en selects the scan chains, and test_mode
+# opens the clock gates.
+constants: {scan_en: 0, test_mode: 0}
+budget_wall_s: $(EQUIV_BUDGET_S)
+budget_rss_gb: $(EQUIV_RSS_GB)
+threads: $(THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+
+# Prove the copy equal to the reference
+equiv-engine: $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/rtl.v ## equivalence of the placed rxe_engine with its RTL
+	$(file > $(EQUIV_DIR)/job.yaml,$(equiv_job))
+	@cd $$(realpath $(EQUIV_DIR)) || exit 1; \
+	  rm -f report.json eqcheck.log; \
+	  echo "equiv: proving in $$PWD, at most $(EQUIV_BUDGET_S) s"; \
+	  start=$$(date +%s); \
+	  $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  verdict=$$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' eqcheck.out | tail -1); \
+	  if [ $$status -eq 0 ]; then \
+	    echo "equiv-engine: PASS in $$seconds s ($$verdict)"; \
+	  else \
+	    tail -5 eqcheck.out; \
+	    echo "equiv-engine: FAIL in $$seconds s ($${verdict:-no verdict}, exit $$status), see $$PWD/report.json"; \
+	    exit 1; \
+	  fi
