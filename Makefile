@@ -119,6 +119,9 @@ FORCE:
 -include flow/pnr.mk
 -include flow/route.mk
 
+# Equivalence
+include tools/equivalence.mk
+
 # Own checks
 -include checks/checks.mk
 
