@@ -135,10 +135,10 @@ check_placed = env $(1) INPUT=$(2) $(PNR) flow/common/check_placed.tcl > $(3) 2>
 .PHONY: check-placed-engine check-placed-top ci signoff-ci
 
 check-placed-engine: $(ENGINE_DIR)/place/placed.odb ## constraints, macros and supplies of the placed partition
-	@$(call check_placed,$(ENGINE_ENV),$<,$(ENGINE_DIR)/place/check.log)
+	@$(call check_placed,$(ENGINE_ENV),$<,$(ENGINE_DIR)/place/check_placed.log)
 
 check-placed-top: $(TOP_DIR)/place/placed.odb ## constraints, macros and supplies of the placed top
-	@$(call check_placed,$(TOP_ENV),$<,$(TOP_DIR)/place/check.log)
+	@$(call check_placed,$(TOP_ENV),$<,$(TOP_DIR)/place/check_placed.log)
 
 # Sign-off groups that continuous integration runs, each into a folder of its own
 CI_SIGNOFF := lock,design,bench,mutants

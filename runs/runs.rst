@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run that decided something is listed here, newest last, with its
+record. Slack is at the slow corner (SS) in mode ``func``, with 5% OCV and the
+required uncertainty. Hold is at the fast corner once clocks are built.
+Overflow is global-route overflow, and DRC is the router's violation count.
+Figures resting on the SRAMs' single timing view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - lane trial
+     - rxe_engine
+     - e453533
+     - synthesis
+     - +10 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 26,128 cells at 4 lanes, 31,607 at 5
+     - trial synthesis
+   * - first placement
+     - rxe_engine
+     - aa11a7f
+     - placement
+     - +87.9
+     - 0
+     - not run
+     - 
+     - 
+     - 200.2 x 112.0 um core, 55.1%, 33,833 cells
+     - first placement
+   * - first placement
+     - rxe_top
+     - aa11a7f
+     - placement
+     - +151.5 (axil_clk +436.7)
+     - 0
+     - not run
+     - 
+     - 
+     - 486.6 x 236.5 um core, 52,852 cells
+     - first placement
