@@ -79,8 +79,10 @@ Modes
 
 ``func`` has ``scan_en`` and ``test_mode`` at 0. ``shift`` has both at 1, and
 both clocks at 10 ns. In ``shift`` the scan chains from ``scan_in[n]`` to
-``scan_out[n]`` shift once on each rising edge of their clock. The chains are
-not specified at RTL, where ``scan_out`` is 0.
+``scan_out[n]`` shift once on each rising edge of their clock. Scan flops
+and chains are inserted after synthesis, so at RTL ``scan_out`` is 0 and
+``scan_in`` is unused. The integration notes give the chains of the delivered
+block.
 
 Ports of ``rxe_top``
 --------------------
@@ -164,10 +166,13 @@ Ports of ``rxe_top``
      - south
      - scan chains (chains 0 to 15 pass through engine *n/4*)
 
-Every input port is captured in a register and every output port is driven
-from a register. Both streams follow the usual valid and ready rules: a beat
-moves when valid and ready are both 1, valid never waits for ready, and a
-source holds its beat stable while valid is 1 and ready is 0.
+Every output port is driven from a register. Every input port is captured
+in a register, with these exceptions: ``rec_out_ready``, ``s_axil_bready`` and
+``s_axil_rready`` act in the cycle of the transfer (see sections Output stream
+and AXI4-Lite), and ``scan_en`` and ``test_mode`` go to the clock gates' test
+enable. Both streams follow the usual valid and ready rules: a beat moves when
+valid and ready are both 1, valid never waits for ready, and a source holds
+its beat stable while valid is 1 and ready is 0.
 
 Input stream
 ------------
@@ -216,8 +221,13 @@ Records leave in the order in which their scan completes, which is not the
 arrival order. ``rec_out_row`` identifies each record. Every beat but the last
 carries 16 bytes with ``rec_out_keep`` all ones, and the last beat carries 1 to
 16 bytes as a low-order mask. An empty output record is one beat with
-``rec_out_keep`` 0. ``rec_out_row``, ``rec_out_match`` and ``rec_out_error``
-are the same on every beat of a record.
+``rec_out_keep`` 0. The bytes of ``rec_out_data`` above ``rec_out_keep`` are
+driven 0. ``rec_out_row``, ``rec_out_match`` and ``rec_out_error`` are the same
+on every beat of a record.
+
+``rec_out_ready`` is not captured in a register. It acts in the cycle of the
+transfer, so a beat moves in exactly the cycle in which ``rec_out_valid`` and
+``rec_out_ready`` are both 1, and the sink can lower ready in any cycle.
 
 A record leaves unchanged when any of these holds: the final rule row of its
 final state has ``ACCEPT`` 0, a parity error was seen, or its group 0 is not
@@ -296,8 +306,9 @@ the eighth item.
      - nothing, and expansion stops
    * - 1
      - literal run
-     - pool bytes ``START`` to ``START+LENGTH-1``; bytes past pool byte 15 are
-       not emitted, and ``LENGTH`` 0 gives nothing
+     - pool bytes ``START`` up to, not including, ``min(START+LENGTH, 16)``;
+       the run is cut at the end of the pool, for a ``LENGTH`` above 16 as
+       well, and ``LENGTH`` 0 gives nothing
    * - 2
      - group copy
      - the record bytes covered by group ``GROUP``; nothing if the group is
@@ -374,7 +385,8 @@ parity where parity covers them, and are otherwise ignored.
      - literal pool byte i
    * - ``[128+16k+15:128+16k]``, k = 0 to 7
      - item k: ``[15:14]`` ``KIND``, ``[3:0]`` ``START`` or ``[2:0]``
-       ``GROUP``, ``[8:4]`` ``LENGTH`` (0 to 16), others reserved
+       ``GROUP``, ``[8:4]`` ``LENGTH`` (0 to 31, see section Templates),
+       others reserved
 
 Templates carry no parity.
 
@@ -382,8 +394,11 @@ Register map
 ------------
 
 Registers are 32 bits wide at word addresses. Write strobes act byte by byte on
-read-write registers. An address that is not listed, and a write to a
-read-only register, is answered with SLVERR and has no effect.
+read-write registers. Unused bits read 0 and ignore writes. ``CONTROL``,
+``TABLE_SELECT`` and ``TABLE_ROW`` have all their fields in byte 0, so a write
+to them without ``wstrb[0]`` changes nothing and is answered with OKAY. An
+address that is not listed, and a write to a read-only register, is answered
+with SLVERR and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +430,8 @@ read-only register, is answered with SLVERR and has no effect.
      - RW
      - 0
      - ``[1:0]`` table (0 class map, 1 transition table, 2 final rules,
-       3 templates), ``[7:4]`` lane (0 to 15) for a read
+       3 templates), ``[7:4]`` lane (0 to 15) for a read; reads back as
+       written, with ``[3:2]`` 0
    * - ``0x014``
      - ``TABLE_ROW``
      - RW
@@ -426,7 +442,8 @@ read-only register, is answered with SLVERR and has no effect.
      - WO
      - 
      - write ``[1:0]`` = 1 to write the row from ``TABLE_DATA``, 2 to read it
-       into ``TABLE_DATA``
+       into ``TABLE_DATA``; a write without ``wstrb[0]`` counts as code 0; a
+       read returns 0 with OKAY
    * - ``0x020`` to ``0x03c``
      - ``TABLE_DATA0`` to ``TABLE_DATA7``
      - RW
@@ -464,10 +481,26 @@ read-only register, is answered with SLVERR and has no effect.
      - 0
      - records with a malformed keep mask
 
-Counters are 32 bits, wrap, and are reset by ``rst_n`` only. ``STATUS`` has
-no reset value of its own: it shows the state of the block. ``CONTROL``,
-``TABLE_SELECT``, ``TABLE_ROW`` and ``TABLE_DATA*`` are reset by
-``axil_aresetn`` only.
+Counters are 32 bits, wrap, and are reset by ``rst_n`` only. A counter
+counts a few core cycles after the event that it names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counts
+   * - ``RECORDS_IN``
+     - when the record's first beat leaves the input skid buffer, a few
+       cycles after its handshake at the port
+   * - ``TRUNCATED``, ``BAD_KEEP``
+     - once per record, when its last beat leaves the input skid buffer
+   * - ``RECORDS_OUT``, ``MATCHES``, ``PARITY_ERRORS``
+     - two core cycles after the record's last output beat moves
+
+``STATUS`` has no reset value of its own: it shows the state of the block.
+``IDLE`` is the AND of two registers of the core, so it follows the block by
+a core cycle, and it is 1 in reset. ``CONTROL``, ``TABLE_SELECT``,
+``TABLE_ROW`` and ``TABLE_DATA*`` are reset by ``axil_aresetn`` only.
 
 Table commands
 --------------
@@ -475,7 +508,9 @@ Table commands
 A write to ``TABLE_COMMAND`` starts a command, and its write response is
 given when the command has ended. A write of the transition table, class map
 or final rules goes to every lane, since all lanes run one rule set. A read
-takes the row from the lane that ``TABLE_SELECT`` names. A command is refused
+takes the row from the lane that ``TABLE_SELECT`` names. A read of the final
+rules comes from the partition that holds that lane, and a read of a template
+ignores the lane. A command is refused
 with SLVERR, and changes nothing, when any of these holds as it is written:
 
 * ``ENABLE`` is 1, or ``IDLE`` is 0, because every table has one port that the
@@ -483,11 +518,13 @@ with SLVERR, and changes nothing, when any of these holds as it is written:
 * ``CORE_RESET`` or ``TABLE_BUSY`` is 1;
 * the code is not 1 or 2.
 
-A command that is under way when ``rst_n`` falls ends with SLVERR. The rows
-it was writing can then hold either their old or their new contents, and
-``TABLE_DATA`` is left as it was. The command copies the table, lane, row and
-data into the core domain when it starts, so ``axil_aresetn`` during a command
-cannot mix old and new data in a row.
+A command that is under way when the core reset reaches the AXI4-Lite side,
+about three core cycles after ``rst_n`` falls, ends with SLVERR. The rows it
+was writing can then hold either their old or their new contents, and
+``TABLE_DATA`` is left as it was. A command that ends within those three
+cycles ends with OKAY, and its effect is complete. The command copies the
+table, lane, row and data into the core domain when it starts, so
+``axil_aresetn`` during a command cannot mix old and new data in a row.
 
 AXI4-Lite
 ---------
@@ -495,9 +532,28 @@ AXI4-Lite
 The slave takes one write and one read at a time. The write address and write
 data channels are independent and can arrive in either order. Reads and writes
 are served side by side, so ``STATUS`` can be polled while a table command is
-under way. ``s_axil_awprot`` and ``s_axil_arprot`` are ignored. Every response
-is OKAY unless this page says SLVERR. A read that is answered with SLVERR
-returns data 0.
+under way. Address bits ``[1:0]``, ``s_axil_awprot`` and ``s_axil_arprot`` are
+ignored. Every response is OKAY unless this page says SLVERR. A read that is
+answered with SLVERR returns data 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - behaviour
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - one-cycle offers: while its channel is free, each is 1 in one
+       ``axil_aclk`` cycle of two, and the channel's inputs go straight into
+       registers. The write channels stay closed while a write response is
+       pending or a table command runs, and the read channel while a read
+       response is pending.
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``
+     - valid two ``axil_aclk`` cycles after the cycle of the later of the
+       address and data transfers, or for ``TABLE_COMMAND`` when the command
+       ends
+   * - ``s_axil_bready``, ``s_axil_rready``
+     - act in the cycle of the transfer: they reach the ``s_axil_bvalid`` and
+       ``s_axil_rvalid`` registers through one gate each
 
 Requests that meet
 ------------------
@@ -532,8 +588,9 @@ Engine partition ``rxe_engine``
 
 ``LANES`` is 4. All ports are on the partition's east edge and are clocked by
 ``clk``. ``rst`` is active high and synchronous, and comes from a register of
-the top. Every input is captured in a register inside the partition, and every
-output comes from a register.
+the top. Every output comes from a register. Every input is captured in a
+register inside the partition, except ``span_ready`` (see section Spans) and
+``scan_en`` and ``test_mode``, whose OR drives the clock gates' test enable.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +609,7 @@ output comes from a register.
      - a word for this partition
    * - ``feed_lane``, ``feed_slot``
      - in
-     - 2, 1
+     - ``$clog2(LANES)``, 1
      - lane and record slot (0 is A, 1 is B)
    * - ``feed_first``, ``feed_last``
      - in
@@ -628,17 +685,27 @@ A record is sent as transfers in word order. The first has ``feed_first`` 1,
 and the last has ``feed_last`` 1. Every transfer but the last carries 16 bytes.
 The last carries 1 to 16, or 0 when the record has no byte, in which case it is
 also the first. ``feed_buf`` is the same on every transfer of a record. The
-next record of a slot can follow its last transfer at once.
+next record of a slot can follow its last transfer at once. A last transfer
+of count 0 after transfers that carried bytes, which the top never sends,
+ends the record with its state and tags as they stand.
 
 Spans
 ~~~~~
 
 The partition sends one span report for every record, matched or not, in the
 order in which the records finish. A report is held until ``span_ready`` is 1.
+``span_ready`` is not captured in a register: a report moves in exactly the
+cycle in which ``span_valid`` and ``span_ready`` are both 1. ``span_tags``
+holds the tags after the final rules, and ``span_match`` is 0 when
+``span_error`` is 1.
+
 From the cycle in which a lane reads the transition table for the last byte of
-a record to the cycle in which its report is valid at the port is at most
-8 cycles when no other report waits. ``span_tags`` holds the tags after the
-final rules, and ``span_match`` is 0 when ``span_error`` is 1.
+a record to the cycle in which its report is valid at the port is 6 cycles,
+and must be at most 8. The bound applies to a record when, from that read
+until its report appears, ``span_ready`` stays 1 and no other record of the
+partition waits for its report. The same slot reads the transition table
+for the last byte of its next record 8 cycles after that read at the
+earliest, so records of 1 byte on one slot finish at one every 8 cycles.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -670,5 +737,12 @@ transfer. ``cfg_rdata`` is valid with ``cfg_rvalid`` and is 0 for a write.
        above the table's width
 
 The final rules are one table per partition, and ``lane`` is ignored for
-them. Other addresses are answered with ``cfg_rdata`` 0 and no effect. Table
-transfers are only sent while the partition is idle.
+them. A read of the class map or the transition table whose ``lane`` is
+``LANES`` or more is answered with ``cfg_rdata`` 0 and leaves the staging row
+as it was. All other addresses are answered with ``cfg_rdata`` 0 and no
+effect: those in the staging range with any of bits ``[12:3]`` set (for
+example ``16'h0008``), those with ``table`` 3, and ``16'h4000`` and above.
+Table transfers are only sent while the partition is idle.
+
+A table transfer is answered 3 cycles after the partition captures it, and
+every other transfer in the cycle after.

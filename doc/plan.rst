@@ -7,9 +7,9 @@ stream at the west edge and leave rewritten at the east edge. Sixteen lanes
 scan one byte per cycle each, four in each of four copies of the hardened
 engine partition ``rxe_engine``. The top ``rxe_top`` holds the record buffer,
 the distributor and feed, the substitution unit and the AXI4-Lite registers.
-The interface page gives what is seen at the ports and registers. This page
-gives the structure behind it, the floorplans, the clocks and the derivation
-of sizes and margins.
+The interface specification gives what is seen at the ports and registers.
+This plan gives the structure behind it, the clocks, the cells, the
+floorplans and the derivation of sizes and margins.
 
 Levels
 ------
@@ -57,35 +57,59 @@ The core reset is built at the top as a chain of registers on ``clk``.
      - made from
      - used by
    * - ``core_reset_sync``
-     - ``rst_n`` through ``rxe_reset_sync`` (two stages, asserted
-       asynchronously, released on ``clk``)
+     - ``rst_n`` through ``u_core_reset_sync`` (``rxe_reset_sync``, two
+       flops, asserted asynchronously, released on ``clk``)
+     - the next stage only
+   * - ``core_reset_early[1:0]``
+     - two registers after ``core_reset_sync``
      - the next stage only
    * - ``core_reset_clean``
-     - two registers after ``core_reset_sync``
-     - clears ``rec_in_ready`` and ``rec_out_valid``, and is read by the
-       AXI4-Lite domain
-   * - ``core_reset``
+     - one register after ``core_reset_early[1]``
+     - ``port_rst`` of the distributor and of the substitution unit, which
+       clears ``rec_in_ready`` and ``rec_out_valid``; read by the AXI4-Lite
+       domain
+   * - ``core_reset_late[1:0]``
      - two registers after ``core_reset_clean``
-     - every core register of the top, and the register that drives each
-       partition's ``rst`` (fed from the stage before, so that the partitions
-       and the top leave reset on the same edge)
+     - the next stage, and the partitions' reset registers
+   * - ``core_reset``
+     - one register after ``core_reset_late[1]``
+     - every core register of the top, the counters and the table
+       sequencer; read by the AXI4-Lite domain
+   * - ``engine_reset[3:0]``
+     - four registers, one per partition, each fed from
+       ``core_reset_late[1]``
+     - ``rst`` of ``u_engine0`` to ``u_engine3``, so that the partitions and
+       the top leave reset on the same edge
 
-The AXI4-Lite domain reads ``core_reset_clean | core_reset`` as an ordinary
-synchronous input, registered once. Both are clean registers of the core
-domain, so no AXI4-Lite register ever samples an edge that is not on ``clk``.
-Because the AXI4-Lite register samples on every other core edge, it has seen
-the reset before ``core_reset`` rises, and it sees the core free only after
-``core_reset`` has fallen. This is the fix for the hazard of an asynchronously
-asserted copy feeding running logic.
+The ports therefore close three core cycles after ``rst_n`` falls, and the
+logic behind them enters reset three cycles later. ``rec_in_ready`` is also
+cleared by ``core_reset``, and the output has nothing to send while
+``core_reset`` is 1, so on release both ports open only after ``core_reset``
+falls.
+
+The AXI4-Lite domain reads ``core_reset_clean | core_reset`` through one
+register, which gives ``CORE_RESET`` and refuses counter accesses and table
+commands. Both are clean registers of the core domain, so no AXI4-Lite
+register ever samples an edge that is not on ``clk``. Because ``core_reset``
+rises three core cycles after ``core_reset_clean``, and the AXI4-Lite register
+samples on every other core edge, the AXI4-Lite side sees the reset before
+``core_reset`` rises. It sees the core free only after ``core_reset`` has
+fallen. This avoids the hazard of an asynchronously asserted copy feeding
+running logic. A table command that ends in the three or so core cycles
+between ``rst_n`` falling and the reset reaching the AXI4-Lite side ends with
+OKAY, and its effect is complete.
 
 The AXI4-Lite reset is built the same way on ``axil_aclk``:
-``axil_reset_sync`` (``rxe_reset_sync``), then ``axil_reset_clean`` (one
-register), which clears the AXI4-Lite ready registers, then ``axil_reset``
-(one register), which clears the configuration registers and the slave's
-state.
+``axil_reset_sync`` (``u_axil_reset_sync``, an ``rxe_reset_sync``), then
+``axil_reset_clean`` (one register), which clears the three AXI4-Lite ready
+registers and ``s_axil_bvalid`` and ``s_axil_rvalid``, then ``axil_reset``
+(one register), which clears the configuration registers, the captured
+channel flags and the command request.
 
 Every register but the synchronizers' has a synchronous reset, because no
-ASAP7 scan flop has an asynchronous one.
+ASAP7 scan flop has an asynchronous one. Registers that hold only data have
+no reset (for example the distributor's info table and the feed's data
+fields).
 
 Data flow
 ---------
@@ -130,16 +154,31 @@ Distributor
 ``rxe_distributor`` takes beats from the input skid buffer, allocates a
 buffer slot from a free list at a record's first beat, writes each
 byte-carrying beat, and applies the malformed-input rules. It keeps a table
-of 64 entries of row index and start bank, read by the substitution unit, and
-tells the feed of each new record (slot and start bank) and of the progress of
-the record that is arriving.
+of 64 entries of row index and start bank, read by the substitution unit in
+the same cycle, and tells the feed of each new record (slot and start bank)
+and of the progress of the record that is arriving.
+
+The input port has an input register followed by a two-entry skid buffer.
+``rec_in_ready`` is computed from registers only. It assumes the worst case
+for the beat that may arrive in the current cycle: that it is taken, takes a
+skid entry and is a last beat. ``port_rst`` or ``rst`` clears it, and it
+reopens in the cycle after ``rst`` falls. A first beat is admitted at the port
+only while ``ENABLE`` is 1 and a buffer slot is left after any first beats
+already captured. With ``ENABLE`` at 0 the middle beats of a record therefore
+run at half rate, and with one free slot left ``rec_in_ready`` alternates.
 
 A record's newest word is not released to the feed until another
 byte-carrying beat or the last beat has arrived, or the record has reached
 256 bytes. The feed therefore always sends a record's last byte with
 ``feed_last``, and a transfer of count 0 occurs only for a record of 0 bytes.
 This keeps the span latency bound for a record whose last beat is empty and
-arrives late.
+arrives late. ``cur_final`` rises when the last beat is taken or when
+256 bytes are reached.
+
+``count_in`` pulses when a first beat is taken from the skid buffer, a few
+cycles after the port handshake. ``count_truncated`` and ``count_bad_keep``
+pulse once, at the record's last beat. ``idle`` is registered, lags the
+record traffic by one cycle and resets to 1.
 
 Feed
 ~~~~
@@ -160,8 +199,9 @@ Lane
 
 ``rxe_lane`` holds two record slots, A and B, which take alternate cycles, so
 each record advances one byte every two cycles and the lane one byte every
-cycle. Each slot has a two-word input buffer fed by the top, and counts the
-record's length from the transfers' byte counts. The pipeline for one byte is:
+cycle. Each slot has a two-word input buffer fed by the top, returns a credit
+when it issues the last byte of a word, and counts the record's length from
+the transfers' byte counts. The pipeline for one byte is:
 
 .. list-table::
    :header-rows: 1
@@ -188,31 +228,77 @@ is why two records interleave. Class lookup runs ahead of the loop and the tag
 operations behind it, so neither lengthens it. Parity is checked beside the
 loop and marks the record a cycle later.
 
-A transfer of count 0 goes through F to A as an end marker without a byte. In
-the cycle after a record's last byte (or end marker) leaves A, the slot copies
-its final state, tags, length, error flag and buffer slot into its done copy,
-with state 0 and all tags unset for a record of 0 bytes. The slot does not
-issue a record's last byte or end marker at F while its done copy is full or
-is about to be filled by the record ahead, so a done copy is never
-overwritten and records finish in order. This is the only stall besides an
-empty input buffer.
+A transfer of count 0 goes through F to A as an end marker without a byte. A
+last transfer of count 0 after transfers that carried bytes, which the feed
+never sends, ends the record with its state and tags as they stand. The
+record's length and buffer slot are kept when its last byte or end marker
+issues at F. Its final state, error flag and tags are loaded into the slot's
+done copy at the clock edge that ends stage A, and are valid in the next
+cycle, with state 0 and all tags unset for a record of 0 bytes.
 
-``rxe_tag_file`` holds the sixteen 9-bit tags of each slot and the done copies,
-behind a clock gate that runs while the lane has work.
+A slot's done copy is busy from the cycle in which the slot issues a record's
+last byte or end marker at F until the fixup takes the done copy, which it
+does when the record's report leaves its apply stage (cycle 5 in section
+Fixup). The slot does not issue the next record's last byte or end marker
+while its done copy is busy, so a done copy is never overwritten and the
+records of a slot finish in order. The next record end of the slot can
+therefore issue 8 cycles after the previous one at the earliest, and
+back-to-back records of 1 byte on one slot run at one per 8 cycles. This is
+the only stall besides an empty input buffer.
+
+``rxe_tag_file`` holds the sixteen 9-bit tags of each slot and the tags of
+both done copies, behind one clock gate (``rxe_clock_gate``, an
+``ICGx1_ASAP7_75t_L``). The gate is enabled while the lane holds work (a word
+in either input buffer, a byte in stages C to A, or a busy done copy) or a
+table access is in progress. Its test enable is the OR of ``scan_en`` and
+``test_mode``, which are not registered.
 
 Fixup
 ~~~~~
 
 Each lane pair (lanes 0 and 1, lanes 2 and 3) multiplexes the done copies of
-its four slots onto one bus. ``rxe_fixup`` sits between the pairs, takes one
-done copy per cycle in round-robin order, reads ``u_rules`` at its final state,
-applies the 16 tag rules through 16-way selects, and registers the span report
-at the partition port. Counted from the transition-table read of the last
-byte (cycle 0): N in cycle 1, A in 2, done copy valid in 3, grant registered
-in 3, rules read in 4, rules applied and registered in 5, and the report valid
-at the port in 6, two cycles inside the bound of 8. An assertion in
-``rxe_engine`` checks the bound in simulation for every record that meets no
-other report.
+its four slots onto one bus, selected by the fixup. The final states of all
+eight slots reach the fixup directly. ``rxe_fixup`` sits between the pairs.
+Each cycle it grants one waiting done copy, the lowest slot above the last
+grant or else the lowest, and skips slots already in its pipeline. Its first
+stage reads ``u_rules`` at the granted final state. Its apply stage selects
+the slot's pair bus, applies the 16 tag rules through 16-way selects straight
+from the bus, and registers the span report at the partition port. The fixup
+keeps no copy of the tags, so it takes a slot's done copy only when the
+report leaves the apply stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step of a record's last byte
+   * - 0
+     - T: transition-table read
+   * - 1
+     - N: next state registered
+   * - 2
+     - A: tags applied; done copy loaded at the edge that ends the cycle
+   * - 3
+     - done copy valid, granted, and registered into the first stage
+   * - 4
+     - rules read
+   * - 5
+     - rules applied, report registered, done copy taken
+   * - 6
+     - report valid at the port
+
+The span latency is therefore 6 cycles, two inside the bound of 8.
+
+The port has a one-entry skid register. ``span_ready`` drives only the hold
+logic of the port register and of the skid, and the pipeline before the skid
+sees a registered ready. When the apply stage is held, it reads its rules row
+again, since an SRAM's output is undefined after a cycle without an access.
+
+``rxe_fixup`` gives its request vector and its grant to ``rxe_engine`` as
+monitor outputs. From them and the lanes' ``done_last_read`` marks, the
+latency assertion in ``rxe_engine`` checks the bound for every record that
+meets no other report: from its last table read until its report appears,
+``span_ready`` stays high and no other done copy waits.
 
 Substitution
 ~~~~~~~~~~~~
@@ -233,117 +319,660 @@ record has been issued, and the row index and start bank are read before that.
 Configuration
 ~~~~~~~~~~~~~
 
-``rxe_csr`` holds the AXI4-Lite slave and registers in the AXI4-Lite domain,
-and the counters and the table sequencer in the core domain. A table command
-copies the table, lane, row, data and code into core registers in one
-transfer, so an AXI4-Lite reset cannot mix rows. The sequencer sends the eight
-staging words and the table command to the partitions on the configuration
-port (a write to all four, a read to the one that holds the lane), or accesses
-``u_template`` through the substitution unit, and raises a done level that it
-holds for two core cycles. ``TABLE_BUSY`` is a level of the core domain.
+``rxe_csr`` holds the AXI4-Lite slave and the configuration registers in the
+AXI4-Lite domain, and the counters in the core domain. It registers each
+counter pulse once, so each count lands one cycle after its pulse. ``IDLE`` is
+the AND of the distributor's and the substitution unit's idle registers.
+
+Each AXI4-Lite address and data channel is taken with a one-cycle offer: its
+ready is a register that is high in one cycle of two while the channel is
+free, so the channel's inputs go straight into registers. ``s_axil_bready``
+and ``s_axil_rready`` reach the ``s_axil_bvalid`` and ``s_axil_rvalid``
+registers through one gate.
+
+``rxe_table_sequencer`` runs table commands in the core domain. It is
+instantiated in ``rxe_csr``. The AXI4-Lite side raises a request level and
+holds it until it sees done or the core reset. The sequencer copies the table,
+lane, row and 256 data bits into core registers in the cycle in which it takes
+the request, so an AXI4-Lite reset cannot mix rows. For a write, it sends the
+eight staging words to all four partitions on the configuration port, waiting
+for every answer, and then the table command. For a read, it sends the table
+command to the partition that holds the lane and then reads the eight staging
+words back. A template command accesses ``u_template`` through the
+substitution unit. The sequencer then raises done, holds it for at least two
+core cycles and until the request falls, and drops done and ``TABLE_BUSY`` on
+the same edge. ``TABLE_BUSY`` is a level of the core domain.
 
 Module ports
 ------------
 
-Internal ports between the top's units are given here so that the units can be
-built apart. Widths are fixed for ``LANES`` = 4 and 64 buffer slots. All are
-on ``clk`` unless stated, and every reset input is active high and
-synchronous.
+Internal ports between the units are given here so that the units can be
+built apart. Widths are fixed for ``LANES`` = 4 and 64 buffer slots unless a
+formula is given. All ports are on ``clk`` unless stated, and every reset
+input is active high and synchronous.
 
-``rxe_distributor``: ``clk``, ``rst``, ``port_rst`` (closes
-``rec_in_ready``), ``enable``, the ``rec_in_*`` ports, ``sub_plan_mask[3:0]``
-(banks that the substitution unit will use in the next cycle), the write
-request ``wr_en``, ``wr_bank[1:0]``, ``wr_row[7:0]``, ``wr_data[127:0]``
-(registered, used in the next cycle), ``wr_plan_mask[3:0]`` (the banks of the
-write just registered), the new-record notice ``new_valid``, ``new_buf[5:0]``,
-``new_bank[1:0]``, the arriving record's progress ``cur_buf[5:0]``,
-``cur_words[4:0]`` (words that may be fed), ``cur_final`` (its last beat has
-been taken) and ``cur_last_count[4:0]`` (bytes in its last word, valid with
-``cur_final``), the lookup ``info_buf[5:0]`` to ``info_row[15:0]`` and
-``info_bank[1:0]``, the release ``free_valid``, ``free_buf[5:0]``, the counter
-pulses ``count_in``, ``count_truncated``, ``count_bad_keep`` and ``idle``.
+``rxe_distributor``:
 
-``rxe_buffer``: ``clk``, the two substitution reads ``sub_en[1:0]``,
-``sub_bank0[1:0]``, ``sub_row0[7:0]``, ``sub_bank1[1:0]``, ``sub_row1[7:0]``,
-the write request, the feed read ``fd_en``, ``fd_bank[1:0]``,
-``fd_row[7:0]``, and ``bank_rdata[511:0]`` (bank k at ``[128k+127:128k]``,
-valid in the cycle after the access), with scan and test inputs for the SRAM
-wrappers where needed.
+.. list-table::
+   :header-rows: 1
 
-``rxe_feed``: ``clk``, ``rst``, the new-record notice and progress from the
-distributor, ``sub_plan_mask[3:0]``, ``wr_plan_mask[3:0]``, the feed read
-request, ``bank_rdata[511:0]``, and towards the partitions ``feed_valid[3:0]``,
-``feed_lane[1:0]``, ``feed_slot``, ``feed_first``, ``feed_last``,
-``feed_count[4:0]``, ``feed_buf[5:0]``, ``feed_data[127:0]`` (registered) and
-``feed_credit[31:0]`` (partition p at ``[8p+7:8p]``).
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst``, ``port_rst``
+     - in
+     - 1
+     - clock, reset, and the early reset that closes ``rec_in_ready``
+   * - ``enable``
+     - in
+     - 1
+     - ``ENABLE``
+   * - ``rec_in_*``
+     - 
+     - 
+     - the input stream of the top
+   * - ``sub_plan_mask``
+     - in
+     - 4
+     - banks that the substitution unit will use in the next cycle
+   * - ``wr_en``, ``wr_bank``, ``wr_row``, ``wr_data``
+     - out
+     - 1, 2, 8, 128
+     - write request, registered and used in the next cycle
+   * - ``wr_plan_mask``
+     - out
+     - 4
+     - banks of the write just registered
+   * - ``new_valid``, ``new_buf``, ``new_bank``
+     - out
+     - 1, 6, 2
+     - notice of a new record
+   * - ``cur_buf``, ``cur_words``, ``cur_final``, ``cur_last_count``
+     - out
+     - 6, 5, 1, 5
+     - the arriving record's slot, words that may be fed, last beat taken or
+       256 bytes reached, and bytes in its last word (valid with
+       ``cur_final``)
+   * - ``info_buf``; ``info_row``, ``info_bank``
+     - in; out
+     - 6; 16, 2
+     - lookup of a slot's row index and start bank, in the same cycle
+   * - ``free_valid``, ``free_buf``
+     - in
+     - 1, 6
+     - release of a buffer slot
+   * - ``count_in``, ``count_truncated``, ``count_bad_keep``, ``idle``
+     - out
+     - 1
+     - counter pulses and the idle register
 
-``rxe_subst``: ``clk``, ``rst``, ``port_rst`` (closes ``rec_out_valid``), the
-four partitions' span ports as flat vectors (``span_valid[3:0]``,
-``span_ready[3:0]``, and each field with partition p at its p-th slice),
-``info_buf``, ``info_row``, ``info_bank``, the reads ``sub_en``,
-``sub_bank0``, ``sub_row0``, ``sub_bank1``, ``sub_row1`` and
-``sub_plan_mask``, ``bank_rdata``, ``free_valid``, ``free_buf``, the
-``rec_out_*`` ports, the template access of the table sequencer
-``tpl_en``, ``tpl_write``, ``tpl_row[5:0]``, ``tpl_wdata[255:0]``,
-``tpl_rdata[255:0]`` (valid in the cycle after a read), the counter pulses
-``count_out``, ``count_match``, ``count_error`` and ``idle``.
+``rxe_buffer`` holds ``u_bank0`` to ``u_bank3`` and has no reset, scan or test
+port.
 
-``rxe_csr``: ``axil_aclk``, ``axil_reset_clean``, ``axil_reset``, the
-``s_axil_*`` ports, ``clk``, ``core_reset``, ``core_reset_clean``,
-``enable`` (to the core), ``core_idle``, the counter pulses, the partitions'
-configuration ports as flat vectors (``cfg_valid[3:0]``, shared
-``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``, ``cfg_rvalid[3:0]``,
-``cfg_rdata[127:0]``) and the template access.
+.. list-table::
+   :header-rows: 1
 
-``rxe_lane`` (parameter ``LANE``): ``clk``, ``rst``, the feed input already
-registered and decoded for this lane (``in_valid``, ``in_slot``,
-``in_first``, ``in_last``, ``in_count[4:0]``, ``in_buf[5:0]``,
-``in_data[127:0]``), ``credit[1:0]``, the done copies of both slots
-(``done_valid[1:0]``, and for slot k at slice k: ``done_state`` 6 bits,
-``done_tags`` 144, ``done_length`` 9, ``done_error`` 1, ``done_buf`` 6,
-``done_last_read`` 1, a one-cycle mark that the last byte's table read
-happened, for the latency assertion), ``done_take[1:0]`` from the fixup, the
-table port ``tbl_en``, ``tbl_write``, ``tbl_select[1:0]``, ``tbl_row[7:0]``,
-``tbl_wdata[127:0]``, ``tbl_rdata[127:0]`` (valid two cycles after
-``tbl_en``), ``active`` (the lane holds a record), and ``scan_en``,
-``test_mode`` for its clock gate.
+   * - port
+     - dir
+     - width
+     - function
+   * - ``sub_en``, ``sub_bank0``, ``sub_row0``, ``sub_bank1``, ``sub_row1``
+     - in
+     - 2, 2, 8, 2, 8
+     - the two substitution reads
+   * - ``wr_en``, ``wr_bank``, ``wr_row``, ``wr_data``
+     - in
+     - 1, 2, 8, 128
+     - the distributor's write
+   * - ``fd_en``, ``fd_bank``, ``fd_row``
+     - in
+     - 1, 2, 8
+     - the feed read
+   * - ``bank_rdata``
+     - out
+     - 512
+     - bank k at ``[128k+127:128k]``, valid in the cycle after the access
 
-``rxe_fixup``: ``clk``, ``rst``, the two pair buses of done copies with
-their slot numbers, the grant back to the lanes, the ``span_*`` ports, and the
-rules-table port of the configuration logic.
+``rxe_feed``:
 
-Floorplan
----------
+.. list-table::
+   :header-rows: 1
 
-The figures below are first estimates, to be set from the first synthesis and
-placement (see runs).
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - clock and reset
+   * - ``new_*``, ``cur_*``
+     - in
+     - 
+     - notices of the distributor
+   * - ``sub_plan_mask``, ``wr_plan_mask``
+     - in
+     - 4, 4
+     - banks taken in the next cycle
+   * - ``fd_en``, ``fd_bank``, ``fd_row``; ``bank_rdata``
+     - out; in
+     - 1, 2, 8; 512
+     - feed read and the banks' data
+   * - ``feed_valid``, ``feed_lane``, ``feed_slot``, ``feed_first``,
+       ``feed_last``, ``feed_count``, ``feed_buf``, ``feed_data``
+     - out
+     - 4, 2, 1, 1, 1, 5, 6, 128
+     - the shared feed bus, registered, with ``feed_valid`` decoded for one
+       partition
+   * - ``feed_credit``
+     - in
+     - 32
+     - partition p at ``[8p+7:8p]``
 
-The partition core is about 190 by 112 um (21,300 um2), east to west along its
-long axis, with its ports on the 112-um east edge. At 56% utilization it
-holds 7,421 um2 of SRAM and about 4,500 um2 of cells. The four transition
-tables (16.7 by 84 um) stand as vertical bars in two facing pairs, each pair
-with two lanes' logic between the SRAMs' pin edges. The fixup SRAM and logic
-sit between the pairs, and the class maps beside their lanes. The buses from
-the fixup to the port edge cross the east pair on M5 and M6. Signals use M1 to
-M6, and pins are on M4 and M6.
+``rxe_subst`` is built from ``rxe_subst_setup``, two ``rxe_subst_rotate`` and
+``rxe_subst_pack``, whose ports stay inside it.
 
-The top is a 2:1 rectangle of about 476 by 242 um. The partitions fill its four
-corners, ``u_engine0`` and ``u_engine1`` on the west half (R0) and
-``u_engine2`` and ``u_engine3`` on the east half (MY), with a 10-um channel
-between each pair, so every port edge faces the centre column. The centre
-column, about 84 um wide, holds the four banks (two on each side, facing
-inward), the template store, the substitution unit between the banks, the CSR
-at the north end, and the distributor and feed near the middle. Top signals
-use M1 to M7, and M8 and M9 carry power only.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst``, ``port_rst``
+     - in
+     - 1
+     - clock, reset, and the early reset that closes ``rec_out_valid``
+   * - ``span_valid``; ``span_ready``
+     - in; out
+     - 4; 4
+     - span handshakes of the four partitions
+   * - ``span_buf``, ``span_match``, ``span_error``, ``span_template``,
+       ``span_length``, ``span_tags``
+     - in
+     - 24, 4, 4, 24, 36, 576
+     - span fields, partition p at its p-th slice
+   * - ``info_buf``; ``info_row``, ``info_bank``
+     - out; in
+     - 6; 16, 2
+     - lookup in the distributor
+   * - ``sub_en``, ``sub_bank0``, ``sub_row0``, ``sub_bank1``, ``sub_row1``,
+       ``sub_plan_mask``
+     - out
+     - 2, 2, 8, 2, 8, 4
+     - buffer reads and their plan
+   * - ``bank_rdata``
+     - in
+     - 512
+     - the banks' data
+   * - ``free_valid``, ``free_buf``
+     - out
+     - 1, 6
+     - release of a buffer slot
+   * - ``rec_out_*``
+     - 
+     - 
+     - the output stream of the top
+   * - ``tpl_en``, ``tpl_write``, ``tpl_row``, ``tpl_wdata``; ``tpl_rdata``
+     - in; out
+     - 1, 1, 6, 256; 256
+     - template access of the table sequencer, read data valid in the cycle
+       after a read
+   * - ``count_out``, ``count_match``, ``count_error``, ``idle``
+     - out
+     - 1
+     - counter pulses and the idle register
+
+``rxe_csr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``axil_aclk``, ``axil_reset_clean``, ``axil_reset``
+     - in
+     - 1
+     - AXI4-Lite clock and its two reset stages
+   * - ``s_axil_*``
+     - 
+     - 
+     - the AXI4-Lite slave of the top
+   * - ``clk``, ``core_reset``, ``core_reset_clean``
+     - in
+     - 1
+     - core clock and its two reset stages
+   * - ``enable``; ``core_idle``
+     - out; in
+     - 1
+     - ``ENABLE`` to the distributor, and ``IDLE``
+   * - ``count_in``, ``count_out``, ``count_match``, ``count_error``,
+       ``count_truncated``, ``count_bad_keep``
+     - in
+     - 1
+     - counter pulses
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - out
+     - 4, 1, 16, 32
+     - configuration transfer, ``cfg_valid`` one bit per partition
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - in
+     - 4, 128
+     - answers, partition p at ``[32p+31:32p]``
+   * - ``tpl_*``
+     - 
+     - 
+     - template access, as at ``rxe_subst``
+
+``rxe_table_sequencer`` runs on ``clk`` with ``core_reset``. Its command
+inputs come from registers of the AXI4-Lite domain. Its ``cfg_*`` and
+``tpl_*`` ports are those of ``rxe_csr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``command_request``, ``command_write``
+     - in
+     - 1
+     - request level and direction
+   * - ``command_table``, ``command_lane``, ``command_row``,
+       ``command_data``
+     - in
+     - 2, 4, 8, 256
+     - ``TABLE_SELECT``, ``TABLE_ROW`` and ``TABLE_DATA``
+   * - ``busy``, ``done``
+     - out
+     - 1
+     - ``TABLE_BUSY`` and the end of the command
+   * - ``row_data``
+     - out
+     - 256
+     - the row read, valid with ``done``
+
+``rxe_reset_sync`` has ``clk`` and ``reset_n`` in and ``reset`` out.
+
+``rxe_lane`` has no parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - clock and reset
+   * - ``in_valid``, ``in_slot``, ``in_first``, ``in_last``, ``in_count``,
+       ``in_buf``, ``in_data``
+     - in
+     - 1, 1, 1, 1, 5, 6, 128
+     - the partition's captured feed, decoded for this lane
+   * - ``credit``
+     - out
+     - 2
+     - one bit per slot
+   * - ``done_valid``, ``done_state``, ``done_tags``, ``done_length``,
+       ``done_error``, ``done_buf``
+     - out
+     - 2, 12, 288, 18, 2, 12
+     - the done copies, slot k at the k-th slice
+   * - ``done_last_read``
+     - out
+     - 2
+     - one-cycle mark of the last byte's transition-table read, for the
+       latency assertion
+   * - ``done_take``
+     - in
+     - 2
+     - the fixup takes the done copy
+   * - ``tbl_en``, ``tbl_write``, ``tbl_select``, ``tbl_row``, ``tbl_wdata``
+     - in
+     - 1, 1, 2, 8, 128
+     - table access
+   * - ``tbl_rdata``
+     - out
+     - 128
+     - row read, two cycles after ``tbl_en``, a class-map row in the low
+       21 bits with 0 above
+   * - ``active``
+     - out
+     - 1
+     - the lane holds work
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test enable of the clock gate
+
+``rxe_tag_file`` has ``clk``, the gate's ``enable`` and ``test_enable``, the
+apply stage's ``apply_valid``, ``apply_slot``, ``apply_first``,
+``apply_last``, ``apply_position`` (8 bits) and ``apply_ops`` (20 bits) in,
+and ``done_tags`` (288 bits) out. ``rxe_clock_gate`` has ``clk``, ``enable``
+and ``test_enable`` in and ``gated_clk`` out.
+
+``rxe_fixup`` has the parameter ``LANES``. ``PAIRS`` is ``(LANES+1)/2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - clock and reset
+   * - ``done_valid``, ``done_state``
+     - in
+     - ``2*LANES``, ``12*LANES``
+     - waiting done copies and their final states, slot ``2*lane+k``
+   * - ``pair_select``
+     - out
+     - 2
+     - lane in the pair and slot of the copy on each pair bus
+   * - ``pair_tags``, ``pair_length``, ``pair_error``, ``pair_buf``
+     - in
+     - ``144*PAIRS``, ``9*PAIRS``, ``PAIRS``, ``6*PAIRS``
+     - the pair buses
+   * - ``done_take``
+     - out
+     - ``2*LANES``
+     - done copy taken
+   * - ``span_*``
+     - 
+     - 
+     - the partition's span port
+   * - ``rules_en``, ``rules_write``, ``rules_row``, ``rules_wdata``;
+       ``rules_rdata``
+     - in; out
+     - 1, 1, 6, 256; 256
+     - rules-table access of the configuration logic
+   * - ``monitor_request``, ``monitor_grant_valid``, ``monitor_grant_slot``
+     - out
+     - ``2*LANES``, 1, ``$clog2(2*LANES)``
+     - arbitration state for the latency assertion
+
+Each SRAM wrapper has ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
+``rdata``.
+
+Cells and libraries
+-------------------
+
+Every stage of synthesis and layout reads one file of cell lists,
+``flow/cells.tcl``. The technology set-up (``make kit``, into ``build/kit``)
+copies the platform's files and only removes. It drops ``DFFHQx4`` and
+``DFFLQx4`` in every corner and Vt, because they are the only flops with a Q
+output and have no scan twin, and it fails if it cannot find both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - list
+     - cells
+     - reason
+   * - not used
+     - ``*xp*`` and ``*x1p*``
+     - the platform's rule against pin crowding
+   * - not used
+     - ``SDF*`` and ``ICG*``
+     - scan flops come only from the swap after the floorplan, and clock
+       gates only from the RTL's wrapper
+   * - not used
+     - ``DFFL*``, ``DHL*``, ``DLL*``
+     - the design has no falling edge and no latch
+   * - not used
+     - flops in RVT and SLVT
+     - every register stays in LVT
+   * - hold buffers
+     - ``HB1xp67`` to ``HB4xp67`` in RVT
+     - freed for hold repair alone; they leak less and are slower, so a short
+       path needs fewer of them
+   * - clock tree
+     - ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx12f`` (root), ``INVx4``,
+       ``INVx8``, ``INVx13``, all LVT
+     - 
+   * - scan
+     - ``SDFHx1`` to ``SDFHx3`` for ``DFFHQNx1`` to ``DFFHQNx3``
+     - the swap keeps each flop's drive
+   * - physical
+     - ``TAPCELL``, ``FILLER``, ``FILLERxp5``, ``DECAPx1`` to ``DECAPx10``,
+       ``TIEHIx1``, ``TIELOx1``
+     - 
+
+LVT is the base library. Synthesis reads the slow corner of all three Vt,
+LVT first, and may use any of them for logic. It chose RVT for about 75%
+of the logic to save leakage, and every flop is LVT. SLVT must stay at most
+35% of the instances of each level (``make check-slvt``). The first placement
+holds 0.1% SLVT in the partition and 3.6% at the top.
+
+Margins
+-------
+
+The constraints give 35 ps of setup and 10 ps of hold uncertainty, 20 ps more
+between the two clocks, and 5% OCV. On top of these, every repair in the flow
+keeps a margin for what the later stages still lose, down to the sign-off
+timer. The margins are set in ``flow/margins.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup margin (ps)
+     - derivation
+   * - placement
+     - 65
+     - the clock-tree margin, plus 30 ps for the skew of the tree still to
+       be built
+   * - clock tree
+     - 35
+     - the global-route margin, plus 30 ps that routed wires cost over the
+       estimated ones
+   * - global route
+     - 5
+     - the detailed-route margin less 20 ps, because detailed routing gave
+       back 20 to 45 ps of setup on this kit
+   * - detailed route
+     - 25
+     - the difference seen on this kit between the flow's timing and the
+       sign-off timer's
+   * - every stage
+     - hold 10
+     - 
+
+Floorplan derivation
+--------------------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The floorplan stage sizes the partition from its synthesized netlist. The
+core height is fixed at 112.05 um (415 rows), with a 0.54-um margin to the die
+edge, so that two partitions and a 10-um channel stack in the top. The width
+follows from the area that the routed layout will need at 56% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - area (um2)
+     - basis
+   * - SRAMs
+     - 7,421
+     - four 256x128, four 64x21 and one 64x256
+   * - standard cells
+     - 4,287
+     - the synthesized netlist, every flop counted as its scan twin
+   * - growth to routing
+     - 514
+     - 12% of the standard cells
+   * - hold buffers
+     - 340
+     - five ``BUFx2`` at each of the 932 SRAM inputs (138 at each
+       transition table, 29 at each class map, 264 at the rules SRAM)
+   * - total
+     - 12,562
+     - 
+   * - core
+     - 22,433
+     - the total at 56%, 200.2 by 112.05 um
+
+The figures are from the floorplan of the first placement (``make
+place-engine`` on ``aa11a7f``, with the netlist of ``make synth-engine`` on
+``e453533``). The placed utilization must lie between 53% and 57%, since the
+clock tree and the hold buffers come after placement. The first placement
+reached 55.1%.
+
+The outline is to be fixed from the routed area at RTL freeze, which has not
+happened yet. Until then it follows the synthesized netlist, and the top
+follows the partition's outline.
+
+Partition arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+From west to east the partition holds:
+
+1. transition table 0 (MY), the logic of lanes 0 and 1, transition table 1
+   (R0);
+2. the fixup region, with the rules SRAM (MY) at its north edge;
+3. transition table 2 (MY), the logic of lanes 2 and 3, transition table 3
+   (R0);
+4. an 8-um port channel along the east edge.
+
+The transition tables stand flush with the south edge. Each class map stands
+flush with the north edge in its table's column, in its table's orientation.
+Each table's pin edge therefore faces the logic of its lane, and the state
+loop of section Lane stays short. The fixup between the pairs keeps the done
+copy buses off the east tables. The free width is shared between the two lane
+channels and the fixup region in proportion to their logic, which gave
+22.6 um for each lane channel and 80.2 um for the fixup. Macro halos are
+2 um, and taps stand 25 um apart. Two inclusive regions hold the cells of
+each lane pair between its two tables. Without them the placer pulled lanes 0
+and 1 into the fixup region. All ports are on the east edge, on M4 and M6
+(horizontal) and M5 (vertical), and signals use M2 to M6.
+
+Top outline and arrangement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's core is two partitions (201.3 by 113.1 um each) wide with an 84-um
+centre column between them, 486.6 um, and two partitions high with a 10-um
+channel between them, 236.5 um after rounding to rows. With its 1.08-um
+margin the die is 488.8 by 238.7 um, 2.05:1.
+
+``u_engine0`` stands in the south-west corner and ``u_engine1`` in the
+north-west (R0), ``u_engine2`` in the south-east and ``u_engine3`` in the
+north-east (MY), so every partition's port edge faces the centre column. Banks
+0 and 1 stand on the west edge of the column (MY), bank 0 flush south and bank
+1 flush north, and banks 2 and 3 likewise on the east edge (R0), each 6 um
+from its partition. Their pin edges face the middle of the column. The
+template store (MY) stands at the centre. The top's logic fills the rest of
+the column, between the banks and the partitions' port edges, so the feed bus
+and the span buses run across the column and not around the partitions.
+
+The record ports stand within the 10-um channels on the west and east edges,
+between the two partitions of each side. The AXI4-Lite, clock and reset pins
+are on the north edge and the test pins on the south edge, each over the
+centre column. Top signals use M2 to M7, and M8 and M9 carry power only.
 
 Power
 -----
 
-The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply
-pins on M6. The top adds M7 straps and an M8 and M9 mesh, fed from modelled
-flip-chip bumps, VDD and VSS each on a 50-um pitch, given to sign-off as
-sources on the M9 straps under each 16-um pad. Static IR drop is at most 3% per
-rail, shared as 1.0% inside the partition and 2.0% at the top.
+The partition grid has M1 and M2 rails, M5 straps (0.12 um on a 5.4-um pitch)
+and M6 straps (0.288 um on a 5.4-um pitch), with its supply pins on M6. The
+SRAMs' M4 supply pins are reached from the M5 straps. The top has the same
+lower grid, adds M7 straps (0.544 um on a 10.8-um pitch) that also reach the
+partitions' M6 pins, and an M8 and M9 mesh of 1.6-um straps on a 50-um pitch,
+laid under the bump rows and columns.
+
+The bumps are modelled as flip-chip pads of 16 um, VDD at (12.5 + 50i,
+12.5 + 50j) um and VSS offset by 25 um in both directions, 50 of each on the
+die. The top's floorplan stage gives each bump to sign-off as three sources on
+the M9 strap under its pad, at its centre and 6.4 um to either side. Static IR
+drop is at most 3% per rail, shared as 1.0% inside the partition and 2.0% at
+the top. The analysis assumes 3.0 mW for each 256x128 and 64x256 SRAM and
+0.5 mW for each 64x21. IR drop has not been analysed yet.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan, each plain flop for its scan
+twin of the same drive, with ``scan_en`` on its scan enable. The reset
+synchronizers (found by name) and any flop without a scan twin stay plain.
+After global placement the flops are stitched into chains by place, along a
+serpentine through strips of eight rows. Each chain runs on one clock, found
+by tracing the flop's clock pin back through buffers and clock gates to its
+port. The chains are shared among the clocks in proportion to their flop
+counts, with at least one chain for each clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops swapped
+     - kept plain
+     - chains
+   * - ``rxe_engine``
+     - 6,206
+     - none
+     - 0 to 3 on ``clk``: 1,552, 1,552, 1,552, 1,550
+   * - ``rxe_top``
+     - 10,546
+     - 4 (the two reset synchronizers)
+     - 16 on ``axil_aclk``: 377; 17 to 19 on ``clk``: 3,390, 3,390, 3,389
+
+The counts are from the first placement (``make place-engine place-top`` on
+``aa11a7f``). The top's ``scan_in[15:0]`` and ``scan_out[15:0]`` pass through
+the partitions, four chains each. No chain crosses a clock, and the clock
+gates open in shift through their test enable, so no lockup latch is needed
+and none is inserted. Every scan flop has only the inverted output ``QN``,
+which drives the next flop's scan input, so the data is inverted at each flop.
+A chain's polarity follows from its cells' ``QN`` and any inverter that repair
+inserts, and it is read from the final netlist. In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 10 ns.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - placed
+     - ceiling, and at synthesis
+   * - ``rxe_engine``
+     - 26,000
+     - 26,128 cells, 6,206 flops, 11,082 um2 with its SRAMs
+     - 33,833 standard cells (37,583 with taps), 55.1%
+     - 52,000; 78,000
+   * - ``rxe_top``, own logic
+     - 14,000
+     - 44,928 cells, 10,550 flops, 13,502 um2 with its SRAMs
+     - 52,852 standard cells
+     - 28,000; 42,000
+
+The synthesized figures are from ``make synth-engine synth-top`` on
+``e453533``, the top with the partition as a black box. The placed figures are
+from the first placement (``make place-engine place-top`` on ``aa11a7f``). At
+``LANES`` = 5 the partition synthesizes to 31,607 cells (``make trial``).
+
+The partition places about 30% above its plan, within its ceiling. The top's
+own logic is about three times its estimate and over the ceiling that the
+size check applies to synthesis, 42,000 cells. This is open.
+
+The first placement has a worst setup slack of +87.9 ps in the partition, and
++151.5 ps on ``core_clk`` and +436.7 ps on ``axil_clk`` at the top, at SS in
+mode ``func``. These rest on the SRAMs' single timing view, so they are
+estimates.
 
 Throughput
 ----------

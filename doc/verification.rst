@@ -1,0 +1,453 @@
+Fiesole-RXE verification
+========================
+
+Fiesole-RXE is checked against a reference model written in Python. The
+model scans records with the same tables that software writes, applies the
+final rules and the templates, and gives the span report, the output beats
+and the counters of every record. A generator compiles four rule sets into
+tables, builds test cases from them, and writes the model's answers beside
+each case. Two testbenches play the cases, one into the engine partition
+``rxe_engine`` and one into the block ``rxe_top``. Assertions in the RTL watch
+the internal rules during every simulation. Own checks and the sign-off cover
+the netlists and the layout.
+
+This page tells you how to run each part and what has been run so far. The
+required behaviour is in the interface specification, and the failing cases
+that the design was changed for are in the design review.
+
+Reference model
+---------------
+
+``model/rxe_model.py`` is the model of the block as seen at its ports. It
+encodes table rows (parity included), scans a record byte by byte as the
+interface specification gives in section Scanning, applies the final rules,
+expands the template, splits records into beats by the malformed-input
+rules, and keeps the six counters. ``model/rxe_dfa.py`` compiles a rule set,
+written as a pattern with numbered groups, into a tagged DFA and its class
+map, transition table, final rules and template row.
+
+``model/gen_cases.py`` compiles the four rule sets below. Before it writes a
+case, it checks each compiled rule set against Python's ``re`` on about
+1,900 strings (valid tokens, near misses, random text and random bytes), and
+it checks every record of every well-formed case the same way. A record
+agrees only when the match, every group's start and end, and the rewritten
+record are the same as ``re`` gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule set
+     - pattern
+     - replacement
+     - template index
+   * - ``date``
+     - ``yyyy-mm-dd``, three groups
+     - ``dd/mm/yyyy``
+     - ``0x05``
+   * - ``kv``
+     - ``key=value``, lower-case key, alphanumeric value
+     - ``value=key``
+     - ``0x2A``
+   * - ``email``
+     - ``local@domain.tld``, the domain as group 1
+     - ``@domain.tld``
+     - ``0x13``
+   * - ``ip``
+     - four dotted octets of 1 to 3 digits
+     - the first three octets, then ``.0``
+     - ``0x3E``
+
+Cases
+-----
+
+The cases live in ``tests/cases``, one folder each. The document Test cases,
+in that folder, gives the format of each file. The files are generated. To make them
+again, run::
+
+    python3 model/gen_cases.py tests/cases
+
+The generator is seeded, so it writes the same files every time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - rule set
+     - records
+     - contents
+   * - ``patterns_date``, ``patterns_kv``, ``patterns_email``, ``patterns_ip``
+     - each its own
+     - 300 each
+     - mixed text of 0 to 256 bytes, about half with a match
+   * - ``lengths``
+     - ``kv``
+     - 70
+     - 0, 1, 2, 3, 15, 16, 17, 31, 32, 33, 100, 254, 255 and 256 bytes, with
+       the match at the start, the end and inside; two 0-byte records in a
+       row; 257 and 300 bytes; 16, 48 and 256 bytes followed by an empty last
+       beat
+   * - ``malformed``
+     - ``kv``
+     - 35
+     - last beats with a non-contiguous keep, short keeps on beats before the
+       last, seventeen 1-byte beats, records over 256 bytes, and a changing
+       ``rec_in_row`` after the first beat
+   * - ``parity``
+     - ``date``
+     - 260
+     - seven planted parity faults (class map, transition entries, final
+       rules), each of which marks at least one record; clean and matching
+       records too
+   * - ``workload``
+     - ``date``
+     - 400
+     - 256-byte records, one in eight with a match
+   * - ``tput16``, ``tput32``, ``tput80``
+     - ``date``
+     - 400 each
+     - records of 16, 32 and 80 bytes, one in eight with a match
+   * - ``backpressure``
+     - ``email``
+     - 200
+     - two 0-byte records first, then records of 0 to 256 bytes with many
+       short ones
+
+Testbenches
+-----------
+
+Both benches read a case's files at run time, program the tables through the
+port of their level, play the traffic, and check every result against the
+case. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints a line
+for each step. A run that measures a figure prints it as ``FIGURE name
+value``. Both benches take the clock period as ``+period_ns`` (1.25 ns by
+default) and the run as ``+test=name``.
+
+Partition bench
+~~~~~~~~~~~~~~~
+
+``tb/rxe_engine_tb.sv`` drives the feed and configuration ports of
+``rxe_engine`` as the top would. It keeps the two credits of every slot,
+fills the bytes past each transfer's count with noise, and checks every span
+report against ``spans.txt``: its buffer slot, length, match, error, template
+index and all 16 tags. It also checks that reports of one slot come in order,
+that a waiting report is held stable, that no report has ``span_match`` and
+``span_error`` both set, that every credit comes back, and that every
+configuration transfer gets exactly one ``cfg_rvalid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - design review
+   * - ``latency``
+     - case ``lengths`` one record at a time with ``span_ready`` high; every
+       table row read back from every lane; the staging row and the other
+       addresses (``0x0008``, ``0x4000``, ``0x4001``); the span latency, taken
+       as the time from the last feed transfer to ``span_valid`` less the four
+       cycles before the transition-table read, must be at most 8 cycles, and
+       15 more bytes must cost 30 cycles
+     - R9
+   * - ``patterns``
+     - the four pattern cases, spread over all slots, with ``span_ready``
+       random in two of them and 30% feed gaps in one
+     - 
+   * - ``lengths``
+     - cases ``lengths`` and ``malformed``
+     - R4, S2
+   * - ``parity``
+     - case ``parity`` with ``span_ready`` random
+     - 
+   * - ``stall``
+     - case ``backpressure`` with its first 24 records on one slot and
+       ``span_ready`` low for 200 to 800 cycles at a time, so that done copies
+       stay full behind 0-byte records
+     - S3
+   * - ``throughput``
+     - cases ``tput16``, ``tput32`` and ``tput80`` at full feed rate
+     - 
+   * - ``workload``
+     - case ``workload`` at full feed rate; prints ``FIGURE cycles``
+     - 
+
+The latency assertion of ``rxe_engine`` is active in every run.
+
+Top bench
+~~~~~~~~~
+
+``tb/rxe_top_tb.sv`` drives both record streams and the AXI4-Lite slave of
+``rxe_top``. It programs the tables through the register map, sends the
+case's beats with random gaps, takes the output with a random
+``rec_out_ready``, and compares every output beat with ``out.txt`` by row
+index, since records leave in completion order. It checks the counters
+against ``counters.txt`` after every case. A protocol monitor checks the
+valid and ready rules of both streams and of every AXI4-Lite channel, that no
+ready is 1 while its logic is in reset, and that nothing is unknown after
+reset. The top bench also takes ``+seed``, ``+cases`` (the folder of the
+cases) and ``+watchdog`` (core cycles before the run is stopped).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - design review
+   * - ``patterns``
+     - the four pattern cases, 10% input gaps, output ready 80%
+     - 
+   * - ``lengths``
+     - cases ``lengths`` and ``malformed``, 20% gaps, output ready 90%, with
+       the partitions' latency assertion active
+     - R4, S2, S6
+   * - ``parity``
+     - case ``parity`` at full rate
+     - 
+   * - ``workload``
+     - case ``workload`` at full rate; prints ``FIGURE bytes_per_cycle`` over
+       records 64 to 336, which sign-off holds to at least 15.5
+     - R2
+   * - ``tput16``, ``tput32``, ``tput80``
+     - the same for 16, 32 and 80 bytes, each held to its floor (12.0, 14.0
+       and 14.5 bytes per cycle) as the plan gives in section Throughput
+     - R1
+   * - ``backpressure``
+     - case ``backpressure``, 30% gaps and output ready 50%; 2,000 cycles of
+       ``rec_out_ready`` low, after which the input must have stopped; ``ENABLE``
+       cleared for 600 cycles under traffic, during which no first beat may be
+       taken
+     - R3
+   * - ``core_reset``
+     - ``rst_n`` while both streams are inside a record: both ports close
+       within four core cycles, records in flight are dropped, counter reads
+       and table commands get SLVERR during the reset, the first counter read
+       is served within 40 core cycles of the release, later records match
+       with the tables kept; then a table read and a table write cut by
+       ``rst_n`` end with SLVERR and leave ``TABLE_DATA`` and the tables usable
+     - R6, R7, R8, S1
+   * - ``axil_reset``
+     - ``axil_aresetn`` while a record arrives: registers return to their
+       reset values, the record is taken to its last beat, no new record
+       starts until ``ENABLE`` is set again; then a table write cut by the
+       reset, during which ``TABLE_BUSY`` stays 1 until the command ends and
+       the new row is whole in every lane
+     - R8, S4
+   * - ``registers``
+     - reset values, byte strobes, SLVERR on unmapped and read-only
+       addresses, read-back of every table in lanes 0, 5, 10 and 15, row
+       numbers above 63 on tables of 64 rows, refused commands (bad code,
+       ``ENABLE`` 1, records in the block), ``STATUS`` polled during a table
+       write, and a read and a write of one register in one cycle
+     - 
+
+Running the benches
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off builds each bench and runs every run that its design
+description lists. To run the benches of both levels, with the source checks
+and the mutant check, use::
+
+    make signoff-ci
+
+The reports go to ``build/signoff/ci-rxe_engine`` and
+``build/signoff/ci-rxe_top``. To run the benches of one level alone, use
+``signoff run signoff/rxe_top.toml --only bench`` (or the partition's file).
+
+Assertions
+----------
+
+The RTL holds these assertions. A run fails when one fires. Most are
+disabled while their reset is 1 or unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - assertion
+     - rule
+   * - ``rxe_buffer``
+     - ``bank_single_access``
+     - at most one access on each bank in a cycle
+   * - ``rxe_distributor``
+     - ``slot_returned_once``, ``skid_no_overflow``, ``slot_count_in_range``
+     - a buffer slot is freed once, the input skid buffer never overflows,
+       the free-slot count stays in range
+   * - ``rxe_feed``
+     - ``credit_in_range``, ``current_matches``, ``queue_no_overflow``
+     - no slot gets a third credit, the arriving record's slot is the one
+       the distributor names, the queue of waiting records never overflows
+   * - ``rxe_subst``, ``rxe_subst_setup``, ``rxe_subst_pack``
+     - ``read_banks_differ``, ``template_port_free``, ``credit_bound``,
+       ``span_queue_room``, ``record_take_valid``, ``slot_write_free``
+     - the two reads of a cycle use different banks, a table command never
+       meets a template read, the packer's credits and the span queue stay in
+       range
+   * - ``rxe_table_sequencer``
+     - two, unnamed
+     - configuration answers come only to a transfer that was sent, and the
+       command request is low when the core reset falls
+   * - ``rxe_lane``
+     - ``transfer_with_credit``
+     - the sender never fills a full input buffer
+   * - ``rxe_engine``
+     - ``span_latency``, ``span_latency_late``
+     - the report of an uncontended record is valid within 8 cycles of its
+       last transition-table read (see the interface specification, section
+       Spans)
+   * - ``rxe_engine``
+     - ``table_while_idle``, ``lanes_supported``
+     - table transfers come only while the partition is idle, and
+       ``LANES`` is 4 or 5
+
+Own checks
+----------
+
+The own checks cover what neither the benches nor the sign-off cover. Each
+prints its progress, ends with PASS or FAIL, and fails when an input is
+missing. Each was seen to fail on a planted fault in a small stand-in
+design before it was applied to this one. Their outputs go to
+``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - input
+     - run so far
+   * - ``check-scan``
+     - every chain of both levels shifts a pattern from ``scan_in`` to
+       ``scan_out`` in simulation, with the chain's length and inversion
+     - the final netlists
+     - not run on the design: there is no final netlist yet
+   * - ``check-xprop``
+     - no control output is unknown after each reset, in a four-state
+       simulation from unknown registers, for the RTL and the synthesized
+       netlist of both levels
+     - RTL and ``synth.v`` of both levels
+     - see below
+   * - ``check-slvt``
+     - SLVT is at most 35% of the instances of each level
+     - the final DEF, or the placed one before it exists
+     - pass on the first placement: 0.1% in the partition, 3.6% at the top
+   * - ``check-flat``
+     - the top with the four partitions' netlists and parasitics in place of
+       their timing views meets timing at SS and FF
+     - final netlists and parasitics of both levels
+     - not run on the design
+   * - ``check-rc``
+     - resistance and capacitance per unit length of each routing layer, from
+       the extracted parasitics against the kit's rules
+     - final DEF and parasitics of the partition
+     - not run on the design
+   * - ``check-correlation``
+     - the slack of the worst 200 endpoints at global route against the slack
+       of the extracted layout, within the global-route margin
+     - global-route database, final netlist and parasitics of the partition
+     - not run on the design
+   * - ``check-targets``
+     - the floorplan targets of both levels: utilization band, macro
+       orientations and halos, pin sides and layers, and the scan chains and
+       scan enable
+     - the final DEF, or the placed one before it exists
+     - pass on the first placement, with the partition at 55.1% against
+       53% to 57%
+
+``check-slvt`` and ``check-targets`` were run on the placed layouts of the
+first placement (``aa11a7f``). ``check-xprop`` was run on the working tree of
+the last landing, while the
+throughput work had open changes to the distributor and the substitution
+unit. The RTL of ``rxe_engine`` passed. The RTL of ``rxe_top`` passed the
+core-reset case, with no unknown control output in either case, but failed
+the AXI4-Lite-reset case because assertions of the distributor, the feed and
+the substitution unit fired in the first cycles, before ``rst_n`` had ever
+been asserted. The two netlist steps did not start, because the Makefile
+and the checks' include both use the name ``ENGINE_SYNTH`` (and
+``TOP_SYNTH``), and the Makefile's value is the synthesis folder, not the
+netlist. Both are open.
+
+``make check-placed-engine`` and ``make check-placed-top`` check the placed
+layout of each level for unconstrained endpoints, constraints that match
+nothing, macros outside the core or off their grid, and supply pins on no
+net. Both levels pass on the first placement.
+
+Sign-off
+--------
+
+The sign-off command judges the design against its configuration in
+``signoff/``. Its checks are not part of the project, and you only run them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it runs
+   * - ``make signoff-ci``
+     - the groups lock, design, bench and mutants of both levels
+   * - ``make early``
+     - lock, taps and constraints of both levels on their placed DEFs
+   * - ``make ci``
+     - ``signoff-ci``, synthesis, floorplan and placement of the partition,
+       its placed-design check and its equivalence with the RTL, placement of
+       the top, ``early`` and ``check-targets``; this is what continuous
+       integration runs
+   * - ``signoff run signoff/rxe_top.toml``
+     - every check of the top, routing, power, DRC and LVS included; the
+       partition's file likewise
+
+Results so far
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - result
+     - run
+   * - partition bench, all seven runs
+     - pass; span latency 6 cycles
+     - sign-off groups bench and mutants on ``47dc94b``; the latency from
+       run ``latency``
+   * - top bench
+     - 13.55 bytes per cycle on ``workload`` against 15.5; the throughput
+       runs miss their floors
+     - on the commit that added the top bench (``eb350f0``)
+   * - mutant check of the partition
+     - pass
+     - sign-off group mutants, on ``47dc94b``
+   * - equivalence of the placed partition with its RTL
+     - proved in 55 s, scan held off
+     - ``make equiv-engine``, on ``61f93b9``
+   * - placed-design check
+     - pass at both levels, after the supply and macro fixes
+     - ``make check-placed-engine check-placed-top``, on ``aa11a7f``
+   * - early sign-off
+     - lock, taps, constraints and constrained endpoints pass at both levels
+     - ``make early`` on the first placement (``aa11a7f``)
+   * - SLVT share and floorplan targets
+     - pass at both levels
+     - ``make check-slvt check-targets`` on the first placement
+       (``aa11a7f``)
+   * - four-state reset check
+     - see Own checks
+     - ``make check-xprop`` on the working tree of ``ed80e2f``
+
+Not yet run
+-----------
+
+These have not been run on the design, so nothing in this page or the plan
+speaks for them yet:
+
+* clock tree, routing, extraction and the final layout of either level;
+* the full sign-off of either level (timing at every corner, hold, power,
+  IR drop, DRC, LVS, antenna, coverage and the gate-level checks);
+* gate-level simulation of the benches on the synthesized and final
+  netlists;
+* flat timing of the top with the partitions in place (``check-flat``);
+* the unit R and C check (``check-rc``) and the slack correlation
+  (``check-correlation``);
+* the scan flush of the final netlists (``check-scan``).
+
+The mutant check of the top has no recorded result.
+
+The slack figures of the placement rest on the SRAMs' single timing view, so
+they are estimates until the SRAMs have a view per corner.
