@@ -153,3 +153,8 @@ early: $(ENGINE_DIR)/place/placed.def $(TOP_DIR)/place/placed.def ## constraints
 
 ci: signoff-ci place-engine check-placed-engine equiv-engine place-top early check-targets ## what continuous integration runs
 	@echo "ci: all steps passed"
+
+# Test cases from the reference model
+cases: ## regenerate tests/cases from the reference model
+	python3 model/gen_cases.py tests/cases
+.PHONY: cases

@@ -30,8 +30,8 @@ TOP_SPEF_SS ?= $(TOP_SIGNOFF)/parasitics/SS.spef
 TOP_SPEF_FF ?= $(TOP_SIGNOFF)/parasitics/FF.spef
 ENGINE_FINAL_DEF ?= $(firstword $(wildcard build/rxe_engine/final/final.def) build/rxe_engine/finish/final.def)
 TOP_FINAL_DEF ?= $(firstword $(wildcard build/rxe_top/final/final.def) build/rxe_top/finish/final.def)
-ENGINE_SYNTH ?= build/rxe_engine/synth/synth.v
-TOP_SYNTH ?= build/rxe_top/synth/synth.v
+ENGINE_SYNTH_NETLIST ?= build/rxe_engine/synth/synth.v
+TOP_SYNTH_NETLIST ?= build/rxe_top/synth/synth.v
 ENGINE_GROUTE_DB ?= build/rxe_engine/groute/groute.odb
 ENGINE_ABSTRACT_LEF ?= build/rxe_engine/abstract/rxe_engine.lef
 ENGINE_SDC ?= constraints/rxe_engine.func.sdc
@@ -80,11 +80,11 @@ check-xprop:
 	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --design design.json --extra $(SRAM_MODELS) sim/cells/*.v \
 	  --bench checks/xprop_top_tb.sv --case +reset=core --case +reset=axil --out $(CHECKS_OUT)/xprop/rxe_top_rtl,rxe_top RTL); \
 	echo "rxe_engine synthesized netlist"; \
-	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --netlist $(ENGINE_SYNTH) --gate-flags="$(SIM4_GATE_FLAGS)" \
+	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --netlist $(ENGINE_SYNTH_NETLIST) --gate-flags="$(SIM4_GATE_FLAGS)" \
 	  --cell-models $(CHECK_CELL_MODELS) --extra $(SRAM_MODELS) --bench checks/xprop_engine_tb.sv \
 	  --out $(CHECKS_OUT)/xprop/rxe_engine_synth,rxe_engine netlist); \
 	echo "rxe_top synthesized netlist"; \
-	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --netlist $(TOP_SYNTH) --netlist $(ENGINE_SYNTH) \
+	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --netlist $(TOP_SYNTH_NETLIST) --netlist $(ENGINE_SYNTH_NETLIST) \
 	  --gate-flags="$(SIM4_GATE_FLAGS)" --cell-models $(CHECK_CELL_MODELS) --extra $(SRAM_MODELS) \
 	  --bench checks/xprop_top_tb.sv --case +reset=core --case +reset=axil --out $(CHECKS_OUT)/xprop/rxe_top_synth,rxe_top netlist); \
 	$(call verdict,CHECK-XPROP)

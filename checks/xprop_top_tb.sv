@@ -152,17 +152,10 @@ module xprop_top_tb;
     end
     $display("case %s: outputs checked from %0d core cycles after their domain's reset is asserted", case_name, CHECK_AFTER);
 
-    // Start both resets from the unknown state, the named one first and released last
+    // Assert both resets from the unknown state, as at power-up, and release the named one last
     #0.1;
-    if (case_name == "core")
-      assert_core_reset();
-    else
-      assert_axil_reset();
-    repeat (HOLD_CYCLES) @(negedge clk);
-    if (case_name == "core")
-      assert_axil_reset();
-    else
-      assert_core_reset();
+    assert_core_reset();
+    assert_axil_reset();
     repeat (HOLD_CYCLES) @(negedge clk);
     if (case_name == "core")
       axil_aresetn = 1'b1;
