@@ -17,6 +17,7 @@ module rxe_distributor (
   output logic [7:0]   wr_row,
   output logic [127:0] wr_data,
   output logic [3:0]   wr_plan_mask,
+  output logic [3:0]   wr_claim_mask,
   output logic         new_valid,
   output logic [5:0]   new_buf,
   output logic [1:0]   new_bank,
@@ -34,6 +35,8 @@ module rxe_distributor (
   output logic         count_bad_keep,
   output logic         idle
 );
+
+  localparam int ClaimSlots = 8;
 
   typedef struct packed {
     logic [127:0] data;
@@ -255,6 +258,24 @@ module rxe_distributor (
   // as well, so that the feed can take the free banks without seeing the
   // beat's byte count.
   assign wr_plan_mask = (head_valid && (in_record || cand_valid)) ? 4'b0001 << next_bank : 4'b0000;
+
+  // Claim the bank of the write two cycles ahead while enough buffer slots
+  // are free, so that the substitution unit leaves it alone. A beat taken
+  // now moves the write to the bank after next_bank. The claim assumes that
+  // the beats keep coming, and a wrong guess only costs a cycle of either
+  // side, because the write still checks the substitution plan.
+  logic write_first;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_first <= 1'b0;
+    else
+      write_first <= unreserved_next >= 7'(ClaimSlots);
+  end
+
+  assign wr_claim_mask = (write_first && head_valid && (in_record || cand_valid))
+                       ? 4'b0001 << 2'(next_bank + 2'd1)
+                       : 4'b0000;
 
   // New record and progress of the arriving record
   always_ff @(posedge clk) begin

@@ -30,10 +30,10 @@ module rxe_feed (
   // Lane slot i is partition i[4:3], lane i[2:1], record slot i[0]
   localparam int SLOTS = 32;
 
-  // The queue never holds more than 33 records: it grows past one only
-  // while at most one lane slot is free, and the 64 buffer slots are shared
-  // between the queue and the busy lane slots.
-  localparam int QUEUE_DEPTH = 33;
+  // The queue never holds more than 32 records. It can only grow while no
+  // lane slot is free, and then the 32 busy lane slots and the queue share
+  // the 64 buffer slots.
+  localparam int QUEUE_DEPTH = 32;
 
   function automatic logic [SLOTS-1:0] prefix_or(input logic [SLOTS-1:0] value);
     logic [SLOTS-1:0] result;
@@ -43,19 +43,15 @@ module rxe_feed (
     return result;
   endfunction
 
-  function automatic logic [5:0] queue_step(input logic [5:0] index);
-    return (index == 6'(QUEUE_DEPTH - 1)) ? 6'd0 : index + 6'd1;
-  endfunction
-
   // Records waiting for a lane slot, oldest at the head
   logic [5:0] queue_buf         [QUEUE_DEPTH];
   logic [1:0] queue_bank        [QUEUE_DEPTH];
   logic [4:0] queue_words       [QUEUE_DEPTH];
   logic       queue_final       [QUEUE_DEPTH];
   logic [4:0] queue_last_count  [QUEUE_DEPTH];
-  logic [5:0] queue_head;
-  logic [5:0] queue_tail;
-  logic [5:0] queue_newest;
+  logic [4:0] queue_head;
+  logic [4:0] queue_tail;
+  logic [4:0] queue_newest;
   logic [5:0] queue_count;
   logic       queue_current;
 
@@ -242,16 +238,16 @@ module rxe_feed (
   // Queue
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_head    <= 6'd0;
-      queue_tail    <= 6'd0;
-      queue_newest  <= 6'd0;
+      queue_head    <= 5'd0;
+      queue_tail    <= 5'd0;
+      queue_newest  <= 5'd0;
       queue_count   <= 6'd0;
       queue_current <= 1'b0;
     end else begin
       if (assign_valid)
-        queue_head <= queue_step(queue_head);
+        queue_head <= queue_head + 5'd1;
       if (new_valid) begin
-        queue_tail   <= queue_step(queue_tail);
+        queue_tail   <= queue_tail + 5'd1;
         queue_newest <= queue_tail;
       end
       queue_count <= queue_count + 6'(new_valid) - 6'(assign_valid);

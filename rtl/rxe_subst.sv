@@ -21,6 +21,7 @@ module rxe_subst (
   output logic [1:0]   sub_bank1,
   output logic [7:0]   sub_row1,
   output logic [3:0]   sub_plan_mask,
+  input  logic [3:0]   wr_claim_mask,
   input  logic [511:0] bank_rdata,
   output logic         free_valid,
   output logic [5:0]   free_buf,
@@ -150,6 +151,8 @@ module rxe_subst (
   logic [4:0] a_end;
   logic [3:0] b_offset;
   logic [4:0] b_end;
+  logic       needs_read_a;
+  logic       needs_read_b;
   logic       read_a;
   logic       read_b;
   logic [1:0] bank_a;
@@ -165,8 +168,9 @@ module rxe_subst (
   assign same_word = ends_a && !seg0_pool && !seg1_pool && (cur_word == seg1_first);
   assign clash = ends_a && !seg0_pool && !seg1_pool && (cur_word[1:0] == seg1_first[1:0]) && !same_word;
   assign b_exists = !empty_record && (!ends_a || (cur_count > 4'd1));
-  assign take_a = cur_valid && (credit != '0);
-  assign take_b = take_a && (credit > (SlotBits+1)'(1)) && b_exists && !clash;
+  // Leave the bank claimed by the input write alone
+  assign take_a = cur_valid && (credit != '0) && !(needs_read_a && wr_claim_mask[bank_a]);
+  assign take_b = take_a && (credit > (SlotBits+1)'(1)) && b_exists && !clash && !(needs_read_b && wr_claim_mask[bank_b]);
   assign shift_two = take_a && ends_a && take_b && seg1_single;
   assign shift_one = take_a && !empty_record && ((ends_a && !(take_b && seg1_single)) || (!ends_a && take_b && ends_next));
   assign done = take_a && (empty_record || (shift_one && (cur_count == 4'd1)) || (shift_two && (cur_count == 4'd2)));
@@ -179,8 +183,10 @@ module rxe_subst (
   assign b_offset = ends_a ? seg1_byte_first : 4'd0;
   assign b_end = ends_a ? (seg1_single ? seg1_byte_end : 5'd16) : (ends_next ? seg0_byte_end : 5'd16);
 
-  assign read_a = take_a && !empty_record && !seg0_pool;
-  assign read_b = take_b && !b_pool && !same_word;
+  assign needs_read_a = !empty_record && !seg0_pool;
+  assign needs_read_b = !b_pool && !same_word;
+  assign read_a = take_a && needs_read_a;
+  assign read_b = take_b && needs_read_b;
   assign bank_a = cur_word[1:0] + cur_bank;
   assign bank_b = b_word[1:0] + cur_bank;
 

@@ -74,6 +74,7 @@ module rxe_top (
   logic [7:0]   wr_row;
   logic [127:0] wr_data;
   logic [3:0]   wr_plan_mask;
+  logic [3:0]   wr_claim_mask;
   logic         fd_en;
   logic [1:0]   fd_bank;
   logic [7:0]   fd_row;
@@ -190,6 +191,7 @@ module rxe_top (
     .wr_row          (wr_row),
     .wr_data         (wr_data),
     .wr_plan_mask    (wr_plan_mask),
+    .wr_claim_mask   (wr_claim_mask),
     .new_valid       (new_valid),
     .new_buf         (new_buf),
     .new_bank        (new_bank),
@@ -407,6 +409,7 @@ module rxe_top (
     .sub_bank1     (sub_bank1),
     .sub_row1      (sub_row1),
     .sub_plan_mask (sub_plan_mask),
+    .wr_claim_mask (wr_claim_mask),
     .bank_rdata    (bank_rdata),
     .free_valid    (free_valid),
     .free_buf      (free_buf),
