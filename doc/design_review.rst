@@ -6,7 +6,8 @@ began, by reviewers who had no part in it and saw only the requirements and
 the plan. Each finding below comes with the case that fails, and each fix is
 now part of the plan and the interface specification. A second review of the
 plan added findings S1 to S6. The last column names the test or run that covers
-each finding. A row marked open has no such test or run yet.
+each finding. A row marked open has no such test or run yet. Rows T1 and T2 come from the
+first throughput runs, which changed the plan again.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +97,9 @@ each finding. A row marked open has no such test or run yet.
      - A core sized from synthesized area reached 58 to 62% after hold buffers
        and growth to routing, against 56%.
      - serious
-     - The core is sized for routed area, about 190 by 112 um.
-     - open: utilization of the first routed partition
+     - The core is sized for routed area, 200.2 by 112.05 um from the first
+       synthesis (the plan, section Floorplan derivation).
+     - open: utilization of the first routed partition (placed: 55.1%)
    * - R11
      - With the fixup at the east end, about 1,500 wires crossed the east
        transition table, 90% of the tracks there.
@@ -152,3 +154,19 @@ each finding. A row marked open has no such test or run yet.
        or the last beat, so the last byte always travels with the last flag.
      - top bench run ``lengths`` (a pause before an empty last beat), with the
        partition's latency assertion active
+   * - T1
+     - The substitution reads rotate through the banks like the input writes
+       and phase-locked with them, so the write lost its bank again and again.
+       Each lost write was a lost input cycle, and the workload reached 13.55
+       bytes per cycle.
+     - serious
+     - The write claims its next bank ahead of the substitution reads while
+       at least 8 buffer slots are free (the plan, section Buffer).
+     - top bench run ``workload`` (16.00), ``tput32`` and ``tput80``
+   * - T2
+     - The substitution unit takes its two chunks a cycle from one record
+       only, so a matched 16-byte record with a seven-chunk template costs
+       four cycles, and records of 16 bytes reach 11.65 bytes per cycle.
+     - serious
+     - open: take the second chunk of a cycle from the next record
+     - top bench run ``tput16`` (floor 12.0), listed as a miss

@@ -573,7 +573,8 @@ Requests that meet
    * - ``axil_aresetn`` against a table command under way
      - the command ends in the core domain and its response is discarded
    * - input write and substitution read on one bank
-     - the substitution read wins, and ``rec_in_ready`` is low for one cycle
+     - the write wins while at least 8 buffer slots are free, otherwise the
+       substitution read wins and ``rec_in_ready`` can be low for one cycle
    * - input write or substitution read against a feed read on one bank
      - the feed read waits; the order is otherwise free
    * - two tag operations on one tag

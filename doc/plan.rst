@@ -143,6 +143,23 @@ accesses ever meet at a bank:
 3. The feed registers one read for the next cycle on a bank that neither
    leaves free.
 
+Writes go to the banks in strict rotation, because each record starts on the
+bank after the previous record's last word, so while beats arrive in every
+cycle the write two cycles ahead always lands on the bank after the next one.
+The distributor publishes that bank as a claim (``wr_claim_mask``) while at
+least 8 buffer slots are free and a beat waits, and the substitution unit
+keeps its reads off the claimed bank. It can afford to, because it reads up
+to two words a cycle and needs one. Below 8 free slots the claim is dropped,
+so the substitution unit, which frees the slots, wins again. A wrong claim
+costs one cycle on one side and never a conflict, because rule 2 still guards
+every write.
+
+The claim was added after the first throughput runs. Without it the rotating
+substitution reads phase-locked with the rotating writes, every lost write was
+a lost input cycle that the input, the feed bus and the lanes, which have
+equal capacity, could never make up, and the workload reached only 13.55
+bytes per cycle (16.00 with the claim, top bench run ``workload``).
+
 At full rate the write, the feed and the substitution each take one access in
 four bank-cycles on average, three in four in all, for every record length,
 because the start bank rotates. A feed read is registered only for a word that
