@@ -34,3 +34,10 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 
 [power]
 workload = "test=workload"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
