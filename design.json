@@ -8,6 +8,7 @@
     "rtl/rxe_sram_64x256.sv",
     "rtl/rxe_tag_file.sv",
     "rtl/rxe_lane.sv",
+    "rtl/rxe_lane_pair.sv",
     "rtl/rxe_fixup.sv",
     "rtl/rxe_engine.sv",
     "rtl/rxe_distributor.sv",

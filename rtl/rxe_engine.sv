@@ -77,6 +77,8 @@ module rxe_engine #(
   logic [SLOTS-1:0]     done_take;
   logic [SLOTS-1:0]     done_last_read;
   logic [1:0]           pair_select;
+  logic [PAIRS-1:0]     pair_load;
+  logic                 row_out;
   logic [PAIRS*144-1:0] pair_tags;
   logic [PAIRS*9-1:0]   pair_length;
   logic [PAIRS-1:0]     pair_error;
@@ -97,7 +99,7 @@ module rxe_engine #(
   logic [1:0]           table_step;
   logic                 table_read;
   logic                 table_rules;
-  logic [LANE_BITS-1:0] table_lane;
+  logic [LANE_BITS-2:0] table_pair;
   logic [255:0]         rules_rdata;
 
   // Capture the inputs
@@ -304,24 +306,31 @@ module rxe_engine #(
     end
   end
 
-  // Put the selected done copy of each lane pair on the pair's bus
+  // Put the selected done copy of each lane pair, or a returning table row, on the pair's bus
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     localparam int EVEN = 2 * p;
     localparam int ODD  = (2 * p + 1 < LANES) ? 2 * p + 1 : 2 * p;
 
-    always_comb begin
-      if (pair_select[1] && ODD != EVEN) begin
-        pair_tags[144*p +: 144] = lane_done_tags[ODD][144*pair_select[0] +: 144];
-        pair_length[9*p +: 9]   = lane_done_length[ODD][9*pair_select[0] +: 9];
-        pair_error[p]           = lane_done_error[ODD][pair_select[0]];
-        pair_buf[6*p +: 6]      = lane_done_buf[ODD][6*pair_select[0] +: 6];
-      end else begin
-        pair_tags[144*p +: 144] = lane_done_tags[EVEN][144*pair_select[0] +: 144];
-        pair_length[9*p +: 9]   = lane_done_length[EVEN][9*pair_select[0] +: 9];
-        pair_error[p]           = lane_done_error[EVEN][pair_select[0]];
-        pair_buf[6*p +: 6]      = lane_done_buf[EVEN][6*pair_select[0] +: 6];
-      end
-    end
+    rxe_lane_pair u_pair (
+      .clk         (clk),
+      .load        (pair_load[p]),
+      .select      ({pair_select[1] && ODD != EVEN, pair_select[0]}),
+      .row_out     (row_out),
+      .even_tags   (lane_done_tags[EVEN]),
+      .even_length (lane_done_length[EVEN]),
+      .even_error  (lane_done_error[EVEN]),
+      .even_buf    (lane_done_buf[EVEN]),
+      .even_row    (lane_tbl_rdata[EVEN]),
+      .odd_tags    (lane_done_tags[ODD]),
+      .odd_length  (lane_done_length[ODD]),
+      .odd_error   (lane_done_error[ODD]),
+      .odd_buf     (lane_done_buf[ODD]),
+      .odd_row     (ODD != EVEN ? lane_tbl_rdata[ODD] : '0),
+      .bus_tags    (pair_tags[144*p +: 144]),
+      .bus_length  (pair_length[9*p +: 9]),
+      .bus_error   (pair_error[p]),
+      .bus_buf     (pair_buf[6*p +: 6])
+    );
   end
 
   // Fixup arbitration, seen by the latency assertion
@@ -337,6 +346,7 @@ module rxe_engine #(
     .done_valid    (done_valid),
     .done_state    (done_state),
     .pair_select   (pair_select),
+    .pair_load     (pair_load),
     .pair_tags     (pair_tags),
     .pair_length   (pair_length),
     .pair_error    (pair_error),
@@ -391,9 +401,12 @@ module rxe_engine #(
     if (table_command) begin
       table_read  <= !cfg_write_q;
       table_rules <= cfg_table_index[1];
-      table_lane  <= cfg_lane[LANE_BITS-1:0];
+      table_pair  <= cfg_lane[LANE_BITS-1:1];
     end
   end
+
+  // Take a lane's row from its pair's bus
+  assign row_out = table_step[1] && table_read && !table_rules;
 
   // Update the staging row
   always_ff @(posedge clk) begin
@@ -403,8 +416,8 @@ module rxe_engine #(
           staging[32*w +: 32] <= cfg_wdata_q;
     end else if (table_step[1] && table_read && table_rules)
       staging <= rules_rdata;
-    else if (table_step[1] && table_read)
-      staging <= {128'd0, lane_tbl_rdata[table_lane]};
+    else if (row_out)
+      staging <= {128'd0, pair_tags[144*table_pair +: 128]};
   end
 
   // Answer every transfer once, a table command when its row is done

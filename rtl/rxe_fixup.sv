@@ -8,6 +8,7 @@ module rxe_fixup #(
   input  logic [2*LANES-1:0]               done_valid,
   input  logic [12*LANES-1:0]              done_state,
   output logic [1:0]                       pair_select,
+  output logic [(LANES+1)/2-1:0]           pair_load,
   input  logic [((LANES+1)/2)*144-1:0]     pair_tags,
   input  logic [((LANES+1)/2)*9-1:0]       pair_length,
   input  logic [(LANES+1)/2-1:0]           pair_error,
@@ -34,6 +35,7 @@ module rxe_fixup #(
   localparam int SLOTS     = 2 * LANES;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int PAIR_BITS = SLOT_BITS - 2;
+  localparam int PAIRS     = (LANES + 1) / 2;
 
   localparam logic [8:0] UNSET = 9'd511;
 
@@ -58,7 +60,7 @@ module rxe_fixup #(
   logic                 s1_free;
   logic                 s2_valid;
   logic [SLOTS-1:0]     s2_grant;
-  logic [SLOT_BITS-1:0] s2_slot;
+  logic [PAIR_BITS-1:0] s2_pair;
   logic [5:0]           s2_state;
   logic                 s2_go;
   logic                 s2_hold;
@@ -153,7 +155,7 @@ module rxe_fixup #(
       s1_state <= grant_state;
     end
     if (s1_go) begin
-      s2_slot  <= s1_slot;
+      s2_pair  <= s1_slot[SLOT_BITS-1:2];
       s2_state <= s1_state;
     end
   end
@@ -195,9 +197,16 @@ module rxe_fixup #(
 
   assign rules_rdata = row;
 
+  // Load the next record's done copy into its pair's bus register as it enters the apply stage
+  assign pair_select = s1_slot[1:0];
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++)
+      pair_load[p] = s1_go && s1_slot[SLOT_BITS-1:2] == PAIR_BITS'(p);
+  end
+
   // Take the applied record's done copy from its pair bus
-  assign pair_select = s2_slot[1:0];
-  assign pair        = s2_slot[SLOT_BITS-1:2];
+  assign pair        = s2_pair;
   assign bus_tags    = pair_tags[144*pair +: 144];
   assign bus_length  = pair_length[9*pair +: 9];
   assign bus_error   = pair_error[pair];

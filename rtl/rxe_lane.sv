@@ -123,6 +123,7 @@ module rxe_lane (
   logic [1:0]   tbl_select_q;
   logic [7:0]   tbl_row_q;
   logic         tbl_read_class;
+  logic         tbl_row_out;
   logic         tbl_class_out;
   logic         class_ce;
   logic         class_we;
@@ -406,10 +407,13 @@ module rxe_lane (
 
   // Register table accesses and return the row two cycles after the request
   always_ff @(posedge clk) begin
-    if (rst)
-      tbl_active <= 1'b0;
-    else
-      tbl_active <= tbl_en;
+    if (rst) begin
+      tbl_active  <= 1'b0;
+      tbl_row_out <= 1'b0;
+    end else begin
+      tbl_active  <= tbl_en;
+      tbl_row_out <= tbl_active && !tbl_write_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -422,7 +426,15 @@ module rxe_lane (
     tbl_class_out <= tbl_select_q == 2'd0;
   end
 
-  assign tbl_rdata = tbl_class_out ? {107'd0, class_rdata} : trans_rdata;
+  // Drive the row only in its own cycle, so that a pair can OR its lanes' rows
+  always_comb begin
+    if (!tbl_row_out)
+      tbl_rdata = '0;
+    else if (tbl_class_out)
+      tbl_rdata = {107'd0, class_rdata};
+    else
+      tbl_rdata = trans_rdata;
+  end
 
   // Check that the sender respects the credits
   transfer_with_credit : assert property (
