@@ -62,28 +62,121 @@ if {[llength [macros_of fakeram7_64x256]] != 1} {
   error "expected one fakeram7_64x256 for the rules"
 }
 
-# Share the free width between the lane channels and the fixup by their logic
-set lane_area 0.0
-set other_area 0.0
+# Give every cell the lane pair that its connections lead to. Synthesis names
+# only the registers after their module, so the logic between them goes to the
+# side that most of its neighbours are on, each net weighted by one over its fanout.
+set max_degree 32
+set owner [dict create]
+set neighbours [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^g_pair\\?\[(\d+)\\?\]\.} $name -> pair]} {
+    dict set owner $name $pair
+  } elseif {[regexp {^u_lane(\d+)\.} $name -> lane]} {
+    dict set owner $name [expr {$lane / 2}]
+  } elseif {![string match _* $name]} {
+    dict set owner $name shared
+  } else {
+    dict set neighbours $name {}
+  }
+}
+dict set owner PORT shared
+
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    lappend names PORT
+  }
+  set degree [llength $names]
+  if {$degree < 2 || $degree > $max_degree} {
+    continue
+  }
+  set weight [expr {1.0 / ($degree - 1)}]
+  foreach name $names {
+    if {![dict exists $neighbours $name]} {
+      continue
+    }
+    foreach other $names {
+      if {$other ne $name} {
+        dict lappend neighbours $name $other $weight
+      }
+    }
+  }
+}
+
+# Label the open cells in waves out from the registers, a tie going to neither pair
+set pending [dict keys $neighbours]
+set waves 0
+while {[llength $pending] > 0} {
+  set labels {}
+  set rest {}
+  foreach name $pending {
+    set votes [dict create]
+    foreach {other weight} [dict get $neighbours $name] {
+      if {[dict exists $owner $other]} {
+        set side [dict get $owner $other]
+        if {![dict exists $votes $side]} {
+          dict set votes $side 0.0
+        }
+        dict set votes $side [expr {[dict get $votes $side] + $weight}]
+      }
+    }
+    if {[dict size $votes] == 0} {
+      lappend rest $name
+      continue
+    }
+    set ranked [lsort -stride 2 -index 1 -real -decreasing $votes]
+    set side [lindex $ranked 0]
+    if {[llength $ranked] > 2 && [lindex $ranked 1] == [lindex $ranked 3]} {
+      set side shared
+    }
+    lappend labels $name $side
+  }
+  if {[llength $labels] == 0} {
+    break
+  }
+  dict for {name side} $labels {
+    dict set owner $name $side
+  }
+  set pending $rest
+  incr waves
+}
+foreach name $pending {
+  dict set owner $name shared
+}
+
+# Sum the cell area, with scan, of each pair and of the rest
+set side_area [dict create 0 0.0 1 0.0 shared 0.0]
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[string match *lane* [$inst getName]]} {
-    set lane_area [expr {$lane_area + $area}]
-  } else {
-    set other_area [expr {$other_area + $area}]
-  }
+  set side [dict get $owner [$inst getName]]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]] + [scan_growth $master]}]
+  dict set side_area $side [expr {[dict get $side_area $side] + $area}]
 }
+puts [format "cells by side after %d waves: lanes 0 and 1 %.0f um2, lanes 2 and 3 %.0f um2, fixup and ports %.0f um2" \
+  $waves [dict get $side_area 0] [dict get $side_area 1] [dict get $side_area shared]]
+
+# Share the free width between the lane channels and the fixup for equal cell
+# density, the rules SRAM and the halos beside each table taken off first
 set trans_width [macro_width [dict get $trans 0]]
 set rules_width [macro_width $rules]
 set rules_height [macro_height $rules]
 set free_width [expr {$core_ux - $core_lx - 4 * $trans_width - $port_channel}]
-set ratio [expr {$lane_area / 2.0 / max($other_area, 1.0)}]
-set middle [expr {($free_width + 2 * $ratio * $rules_width * $rules_height / $core_height) / (1 + 2 * $ratio)}]
-set middle [expr {max($middle, $rules_width + 4 * $macro_halo + 4.0)}]
+set open_width [expr {$free_width - 6 * $macro_halo}]
+set lane_area [expr {max([dict get $side_area 0], [dict get $side_area 1])}]
+set other_area [expr {max([dict get $side_area shared], 1.0)}]
+set rules_share [expr {($rules_width + 2 * $macro_halo) * ($rules_height + $macro_halo) / $core_height}]
+set channel [expr {($open_width - $rules_share) / (2.0 + $other_area / $lane_area) + 2 * $macro_halo}]
+set middle [expr {max($free_width - 2 * $channel, $rules_width + 4 * $macro_halo + $beside_rules)}]
 set channel [expr {($free_width - $middle) / 2.0}]
 puts [format "columns: lane channels %.1f um, fixup %.1f um, port channel %.1f um" $channel $middle $port_channel]
 
@@ -106,7 +199,7 @@ foreach lane {0 1 2 3} {
   }
 }
 
-# Keep each lane pair's named cells between its two tables, since the ports and the fixup would pull them east
+# Keep each lane pair's cells between its two tables, since the ports and the fixup would pull them east
 set core_box [[block] getCoreArea]
 foreach pair {0 1} {
   set west_box [[dict get $trans [expr {2 * $pair}]] getBBox]
@@ -117,10 +210,7 @@ foreach pair {0 1} {
   set group [odb::dbGroup_create $region lanes$pair]
   set members 0
   foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] isBlock] || ![regexp {lane\\?\[?(\d+)} [$inst getName] -> lane]} {
-      continue
-    }
-    if {$lane / 2 == $pair} {
+    if {![[$inst getMaster] isBlock] && [dict get $owner [$inst getName]] eq $pair} {
       $group addInst $inst
       incr members
     }

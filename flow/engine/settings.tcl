@@ -11,6 +11,8 @@ set core_height 112.05
 set core_space 0.54
 set port_channel 8.0
 set macro_halo 2.0
+# Width of cells beside the rules SRAM, where its 520 pins fan out to the fixup
+set beside_rules 16.0
 
 # Allowances on the synthesized cell area for the routed layout
 set cell_growth 0.12
@@ -42,7 +44,7 @@ set macro_rules {
 set tap_distance 25
 
 # Placement
-set placement_density 0.65
+set placement_density 0.55
 set port_buffer BUFx4_ASAP7_75t_L
 
 proc place_level_pins {} {
