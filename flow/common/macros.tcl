@@ -48,9 +48,10 @@ proc place_fixed {inst x y orient} {
   set yl [$core yMin]
   set x_dbu [expr {$xl + round(([dbu $x] - $xl) / double($site_width)) * $site_width}]
   set y_dbu [expr {$yl + int(floor(([dbu $y] - $yl) / double($row_height))) * $row_height}]
-  $inst setOrient $orient
-  $inst setLocation $x_dbu $y_dbu
+  # Let the placer move the macro onto the track grid, so that the router reaches every pin
+  place_macro -macro_name [$inst getName] -location [list [microns $x_dbu] [microns $y_dbu]] -orientation $orient
   $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x_dbu y_dbu
   puts [format "placed %-40s %-16s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $orient [microns $x_dbu] [microns $y_dbu]]
 }
 

@@ -155,6 +155,14 @@ def main():
         lines.append(f"set kit_libs({corner}) [concat $kit_cell_libs({corner}) $kit_macro_libs]")
     lines.append(f"set kit_rc_tcl {absolute(rc_tcl)}")
     lines.append(f"set kit_tracks_tcl {absolute(tracks_tcl)}")
+
+    # Point at the extraction rules, the layer map and the cells' layouts in place
+    lines.append(f"set kit_rcx_rules {os.path.join(platform, 'rcx_patterns.rules')}")
+    lines.append(f"set kit_layer_map {os.path.join(platform, 'KLayout', 'asap7.lyt')}")
+    cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{CELL_LEFS[vt]}_220121a.gds") for vt in THRESHOLDS]
+    lines.append("set kit_cell_gds [list " + " ".join(cell_gds) + "]")
+    # The SRAMs have no layout in the platform, so they stay black boxes in the GDS
+    lines.append("set kit_macro_gds {}")
     write_if_changed(os.path.join(out, "kit.tcl"), "\n".join(lines) + "\n")
     print(f"kit: {sum(map(len, cell_libs.values())) + len(macro_libs)} Liberty files, "
           f"{len(cell_lefs) + len(macro_lefs) + 1} LEF files in {out}")
