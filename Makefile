@@ -146,12 +146,14 @@ signoff-ci: ## sign-off of the sources at both levels
 	signoff run signoff/rxe_engine.toml --only $(CI_SIGNOFF) -j $(THREADS) --out build/signoff/ci-rxe_engine
 	signoff run signoff/rxe_top.toml --only $(CI_SIGNOFF) -j $(THREADS) --out build/signoff/ci-rxe_top
 
-# Early sign-off of the partition on its placed DEF and of the top on its placed DEF
-early: $(ENGINE_DIR)/place/placed.def $(TOP_DIR)/place/placed.def ## constraints and taps of both levels before routing
+# Early sign-off of the partition on its placed DEF and of the top on its
+# synthesized netlist, since the top is placed only on the routed partition
+early: $(ENGINE_DIR)/place/placed.def $(TOP_NETLIST) ## constraints and taps of both levels before routing
 	signoff run signoff/rxe_engine.toml --early $(ENGINE_DIR)/place/placed.def -j $(THREADS) --out build/signoff/early-rxe_engine
-	signoff run signoff/rxe_top.toml --early $(TOP_DIR)/place/placed.def -j $(THREADS) --out build/signoff/early-rxe_top
+	signoff run signoff/rxe_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out build/signoff/early-rxe_top
 
-ci: signoff-ci place-engine check-placed-engine equiv-engine place-top early check-targets ## what continuous integration runs
+ci: signoff-ci place-engine check-placed-engine equiv-engine early ## what continuous integration runs
+	$(MAKE) check-targets CHECK_TARGET_LEVELS=rxe_engine
 	@echo "ci: all steps passed"
 
 # Test cases from the reference model

@@ -33,7 +33,7 @@ TOP_FINAL_DEF ?= $(firstword $(wildcard build/rxe_top/final/final.def) build/rxe
 ENGINE_SYNTH_NETLIST ?= build/rxe_engine/synth/synth.v
 TOP_SYNTH_NETLIST ?= build/rxe_top/synth/synth.v
 ENGINE_GROUTE_DB ?= build/rxe_engine/groute/groute.odb
-ENGINE_ABSTRACT_LEF ?= build/rxe_engine/abstract/rxe_engine.lef
+ENGINE_ABSTRACT_LEF ?= build/rxe_engine/$(ENGINE_VIEW_SOURCE)/rxe_engine.lef
 ENGINE_SDC ?= constraints/rxe_engine.func.sdc
 TOP_SDC ?= constraints/rxe_top.func.sdc
 
@@ -44,6 +44,7 @@ TOP_CHECK_DEF ?= $(firstword $(wildcard $(TOP_FINAL_DEF)) build/rxe_top/place/pl
 SCAN_ENGINE_NETLIST ?= $(ENGINE_FINAL_V)
 SCAN_TOP_NETLIST ?= $(TOP_FINAL_V)
 SLVT_LIMIT_PCT ?= 35
+CHECK_TARGET_LEVELS ?= rxe_engine rxe_top
 GROUTE_MARGIN_VARIABLE ?= setup_margin_grt
 CORRELATION_PATHS ?= 200
 CORRELATION_LEVEL ?= rxe_engine
@@ -136,7 +137,7 @@ check-correlation:
 # The floorplan and scan targets, by the flow's own floorplan check
 check-targets:
 	@mkdir -p $(CHECKS_OUT)/targets; failed=""; \
-	for level in rxe_engine rxe_top; do \
+	for level in $(CHECK_TARGET_LEVELS); do \
 	  if [ $$level = rxe_engine ]; then def=$(ENGINE_CHECK_DEF); settings=flow/engine/settings.tcl; lefs=""; \
 	  else def=$(TOP_CHECK_DEF); settings=flow/top/settings.tcl; lefs=$(ENGINE_ABSTRACT_LEF); fi; \
 	  echo "$$level: $$def"; \

@@ -12,13 +12,16 @@ PNR_COMMON := flow/common/setup.tcl flow/common/macros.tcl flow/common/scan.tcl 
   flow/common/report.tcl flow/cells.tcl flow/margins.tcl $(KIT_TCL)
 ENGINE_SETTINGS := flow/engine/settings.tcl
 TOP_SETTINGS := flow/top/settings.tcl
-ENGINE_LEF := $(ENGINE_DIR)/abstract/rxe_engine.lef
-ENGINE_LIBS := $(foreach corner,$(CORNERS),$(ENGINE_DIR)/abstract/rxe_engine_$(corner).lib)
+# The top is placed on the routed partition's views; ENGINE_VIEW_SOURCE=abstract
+# places it early on the placed partition's abstract instead
+ENGINE_VIEW_SOURCE ?= views
+ENGINE_LEF := $(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine.lef
+ENGINE_LIBS := $(foreach corner,$(CORNERS),$(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine_$(corner).lib)
 
 PNR_ENV = KIT_TCL=$(abspath $(KIT_TCL)) PNR_THREADS=$(PNR_THREADS)
 ENGINE_ENV = $(PNR_ENV) SETTINGS=$(ENGINE_SETTINGS) SDC_FILE=constraints/rxe_engine.func.sdc
 TOP_ENV = $(PNR_ENV) SETTINGS=$(TOP_SETTINGS) SDC_FILE=constraints/rxe_top.func.sdc \
-  BLOCK_LEFS=$(ENGINE_LEF) BLOCK_LIBS=$(ENGINE_DIR)/abstract/rxe_engine_SS.lib
+  BLOCK_LEFS=$(ENGINE_LEF) BLOCK_LIBS=$(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine_SS.lib
 
 .PHONY: floorplan-engine place-engine abstract-engine floorplan-top place-top pictures check-floorplan pnr-force
 
@@ -53,7 +56,7 @@ $(ENGINE_DIR)/scan/scan.odb: $(ENGINE_DIR)/scan/inputs.sha256
 	$(call run_stage,flow/common/scan_stage.tcl,$(ENGINE_DIR)/scan/scan.log,\
 	  $(ENGINE_ENV) INPUT=$(ENGINE_DIR)/floorplan/floorplan.odb OUT=$(ENGINE_DIR)/scan)
 
-$(ENGINE_DIR)/place/inputs.sha256: $(ENGINE_DIR)/scan/scan.odb flow/common/place_stage.tcl pnr-force
+$(ENGINE_DIR)/place/inputs.sha256: $(ENGINE_DIR)/scan/scan.odb flow/common/place_stage.tcl $(ENGINE_SETTINGS) pnr-force
 	$(content_stamp)
 
 $(ENGINE_DIR)/place/placed.odb: $(ENGINE_DIR)/place/inputs.sha256
@@ -64,7 +67,7 @@ $(ENGINE_DIR)/abstract/inputs.sha256: $(ENGINE_DIR)/place/placed.odb flow/engine
     flow/engine/timing_model.tcl pnr-force
 	$(content_stamp)
 
-$(ENGINE_LEF): $(ENGINE_DIR)/abstract/inputs.sha256
+$(ENGINE_DIR)/abstract/rxe_engine.lef: $(ENGINE_DIR)/abstract/inputs.sha256
 	$(call run_stage,flow/engine/abstract_lef.tcl,$(ENGINE_DIR)/abstract/lef.log,\
 	  $(ENGINE_ENV) INPUT=$(ENGINE_DIR)/place/placed.odb OUT=$(ENGINE_DIR)/abstract)
 
@@ -75,14 +78,14 @@ $(ENGINE_DIR)/abstract/rxe_engine_%.lib: $(ENGINE_DIR)/abstract/inputs.sha256
 
 floorplan-engine: $(ENGINE_DIR)/scan/scan.odb
 place-engine: $(ENGINE_DIR)/place/placed.odb
-abstract-engine: $(ENGINE_LEF) $(ENGINE_LIBS)
+abstract-engine: $(ENGINE_DIR)/abstract/rxe_engine.lef $(foreach corner,$(CORNERS),$(ENGINE_DIR)/abstract/rxe_engine_$(corner).lib)
 
 # Top
 $(TOP_DIR)/floorplan/inputs.sha256: $(TOP_DIR)/synth/synth.v constraints/rxe_top.func.sdc $(ENGINE_LEF) \
     flow/top/floorplan.tcl $(TOP_SETTINGS) $(PNR_COMMON) pnr-force
 	$(content_stamp)
 
-$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha256 $(ENGINE_DIR)/abstract/rxe_engine_SS.lib
+$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha256 $(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine_SS.lib
 	$(call run_stage,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan/floorplan.log,\
 	  $(TOP_ENV) NETLIST=$(TOP_DIR)/synth/synth.v OUT=$(TOP_DIR)/floorplan)
 
@@ -93,7 +96,7 @@ $(TOP_DIR)/scan/scan.odb: $(TOP_DIR)/scan/inputs.sha256
 	$(call run_stage,flow/common/scan_stage.tcl,$(TOP_DIR)/scan/scan.log,\
 	  $(TOP_ENV) INPUT=$(TOP_DIR)/floorplan/floorplan.odb OUT=$(TOP_DIR)/scan)
 
-$(TOP_DIR)/place/inputs.sha256: $(TOP_DIR)/scan/scan.odb $(ENGINE_DIR)/abstract/rxe_engine_SS.lib \
+$(TOP_DIR)/place/inputs.sha256: $(TOP_DIR)/scan/scan.odb $(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine_SS.lib $(TOP_SETTINGS) \
     flow/common/place_stage.tcl pnr-force
 	$(content_stamp)
 

@@ -29,9 +29,9 @@ model = ["sim/macros/fakeram7_64x21.v"]
 
 [[macro]]
 name = "rxe_engine"
-lef = "build/rxe_engine/abstract/rxe_engine.lef"
+lef = "build/rxe_engine/views/rxe_engine.lef"
 gds = "build/rxe_engine/final/final.gds"
-lib = { slow = "build/rxe_engine/abstract/rxe_engine_SS.lib", typical = "build/rxe_engine/abstract/rxe_engine_TT.lib", fast = "build/rxe_engine/abstract/rxe_engine_FF.lib" }
+lib = { slow = "build/rxe_engine/views/rxe_engine_SS.lib", typical = "build/rxe_engine/views/rxe_engine_TT.lib", fast = "build/rxe_engine/views/rxe_engine_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
