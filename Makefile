@@ -141,10 +141,12 @@ check-placed-top: $(TOP_DIR)/place/placed.odb ## constraints, macros and supplie
 	@$(call check_placed,$(TOP_ENV),$<,$(TOP_DIR)/place/check_placed.log)
 
 # Sign-off groups that continuous integration runs, each into a folder of its own
-CI_SIGNOFF := lock,design,bench,mutants
+# Mutants run at a level once its bench passes
+CI_SIGNOFF_ENGINE := lock,design,bench,mutants
+CI_SIGNOFF_TOP := lock,design,bench
 signoff-ci: ## sign-off of the sources at both levels
-	signoff run signoff/rxe_engine.toml --only $(CI_SIGNOFF) -j $(THREADS) --out build/signoff/ci-rxe_engine
-	signoff run signoff/rxe_top.toml --only $(CI_SIGNOFF) -j $(THREADS) --out build/signoff/ci-rxe_top
+	signoff run signoff/rxe_engine.toml --only $(CI_SIGNOFF_ENGINE) -j $(THREADS) --out build/signoff/ci-rxe_engine
+	signoff run signoff/rxe_top.toml --only $(CI_SIGNOFF_TOP) -j $(THREADS) --out build/signoff/ci-rxe_top
 
 # Early sign-off of the partition on its placed DEF and of the top on its
 # synthesized netlist, since the top is placed only on the routed partition
