@@ -2,6 +2,7 @@
 
 module rxe_distributor (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         port_rst,
   input  logic         enable,
@@ -66,14 +67,13 @@ module rxe_distributor (
     end
   end
 
+  // Capture every cycle, because the beat is used only with in_valid
   always_ff @(posedge clk) begin
-    if (rec_in_ready) begin
-      in_data  <= rec_in_data;
-      in_keep  <= rec_in_keep;
-      in_last  <= rec_in_last;
-      in_row   <= rec_in_row;
-      in_first <= port_first;
-    end
+    in_data  <= rec_in_data;
+    in_keep  <= rec_in_keep;
+    in_last  <= rec_in_last;
+    in_row   <= rec_in_row;
+    in_first <= port_first;
   end
 
   // Count the bytes of the captured beat
@@ -247,11 +247,9 @@ module rxe_distributor (
   end
 
   always_ff @(posedge clk) begin
-    if (take && head_writes) begin
-      wr_bank <= next_bank;
-      wr_row  <= {write_buf, length[7:6]};
-      wr_data <= head.data;
-    end
+    wr_bank <= next_bank;
+    wr_row  <= {write_buf, length[7:6]};
+    wr_data <= head.data;
   end
 
   // A beat that waits for a slot or for its bank holds the bank in the plan
@@ -302,15 +300,49 @@ module rxe_distributor (
     end
   end
 
-  // Row index and start bank of every buffer slot
+  // Row index and start bank of every buffer slot. The write is registered
+  // and lands a cycle after the allocation, long before the slot's record is
+  // reported, so that each entry's clock gate sees an enable straight from
+  // registers. The gate stands in for the hold multiplexer of every bit.
+  logic        info_write;
+  logic [5:0]  info_write_buf;
+  logic [15:0] info_write_row;
+  logic [1:0]  info_write_bank;
   logic [15:0] slot_row  [64];
   logic [1:0]  slot_bank [64];
 
   always_ff @(posedge clk) begin
-    if (alloc) begin
-      slot_row[cand_buf]  <= head.row;
-      slot_bank[cand_buf] <= next_bank;
+    if (rst)
+      info_write <= 1'b0;
+    else
+      info_write <= alloc;
+  end
+
+  always_ff @(posedge clk) begin
+    info_write_buf  <= cand_buf;
+    info_write_row  <= head.row;
+    info_write_bank <= next_bank;
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : gen_info
+    logic        entry_clk;
+    logic [15:0] stored_row;
+    logic [1:0]  stored_bank;
+
+    rxe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (info_write && info_write_buf == 6'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_row  <= info_write_row;
+      stored_bank <= info_write_bank;
     end
+
+    assign slot_row[i]  = stored_row;
+    assign slot_bank[i] = stored_bank;
   end
 
   assign info_row  = slot_row[info_buf];

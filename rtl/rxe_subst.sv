@@ -2,6 +2,7 @@
 
 module rxe_subst (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         port_rst,
   input  logic [3:0]   span_valid,
@@ -48,16 +49,19 @@ module rxe_subst (
   localparam int Slots = 1 << SlotBits;
   localparam int PosBits = SlotBits + 4;
 
-  // Template store
+  // Template store, read by the setup for the items and by the scheduler for
+  // the literal pool, the scheduler first
   logic         setup_tpl_read;
   logic [5:0]   setup_tpl_row;
+  logic         pool_read;
+  logic [5:0]   cur_template;
   logic [87:0]  tpl_items;
 
   rxe_sram_64x256 u_template (
     .clk   (clk),
-    .ce    (tpl_en || setup_tpl_read),
+    .ce    (tpl_en || setup_tpl_read || pool_read),
     .we    (tpl_en && tpl_write),
-    .addr  (tpl_en ? tpl_row : setup_tpl_row),
+    .addr  (tpl_en ? tpl_row : (pool_read ? cur_template : setup_tpl_row)),
     .wdata (tpl_wdata),
     .rdata (tpl_rdata)
   );
@@ -70,7 +74,7 @@ module rxe_subst (
   // Record setup
   logic         rec_valid;
   logic         rec_take;
-  logic [337:0] rec_data;
+  logic [215:0] rec_data;
   logic         setup_busy;
 
   rxe_subst_setup u_setup (
@@ -89,7 +93,8 @@ module rxe_subst (
     .info_bank     (info_bank),
     .tpl_read      (setup_tpl_read),
     .tpl_read_row  (setup_tpl_row),
-    .tpl_pool      (tpl_rdata[127:0]),
+    .tpl_taken     (pool_read),
+    .tpl_taken_row (cur_template),
     .tpl_items     (tpl_items),
     .rec_take      (rec_take),
     .rec_valid     (rec_valid),
@@ -107,7 +112,6 @@ module rxe_subst (
   logic [15:0]       cur_row;
   logic              cur_match;
   logic              cur_error;
-  logic [127:0]      cur_pool;
   logic [SlotBits:0] credit;
   logic [1:0]        refund;
   logic              slot_free;
@@ -186,6 +190,7 @@ module rxe_subst (
   assign needs_read_a = !empty_record && !seg0_pool;
   assign needs_read_b = !b_pool && !same_word;
   assign read_a = take_a && needs_read_a;
+  assign pool_read = cur_valid && !empty_record && (seg0_pool || b_pool);
   assign read_b = take_b && needs_read_b;
   assign bank_a = cur_word[1:0] + cur_bank;
   assign bank_b = b_word[1:0] + cur_bank;
@@ -232,7 +237,7 @@ module rxe_subst (
       cur_row <= rec_data[207:192];
       cur_match <= rec_data[208];
       cur_error <= rec_data[209];
-      cur_pool <= rec_data[337:210];
+      cur_template <= rec_data[215:210];
     end else begin
       cur_segments <= segments_next;
       cur_count <= count_next;
@@ -267,7 +272,6 @@ module rxe_subst (
   logic [15:0]  plan_row;
   logic         plan_match;
   logic         plan_error;
-  logic [127:0] plan_literal;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -297,7 +301,6 @@ module rxe_subst (
     plan_row <= cur_row;
     plan_match <= cur_match;
     plan_error <= cur_error;
-    plan_literal <= cur_pool;
   end
 
   // Place the chunks in the output slots
@@ -415,7 +418,7 @@ module rxe_subst (
     issue_row <= plan_row;
     issue_match <= plan_match;
     issue_error <= plan_error;
-    issue_literal <= plan_literal;
+    issue_literal <= tpl_rdata[127:0];
   end
 
   // Byte lanes of each chunk in its first and second slot
@@ -551,6 +554,7 @@ module rxe_subst (
     .SlotBits (SlotBits)
   ) u_pack (
     .clk             (clk),
+    .test_enable     (test_enable),
     .rst             (rst),
     .port_rst        (port_rst),
     .chunk_valid     (chunk_valid),
@@ -595,7 +599,7 @@ module rxe_subst (
   always_ff @(posedge clk) begin
     if (!rst) begin
       read_banks_differ: assert (!(read_a && read_b && (bank_a == bank_b)));
-      template_port_free: assert (!(tpl_en && setup_tpl_read));
+      template_port_free: assert (!(tpl_en && (setup_tpl_read || pool_read)));
       credit_bound: assert (credit <= (SlotBits+1)'(Slots));
     end
   end

@@ -4,6 +4,7 @@ module rxe_subst_pack #(
   parameter int SlotBits = 3
 ) (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  rst,
   input  logic                  port_rst,
   input  logic [1:0]            chunk_valid,
@@ -48,15 +49,42 @@ module rxe_subst_pack #(
   logic [SlotBits-1:0] head;
   logic              load;
 
-  // Write the chunk bytes and finish the slots they fill
+  // Sort the chunk bytes by the parity of the slot they go to. The two chunks
+  // cover at most 32 consecutive bytes, so a lane carries at most one byte
+  // for an even slot and one for an odd slot, and each slot has one source.
+  logic [127:0] even_data;
+  logic [127:0] odd_data;
+  logic [15:0]  even_a;
+  logic [15:0]  odd_a;
+
+  assign even_a = chunk_slot[0] ? chunk_high[15:0] : chunk_low[15:0];
+  assign odd_a = chunk_slot[0] ? chunk_low[15:0] : chunk_high[15:0];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      even_data[8*j +: 8] = even_a[j] ? chunk_data[8*j +: 8] : chunk_data[128+8*j +: 8];
+      odd_data[8*j +: 8] = odd_a[j] ? chunk_data[8*j +: 8] : chunk_data[128+8*j +: 8];
+    end
+  end
+
+  // Write the chunk bytes and finish the slots they fill. Each byte of a slot
+  // and the flags of a slot sit behind a clock gate, which stands in for the
+  // hold multiplexer of every bit.
   for (genvar i = 0; i < Slots; i++) begin : g_slot
-    logic [1:0]  hit_low;
-    logic [1:0]  hit_high;
-    logic [1:0]  finish;
-    logic [15:0] write_a;
-    logic [15:0] write_b;
-    logic [4:0]  keep;
-    logic        last;
+    logic [1:0]   hit_low;
+    logic [1:0]   hit_high;
+    logic [1:0]   finish;
+    logic [15:0]  write;
+    logic [15:0]  byte_clk;
+    logic         finish_clk;
+    logic [127:0] source;
+    logic [4:0]   keep;
+    logic         last;
+    logic [4:0]   stored_keep;
+    logic         stored_last;
+    logic [15:0]  stored_row;
+    logic         stored_match;
+    logic         stored_error;
 
     for (genvar c = 0; c < 2; c++) begin : g_chunk
       logic [SlotBits-1:0] slot;
@@ -67,9 +95,12 @@ module rxe_subst_pack #(
       assign finish[c] = (hit_low[c] && chunk_fill_low[c]) || (hit_high[c] && chunk_fill_high[c]);
     end
 
-    assign write_a = ({16{hit_low[0]}} & chunk_low[15:0]) | ({16{hit_high[0]}} & chunk_high[15:0]);
-    assign write_b = ({16{hit_low[1]}} & chunk_low[31:16]) | ({16{hit_high[1]}} & chunk_high[31:16]);
+    assign write = ({16{hit_low[0]}} & chunk_low[15:0])
+                 | ({16{hit_high[0]}} & chunk_high[15:0])
+                 | ({16{hit_low[1]}} & chunk_low[31:16])
+                 | ({16{hit_high[1]}} & chunk_high[31:16]);
     assign slot_finish[i] = |finish;
+    assign source = (i % 2 == 0) ? even_data : odd_data;
 
     always_comb begin
       keep = 5'd16;
@@ -92,22 +123,43 @@ module rxe_subst_pack #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int j = 0; j < 16; j++) begin
-        if (write_a[j]) begin
-          slot_data[i][8*j +: 8] <= chunk_data[8*j +: 8];
-        end else if (write_b[j]) begin
-          slot_data[i][8*j +: 8] <= chunk_data[128+8*j +: 8];
-        end
+    for (genvar j = 0; j < 16; j++) begin : g_byte
+      logic [7:0] stored;
+
+      rxe_clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (write[j]),
+        .test_enable (test_enable),
+        .gated_clk   (byte_clk[j])
+      );
+
+      always_ff @(posedge byte_clk[j]) begin
+        stored <= source[8*j +: 8];
       end
-      if (slot_finish[i]) begin
-        slot_keep[i] <= keep;
-        slot_last[i] <= last;
-        slot_row[i] <= chunk_row;
-        slot_match[i] <= chunk_match;
-        slot_error[i] <= chunk_error;
-      end
+
+      assign slot_data[i][8*j +: 8] = stored;
     end
+
+    rxe_clock_gate u_finish_gate (
+      .clk         (clk),
+      .enable      (slot_finish[i]),
+      .test_enable (test_enable),
+      .gated_clk   (finish_clk)
+    );
+
+    always_ff @(posedge finish_clk) begin
+      stored_keep <= keep;
+      stored_last <= last;
+      stored_row <= chunk_row;
+      stored_match <= chunk_match;
+      stored_error <= chunk_error;
+    end
+
+    assign slot_keep[i] = stored_keep;
+    assign slot_last[i] = stored_last;
+    assign slot_row[i] = stored_row;
+    assign slot_match[i] = stored_match;
+    assign slot_error[i] = stored_error;
   end
 
   // Hand the oldest finished slot to the output register

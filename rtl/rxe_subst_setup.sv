@@ -16,11 +16,12 @@ module rxe_subst_setup (
   input  logic [1:0]   info_bank,
   output logic         tpl_read,
   output logic [5:0]   tpl_read_row,
-  input  logic [127:0] tpl_pool,
+  input  logic         tpl_taken,
+  input  logic [5:0]   tpl_taken_row,
   input  logic [87:0]  tpl_items,
   input  logic         rec_take,
   output logic         rec_valid,
-  output logic [337:0] rec_data,
+  output logic [215:0] rec_data,
   output logic         busy
 );
 
@@ -30,10 +31,11 @@ module rxe_subst_setup (
   // Segment: {pool, word_first[3:0], word_last[3:0], byte_first[3:0], byte_end[4:0]}
   localparam int SegBits = 18;
 
-  // Record: {pool, error, match, row, bank, buf, count, segments}
-  localparam int RecBits = 338;
+  // Record: {template, error, match, row, bank, buf, count, segments}
+  localparam int RecBits = 216;
 
   logic                 go;
+  logic                 items_missing;
   logic                 pop;
   logic                 n0_valid;
   logic                 n1_valid;
@@ -60,7 +62,7 @@ module rxe_subst_setup (
   end
 
   assign span_accept = |(span_valid & span_ready);
-  assign go = !n1_valid;
+  assign go = !n1_valid && !items_missing;
   assign pop = queue_valid[0] && go;
 
   // Update the report queue
@@ -234,6 +236,16 @@ module rxe_subst_setup (
   assign tpl_read = go ? (s1_valid && s1_match) : (s2_valid && s2_match);
   assign tpl_read_row = go ? s1_template : s2_template;
 
+  // Hold stage 2 for a cycle when the scheduler took the template port for
+  // another row, because its items then did not arrive
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      items_missing <= 1'b0;
+    end else begin
+      items_missing <= tpl_read && tpl_taken && (tpl_taken_row != tpl_read_row);
+    end
+  end
+
   // Expand the items up to the first end item
   logic [7:0]         item_filled;
   logic [SegBits-1:0] item_segment [8];
@@ -271,7 +283,7 @@ module rxe_subst_setup (
   logic [1:0]         s3_bank;
   logic               s3_match;
   logic               s3_error;
-  logic [127:0]       s3_pool;
+  logic [5:0]         s3_template;
   logic [9:0]         s3_filled;
   logic [SegBits-1:0] s3_segment [10];
 
@@ -290,7 +302,7 @@ module rxe_subst_setup (
       s3_bank <= s2_bank;
       s3_match <= s2_match;
       s3_error <= s2_error;
-      s3_pool <= tpl_pool;
+      s3_template <= s2_template;
       s3_filled <= {s2_tail_filled, item_filled, s2_head_filled};
       s3_segment[0] <= s2_head_segment;
       s3_segment[9] <= s2_tail_segment;
@@ -332,7 +344,7 @@ module rxe_subst_setup (
   logic [RecBits-1:0] s3_record;
 
   assign push = go && s3_valid;
-  assign s3_record = {s3_pool, s3_error, s3_match, s3_row, s3_bank, s3_buf, packed_count, packed_segments};
+  assign s3_record = {s3_template, s3_error, s3_match, s3_row, s3_bank, s3_buf, packed_count, packed_segments};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -62,6 +62,11 @@ module rxe_top (
   logic       axil_reset_clean;
   logic       axil_reset;
 
+  // Test enable of the clock gates of the top
+  logic test_enable;
+
+  assign test_enable = scan_en || test_mode;
+
   // Buffer access
   logic [3:0]   sub_plan_mask;
   logic [1:0]   sub_en;
@@ -176,6 +181,7 @@ module rxe_top (
   // Input stream and buffer writes
   rxe_distributor u_distributor (
     .clk             (clk),
+    .test_enable     (test_enable),
     .rst             (core_reset),
     .port_rst        (core_reset_clean),
     .enable          (enable),
@@ -390,6 +396,7 @@ module rxe_top (
   // Substitution and output stream
   rxe_subst u_subst (
     .clk           (clk),
+    .test_enable   (test_enable),
     .rst           (core_reset),
     .port_rst      (core_reset_clean),
     .span_valid    (span_valid),
