@@ -173,7 +173,10 @@ buffer slot from a free list at a record's first beat, writes each
 byte-carrying beat, and applies the malformed-input rules. It keeps a table
 of 64 entries of row index and start bank, read by the substitution unit in
 the same cycle, and tells the feed of each new record (slot and start bank)
-and of the progress of the record that is arriving.
+and of the progress of the record that is arriving. Each table entry loads
+through a clock gate of its own, one cycle after the slot is allocated, which
+is long before the substitution unit reads it. The input and write registers
+load in every cycle, since they are only read together with their valid bits.
 
 The input port has an input register followed by a two-entry skid buffer.
 ``rec_in_ready`` is computed from registers only. It assumes the worst case
@@ -332,6 +335,19 @@ packer merges the chunks into full 16-byte beats for the output skid buffer.
 The rotators and the packer are separate pipeline stages. Records follow each
 other with no idle cycle. The buffer slot is freed when the last read of its
 record has been issued, and the row index and start bank are read before that.
+
+A record carries only its 6-bit template row through the pipeline. The
+scheduler reads the template row itself in a cycle in which its current record
+has a literal chunk to take, and the literal bytes join the chunk in the plan
+stage. The scheduler has first claim on the template port. When its read
+displaces a setup read of another row, the setup holds for a cycle and reads
+again, and a read of the same row serves both. This replaced seven 128-bit
+register copies of the literal pool.
+
+The packer's 16 beat slots load through clock gates, one for each slot byte
+and one for each slot's flags, instead of through hold multiplexers, because
+the kit has no flop with an enable. The two chunks of a cycle cover at most 32
+consecutive output bytes, so every slot byte has a single source.
 
 Configuration
 ~~~~~~~~~~~~~
