@@ -162,3 +162,17 @@ ci: signoff-ci place-engine check-placed-engine equiv-engine early ## what conti
 cases: ## regenerate tests/cases from the reference model
 	python3 model/gen_cases.py tests/cases
 .PHONY: cases
+
+# Whole sign-off: both levels from the sources to GDS, the sign-off command on
+# each, then the own checks; every step runs and the target fails if any did
+SIGNOFF_THREADS ?= 8
+signoff: ## both levels to GDS, full sign-off and the own checks
+	@failed=""; \
+	$(MAKE) eco-engine views-engine || failed="$$failed partition-flow"; \
+	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-rxe_engine"; \
+	$(MAKE) eco-top || failed="$$failed top-flow"; \
+	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-rxe_top"; \
+	$(MAKE) checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+.PHONY: signoff
