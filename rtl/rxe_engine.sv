@@ -79,6 +79,7 @@ module rxe_engine #(
   logic [1:0]           pair_select;
   logic [PAIRS-1:0]     pair_load;
   logic                 row_out;
+  logic                 row_next;
   logic [PAIRS*144-1:0] pair_tags;
   logic [PAIRS*9-1:0]   pair_length;
   logic [PAIRS-1:0]     pair_error;
@@ -315,7 +316,7 @@ module rxe_engine #(
       .clk         (clk),
       .load        (pair_load[p]),
       .select      ({pair_select[1] && ODD != EVEN, pair_select[0]}),
-      .row_out     (row_out),
+      .row_next    (row_next),
       .even_tags   (lane_done_tags[EVEN]),
       .even_length (lane_done_length[EVEN]),
       .even_error  (lane_done_error[EVEN]),
@@ -407,6 +408,10 @@ module rxe_engine #(
 
   // Take a lane's row from its pair's bus
   assign row_out = table_step[1] && table_read && !table_rules;
+
+  // Decode the same select a cycle ahead for the pairs' own registers
+  assign row_next = !rst && table_step[0]
+                 && (table_command ? !cfg_write_q && !cfg_table_index[1] : table_read && !table_rules);
 
   // Update the staging row
   always_ff @(posedge clk) begin

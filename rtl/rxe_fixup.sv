@@ -49,7 +49,6 @@ module rxe_fixup #(
   logic [SLOTS-1:0]     grant;
   logic                 grant_valid;
   logic [SLOT_BITS-1:0] grant_slot;
-  logic [5:0]           grant_state;
 
   // Rules read stage and apply stage
   logic                 s1_valid;
@@ -105,14 +104,10 @@ module rxe_fixup #(
   end
 
   always_comb begin
-    grant_slot  = '0;
-    grant_state = '0;
-    for (int k = 0; k < SLOTS; k++) begin
+    grant_slot = '0;
+    for (int k = 0; k < SLOTS; k++)
       if (grant[k])
         grant_slot = grant_slot | SLOT_BITS'(k);
-      if (grant[k])
-        grant_state = grant_state | done_state[6*k +: 6];
-    end
   end
 
   assign s2_hold     = s2_valid && skid_valid;
@@ -149,11 +144,18 @@ module rxe_fixup #(
     end
   end
 
+  // Select the final state in the rules read stage, from the done copy that holds it until taken.
+  // Selecting it with the grant would put the lanes' state wires behind the arbiter.
+  always_comb begin
+    s1_state = '0;
+    for (int k = 0; k < SLOTS; k++)
+      if (s1_grant[k])
+        s1_state = s1_state | done_state[6*k +: 6];
+  end
+
   always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      s1_slot  <= grant_slot;
-      s1_state <= grant_state;
-    end
+    if (grant_valid)
+      s1_slot <= grant_slot;
     if (s1_go) begin
       s2_pair  <= s1_slot[SLOT_BITS-1:2];
       s2_state <= s1_state;

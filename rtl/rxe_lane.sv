@@ -103,7 +103,8 @@ module rxe_lane (
   logic [1:0]   n_entry_select;
   logic         n_error;
   logic [127:0] trans_rdata;
-  logic [31:0]  n_entry;
+  logic [25:0]  n_entry;
+  logic [3:0]   n_entry_parity;
   logic [5:0]   n_next_state;
 
   // Stage A
@@ -319,7 +320,13 @@ module rxe_lane (
   end
 
   // Select the entry and close the state loop
-  assign n_entry = trans_rdata[32*n_entry_select +: 32];
+  assign n_entry = trans_rdata[32*n_entry_select +: 26];
+
+  // Check each entry's parity at the table output, ahead of the select
+  always_comb begin
+    for (int e = 0; e < 4; e++)
+      n_entry_parity[e] = ^trans_rdata[32*e +: 32];
+  end
 
   always_comb begin
     if (!n_marker)
@@ -350,7 +357,7 @@ module rxe_lane (
     a_position <= n_position;
     a_ops      <= n_marker ? 20'd0 : n_entry[25:6];
     a_state    <= n_next_state;
-    a_error    <= n_error || (!n_marker && ^n_entry);
+    a_error    <= n_error || (!n_marker && n_entry_parity[n_entry_select]);
   end
 
   // Apply the tag operations

@@ -4,7 +4,7 @@ module rxe_lane_pair (
   input  logic         clk,
   input  logic         load,
   input  logic [1:0]   select,
-  input  logic         row_out,
+  input  logic         row_next,
   input  logic [287:0] even_tags,
   input  logic [17:0]  even_length,
   input  logic [1:0]   even_error,
@@ -25,6 +25,7 @@ module rxe_lane_pair (
   logic [8:0]   length_q;
   logic         error_q;
   logic [5:0]   buf_q;
+  logic         row_out;
 
   // Take the selected done copy as its record enters the fixup's apply stage
   always_ff @(posedge clk) begin
@@ -41,6 +42,11 @@ module rxe_lane_pair (
         buf_q    <= select[0] ? even_buf[11:6] : even_buf[5:0];
       end
     end
+  end
+
+  // Register the row select beside this pair's bus, since it fans out to every bus bit
+  always_ff @(posedge clk) begin
+    row_out <= row_next;
   end
 
   // Lend the bus to a returning table row, which only the read lane drives
