@@ -10,7 +10,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Route the guides again if the database holds none
 if {![grt::have_routes]} {
-  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  set_route_adjustments
   global_route
 }
 

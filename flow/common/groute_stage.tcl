@@ -23,12 +23,14 @@ proc route_and_map {congestion_file} {
   set columns [expr {int(ceil([microns [$die dx]] / $tile))}]
   set rows [expr {int(ceil([microns [$die dy]] / $tile))}]
   set overflow_edges 0
+  set ::worst_overflow 0
   set worst [dict create]
   if {[file exists $congestion_file]} {
     set report [open $congestion_file]
     while {[gets $report line] >= 0} {
       if {[regexp {congestion:(\d+)} $line -> overflow]} {
         incr overflow_edges
+        set ::worst_overflow [expr {max($::worst_overflow, $overflow)}]
       } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\)} $line -> x y]} {
         set key [expr {int($x / $tile)}],[expr {int($y / $tile)}]
         if {![dict exists $worst $key] || [dict get $worst $key] < $overflow} {
@@ -58,8 +60,8 @@ proc route_and_map {congestion_file} {
   return $overflow_edges
 }
 
-# Keep a quarter of each layer for the detailed router
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# Leave room for the detailed router
+set_route_adjustments
 
 # Route, and stop before any repair where the routes overflow far, since repair only adds to them
 set overflow_edges [route_and_map $congestion_file]
@@ -78,6 +80,13 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_grt
 repair_hold
+
+# Repair the scan enable nets last, whose slews the case analysis of the
+# function mode hides, so that the buffers change no timed path
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
 detailed_placement
 global_route -end_incremental
 connect_supplies
@@ -93,14 +102,18 @@ report_limits groute
 report_utilization groute
 report_vt_share groute
 
-# Go on to detailed routing only with no overflow and setup and hold nearly met
+# Go on to detailed routing only with setup and hold nearly met, and with no
+# overflow beyond the settings' allowance of edges over by one track
 set setup_floor -25.0
 set hold_floor -5.0
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
+set allowance [expr {[info exists one_track_edges_allowed] ? $one_track_edges_allowed : 0}]
 set causes {}
-if {$overflow_edges > 0} {
-  lappend causes "$overflow_edges gcell edges over capacity"
+if {$overflow_edges > $allowance || ($overflow_edges > 0 && $::worst_overflow > 1)} {
+  lappend causes "$overflow_edges gcell edges over capacity, up to $::worst_overflow tracks"
+} elseif {$overflow_edges > 0} {
+  puts "groute: $overflow_edges gcell edges over by one track, within the allowance of $allowance"
 }
 if {$setup_wns < $setup_floor} {
   lappend causes [format "setup WNS %.1f ps below %.1f" $setup_wns $setup_floor]

@@ -42,6 +42,17 @@ proc report_limits {stage} {
   return [expr {$slew + $capacitance + $fanout}]
 }
 
+# Set the share of each layer kept back for the detailed router, a quarter unless the settings give route_adjustments
+proc set_route_adjustments {} {
+  set adjustments [list M2-$::top_layer 0.25]
+  if {[info exists ::route_adjustments]} {
+    set adjustments $::route_adjustments
+  }
+  foreach {layers share} $adjustments {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
+
 # Return the SRAM clock pins, which the tree builder would put on a macro tree of their own
 proc sram_clock_pins {} {
   set pins {}

@@ -47,6 +47,16 @@ set tap_distance 25
 set placement_density 0.55
 set port_buffer BUFx4_ASAP7_75t_L
 
+# Routing
+# M5 and M6 carry no cell pins and are the only layers over the SRAMs, so the
+# detailed router needs little room there. Keeping a quarter of them back left
+# the wires across the transition tables and past the rules SRAM's corners one
+# or two tracks short.
+set route_adjustments {M2-M4 0.25 M5-M6 0.10}
+# Edges over by one track may stay after global route, because the detailed
+# router clears them where M6 meets the SRAMs' pin edges
+set one_track_edges_allowed 20
+
 proc place_level_pins {} {
   place_pins -hor_layers $::pin_hor_layers -ver_layers $::pin_ver_layers \
     -exclude left:* -exclude top:* -exclude bottom:*
