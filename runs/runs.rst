@@ -54,3 +54,37 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 
      - 486.6 x 236.5 um core, 52,852 cells
      - first placement
+   * - first global route
+     - rxe_engine
+     - aa11a7f
+     - global route (rejected)
+     - -428.9 before repair
+     - -43,735
+     - -15.3
+     - over 115,000 edges
+     - 
+     - 200.2 x 112.0 um, 56.1%
+     - partition congestion
+   * - pair registers and traced channels
+     - rxe_engine
+     - 1635d05
+     - global route (rejected)
+     - -104.6 before repair
+     - 
+     - +6.9
+     - 1,182 edges
+     - 
+     - 204.5 x 112.05 um, 55.0%
+     - partition congestion
+   * - first routed partition
+     - rxe_engine
+     - f6f832a
+     - GDS, sign-off FAIL (ir, clocks, record)
+     - +59.9 (sign-off +62.1)
+     - 0
+     - +5.7 (sign-off +4.0)
+     - 11 one-track edges, cleared
+     - 0
+     - 205.0 x 112.0 um, 55.8%, 40,819 cells
+     - partition congestion
+
