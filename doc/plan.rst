@@ -277,15 +277,21 @@ Fixup
 ~~~~~
 
 Each lane pair (lanes 0 and 1, lanes 2 and 3) multiplexes the done copies of
-its four slots onto one bus, selected by the fixup. The final states of all
+its four slots onto one bus in ``rxe_lane_pair``, which holds the selected
+copy in a register of its own. The register keeps the multiplexer inside the
+pair's channel, so only one bus for each pair crosses a transition table. The
+pair loads it when the record enters the fixup's apply stage, with the slot
+that the fixup selects. Table rows read from a lane come back on the same bus,
+because table transfers come only while the partition is idle, and a lane
+drives its table read data only in its row cycle. The final states of all
 eight slots reach the fixup directly. ``rxe_fixup`` sits between the pairs.
 Each cycle it grants one waiting done copy, the lowest slot above the last
 grant or else the lowest, and skips slots already in its pipeline. Its first
-stage reads ``u_rules`` at the granted final state. Its apply stage selects
-the slot's pair bus, applies the 16 tag rules through 16-way selects straight
-from the bus, and registers the span report at the partition port. The fixup
-keeps no copy of the tags, so it takes a slot's done copy only when the
-report leaves the apply stage.
+stage selects the granted slot's final state from the registered grant and
+reads ``u_rules`` there. Its apply stage applies the 16 tag rules through
+16-way selects straight from the pair bus and registers the span report at
+the partition port. The fixup keeps no copy of the tags, so it takes a slot's
+done copy only when the report leaves the apply stage.
 
 .. list-table::
    :header-rows: 1
@@ -866,7 +872,17 @@ reached 55.1%.
 
 The outline is to be fixed from the routed area at RTL freeze, which has not
 happened yet. Until then it follows the synthesized netlist, and the top
-follows the partition's outline.
+follows the partition's outline. The netlist of commit ``f6f832a``, with the
+pair registers of ``rxe_lane_pair``, gives a core of 205.0 by 112.0 um. Its
+routed layout holds 40,819 cells at 55.8% utilization, with SS setup +59.9 ps
+and FF hold +5.7 ps after extraction in the flow (the run record on partition
+congestion).
+
+The lane channels are sized by the cell area that each lane pair really
+holds. Synthesis names only registers after their module, so the floorplan
+stage assigns every cell to a pair by its connections and sizes the two lane
+channels (36.2 um each) and the fixup region (57.2 um, with room beside the
+rules SRAM's pin edge) from the traced areas. Placement density is 0.55.
 
 Partition arrangement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -919,7 +935,11 @@ Power
 -----
 
 The partition grid has M1 and M2 rails, M5 straps (0.12 um on a 5.4-um pitch)
-and M6 straps (0.288 um on a 5.4-um pitch), with its supply pins on M6. The
+and M6 straps (0.288 um on a 10.8-um pitch), with its supply pins on M6. The
+M6 pitch is twice the M5 pitch because M6 is the only horizontal layer over
+the transition tables, where the buses between the lane pairs and the fixup
+cross. The static drop that sign-off measured with this grid is above the
+partition's 1.0% share (see the run record on partition congestion). The
 SRAMs' M4 supply pins are reached from the M5 straps. The top has the same
 lower grid, adds M7 straps (0.544 um on a 10.8-um pitch) that also reach the
 partitions' M6 pins, and an M8 and M9 mesh of 1.6-um straps on a 50-um pitch,
