@@ -29,8 +29,8 @@ module rxe_distributor (
   input  logic [5:0]   info_buf,
   output logic [15:0]  info_row,
   output logic [1:0]   info_bank,
-  input  logic         free_valid,
-  input  logic [5:0]   free_buf,
+  input  logic [1:0]   free_valid,
+  input  logic [11:0]  free_buf,
   output logic         count_in,
   output logic         count_truncated,
   output logic         count_bad_keep,
@@ -155,12 +155,12 @@ module rxe_distributor (
 
   assign cand_load = (!cand_valid || alloc) && free_map != 64'd0;
 
-  // Decode the returned slot
+  // Decode the returned slots
   logic [63:0] free_set;
 
   always_comb begin
     for (int i = 0; i < 64; i++)
-      free_set[i] = free_valid && free_buf == 6'(i);
+      free_set[i] = (free_valid[0] && free_buf[5:0] == 6'(i)) || (free_valid[1] && free_buf[11:6] == 6'(i));
   end
 
   always_ff @(posedge clk) begin
@@ -182,7 +182,7 @@ module rxe_distributor (
   end
 
   // Slots neither allocated nor held for a captured first beat
-  assign unreserved_next = unreserved - 7'(in_valid && in_first) + 7'(free_valid);
+  assign unreserved_next = unreserved - 7'(in_valid && in_first) + 7'(free_valid[0]) + 7'(free_valid[1]);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -391,7 +391,11 @@ module rxe_distributor (
 
   // Check the slot accounting
   slot_returned_once : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    free_valid |-> !free_map[free_buf] && !(cand_valid && cand_buf == free_buf));
+    free_valid[0] |-> !free_map[free_buf[5:0]] && !(cand_valid && cand_buf == free_buf[5:0]));
+
+  second_slot_returned_once : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    free_valid[1] |-> !free_map[free_buf[11:6]] && !(cand_valid && cand_buf == free_buf[11:6])
+                      && !(free_valid[0] && free_buf[5:0] == free_buf[11:6]));
 
   skid_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(skid_count == 2'd2 && skid_push && !skid_pop));

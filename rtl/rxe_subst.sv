@@ -24,8 +24,8 @@ module rxe_subst (
   output logic [3:0]   sub_plan_mask,
   input  logic [3:0]   wr_claim_mask,
   input  logic [511:0] bank_rdata,
-  output logic         free_valid,
-  output logic [5:0]   free_buf,
+  output logic [1:0]   free_valid,
+  output logic [11:0]  free_buf,
   output logic         rec_out_valid,
   input  logic         rec_out_ready,
   output logic [127:0] rec_out_data,
@@ -55,13 +55,14 @@ module rxe_subst (
   logic [5:0]   setup_tpl_row;
   logic         pool_read;
   logic [5:0]   cur_template;
+  logic [5:0]   view_template;
   logic [87:0]  tpl_items;
 
   rxe_sram_64x256 u_template (
     .clk   (clk),
     .ce    (tpl_en || setup_tpl_read || pool_read),
     .we    (tpl_en && tpl_write),
-    .addr  (tpl_en ? tpl_row : (pool_read ? cur_template : setup_tpl_row)),
+    .addr  (tpl_en ? tpl_row : (pool_read ? view_template : setup_tpl_row)),
     .wdata (tpl_wdata),
     .rdata (tpl_rdata)
   );
@@ -72,13 +73,14 @@ module rxe_subst (
   end
 
   // Record setup
-  logic         rec_valid;
-  logic         rec_take;
-  logic [215:0] rec_data;
+  logic [1:0]   rec_valid;
+  logic [1:0]   rec_take;
+  logic [431:0] rec_data;
   logic         setup_busy;
 
   rxe_subst_setup u_setup (
     .clk           (clk),
+    .test_enable   (test_enable),
     .rst           (rst),
     .span_valid    (span_valid),
     .span_ready    (span_ready),
@@ -94,7 +96,7 @@ module rxe_subst (
     .tpl_read      (setup_tpl_read),
     .tpl_read_row  (setup_tpl_row),
     .tpl_taken     (pool_read),
-    .tpl_taken_row (cur_template),
+    .tpl_taken_row (view_template),
     .tpl_items     (tpl_items),
     .rec_take      (rec_take),
     .rec_valid     (rec_valid),
@@ -116,40 +118,166 @@ module rxe_subst (
   logic [1:0]        refund;
   logic              slot_free;
 
-  // Fields of the first three segments
+  // Work on the current record, or on the head of the record queue when
+  // there is none, so that a queued record costs no load cycle
+  logic         queued;
+  logic         view_valid;
+  logic [3:0]   view_word;
+  logic [5:0]   view_buf;
+  logic [1:0]   view_bank;
+  logic [15:0]  view_row;
+  logic         view_match;
+  logic         view_error;
+
+  assign queued = !cur_valid;
+  assign view_valid = cur_valid || rec_valid[0];
+  assign view_word = cur_valid ? cur_word : rec_data[16:13];
+  assign view_buf = cur_valid ? cur_buf : rec_data[189:184];
+  assign view_bank = cur_valid ? cur_bank : rec_data[191:190];
+  assign view_row = cur_valid ? cur_row : rec_data[207:192];
+  assign view_match = cur_valid ? cur_match : rec_data[208];
+  assign view_error = cur_valid ? cur_error : rec_data[209];
+  assign view_template = cur_valid ? cur_template : rec_data[215:210];
+
+  // Fields of the first two segments
   logic       seg0_pool;
-  logic [3:0] seg0_first;
-  logic [3:0] seg0_last;
   logic [3:0] seg0_byte_first;
   logic [4:0] seg0_byte_end;
-  logic       seg1_pool;
-  logic [3:0] seg1_first;
-  logic [3:0] seg1_last;
+  logic [1:0] seg1_row;
   logic [3:0] seg1_byte_first;
   logic [4:0] seg1_byte_end;
-  logic [3:0] seg2_first;
 
-  assign {seg0_pool, seg0_first, seg0_last, seg0_byte_first, seg0_byte_end} = cur_segments[17:0];
-  assign {seg1_pool, seg1_first, seg1_last, seg1_byte_first, seg1_byte_end} = cur_segments[35:18];
-  assign seg2_first = cur_segments[52:49];
+  assign seg0_pool = cur_valid ? cur_segments[17] : rec_data[17];
+  assign seg0_byte_first = cur_valid ? cur_segments[8:5] : rec_data[8:5];
+  assign seg0_byte_end = cur_valid ? cur_segments[4:0] : rec_data[4:0];
+  assign seg1_row = cur_valid ? cur_segments[34:33] : rec_data[34:33];
+  assign seg1_byte_first = cur_valid ? cur_segments[26:23] : rec_data[26:23];
+  assign seg1_byte_end = cur_valid ? cur_segments[22:18] : rec_data[22:18];
 
-  // Choose up to two chunks of the current record
+  // Partner for a last chunk A: the head of the queue behind the current
+  // record, or the second entry behind a head that gives A. Its flags are
+  // found for both entries and picked by cur_valid.
+  logic [215:0] partner;
+  logic         partner_valid;
+  logic         next_pool;
+  logic [3:0]   next_first;
+  logic [3:0]   next_byte_first;
+  logic [4:0]   next_byte_end;
+  logic [3:0]   next_count;
+  logic [5:0]   next_buf;
+  logic [1:0]   next_bank;
+  logic         next_empty;
+  logic         next_single;
+  logic         next_final;
+  logic [1:0]   entry_pool;
+  logic [1:0]   entry_empty;
+  logic [1:0]   entry_single;
+  logic [1:0]   entry_final;
+  logic [1:0]   entry_bank [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic [3:0] first;
+    logic [3:0] last;
+    logic [3:0] count;
+
+    assign first = rec_data[216*k+13 +: 4];
+    assign last = rec_data[216*k+9 +: 4];
+    assign count = rec_data[216*k+180 +: 4];
+    assign entry_pool[k] = rec_data[216*k+17];
+    assign entry_empty[k] = count == 4'd0;
+    assign entry_single[k] = first == last;
+    assign entry_final[k] = (first == last) && (count == 4'd1);
+    assign entry_bank[k] = first[1:0] + rec_data[216*k+190 +: 2];
+  end
+
+  assign partner = cur_valid ? rec_data[215:0] : rec_data[431:216];
+  assign partner_valid = cur_valid ? rec_valid[0] : rec_valid[1];
+  assign next_pool = entry_pool[queued];
+  assign next_empty = entry_empty[queued];
+  assign next_single = entry_single[queued];
+  assign next_final = entry_final[queued];
+  assign next_bank = entry_bank[queued];
+  assign next_first = partner[16:13];
+  assign next_byte_first = partner[8:5];
+  assign next_byte_end = partner[4:0];
+  assign next_count = partner[183:180];
+  assign next_buf = partner[189:184];
+
+  // Judge the chunks of the current and of the queued record side by side,
+  // and pick one set of results by cur_valid, which keeps the choice of
+  // record off the longest path
+  logic [1:0] source_empty;
+  logic [1:0] source_first;
+  logic [1:0] source_ends;
+  logic [1:0] source_ends_next;
+  logic [1:0] source_final;
+  logic [1:0] source_seg1_single;
+  logic [1:0] source_same_word;
+  logic [1:0] source_clash;
+  logic [1:0] source_pool_a;
+  logic [1:0] source_pool_b;
+  logic [1:0] source_count_one;
+  logic [1:0] source_count_two;
+  logic [1:0] source_bank_a [2];
+  logic [1:0] source_bank_b [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_source
+    logic [3:0]  count;
+    logic [3:0]  word;
+    logic [1:0]  bank;
+    logic        pool;
+    logic [3:0]  first;
+    logic [3:0]  last;
+    logic        second_pool;
+    logic [3:0]  second_first;
+    logic [3:0]  second_last;
+    logic [1:0]  b_word;
+
+    assign count = (k == 0) ? cur_count : rec_data[183:180];
+    assign word = (k == 0) ? cur_word : rec_data[16:13];
+    assign bank = (k == 0) ? cur_bank : rec_data[191:190];
+    assign {pool, first, last} = (k == 0) ? cur_segments[17:9] : rec_data[17:9];
+    assign {second_pool, second_first, second_last} = (k == 0) ? cur_segments[35:27] : rec_data[35:27];
+
+    assign source_empty[k] = count == 4'd0;
+    assign source_first[k] = word == first;
+    assign source_ends[k] = word == last;
+    assign source_ends_next[k] = 4'(word + 4'd1) == last;
+    assign source_final[k] = (word == last) && (count == 4'd1);
+    assign source_seg1_single[k] = second_first == second_last;
+    assign source_pool_a[k] = pool && (count != 4'd0);
+    assign source_pool_b[k] = (word == last) && (count > 4'd1) && second_pool;
+    assign source_same_word[k] = (word == last) && (count > 4'd1) && !pool && !second_pool && (word == second_first);
+    assign source_clash[k] = (word == last) && !pool && !second_pool && (word[1:0] == second_first[1:0]) && (word != second_first);
+    assign source_count_one[k] = count == 4'd1;
+    assign source_count_two[k] = count == 4'd2;
+    assign b_word = (word == last) ? second_first[1:0] : 2'(word[1:0] + 2'd1);
+    assign source_bank_a[k] = word[1:0] + bank;
+    assign source_bank_b[k] = b_word + bank;
+  end
+
+  // Choose up to two chunks, the second from the queued record when the
+  // first is the last of its own
   logic       empty_record;
   logic       first_a;
   logic       ends_a;
   logic       ends_next;
+  logic       final_a;
   logic       seg1_single;
   logic       same_word;
   logic       clash;
   logic       b_exists;
+  logic       pair;
   logic       take_a;
   logic       take_b;
-  logic       shift_one;
-  logic       shift_two;
+  logic       take_next;
+  logic       within_b;
   logic       done;
-  logic [3:0] word_plus1;
-  logic [3:0] word_plus2;
-  logic [3:0] b_word;
+  logic       last_a;
+  logic       last_b;
+  logic [1:0] row_plus1;
+  logic [1:0] b_row;
+  logic [5:0] b_buf;
   logic       b_pool;
   logic [3:0] a_offset;
   logic [4:0] a_end;
@@ -162,87 +290,129 @@ module rxe_subst (
   logic [1:0] bank_a;
   logic [1:0] bank_b;
 
-  assign word_plus1 = cur_word + 4'd1;
-  assign word_plus2 = cur_word + 4'd2;
-  assign empty_record = cur_count == 4'd0;
-  assign first_a = cur_word == seg0_first;
-  assign ends_a = cur_word == seg0_last;
-  assign ends_next = word_plus1 == seg0_last;
-  assign seg1_single = seg1_first == seg1_last;
-  assign same_word = ends_a && !seg0_pool && !seg1_pool && (cur_word == seg1_first);
-  assign clash = ends_a && !seg0_pool && !seg1_pool && (cur_word[1:0] == seg1_first[1:0]) && !same_word;
-  assign b_exists = !empty_record && (!ends_a || (cur_count > 4'd1));
-  // Leave the bank claimed by the input write alone
-  assign take_a = cur_valid && (credit != '0) && !(needs_read_a && wr_claim_mask[bank_a]);
-  assign take_b = take_a && (credit > (SlotBits+1)'(1)) && b_exists && !clash && !(needs_read_b && wr_claim_mask[bank_b]);
-  assign shift_two = take_a && ends_a && take_b && seg1_single;
-  assign shift_one = take_a && !empty_record && ((ends_a && !(take_b && seg1_single)) || (!ends_a && take_b && ends_next));
-  assign done = take_a && (empty_record || (shift_one && (cur_count == 4'd1)) || (shift_two && (cur_count == 4'd2)));
-  assign rec_take = rec_valid && (!cur_valid || done);
+  assign empty_record = source_empty[queued];
+  assign first_a = source_first[queued];
+  assign ends_a = source_ends[queued];
+  assign ends_next = source_ends_next[queued];
+  assign final_a = source_final[queued];
+  assign seg1_single = source_seg1_single[queued];
+  assign same_word = source_same_word[queued];
+  assign clash = source_clash[queued];
+  assign b_pool = source_pool_b[queued];
+  assign needs_read_a = !empty_record && !source_pool_a[queued];
+  assign needs_read_b = final_a || (!b_pool && !same_word);
+  assign bank_a = source_bank_a[queued];
+  assign bank_b = final_a ? next_bank : source_bank_b[queued];
+  assign b_exists = !empty_record && !final_a;
 
+  // Pair only with a record that has a buffer chunk first, on another bank
+  assign pair = final_a && partner_valid && !next_empty && !next_pool && !(needs_read_a && (bank_a == next_bank));
+
+  // Leave the bank claimed by the input write alone
+  assign take_a = view_valid && (credit != '0) && !(needs_read_a && wr_claim_mask[bank_a]);
+  assign take_b = take_a && (credit > (SlotBits+1)'(1)) && ((b_exists && !clash) || pair) && !(needs_read_b && wr_claim_mask[bank_b]);
+  assign take_next = take_b && final_a;
+  assign within_b = take_b && !final_a;
+
+  // Segments used up by A alone and by A and B together
+  logic [1:0] used_a;
+  logic [1:0] used_ab;
+  logic       done_a;
+  logic       done_ab;
+
+  assign used_a = (ends_a && !empty_record) ? 2'd1 : 2'd0;
+  assign used_ab = ends_a ? (seg1_single ? 2'd2 : 2'd1) : (ends_next ? 2'd1 : 2'd0);
+  assign done_a = empty_record || final_a;
+  assign done_ab = ends_a ? (seg1_single && source_count_two[queued]) : (ends_next && source_count_one[queued]);
+  assign done = take_a && (within_b ? done_ab : done_a);
+  assign last_a = done && !within_b;
+  assign last_b = within_b ? done : (take_next && next_final);
+  assign rec_take = {take_next && !cur_valid, (take_a && !cur_valid) || take_next};
+
+  assign row_plus1 = view_word[3:2] + {1'b0, view_word[1:0] == 2'd3};
   assign a_offset = (first_a && !empty_record) ? seg0_byte_first : 4'd0;
   assign a_end = empty_record ? 5'd0 : (ends_a ? seg0_byte_end : 5'd16);
-  assign b_word = ends_a ? seg1_first : word_plus1;
-  assign b_pool = ends_a && seg1_pool;
-  assign b_offset = ends_a ? seg1_byte_first : 4'd0;
-  assign b_end = ends_a ? (seg1_single ? seg1_byte_end : 5'd16) : (ends_next ? seg0_byte_end : 5'd16);
-
-  assign needs_read_a = !empty_record && !seg0_pool;
-  assign needs_read_b = !b_pool && !same_word;
-  assign read_a = take_a && needs_read_a;
-  assign pool_read = cur_valid && !empty_record && (seg0_pool || b_pool);
-  assign read_b = take_b && needs_read_b;
-  assign bank_a = cur_word[1:0] + cur_bank;
-  assign bank_b = b_word[1:0] + cur_bank;
-
-  // Advance through the segments
-  logic [179:0] segments_next;
-  logic [3:0]   count_next;
-  logic [3:0]   word_next;
+  assign b_row = final_a ? next_first[3:2] : (ends_a ? seg1_row : row_plus1);
+  assign b_buf = final_a ? next_buf : view_buf;
+  assign b_offset = final_a ? next_byte_first : (ends_a ? seg1_byte_first : 4'd0);
 
   always_comb begin
-    segments_next = cur_segments;
-    count_next = cur_count;
-    word_next = cur_word;
-    if (shift_two) begin
-      segments_next = cur_segments >> 36;
-      count_next = cur_count - 4'd2;
-      word_next = seg2_first;
-    end else if (shift_one) begin
-      segments_next = cur_segments >> 18;
-      count_next = cur_count - 4'd1;
-      word_next = (ends_a && take_b) ? seg1_first + 4'd1 : seg1_first;
-    end else if (take_a) begin
-      word_next = take_b ? word_plus2 : word_plus1;
+    if (final_a) begin
+      b_end = next_single ? next_byte_end : 5'd16;
+    end else if (ends_a) begin
+      b_end = seg1_single ? seg1_byte_end : 5'd16;
+    end else begin
+      b_end = ends_next ? seg0_byte_end : 5'd16;
+    end
+  end
+
+  assign read_a = take_a && needs_read_a;
+  assign pool_read = view_valid && (source_pool_a[queued] || b_pool);
+  assign read_b = take_b && needs_read_b;
+
+  // Advance the record state, with and without B. After a last chunk A the
+  // partner's state is advanced instead, since the partner becomes current
+  // when it gives B.
+  logic [1:0]   used_alone;
+  logic [1:0]   used;
+  logic [179:0] source_segments;
+  logic [3:0]   source_count;
+  logic [3:0]   source_word;
+  logic [3:0]   count_alone;
+  logic [3:0]   count_ab;
+  logic [3:0]   word_alone;
+  logic [3:0]   word_ab;
+
+  assign used_alone = final_a ? {1'b0, next_single} : used_a;
+  assign used = within_b ? used_ab : used_alone;
+  assign source_segments = final_a ? partner[179:0] : (cur_valid ? cur_segments : rec_data[179:0]);
+  assign source_count = final_a ? next_count : (cur_valid ? cur_count : rec_data[183:180]);
+  assign source_word = final_a ? next_first : view_word;
+  assign count_alone = source_count - {2'b00, used_alone};
+  assign count_ab = source_count - {2'b00, used_ab};
+  assign word_alone = used_alone[0] ? source_segments[34:31] : source_word + 4'd1;
+
+  always_comb begin
+    if (used_ab == 2'd2) begin
+      word_ab = source_segments[52:49];
+    end else if (used_ab == 2'd1) begin
+      word_ab = source_segments[34:31] + {3'd0, ends_a};
+    end else begin
+      word_ab = source_word + 4'd2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_valid <= 1'b0;
-    end else if (rec_take) begin
-      cur_valid <= 1'b1;
-    end else if (done) begin
-      cur_valid <= 1'b0;
+    end else if (take_next) begin
+      cur_valid <= !next_final;
+    end else if (take_a) begin
+      cur_valid <= !done;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rec_take) begin
-      cur_segments <= rec_data[179:0];
-      cur_count <= rec_data[183:180];
-      cur_word <= rec_data[16:13];
-      cur_buf <= rec_data[189:184];
-      cur_bank <= rec_data[191:190];
-      cur_row <= rec_data[207:192];
-      cur_match <= rec_data[208];
-      cur_error <= rec_data[209];
-      cur_template <= rec_data[215:210];
-    end else begin
-      cur_segments <= segments_next;
-      cur_count <= count_next;
-      cur_word <= word_next;
-    end
+  // Load the record state through a clock gate that opens when A is taken,
+  // which takes the hold path off the late choice of B
+  logic cur_clk;
+
+  rxe_clock_gate u_cur_gate (
+    .clk         (clk),
+    .enable      (take_a),
+    .test_enable (test_enable),
+    .gated_clk   (cur_clk)
+  );
+
+  always_ff @(posedge cur_clk) begin
+    cur_segments <= source_segments >> (18 * used);
+    cur_count <= within_b ? count_ab : count_alone;
+    cur_word <= within_b ? word_ab : word_alone;
+    cur_buf <= final_a ? partner[189:184] : view_buf;
+    cur_bank <= final_a ? partner[191:190] : view_bank;
+    cur_row <= final_a ? partner[207:192] : view_row;
+    cur_match <= final_a ? partner[208] : view_match;
+    cur_error <= final_a ? partner[209] : view_error;
+    cur_template <= final_a ? partner[215:210] : view_template;
   end
 
   // Charge one slot for every chunk and take back those that open none
@@ -257,21 +427,23 @@ module rxe_subst (
   // Plan stage: publish the banks of the reads of the next cycle
   logic [1:0]   plan_valid;
   logic         plan_empty;
-  logic         plan_done;
+  logic         plan_pair;
+  logic         plan_round;
+  logic [1:0]   plan_last;
   logic [1:0]   plan_pool;
   logic [3:0]   plan_offset_a;
-  logic [4:0]   plan_end_a;
+  logic [4:0]   plan_size_a;
   logic [3:0]   plan_offset_b;
-  logic [4:0]   plan_end_b;
+  logic [4:0]   plan_size_b;
   logic [1:0]   plan_bank_a;
   logic [1:0]   plan_bank_b;
   logic [1:0]   plan_read;
   logic [7:0]   plan_address_a;
   logic [7:0]   plan_address_b;
-  logic [5:0]   plan_buf;
-  logic [15:0]  plan_row;
-  logic         plan_match;
-  logic         plan_error;
+  logic [11:0]  plan_buf;
+  logic [31:0]  plan_row;
+  logic [1:0]   plan_match;
+  logic [1:0]   plan_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -287,20 +459,22 @@ module rxe_subst (
 
   always_ff @(posedge clk) begin
     plan_empty <= empty_record;
-    plan_done <= done;
+    plan_pair <= final_a;
+    plan_round <= take_b ? last_b : last_a;
+    plan_last <= {last_b, last_a};
     plan_pool <= {b_pool, seg0_pool && !empty_record};
     plan_offset_a <= a_offset;
-    plan_end_a <= a_end;
+    plan_size_a <= a_end - {1'b0, a_offset};
     plan_offset_b <= b_offset;
-    plan_end_b <= b_end;
+    plan_size_b <= b_end - {1'b0, b_offset};
     plan_bank_a <= bank_a;
     plan_bank_b <= bank_b;
-    plan_address_a <= {cur_buf, cur_word[3:2]};
-    plan_address_b <= {cur_buf, b_word[3:2]};
-    plan_buf <= cur_buf;
-    plan_row <= cur_row;
-    plan_match <= cur_match;
-    plan_error <= cur_error;
+    plan_address_a <= {view_buf, view_word[3:2]};
+    plan_address_b <= {b_buf, b_row};
+    plan_buf <= {b_buf, view_buf};
+    plan_row <= {final_a ? partner[207:192] : view_row, view_row};
+    plan_match <= {final_a ? partner[208] : view_match, view_match};
+    plan_error <= {final_a ? partner[209] : view_error, view_error};
   end
 
   // Place the chunks in the output slots
@@ -308,41 +482,52 @@ module rxe_subst (
   logic [PosBits-1:0] after_a;
   logic [PosBits-1:0] after_b;
   logic [PosBits-1:0] rounded;
+  logic [PosBits-1:0] after_pair;
+  logic [PosBits-1:0] rounded_pair;
   logic [PosBits-1:0] write_pos_next;
-  logic [4:0]         size_a;
+  logic [SlotBits-1:0] slot_pair;
+  logic [SlotBits-1:0] slot_b;
   logic [4:0]         size_b;
   logic [3:0]         place_a;
   logic [3:0]         place_b;
   logic [4:0]         reach_a;
   logic [4:0]         reach_b;
-  logic               last_a;
-  logic               last_b;
+  logic               last_plan_a;
+  logic               last_plan_b;
   logic               opens_a;
   logic               opens_b;
 
-  assign size_a = plan_end_a - {1'b0, plan_offset_a};
-  assign size_b = plan_valid[1] ? plan_end_b - {1'b0, plan_offset_b} : 5'd0;
+  assign size_b = plan_valid[1] ? plan_size_b : 5'd0;
   assign place_a = write_pos[3:0];
-  assign reach_a = {1'b0, place_a} + size_a;
-  assign after_a = write_pos + PosBits'(size_a);
-  assign place_b = after_a[3:0];
+  assign reach_a = {1'b0, place_a} + plan_size_a;
+  assign after_a = write_pos + PosBits'(plan_size_a);
+  assign after_b = write_pos + PosBits'(plan_size_a) + PosBits'(size_b);
+  assign rounded = (write_pos + PosBits'(plan_size_a) + PosBits'(size_b) + PosBits'(15)) & ~PosBits'(15);
+
+  // A chunk of the next record starts on the beat after the last one of the
+  // current record
+  assign slot_pair = write_pos[PosBits-1:4] + ((reach_a > 5'd16) ? SlotBits'(2) : SlotBits'(1));
+  assign after_pair = {slot_pair, 4'd0} + PosBits'(size_b);
+  assign rounded_pair = {SlotBits'(slot_pair + 1'b1), 4'd0};
+  assign slot_b = plan_pair ? slot_pair : after_a[PosBits-1:4];
+  assign place_b = plan_pair ? 4'd0 : after_a[3:0];
   assign reach_b = {1'b0, place_b} + size_b;
-  assign after_b = write_pos + PosBits'(size_a) + PosBits'(size_b);
-  assign rounded = (write_pos + PosBits'(size_a) + PosBits'(size_b) + PosBits'(15)) & ~PosBits'(15);
-  assign last_a = plan_done && !plan_valid[1];
-  assign last_b = plan_done && plan_valid[1];
+  assign last_plan_a = plan_last[0];
+  assign last_plan_b = plan_last[1] && plan_valid[1];
   assign opens_a = (place_a == 4'd0) || (reach_a > 5'd16);
   assign opens_b = (place_b == 4'd0) || (reach_b > 5'd16);
 
   always_comb begin
     write_pos_next = write_pos;
     if (plan_valid[0]) begin
-      if (!plan_done) begin
-        write_pos_next = after_b;
-      end else if (plan_empty) begin
+      if (plan_empty) begin
         write_pos_next = write_pos + PosBits'(16);
-      end else begin
+      end else if (plan_pair && plan_valid[1]) begin
+        write_pos_next = plan_last[1] ? rounded_pair : after_pair;
+      end else if (plan_round) begin
         write_pos_next = rounded;
+      end else begin
+        write_pos_next = after_b;
       end
     end
   end
@@ -375,20 +560,20 @@ module rxe_subst (
   logic [9:0]          issue_keep_high;
   logic [1:0]          issue_last_low;
   logic [1:0]          issue_last_high;
-  logic [15:0]         issue_row;
-  logic                issue_match;
-  logic                issue_error;
+  logic [31:0]         issue_row;
+  logic [1:0]          issue_match;
+  logic [1:0]          issue_error;
   logic [127:0]        issue_literal;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sub_en <= '0;
       issue_valid <= '0;
-      free_valid <= 1'b0;
+      free_valid <= '0;
     end else begin
       sub_en <= plan_read;
       issue_valid <= plan_valid;
-      free_valid <= plan_valid[0] && plan_done;
+      free_valid <= {last_plan_b, plan_valid[0] && last_plan_a};
     end
   end
 
@@ -407,14 +592,14 @@ module rxe_subst (
     issue_place_b <= place_b;
     issue_reach_a <= reach_a;
     issue_reach_b <= reach_b;
-    issue_slot <= {after_a[PosBits-1:4], write_pos[PosBits-1:4]};
-    issue_fill_low <= {(reach_b >= 5'd16) || last_b, (reach_a >= 5'd16) || last_a};
-    issue_fill_high <= {last_b && (reach_b > 5'd16), last_a && (reach_a > 5'd16)};
-    issue_keep_low[4:0] <= (last_a && (reach_a <= 5'd16)) ? reach_a : 5'd16;
-    issue_keep_low[9:5] <= (last_b && (reach_b <= 5'd16)) ? reach_b : 5'd16;
+    issue_slot <= {slot_b, write_pos[PosBits-1:4]};
+    issue_fill_low <= {(reach_b >= 5'd16) || last_plan_b, (reach_a >= 5'd16) || last_plan_a};
+    issue_fill_high <= {last_plan_b && (reach_b > 5'd16), last_plan_a && (reach_a > 5'd16)};
+    issue_keep_low[4:0] <= (last_plan_a && (reach_a <= 5'd16)) ? reach_a : 5'd16;
+    issue_keep_low[9:5] <= (last_plan_b && (reach_b <= 5'd16)) ? reach_b : 5'd16;
     issue_keep_high <= {reach_b - 5'd16, reach_a - 5'd16};
-    issue_last_low <= {last_b && (reach_b <= 5'd16), last_a && (reach_a <= 5'd16)};
-    issue_last_high <= {last_b && (reach_b > 5'd16), last_a && (reach_a > 5'd16)};
+    issue_last_low <= {last_plan_b && (reach_b <= 5'd16), last_plan_a && (reach_a <= 5'd16)};
+    issue_last_high <= {last_plan_b && (reach_b > 5'd16), last_plan_a && (reach_a > 5'd16)};
     issue_row <= plan_row;
     issue_match <= plan_match;
     issue_error <= plan_error;
@@ -452,9 +637,9 @@ module rxe_subst (
   logic [9:0]            align_keep_high;
   logic [1:0]            align_last_low;
   logic [1:0]            align_last_high;
-  logic [15:0]           align_row;
-  logic                  align_match;
-  logic                  align_error;
+  logic [31:0]           align_row;
+  logic [1:0]            align_match;
+  logic [1:0]            align_error;
   logic [127:0]          align_literal;
 
   always_ff @(posedge clk) begin
@@ -519,9 +704,9 @@ module rxe_subst (
   logic [9:0]            chunk_keep_high;
   logic [1:0]            chunk_last_low;
   logic [1:0]            chunk_last_high;
-  logic [15:0]           chunk_row;
-  logic                  chunk_match;
-  logic                  chunk_error;
+  logic [31:0]           chunk_row;
+  logic [1:0]            chunk_match;
+  logic [1:0]            chunk_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin

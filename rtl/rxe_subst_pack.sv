@@ -18,9 +18,9 @@ module rxe_subst_pack #(
   input  logic [9:0]            chunk_keep_high,
   input  logic [1:0]            chunk_last_low,
   input  logic [1:0]            chunk_last_high,
-  input  logic [15:0]           chunk_row,
-  input  logic                  chunk_match,
-  input  logic                  chunk_error,
+  input  logic [31:0]           chunk_row,
+  input  logic [1:0]            chunk_match,
+  input  logic [1:0]            chunk_error,
   output logic                  rec_out_valid,
   input  logic                  rec_out_ready,
   output logic [127:0]          rec_out_data,
@@ -49,21 +49,22 @@ module rxe_subst_pack #(
   logic [SlotBits-1:0] head;
   logic              load;
 
-  // Sort the chunk bytes by the parity of the slot they go to. The two chunks
-  // cover at most 32 consecutive bytes, so a lane carries at most one byte
-  // for an even slot and one for an odd slot, and each slot has one source.
-  logic [127:0] even_data;
-  logic [127:0] odd_data;
-  logic [15:0]  even_a;
-  logic [15:0]  odd_a;
+  // Sort the chunk bytes by their slot modulo 4. The two chunks of a cycle
+  // touch at most three consecutive slots, also when the second one starts
+  // the next record on the slot after the first one's last, so each slot
+  // byte has one source.
+  logic [127:0] class_data [4];
+  logic [1:0]   class_high;
 
-  assign even_a = chunk_slot[0] ? chunk_high[15:0] : chunk_low[15:0];
-  assign odd_a = chunk_slot[0] ? chunk_low[15:0] : chunk_high[15:0];
+  assign class_high = chunk_slot[1:0] + 2'd1;
 
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      even_data[8*j +: 8] = even_a[j] ? chunk_data[8*j +: 8] : chunk_data[128+8*j +: 8];
-      odd_data[8*j +: 8] = odd_a[j] ? chunk_data[8*j +: 8] : chunk_data[128+8*j +: 8];
+  for (genvar c = 0; c < 4; c++) begin : g_class
+    logic [15:0] from_a;
+
+    assign from_a = ({16{chunk_slot[1:0] == 2'(c)}} & chunk_low[15:0]) | ({16{class_high == 2'(c)}} & chunk_high[15:0]);
+
+    for (genvar j = 0; j < 16; j++) begin : g_lane
+      assign class_data[c][8*j +: 8] = from_a[j] ? chunk_data[8*j +: 8] : chunk_data[128+8*j +: 8];
     end
   end
 
@@ -100,7 +101,7 @@ module rxe_subst_pack #(
                  | ({16{hit_low[1]}} & chunk_low[31:16])
                  | ({16{hit_high[1]}} & chunk_high[31:16]);
     assign slot_finish[i] = |finish;
-    assign source = (i % 2 == 0) ? even_data : odd_data;
+    assign source = class_data[i % 4];
 
     always_comb begin
       keep = 5'd16;
@@ -147,12 +148,14 @@ module rxe_subst_pack #(
       .gated_clk   (finish_clk)
     );
 
+    // Take the record fields of the chunk that finishes the slot, since the
+    // two chunks of a cycle can belong to two records
     always_ff @(posedge finish_clk) begin
       stored_keep <= keep;
       stored_last <= last;
-      stored_row <= chunk_row;
-      stored_match <= chunk_match;
-      stored_error <= chunk_error;
+      stored_row <= finish[1] ? chunk_row[31:16] : chunk_row[15:0];
+      stored_match <= finish[1] ? chunk_match[1] : chunk_match[0];
+      stored_error <= finish[1] ? chunk_error[1] : chunk_error[0];
     end
 
     assign slot_keep[i] = stored_keep;

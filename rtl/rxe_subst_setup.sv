@@ -2,6 +2,7 @@
 
 module rxe_subst_setup (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic [3:0]   span_valid,
   output logic [3:0]   span_ready,
@@ -19,9 +20,9 @@ module rxe_subst_setup (
   input  logic         tpl_taken,
   input  logic [5:0]   tpl_taken_row,
   input  logic [87:0]  tpl_items,
-  input  logic         rec_take,
-  output logic         rec_valid,
-  output logic [215:0] rec_data,
+  input  logic [1:0]   rec_take,
+  output logic [1:0]   rec_valid,
+  output logic [431:0] rec_data,
   output logic         busy
 );
 
@@ -35,10 +36,9 @@ module rxe_subst_setup (
   localparam int RecBits = 216;
 
   logic                 go;
+  logic [2:0]           held_valid;
   logic                 items_missing;
   logic                 pop;
-  logic                 n0_valid;
-  logic                 n1_valid;
   logic                 span_accept;
   logic [EntryBits-1:0] span_pick;
   logic [1:0]           queue_valid;
@@ -62,7 +62,7 @@ module rxe_subst_setup (
   end
 
   assign span_accept = |(span_valid & span_ready);
-  assign go = !n1_valid && !items_missing;
+  assign go = !held_valid[2] && !items_missing;
   assign pop = queue_valid[0] && go;
 
   // Update the report queue
@@ -338,49 +338,89 @@ module rxe_subst_setup (
     end
   end
 
-  // Two-entry record queue ahead of the scheduler
+  // Three-entry record queue ahead of the scheduler, which takes up to two
+  // records a cycle. Each entry loads through a clock gate, so the late take
+  // only selects the entry's source.
   logic               push;
-  logic [RecBits-1:0] n1_data;
   logic [RecBits-1:0] s3_record;
+  logic [2:0]         kept;
+  logic [2:0]         held_valid_next;
+  logic [2:0]         arrive;
+  logic [RecBits-1:0] held [3];
 
   assign push = go && s3_valid;
   assign s3_record = {s3_template, s3_error, s3_match, s3_row, s3_bank, s3_buf, packed_count, packed_segments};
 
+  // Drop the taken records, then append the new one
+  always_comb begin
+    if (rec_take[1]) begin
+      kept = {2'b00, held_valid[2]};
+    end else if (rec_take[0]) begin
+      kept = {1'b0, held_valid[2:1]};
+    end else begin
+      kept = held_valid;
+    end
+    arrive = '0;
+    if (push) begin
+      if (!kept[0]) begin
+        arrive[0] = 1'b1;
+      end else if (!kept[1]) begin
+        arrive[1] = 1'b1;
+      end else begin
+        arrive[2] = 1'b1;
+      end
+    end
+    held_valid_next = kept | arrive;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      n0_valid <= 1'b0;
-      n1_valid <= 1'b0;
-    end else if (n1_valid) begin
-      if (rec_take) begin
-        n1_valid <= 1'b0;
-      end
-    end else if (!n0_valid || rec_take) begin
-      n0_valid <= push;
-    end else if (push) begin
-      n1_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (n1_valid) begin
-      if (rec_take) begin
-        rec_data <= n1_data;
-      end
-    end else if (!n0_valid || rec_take) begin
-      rec_data <= s3_record;
+      held_valid <= '0;
     end else begin
-      n1_data <= s3_record;
+      held_valid <= held_valid_next;
     end
   end
 
-  assign rec_valid = n0_valid;
-  assign busy = (queue_valid != 2'b00) || s1_valid || s2_valid || s3_valid || n0_valid || n1_valid;
+  for (genvar k = 0; k < 3; k++) begin : g_held
+    logic               shift;
+    logic               held_clk;
+    logic [RecBits-1:0] source;
+    logic [RecBits-1:0] stored;
+
+    assign shift = rec_take[0] && kept[k];
+
+    if (k == 0) begin : g_first
+      assign source = shift ? (rec_take[1] ? held[2] : held[1]) : s3_record;
+    end else if (k == 1) begin : g_second
+      assign source = shift ? held[2] : s3_record;
+    end else begin : g_third
+      assign source = s3_record;
+    end
+
+    rxe_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (shift || arrive[k]),
+      .test_enable (test_enable),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      stored <= source;
+    end
+
+    assign held[k] = stored;
+  end
+
+  assign rec_valid = held_valid[1:0];
+  assign rec_data = {held[1], held[0]};
+  assign busy = (queue_valid != 2'b00) || s1_valid || s2_valid || s3_valid || (held_valid != 3'b000);
 
   // Check queue bounds
   always_ff @(posedge clk) begin
     if (!rst) begin
       span_queue_room: assert (!(span_accept && queue_valid[1] && !pop));
-      record_take_valid: assert (!(rec_take && !n0_valid));
+      record_take_valid: assert (!(rec_take[0] && !held_valid[0]));
+      second_take_valid: assert (!(rec_take[1] && !(rec_take[0] && held_valid[1])));
     end
   end
 

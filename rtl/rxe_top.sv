@@ -96,8 +96,8 @@ module rxe_top (
   logic [5:0]   info_buf;
   logic [15:0]  info_row;
   logic [1:0]   info_bank;
-  logic         free_valid;
-  logic [5:0]   free_buf;
+  logic [1:0]   free_valid;
+  logic [11:0]  free_buf;
 
   // Feed bus
   logic [3:0]   feed_valid;
