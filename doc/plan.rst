@@ -352,8 +352,22 @@ register copies of the literal pool.
 
 The packer's 16 beat slots load through clock gates, one for each slot byte
 and one for each slot's flags, instead of through hold multiplexers, because
-the kit has no flop with an enable. The two chunks of a cycle cover at most 32
-consecutive output bytes, so every slot byte has a single source.
+the kit has no flop with an enable. The two chunks of a cycle touch at most
+three consecutive slots, so the bytes are sorted onto four buses by slot
+number modulo 4, and each slot takes its row, match and error from the chunk
+that finishes it.
+
+The second chunk of a cycle may come from the next record when the first is
+the last chunk of its record. The next record then starts on a new beat, so
+records still leave whole and in order. There is no such pairing when the
+next record's first chunk is a literal (the template port reads one row a
+cycle), when the next record has no byte, or when both reads would hit one
+bank. When the scheduler has no current record it works straight from the
+head of a three-entry record queue, so a queued record costs no load cycle,
+and up to two buffer slots are freed in one cycle. Row, match and error travel
+with each chunk. Without pairing, a matched 16-byte record with a seven-chunk
+template cost four cycles and records of 16 bytes reached 11.65 bytes per
+cycle. With it they reach 12.73 (top bench run ``tput16``).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -439,8 +453,8 @@ input is active high and synchronous.
      - lookup of a slot's row index and start bank, in the same cycle
    * - ``free_valid``, ``free_buf``
      - in
-     - 1, 6
-     - release of a buffer slot
+     - 2, 12
+     - release of up to two buffer slots, slot k at ``free_buf[6k+5:6k]``
    * - ``count_in``, ``count_truncated``, ``count_bad_keep``, ``idle``
      - out
      - 1
@@ -547,8 +561,8 @@ port.
      - the banks' data
    * - ``free_valid``, ``free_buf``
      - out
-     - 1, 6
-     - release of a buffer slot
+     - 2, 12
+     - release of up to two buffer slots, slot k at ``free_buf[6k+5:6k]``
    * - ``rec_out_*``
      - 
      - 
