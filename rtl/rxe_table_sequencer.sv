@@ -178,9 +178,11 @@ module rxe_table_sequencer (
   always_ff @(posedge clk) begin
     if (state == IDLE && command_request)
       row_data <= command_data;
-    else if (state == STAGE_WAIT && !write && all_answered)
-      row_data[32*word +: 32] <= read_word;
-    else if (state == TEMPLATE_READ)
+    else if (state == STAGE_WAIT && !write && all_answered) begin
+      for (int w = 0; w < 8; w++)
+        if (word == 3'(w))
+          row_data[32*w +: 32] <= read_word;
+    end else if (state == TEMPLATE_READ)
       row_data <= tpl_rdata;
   end
 
