@@ -6,8 +6,8 @@ began, by reviewers who had no part in it and saw only the requirements and
 the plan. Each finding below comes with the case that fails, and each fix is
 now part of the plan and the interface specification. A second review of the
 plan added findings S1 to S6. The last column names the test or run that covers
-each finding. A row marked open has no such test or run yet. Rows T1 and T2 come from the
-first throughput runs, which changed the plan again.
+each finding. Rows T1 and T2 come from the first throughput runs, which changed the plan
+again.
 
 .. list-table::
    :header-rows: 1
@@ -99,14 +99,18 @@ first throughput runs, which changed the plan again.
      - serious
      - The core is sized for routed area, 200.2 by 112.05 um from the first
        synthesis (the plan, section Floorplan derivation).
-     - open: utilization of the first routed partition (placed: 55.1%)
+     - utilization of the first routed partition: 55.8% on a 205.0 by
+       112.0 um core (run record on partition congestion)
    * - R11
      - With the fixup at the east end, about 1,500 wires crossed the east
        transition table, 90% of the tracks there.
      - minor
      - The fixup sits between the lane pairs, and each pair multiplexes its
        done copies onto one bus.
-     - open: congestion map of the partition at global route
+     - congestion map of the partition at global route (run record on
+       partition congestion): the done copies and table reads crossing the
+       tables overflowed M6 until each pair's multiplexer got a register of
+       its own inside the pair
    * - S1
      - An asynchronously asserted copy of ``rst_n`` fed running AXI4-Lite
        logic, so a reset edge inside a setup window could leave a table
