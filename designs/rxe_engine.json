@@ -36,6 +36,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=latency",
+      "+test=config",
       "+test=patterns",
       "+test=lengths",
       "+test=parity",

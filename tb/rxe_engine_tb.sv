@@ -133,6 +133,7 @@ module rxe_engine_tb;
   int      done_count;
   longint  last_progress;
   int      cfg_pulses;
+  int      cfg_answer_wait;
   logic [31:0] cfg_last_rdata;
   logic    held_valid;
   logic [5:0]   held_buf;
@@ -425,13 +426,22 @@ module rxe_engine_tb;
     cfg_addr = address;
     cfg_wdata = data;
     step();
+
+    // Drive the opposite direction and address in the idle cycle after the
+    // transfer, then noise, so that a decode that reads them late is seen
     cfg_valid = 1'b0;
+    cfg_write = !write;
+    cfg_addr = ~address;
     cfg_wdata = random_word();
     waited = 0;
     while (cfg_pulses == earlier_answers && waited < 200) begin
       step();
+      cfg_write = random_word() % 2 == 0;
+      cfg_addr = 16'(random_word());
+      cfg_wdata = random_word();
       waited++;
     end
+    cfg_answer_wait = waited;
     read_data = cfg_last_rdata;
     if (cfg_pulses == earlier_answers)
       fail($sformatf("no cfg_rvalid for address %h", address));
@@ -529,6 +539,246 @@ module rxe_engine_tb;
       return 1;
     return (int'(record_length[record]) + 15) / 16;
   endfunction
+
+  // Answer of a transfer, in cycles after the partition captures it
+  localparam int TABLE_ANSWER = 3;
+  localparam int OTHER_ANSWER = 1;
+
+  // The outputs are sampled at the rising edge before they change, so an
+  // answer is counted one step after the cycle in which it is registered
+  localparam int ANSWER_STEPS = 1;
+
+  logic [255:0] shadow_row [3][256];
+
+  function automatic logic [255:0] random_row();
+    logic [255:0] row;
+    for (int w = 0; w < 8; w++)
+      row[32 * w +: 32] = random_word();
+    return row;
+  endfunction
+
+  function automatic logic [15:0] table_address(input logic [1:0] table_number,
+                                                input int lane, input int row);
+    return {3'b001, table_number, 3'(lane), 8'(row)};
+  endfunction
+
+  // Make one transfer and check when it is answered
+  task automatic cfg_timed(input logic write, input logic [15:0] address,
+                           input logic [31:0] data, input int answer,
+                           output logic [31:0] read_data);
+    cfg_transfer(write, address, data, read_data);
+    if (cfg_answer_wait != answer + ANSWER_STEPS)
+      fail($sformatf("address %h (write %b) answered %0d cycles after capture, expected %0d",
+                     address, write, cfg_answer_wait - ANSWER_STEPS, answer));
+  endtask
+
+  task automatic staging_write(input logic [255:0] row);
+    logic [31:0] word;
+    for (int w = 0; w < 8; w++) begin
+      cfg_timed(1'b1, {13'd0, w[2:0]}, row[32 * w +: 32], OTHER_ANSWER, word);
+      if (word !== 32'd0)
+        fail($sformatf("cfg_rdata %h on a staging write", word));
+    end
+  endtask
+
+  task automatic staging_read(output logic [255:0] row);
+    logic [31:0] word;
+    for (int w = 0; w < 8; w++) begin
+      cfg_timed(1'b0, {13'd0, w[2:0]}, 32'd0, OTHER_ANSWER, word);
+      row[32 * w +: 32] = word;
+    end
+  endtask
+
+  task automatic staging_check(input logic [255:0] expected, input string what);
+    logic [255:0] row;
+    staging_read(row);
+    if (row !== expected)
+      fail($sformatf("staging row %s reads %h, expected %h", what, row, expected));
+  endtask
+
+  // Start a table command and check its answer
+  task automatic table_command(input logic write, input logic [1:0] table_number,
+                               input int lane, input int row);
+    logic [31:0] word;
+    cfg_timed(write, table_address(table_number, lane, row), random_word(),
+              TABLE_ANSWER, word);
+    if (word !== 32'd0)
+      fail($sformatf("cfg_rdata %h on a table command", word));
+  endtask
+
+  // Read a row into a staging row full of noise and compare it with the shadow
+  task automatic table_check(input logic [1:0] table_number, input int lane,
+                             input int row);
+    logic [255:0] noise;
+    noise = random_row();
+    staging_write(noise);
+    table_command(1'b0, table_number, lane, row);
+    staging_check(shadow_row[table_number][row] & table_mask(table_number),
+                  $sformatf("after a read of table %0d row %0h lane %0d",
+                            table_number, row, lane));
+  endtask
+
+  task automatic shadow_case();
+    for (int i = 0; i < prog_count; i++)
+      shadow_row[prog_table[i]][prog_row[i]] = prog_data[i];
+  endtask
+
+  // Pick a row of the case in the given table
+  function automatic int case_row(input logic [1:0] table_number);
+    int start;
+    start = int'(random_word() % prog_count);
+    for (int k = 0; k < prog_count; k++)
+      if (prog_table[(start + k) % prog_count] == table_number)
+        return int'(prog_row[(start + k) % prog_count]);
+    return -1;
+  endfunction
+
+  // Table writes leave the staging row as written, and reach every lane
+  task automatic check_table_writes();
+    logic [255:0] row;
+    logic [1:0]   table_number;
+    int           row_index;
+    int           lane;
+
+    for (int k = 0; k < 24; k++) begin
+      table_number = 2'(k % 3);
+      row_index = case_row(table_number);
+      lane = int'(random_word() % 8);
+      row = random_row();
+      staging_write(row);
+      table_command(1'b1, table_number, lane, row_index);
+      staging_check(row, $sformatf("after a write of table %0d row %0h",
+                                   table_number, row_index));
+      shadow_row[table_number][row_index] = row;
+      if (table_number == 2'd2) begin
+        table_check(table_number, int'(random_word() % 8), row_index);
+      end else begin
+        for (int l = 0; l < LANES; l++)
+          table_check(table_number, l, row_index);
+      end
+    end
+  endtask
+
+  // Reads of lanes that the partition lacks return 0 and change nothing. Such
+  // a read has no effect, so its answer is expected in the cycle after capture.
+  task automatic check_missing_lanes();
+    logic [255:0] row;
+    logic [31:0]  word;
+    int           row_index;
+
+    for (int t = 0; t < 2; t++)
+      for (int lane = LANES; lane < 8; lane++) begin
+        row_index = case_row(2'(t));
+        row = random_row();
+        staging_write(row);
+        cfg_timed(1'b0, table_address(2'(t), lane, row_index), random_word(),
+                  OTHER_ANSWER, word);
+        if (word !== 32'd0)
+          fail($sformatf("cfg_rdata %h on a read of lane %0d", word, lane));
+        staging_check(row, $sformatf("after a read of table %0d lane %0d", t, lane));
+      end
+
+    // The final rules ignore the lane
+    for (int lane = 0; lane < 8; lane++)
+      table_check(2'd2, lane, case_row(2'd2));
+  endtask
+
+  // Mix reads of every table and lane with staging accesses
+  task automatic check_mixed_reads();
+    logic [255:0] expected;
+    logic [255:0] row;
+    logic [31:0]  word;
+    logic [1:0]   table_number;
+    int           row_index;
+    int           lane;
+    int           w;
+
+    for (int k = 0; k < 60; k++) begin
+      table_number = 2'(random_word() % 3);
+      lane = int'(random_word() % ((table_number == 2'd2) ? 8 : LANES));
+      row_index = case_row(table_number);
+      if (k % 4 == 0) begin
+        table_check(table_number, lane, row_index);
+        continue;
+      end
+
+      // Change a staging word just before the read, which must replace it
+      w = int'(random_word() % 8);
+      cfg_timed(1'b1, {13'd0, 3'(w)}, random_word(), OTHER_ANSWER, word);
+      table_command(1'b0, table_number, lane, row_index);
+      expected = shadow_row[table_number][row_index] & table_mask(table_number);
+
+      // Read one word, write another over the row read, then check all of it
+      w = int'(random_word() % 8);
+      cfg_timed(1'b0, {13'd0, 3'(w)}, 32'd0, OTHER_ANSWER, word);
+      if (word !== expected[32 * w +: 32])
+        fail($sformatf("staging word %0d reads %h after a read of table %0d row %0h lane %0d, expected %h",
+                       w, word, table_number, row_index, lane, expected[32 * w +: 32]));
+      w = int'(random_word() % 8);
+      expected[32 * w +: 32] = random_word();
+      cfg_timed(1'b1, {13'd0, 3'(w)}, expected[32 * w +: 32], OTHER_ANSWER, word);
+      staging_check(expected, $sformatf("after a read of table %0d row %0h lane %0d and a word write",
+                                        table_number, row_index, lane));
+    end
+  endtask
+
+  // Addresses outside the map answer 0 and change neither staging nor tables
+  task automatic check_unused_addresses();
+    logic [255:0] row;
+    logic [31:0]  word;
+    logic [15:0]  address;
+    int           row_index;
+
+    row = random_row();
+    staging_write(row);
+    for (int k = 0; k < 16; k++) begin
+      case (k % 4)
+        0: address = table_address(2'd3, int'(random_word() % 8), int'(random_word() % 256));
+        1: address = {13'(1 + random_word() % 1023), 3'(random_word())};
+        2: address = 16'h4000 | 16'(random_word());
+        default: address = 16'h8000 | 16'(random_word());
+      endcase
+      cfg_timed(1'b1, address, random_word(), OTHER_ANSWER, word);
+      if (word !== 32'd0)
+        fail($sformatf("cfg_rdata %h on a write of unused address %h", word, address));
+      cfg_timed(1'b0, address, 32'd0, OTHER_ANSWER, word);
+      if (word !== 32'd0)
+        fail($sformatf("unused address %h reads %h", address, word));
+    end
+    staging_check(row, "after accesses of unused addresses");
+    for (int t = 0; t < 3; t++) begin
+      row_index = case_row(2'(t));
+      table_check(2'(t), t, row_index);
+    end
+  endtask
+
+  // Configuration transfers, then traffic on the restored tables
+  task automatic run_config();
+    load_case("patterns_kv");
+    if (errors > 0)
+      return;
+    reset_block();
+    program_tables();
+    shadow_case();
+    $display("checking table writes");
+    check_table_writes();
+    $display("checking reads of missing lanes");
+    check_missing_lanes();
+    $display("checking reads mixed with staging accesses");
+    check_mixed_reads();
+    $display("checking unused addresses");
+    check_unused_addresses();
+    check_staging();
+    $display("%0d configuration transfers answered, %0d errors so far", cfg_pulses, errors);
+
+    // Restore the case and scan it
+    program_tables();
+    ready_mode = READY_RANDOM;
+    ready_run = 0;
+    run_records(SPREAD, 10);
+    $display("case %s: %0d records checked after the configuration checks",
+             "patterns_kv", record_count);
+  endtask
 
   // Pick a slot and a buffer slot for the next record
   function automatic int pick_slot(input int policy, input int record);
@@ -780,6 +1030,8 @@ module rxe_engine_tb;
     case (test_name)
       "latency":
         run_latency();
+      "config":
+        run_config();
       "patterns": begin
         run_case("patterns_date", SPREAD, READY_HIGH, 0);
         run_case("patterns_kv", SPREAD, READY_RANDOM, 0);

@@ -202,6 +202,7 @@ module rxe_top_tb;
   bit  src_fire = 1'b0;
   bit  src_abandon = 1'b0;
   bit  src_forbid_first = 1'b0;
+  int  src_stop = -1;
   int  src_first_beats = 0;
   bit  command_issued = 1'b0;
 
@@ -448,7 +449,8 @@ module rxe_top_tb;
 
       // Present the next beat, or hold the one not yet taken
       if (!hold) begin
-        if (src_pos < src_limit_beat() && (src_gap_pct == 0 || $urandom_range(99) >= src_gap_pct)) begin
+        if (src_pos < src_limit_beat() && src_pos != src_stop &&
+            (src_gap_pct == 0 || $urandom_range(99) >= src_gap_pct)) begin
           rec_in_valid = 1'b1;
           rec_in_data = in_data[src_pos];
           rec_in_keep = in_keep[src_pos];
@@ -499,6 +501,8 @@ module rxe_top_tb;
         fail($sformatf("row %h is sent twice", rec_out_row));
       if (rec_state[record] == 0)
         fail($sformatf("row %h is sent before its first beat was accepted", rec_out_row));
+      if (rec_state[record] == 1 && rec_bytes[record] < 256)
+        fail($sformatf("row %h of %0d bytes is sent before its last beat was accepted", rec_out_row, rec_bytes[record]));
       open_record = 1'b1;
       open_index = record;
       open_beat = 0;
@@ -1048,6 +1052,73 @@ module rxe_top_tb;
   task automatic test_lengths();
     run_case("lengths", 20, SINK_RANDOM, 90);
     run_case("malformed", 20, SINK_RANDOM, 90);
+    run_paused("lengths");
+    run_paused("malformed");
+  endtask
+
+  // Hold the source before one beat of the current record for a number of cycles
+  task automatic pause_before(input int beat, input int hold_cycles);
+    int waited = 0;
+    while (!(src_pos == beat && !rec_in_valid)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("input beat %0d of row %h is never reached", beat, in_row[beat]));
+    end
+    wait_cycles(hold_cycles);
+  endtask
+
+  // Send single records with long pauses on an idle block: after the first beat
+  // of records of 40 to 100 bytes, and before an empty last beat
+  task automatic run_paused(input string name);
+    logic [31:0] base [COUNTER_COUNT];
+    logic [31:0] counters [COUNTER_COUNT];
+    int          first;
+    int          last;
+    int          hold_cycles;
+    int          paused = 0;
+    bit          mid_pause;
+    bit          late_end;
+
+    load_case(name);
+    program_tables();
+    read_counters(base);
+    src_gap_pct = 0;
+    sink_mode = SINK_ALWAYS;
+    for (int r = 0; r < record_count; r++) begin
+      first = rec_first[r];
+      last = first + rec_beat_count[r] - 1;
+      mid_pause = rec_beat_count[r] > 1 && rec_bytes[r] >= 40 && rec_bytes[r] <= 100;
+      late_end = rec_beat_count[r] > 1 && in_keep[last] == 16'h0000;
+      if (!mid_pause && !late_end)
+        continue;
+
+      // Start each record on an idle block
+      wait_records(5000);
+      wait_status(STATUS_IDLE, 1'b1, 200, "IDLE");
+      src_stop = mid_pause ? first + 1 : last;
+      src_pos = first;
+      src_limit = r + 1;
+      hold_cycles = 150 + $urandom_range(60);
+      pause_before(src_stop, hold_cycles);
+
+      // Pause again before the last beat when that is a different beat
+      if (src_stop != last) begin
+        src_stop = last;
+        hold_cycles = 150 + $urandom_range(60);
+        pause_before(last, hold_cycles);
+      end
+      src_stop = -1;
+      wait_records(5000);
+      say($sformatf("row %h: %0d bytes in %0d beats, last keep %h, sent with pauses",
+                    in_row[first], rec_bytes[r], rec_beat_count[r], in_keep[last]));
+      paused++;
+    end
+    if (paused == 0)
+      fail($sformatf("case %s has no record to send with pauses", name));
+    derive_counters(counters);
+    check_counters(counters, base);
+    say($sformatf("case %s: %0d records sent with pauses", name, paused));
   endtask
 
   task automatic test_parity();
