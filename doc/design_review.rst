@@ -43,8 +43,9 @@ again.
      - serious
      - Every transfer carries a byte count and a last flag, and the lane counts
        the length.
-     - top bench run ``backpressure`` (pauses inside records, with the lane
-       slot idle)
+     - top bench run ``lengths`` (pauses of 150 to 210 cycles after the
+       first beat of records of 40 to 100 bytes, with the block otherwise
+       idle)
    * - R4
      - A 0-byte record had no feed word, no done copy and no span report, so
        its buffer slot leaked and 64 of them deadlocked the input. A 256-byte
@@ -156,8 +157,9 @@ again.
      - serious
      - The feed holds a record's newest word until the next byte-carrying beat
        or the last beat, so the last byte always travels with the last flag.
-     - top bench run ``lengths`` (a pause before an empty last beat), with the
-       partition's latency assertion active
+     - top bench run ``lengths`` (pauses of 150 to 210 cycles before the empty
+       last beat of records of 16 to 288 bytes), with the partition's latency
+       assertion active
    * - T1
      - The substitution reads rotate through the banks like the input writes
        and phase-locked with them, so the write lost its bank again and again.
