@@ -230,8 +230,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# Space the M6 straps at twice the M5 pitch, since M6 is the only horizontal
+# Space the M5 straps at 3.6 um, so that no cell sits more than a few microns
+# along the thin M1 and M2 rails from a strap; M5 has spare tracks
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 0.3
+# Space the M6 straps at 10.8 um, wider than on M5, since M6 is the only horizontal
 # layer over the SRAMs and the buses between the lane pairs and the fixup cross
 # the transition tables on it
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
@@ -242,6 +244,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Reach the SRAMs' M4 supply pins from the M5 straps above them
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Cross each class map with wide M5 straps of its own
+# A class map is 5.5 um wide and gets one core strap of each net at most, so
+# its current otherwise runs along the thin M4 pins from one edge.
+define_pdn_grid -name class -macro -cells fakeram7_64x21 -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid class -layer M5 -width 0.216 -spacing 0.096 -pitch 1.8 -offset 0.6
+add_pdn_connect -grid class -layers {M4 M5}
+add_pdn_connect -grid class -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
