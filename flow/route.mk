@@ -9,7 +9,7 @@ ROUTE_COMMON := $(PNR_COMMON) flow/common/route_common.tcl $(ENGINE_SETTINGS) $(
 ENGINE_VIEWS := $(ENGINE_DIR)/views
 ENGINE_VIEW_LEF := $(ENGINE_VIEWS)/rxe_engine.lef
 ENGINE_VIEW_LIBS := $(foreach corner,$(CORNERS),$(ENGINE_VIEWS)/rxe_engine_$(corner).lib)
-ENGINE_GDS := $(ENGINE_DIR)/final/final.gds
+ENGINE_GDS := $(ENGINE_DIR)/eco/eco.gds
 
 ENGINE_ROUTE_ENV = $(ENGINE_ENV) PYTHON_EXE=$(PYTHON_EXE) BLOCK_LEFS= BLOCK_GDS=
 TOP_ROUTE_ENV = $(PNR_ENV) SETTINGS=$(TOP_SETTINGS) SDC_FILE=constraints/rxe_top.func.sdc PYTHON_EXE=$(PYTHON_EXE) \
@@ -61,6 +61,8 @@ $(1)/eco/inputs.sha256: $(1)/final/final.odb flow/common/eco_stage.tcl scripts/m
     $(4) $$(wildcard $$($(5))/*.spef) pnr-force
 	$$(content_stamp)
 
+$(1)/eco/eco.gds $(1)/eco/eco.def: $(1)/eco/eco.odb
+
 $(1)/eco/eco.odb: $(1)/eco/inputs.sha256
 	$$(call run_stage,flow/common/eco_stage.tcl,$(1)/eco/eco.log,$$($(2)) SPEF_DIR=$$($(5)) \
 	  INPUT=$(1)/final/final.odb OUT=$(1)/eco)
@@ -69,18 +71,18 @@ endef
 # Engine partition
 $(eval $(call route_level,$(ENGINE_DIR),ENGINE_ROUTE_ENV,,,SIGNOFF_SPEF_ENGINE))
 
-# Write the hand-off views from the routed partition, each corner in a session of its own
-$(ENGINE_VIEWS)/inputs.sha256: $(ENGINE_DIR)/final/final.odb flow/engine/views_stage.tcl $(ROUTE_COMMON) \
+# Write the hand-off views from the partition after its ECO, each corner in a session of its own
+$(ENGINE_VIEWS)/inputs.sha256: $(ENGINE_DIR)/eco/eco.odb flow/engine/views_stage.tcl $(ROUTE_COMMON) \
     constraints/rxe_engine.func.sdc pnr-force
 	$(content_stamp)
 
 $(ENGINE_VIEW_LEF): $(ENGINE_VIEWS)/inputs.sha256
 	$(call run_stage,flow/engine/views_stage.tcl,$(ENGINE_VIEWS)/lef.log,\
-	  $(ENGINE_ROUTE_ENV) VIEW=lef INPUT=$(ENGINE_DIR)/final/final.odb OUT=$(ENGINE_VIEWS))
+	  $(ENGINE_ROUTE_ENV) VIEW=lef INPUT=$(ENGINE_DIR)/eco/eco.odb OUT=$(ENGINE_VIEWS))
 
 $(ENGINE_VIEWS)/rxe_engine_%.lib: $(ENGINE_VIEWS)/inputs.sha256
 	$(call run_stage,flow/engine/views_stage.tcl,$(ENGINE_VIEWS)/timing_$*.log,\
-	  $(ENGINE_ROUTE_ENV) VIEW=liberty CORNER=$* INPUT=$(ENGINE_DIR)/final/final.odb OUT=$(ENGINE_VIEWS))
+	  $(ENGINE_ROUTE_ENV) VIEW=liberty CORNER=$* INPUT=$(ENGINE_DIR)/eco/eco.odb OUT=$(ENGINE_VIEWS))
 
 cts-engine: $(ENGINE_DIR)/cts/cts.odb
 groute-engine: $(ENGINE_DIR)/groute/groute.odb

@@ -3,8 +3,8 @@ design = "designs/rxe_engine.json"
 
 [files]
 synth = "build/rxe_engine/synth/synth.v"
-def = "build/rxe_engine/final/final.def"
-gds = "build/rxe_engine/final/final.gds"
+def = "build/rxe_engine/eco/eco.def"
+gds = "build/rxe_engine/eco/eco.gds"
 
 [[mode]]
 name = "func"

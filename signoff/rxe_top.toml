@@ -4,8 +4,8 @@ related_clocks = [["core_clk", "axil_clk"]]
 
 [files]
 synth = "build/rxe_top/synth/synth.v"
-def = "build/rxe_top/final/final.def"
-gds = "build/rxe_top/final/final.gds"
+def = "build/rxe_top/eco/eco.def"
+gds = "build/rxe_top/eco/eco.gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +30,7 @@ model = ["sim/macros/fakeram7_64x21.v"]
 [[macro]]
 name = "rxe_engine"
 lef = "build/rxe_engine/views/rxe_engine.lef"
-gds = "build/rxe_engine/final/final.gds"
+gds = "build/rxe_engine/eco/eco.gds"
 lib = { slow = "build/rxe_engine/views/rxe_engine_SS.lib", typical = "build/rxe_engine/views/rxe_engine_TT.lib", fast = "build/rxe_engine/views/rxe_engine_FF.lib" }
 
 [[inserted]]
