@@ -82,7 +82,7 @@ abstract-engine: $(ENGINE_DIR)/abstract/rxe_engine.lef $(foreach corner,$(CORNER
 
 # Top
 $(TOP_DIR)/floorplan/inputs.sha256: $(TOP_DIR)/synth/synth.v constraints/rxe_top.func.sdc $(ENGINE_LEF) \
-    flow/top/floorplan.tcl $(TOP_SETTINGS) $(PNR_COMMON) pnr-force
+    flow/top/floorplan.tcl tools/hooks/top_floorplan.tcl $(TOP_SETTINGS) $(PNR_COMMON) pnr-force
 	$(content_stamp)
 
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha256 $(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine_SS.lib

@@ -8,6 +8,9 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_constraints
 
+# The router's own settings for this level, kept in the database
+source [file join $root_dir tools hooks top_floorplan.tcl]
+
 # Size the die around the four partitions and the centre column
 set site_name asap7sc7p5t
 set placement_site [find_site $site_name]
@@ -37,26 +40,47 @@ place_fixed [dict get $engines 2] [expr {$core_ux - $engine_width}] $core_ly MY
 place_fixed [dict get $engines 3] [expr {$core_ux - $engine_width}] [expr {$core_uy - $engine_height}] MY
 
 # Put the banks at the column's edges, pins inward, one pair below and one above the middle
+# The upper pair stands off the top edge, so that the feed bus of the north
+# partitions, whose pins lie at the top of their port edges, crosses the column
+# above the banks and not on M6 over them.
 set banks [macros_by_index fakeram_256x128 bank 4]
 set bank_width [macro_width [dict get $banks 0]]
 set bank_height [macro_height [dict get $banks 0]]
 set column_lx [expr {$core_lx + $engine_width + $engine_gap}]
 set column_ux [expr {$core_ux - $engine_width - $engine_gap - $bank_width}]
+set upper_bank_y [expr {$core_uy - $feed_band - $bank_height}]
 place_fixed [dict get $banks 0] $column_lx $core_ly MY
-place_fixed [dict get $banks 1] $column_lx [expr {$core_uy - $bank_height}] MY
+place_fixed [dict get $banks 1] $column_lx $upper_bank_y MY
 place_fixed [dict get $banks 2] $column_ux $core_ly R0
-place_fixed [dict get $banks 3] $column_ux [expr {$core_uy - $bank_height}] R0
+place_fixed [dict get $banks 3] $column_ux $upper_bank_y R0
 
-# Put the template store in the middle, between the bank pairs
+# Put the template store between the bank pairs, west of the middle
+# Its pins face east, where the east partitions' feed pins and the output bus
+# meet at the channel's mouth, so that side gets the wider passage.
 set templates [macros_of fakeram7_64x256]
 if {[llength $templates] != 1} {
   error "expected one fakeram7_64x256 for the templates"
 }
 set template [lindex $templates 0]
-set middle_x [expr {($core_lx + $core_ux) / 2.0}]
-set middle_y [expr {($core_ly + $core_uy) / 2.0}]
+set middle_x [expr {($core_lx + $core_ux) / 2.0 - $template_shift}]
+set middle_y [expr {($core_ly + $bank_height + $upper_bank_y) / 2.0}]
 place_fixed $template [expr {$middle_x - [macro_width $template] / 2.0}] \
   [expr {$middle_y - [macro_height $template] / 2.0}] MY
+
+# Keep the placer out of both channels, so that their tracks carry the record
+# buses and no cells' own wires. The blockages are soft, so that repair buffers
+# on those long wires may still be legalized inside. Each also reaches a few
+# microns into the column, where the buses turn at the channel's mouth.
+set mouth_depth 5.0
+set channel_ly [microns [[[dict get $engines 0] getBBox] yMax]]
+set channel_uy [microns [[[dict get $engines 1] getBBox] yMin]]
+set channels [list $core_lx [expr {[microns [[[dict get $engines 0] getBBox] xMax]] + $mouth_depth}] \
+  [expr {[microns [[[dict get $engines 2] getBBox] xMin]] - $mouth_depth}] $core_ux]
+foreach {channel_lx channel_ux} $channels {
+  set blockage [odb::dbBlockage_create [block] [dbu $channel_lx] [dbu $channel_ly] [dbu $channel_ux] [dbu $channel_uy]]
+  $blockage setSoft
+  puts [format "channel: soft placement blockage %.1f to %.1f by %.1f to %.1f um" $channel_lx $channel_ux $channel_ly $channel_uy]
+}
 
 # Cut rows around the macros and add taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
@@ -91,7 +115,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' M6 pins from the M7 straps, and the SRAMs' M4 pins from M5
-define_pdn_grid -name partitions -macro -cells rxe_engine -voltage_domains CORE -halo 0
+# The lower straps stop a halo short of each partition, since a strap ending at
+# its port edge leaves the router no room to reach the M6 pins beside it.
+define_pdn_grid -name partitions -macro -cells rxe_engine -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}

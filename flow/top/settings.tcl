@@ -8,6 +8,8 @@ set partition_channel 10.0
 set engine_gap 6.0
 set core_space 1.08
 set macro_halo 2.0
+set feed_band 17.0
+set template_shift 10.0
 set tap_distance 25
 
 # Layers and pins
@@ -48,13 +50,26 @@ set bump_pad 16.0
 set placement_density 0.65
 set port_buffer BUFx4_ASAP7_75t_L
 
+# Global route
+# Keep a quarter of M2 to M4 for pin access, and a tenth above, where wires
+# only pass through the column and the channels
+set route_adjustments {M2-M4 0.25 M5-M7 0.10}
+
+# Let detailed routing start with a few edges over by one track, which it clears
+set one_track_edges_allowed 20
+
 # Keep each interface on its side: the records through the channels, the rest over the centre column
+# The north and south pins stand between the banks and their halos, clear of
+# the partitions' corners, where the feed buses and the banks crowd the edges.
 proc place_level_pins {} {
   set block [ord::get_db_block]
   set lower [[$block findInst u_engine0] getBBox]
   set upper [[$block findInst u_engine1] getBBox]
   set channel "[microns [$lower yMax]]-[microns [$upper yMin]]"
-  set column "[microns [$lower xMax]]-[microns [[[$block findInst u_engine2] getBBox] xMin]]"
+  set banks [macros_by_index fakeram_256x128 bank 4]
+  set column_lx [expr {[microns [[[dict get $banks 0] getBBox] xMax]] + $::macro_halo}]
+  set column_ux [expr {[microns [[[dict get $banks 2] getBBox] xMin]] - $::macro_halo}]
+  set column "$column_lx-$column_ux"
   set regions [dict create west left:$channel east right:$channel north top:$column south bottom:$column]
   foreach side {west east north south} {
     set names {}
