@@ -163,6 +163,17 @@ cases: ## regenerate tests/cases from the reference model
 	python3 model/gen_cases.py tests/cases
 .PHONY: cases
 
+# The top's bumps as sign-off's power sources, written by its floorplan stage
+# and committed, so that the configuration reads without a build
+POWER_SOURCES := signoff/rxe_top.power.toml
+power-sources: $(TOP_DIR)/floorplan/floorplan.odb ## copy the top's bump sources into signoff/
+	cp $(TOP_DIR)/floorplan/power_sources.toml $(POWER_SOURCES)
+check-power-sources: $(TOP_DIR)/floorplan/floorplan.odb ## the committed bump sources match the floorplan
+	@cmp -s $(TOP_DIR)/floorplan/power_sources.toml $(POWER_SOURCES) \
+	  || { echo "check-power-sources: $(POWER_SOURCES) differs from the floorplan's; run make power-sources"; exit 1; }
+	@echo "check-power-sources: $(POWER_SOURCES) matches the floorplan"
+.PHONY: power-sources check-power-sources
+
 # Whole sign-off: both levels from the sources to GDS, the sign-off command on
 # each, then the own checks; every step runs and the target fails if any did
 SIGNOFF_THREADS ?= 8
@@ -171,6 +182,7 @@ signoff: ## both levels to GDS, full sign-off and the own checks
 	$(MAKE) eco-engine views-engine || failed="$$failed partition-flow"; \
 	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-rxe_engine"; \
 	$(MAKE) eco-top || failed="$$failed top-flow"; \
+	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
 	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-rxe_top"; \
 	$(MAKE) checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

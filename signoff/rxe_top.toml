@@ -1,4 +1,4 @@
-include = "signoff/rxe_top.limits.toml"
+include = ["signoff/rxe_top.limits.toml", "signoff/rxe_top.power.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "axil_clk"]]
 
