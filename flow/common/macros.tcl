@@ -71,3 +71,19 @@ proc pin_edge {orient} {
     default { error "orientation $orient turns the pin edge off the M4 tracks" }
   }
 }
+
+# Dissolve the placement regions once the cells have settled in them, so that
+# repair, clock-tree and hold buffers may stand beside the cells that they
+# serve: those buffers join no group, and a fence would keep them out.
+proc release_regions {} {
+  set released 0
+  foreach group [[block] getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+    incr released
+  }
+  puts "regions: $released released"
+}

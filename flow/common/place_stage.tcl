@@ -16,6 +16,7 @@ buffer_ports
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
 report_setup global_placement
+release_regions
 
 # Repair limits, then setup with the placement margin
 repair_design
