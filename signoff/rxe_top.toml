@@ -49,7 +49,7 @@ load_ff = 10
 [[allow]]
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
-reason = "registers are 32-bit words: address bits [1:0] and the protection types are ignored (Interface, section AXI4-Lite)"
+reason = "registers are 32-bit words: address bits [1:0] and the protection types are ignored (Fiesole-RXE interface, section AXI4-Lite)"
 
 [[crossing]]
 scheme = "reset"
