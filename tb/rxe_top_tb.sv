@@ -1022,11 +1022,18 @@ module rxe_top_tb;
   endtask
 
   // Reset helpers
+  // The design's own assertions are judged only once both resets have reached
+  // every unit: the core reset takes six edges through its stages into the
+  // partitions, and until then registers hold whatever they powered up with.
+  initial
+    $assertoff(0, dut);
+
   task automatic start_resets();
     rst_n = 1'b0;
     axil_aresetn = 1'b0;
     repeat (8)
       @(negedge clk);
+    $asserton(0, dut);
     axil_aresetn = 1'b1;
     rst_n = 1'b1;
     repeat (24)
