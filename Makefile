@@ -141,9 +141,9 @@ check-placed-top: $(TOP_DIR)/place/placed.odb ## constraints, macros and supplie
 	@$(call check_placed,$(TOP_ENV),$<,$(TOP_DIR)/place/check_placed.log)
 
 # Sign-off groups that continuous integration runs, each into a folder of its own
-# Mutants run at a level once its bench passes
-CI_SIGNOFF_ENGINE := lock,design,bench,mutants
-CI_SIGNOFF_TOP := lock,design,bench
+# Mutants and coverage run at both levels, whose benches pass
+CI_SIGNOFF_ENGINE := lock,design,bench,mutants,coverage
+CI_SIGNOFF_TOP := lock,design,bench,mutants,coverage
 signoff-ci: ## sign-off of the sources at both levels
 	signoff run signoff/rxe_engine.toml --only $(CI_SIGNOFF_ENGINE) -j $(THREADS) --out build/signoff/ci-rxe_engine
 	signoff run signoff/rxe_top.toml --only $(CI_SIGNOFF_TOP) -j $(THREADS) --out build/signoff/ci-rxe_top
