@@ -72,7 +72,8 @@ class Level:
             if current in seen:
                 continue
             seen.add(current)
-            if current in self.outputs:
+            # A functional output on the chain's net is a load of the flop, not a hop
+            if current in self.outputs and current.startswith("scan_out["):
                 hops.append(("port", current, None, parity))
             for left in self.alias.get(current, []):
                 pending.append((left, parity))
