@@ -884,9 +884,17 @@ place-engine`` on ``aa11a7f``, with the netlist of ``make synth-engine`` on
 clock tree and the hold buffers come after placement. The first placement
 reached 55.1%.
 
-The outline is to be fixed from the routed area at RTL freeze, which has not
-happened yet. Until then it follows the synthesized netlist, and the top
-follows the partition's outline. The netlist of commit ``f6f832a``, with the
+Stated outlines, at RTL freeze (layouts built at commit ``4e3a5c9``, signed
+off in the runs recorded in ``runs/signoff.csv``): the partition's core is
+205.0 by 112.0 um, its die 206.1 by 113.1 um (23,318 um2), with 36,826 cells
+routed at 54.6% utilization; the top's core is 496.3 by 236.5 um, its die
+498.4 by 238.7 um (118,960 um2), 2.09:1, with 10-um channels between the
+partitions. The routed partition stands 1.4 points below the 56% aim once the
+lane regions are released before repair (section Partition arrangement); the
+outline was kept, since narrowing it moves the top's outline and its bumps.
+
+Earlier, the outline followed the synthesized netlist, and the top followed
+the partition's outline. The netlist of commit ``f6f832a``, with the
 pair registers of ``rxe_lane_pair``, gives a core of 205.0 by 112.0 um. Its
 routed layout holds 40,819 cells at 55.8% utilization, with SS setup +59.9 ps
 and FF hold +5.7 ps after extraction in the flow (the run record on partition
@@ -919,7 +927,11 @@ channels and the fixup region in proportion to their logic, which gave
 22.6 um for each lane channel and 80.2 um for the fixup. Macro halos are
 2 um, and taps stand 25 um apart. Two inclusive regions hold the cells of
 each lane pair between its two tables. Without them the placer pulled lanes 0
-and 1 into the fixup region. All ports are on the east edge, on M4 and M6
+and 1 into the fixup region. The regions are released after timing-driven
+placement: repair, clock-tree and hold buffers join no region, and with the
+regions in place the tree's leaf buffers stood outside the lane channels,
+up to 60 um from their registers (136.6 ps sink slew and 112.9 ps skew at SS;
+45.0 ps and 19.4 ps once released). All ports are on the east edge, on M4 and M6
 (horizontal) and M5 (vertical), and signals use M2 to M6.
 
 Top outline and arrangement
@@ -934,9 +946,21 @@ margin the die is 488.8 by 238.7 um, 2.05:1.
 north-west (R0), ``u_engine2`` in the south-east and ``u_engine3`` in the
 north-east (MY), so every partition's port edge faces the centre column. Banks
 0 and 1 stand on the west edge of the column (MY), bank 0 flush south and bank
-1 flush north, and banks 2 and 3 likewise on the east edge (R0), each 6 um
-from its partition. Their pin edges face the middle of the column. The
-template store (MY) stands at the centre. The top's logic fills the rest of
+1 17 um below the north edge, and banks 2 and 3 likewise on the east edge
+(R0), each 6 um from its partition. The 17-um band above the upper banks
+carries the north partitions' feed buses, whose pins lie at the top of their
+port edges, across the column and not on M6 over the banks. Their pin edges
+face the middle of the column. The template store (MY) stands between the bank
+pairs, 10 um west of the middle, so that its east side, where the east
+partitions' feed pins and the output bus meet, has the wider passage. Soft
+placement blockages cover both channels and reach 5 um into the column, so
+that the channels carry the record buses rather than cells' own wires; repair
+buffers may still stand there. The partitions' grid stops a 2-um halo short
+of each partition, so that the router can reach the M6 pins beside it.
+Global route keeps a quarter of M2 to M4 and a tenth of M5 to M7 in reserve.
+The router's crosstalk buffering, which no limit asks for, is turned off at
+this level (the tools' README, section Hooks): it took about 12,000 buffers in
+the channels and overflowed global routing. The top's logic fills the rest of
 the column, between the banks and the partitions' port edges, so the feed bus
 and the span buses run across the column and not around the partitions.
 
