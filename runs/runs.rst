@@ -87,4 +87,25 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 0
      - 205.0 x 112.0 um, 55.8%, 40,819 cells
      - partition congestion
-
+   * - regions released, full sign-off
+     - rxe_engine
+     - 4e3a5c9 (sign-off at 1ef1a4f)
+     - sign-off
+     - +130.0
+     - 0
+     - +5.3
+     - 3 edges at global route
+     - 0
+     - 205.0 x 112.0 um core, 54.6%, 36,826 cells
+     - runs/signoff_rxe_engine.txt (SIGNOFF PASS)
+   * - full sign-off
+     - rxe_top
+     - 4e3a5c9 (sign-off at 65a05f3)
+     - sign-off
+     - +186.4
+     - 0
+     - +7.9
+     - 1 edge at global route
+     - 0 (router); 108 markers of M4.W.3 at sign-off
+     - 498.4 x 238.7 um die, 58,989 cells
+     - runs/signoff_rxe_top.txt (fails ir, drc)
