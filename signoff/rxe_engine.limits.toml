@@ -25,3 +25,7 @@ top_layer = "M6"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeram7_64x21 = 0.5
+
+[[goal]]
+figure = "die_area_um2"        # the 56% outline: 12,544 um2 of routed cells and SRAMs at RTL freeze, core 200 x 112.05 um, die 201.1 x 113.1 um
+max = 22900

@@ -53,3 +53,7 @@ macro_mw.fakeram7_64x256 = 3.0
 [[goal]]
 figure = "bench_bytes_per_cycle"     # sustained input bytes per core cycle, workload run
 min = 15.5
+
+[[goal]]
+figure = "die_area_um2"        # two 56% partitions (201.1 um) beside an 84-um centre column, 10-um channels, die about 488 x 239 um
+max = 117000
