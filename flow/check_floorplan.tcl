@@ -44,10 +44,25 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
+
+# Hold a routed layout to the routed band, and a placed one to the placed band
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {[info exists target_utilization]} {
-  set low [expr {$target_utilization - $utilization_below}]
-  set high [expr {$target_utilization + $utilization_above}]
-  puts [format "utilization %.1f%% (target %.1f%%, allowed %.1f to %.1f%%)" $utilization $target_utilization $low $high]
+  if {$routed} {
+    set stage routed
+    lassign $utilization_band_routed low high
+  } else {
+    set stage placed
+    lassign $utilization_band_placed low high
+  }
+  puts [format "utilization %.1f%% of the %s layout (target %.1f%%, allowed %.1f to %.1f%%)" \
+    $utilization $stage $target_utilization $low $high]
   if {$utilization < $low || $utilization > $high} {
     fail [format "utilization %.1f%% lies outside %.1f to %.1f%%" $utilization $low $high]
   }

@@ -4,9 +4,10 @@ set level rxe_engine
 
 # Outline
 set target_utilization 56.0
-# The clock tree and the hold buffers at the SRAM inputs come after placement
-set utilization_below 3.0
-set utilization_above 1.0
+# The clock tree and the hold buffers at the SRAM inputs come after placement,
+# so the placed layout may lie below the routed band
+set utilization_band_routed {55.5 56.5}
+set utilization_band_placed {53.0 56.5}
 set core_height 112.05
 set core_space 0.54
 set port_channel 8.0
@@ -15,7 +16,10 @@ set macro_halo 2.0
 set beside_rules 16.0
 
 # Allowances on the synthesized cell area for the routed layout
-set cell_growth 0.12
+# The routed partition of commit 4e3a5c9 held 12,544 um2 of cells and SRAMs
+# against 7,421 um2 of SRAMs, 4,555 um2 of synthesized cells with scan and the
+# 340 um2 hold allowance, so the tree, taps and repair grew the cells by 5.0%.
+set cell_growth 0.05
 set hold_buffers_per_sram_input 5
 
 # Layers and pins
