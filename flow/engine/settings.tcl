@@ -25,6 +25,8 @@ set hold_buffers_per_sram_input 5
 # Layers and pins
 set top_layer M6
 set top_supply_layer M6
+# Length of the supply pins' pieces in the abstract: the top's M7 pitch for each rail
+set supply_pin_piece 10.8
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
 set pin_sides {* east}

@@ -10,6 +10,42 @@ file mkdir $::env(OUT)
 
 # Block every layer that the partition uses, so that the top routes over it on M7 alone
 if {$::env(VIEW) eq "lef"} {
+
+  # Write each supply strap as pins one top M7 pitch long
+  # The top's drop analysis draws a block's current at the middle of each of
+  # its pin shapes. Whole straps put all of the partition's current at its
+  # centre line, while the top's M7 straps feed it along every strap.
+  set block [ord::get_db_block]
+  set piece [dbu $supply_pin_piece]
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set pieces 0
+    foreach box $boxes {
+      lassign $box layer x_min y_min x_max y_max
+      set bpin [odb::dbBPin_create $bterm]
+      $bpin setPlacementStatus FIRM
+      if {$x_max - $x_min >= $y_max - $y_min} {
+        for {set x $x_min} {$x < $x_max} {incr x $piece} {
+          odb::dbBox_create $bpin $layer $x $y_min [expr {min($x + $piece, $x_max)}] $y_max
+          incr pieces
+        }
+      } else {
+        for {set y $y_min} {$y < $y_max} {incr y $piece} {
+          odb::dbBox_create $bpin $layer $x_min $y $x_max [expr {min($y + $piece, $y_max)}]
+          incr pieces
+        }
+      }
+    }
+    puts "supply pins: $net_name in $pieces pieces from [llength $boxes] straps"
+  }
+
   write_abstract_lef -bloat_occupied_layers [file join $::env(OUT) $level.lef]
   puts "wrote [file join $::env(OUT) $level.lef]"
   exit 0

@@ -46,6 +46,9 @@ set bump_pitch 50.0
 set bump_offset 12.5
 set bump_pad 16.0
 
+# Power grid: M8 and M9 straps at the deck's widest (2.0 um)
+set mesh_width 2.0
+
 # Placement
 set placement_density 0.65
 set port_buffer BUFx4_ASAP7_75t_L
