@@ -976,20 +976,86 @@ The partition grid has M1 and M2 rails, M5 straps (0.12 um on a 5.4-um pitch)
 and M6 straps (0.288 um on a 10.8-um pitch), with its supply pins on M6. The
 M6 pitch is twice the M5 pitch because M6 is the only horizontal layer over
 the transition tables, where the buses between the lane pairs and the fixup
-cross. The static drop that sign-off measured with this grid is above the
-partition's 1.0% share (see the run record on partition congestion). The
-SRAMs' M4 supply pins are reached from the M5 straps. The top has the same
-lower grid, adds M7 straps (0.544 um on a 10.8-um pitch) that also reach the
-partitions' M6 pins, and an M8 and M9 mesh of 1.6-um straps on a 50-um pitch,
-laid under the bump rows and columns.
+cross. The SRAMs' M4 supply pins are reached from the M5 straps. The top has
+the same lower grid and adds M7 straps (0.544 um on a 10.8-um pitch for each
+rail) that also reach the partitions' M6 pins, and an M8 and M9 mesh of 2.0-um
+straps with one strap of each rail every 10 um.
 
 The bumps are modelled as flip-chip pads of 16 um, VDD at (12.5 + 50i,
-12.5 + 50j) um and VSS offset by 25 um in both directions, 50 of each on the
-die. The top's floorplan stage gives each bump to sign-off as three sources on
-the M9 strap under its pad, at its centre and 6.4 um to either side. Static IR
-drop is at most 3% per rail, shared as 1.0% inside the partition and 2.0% at
-the top. The analysis assumes 3.0 mW for each 256x128 and 64x256 SRAM and
-0.5 mW for each 64x21. IR drop has not been analysed yet.
+12.5 + 50j) um and VSS offset by 25 um in both directions. Only a pad that
+lies wholly on the die is a bump, so the 488.2 by 238.7 um die holds 50 VDD
+and 36 VSS bumps. The top's floorplan stage gives each bump to sign-off as
+three sources on the M9 strap under its pad, at its centre and 6.4 um to
+either side. The mesh pitch is a fifth of the bump pitch, so that both rails'
+bumps, 25 um apart, stand on straps of their own rail. Static IR drop is at
+most 3% per rail, shared as 1.0% inside the partition and 2.0% (14 mV) at the
+top. The analysis assumes 3.0 mW for each 256x128 and 64x256 SRAM and 0.5 mW
+for each 64x21.
+
+Grid budget
+~~~~~~~~~~~
+
+The grid is sized from the current that sign-off draws: 233.6 mW at 0.7 V,
+334 mA for each rail, of which each partition takes 48.8 mW (70 mA, about
+3.1 uA/um2). Every layer above M6 is 0.40 ohm a square, V6 and V7 cuts are
+8.2 ohm and V8 cuts 6.3 ohm. Each bump feeds 6.7 mA (VDD) or 9.3 mA (VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - resistance
+     - estimate
+   * - M8 and M9 mesh, from a bump into its 50 by 50 um cell
+     - 2.0 um of each rail every 10 um, 2.0 ohm a square in each direction
+     - 1.6 mV (VDD), 2.2 mV (VSS)
+   * - M7, from an M8 strap of the rail down to a partition's M6 pin, at most 5 um
+     - 0.74 ohm/um for each 0.544-um strap, carrying 33 uA/um of partition
+     - 0.3 mV
+   * - V7 and V6 cut arrays at each crossing
+     - about 0.8 ohm for V7, 0.4 ohm for V6
+     - 0.4 mV
+   * - top share
+     -
+     - 14 mV
+
+The mesh dominates the estimate. The first grid had one 1.6-um strap of each
+rail every 50 um, 12.5 ohm a square, and would drop about 10 mV in the mesh
+alone. It also met a limit of the analysis: sign-off's drop solver draws a
+hardened block's current at the middle of each of its pin shapes, and the
+partition's eleven whole-width M6 pin straps put its 70 mA at its centre line,
+where one M7 strap and the M6 strap itself had to carry it. The top then
+measured 9.79% on VDD (68.5 mV at ``u_engine3``). The partition's abstract
+now gives each pin strap as pieces of 10.8 um, the top's M7 pitch, so that the
+current is drawn along the strap where the top's M7 straps feed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (top, ``power`` and ``ir`` of sign-off)
+     - VDD
+     - VSS
+   * - 1.6-um mesh every 50 um, whole pin straps
+     - 9.79% (68.5 mV)
+     - 9.83% (68.8 mV)
+   * - the same mesh, pins in 10.8-um pieces
+     - 1.53% (10.7 mV)
+     - 2.07% (14.5 mV)
+   * - 2.0-um mesh every 10 um, pins in pieces
+     - 0.71% (4.9 mV)
+     - 0.93% (6.5 mV)
+
+The measured drop is above the estimate, because the top's own cells draw
+their current through the M1 to M6 grid of the column and the channels. The
+partition's own drop, in its own sign-off at commit ``f43a1c9``, is 0.28% on
+VDD and 0.38% on VSS against its 1.0%. The first row of the table is a
+scratch run of sign-off's ``power`` and ``ir`` checks on the routed top of
+commit ``c7adc53``, with each partition's 48.8 mW given to the drop solver.
+The second reruns that run's drop script on the same layout with the pin
+pieces added. The third is a scratch run of both checks on the routed top of
+commit ``f43a1c9``. Top signals stop at M7, so the mesh may fill M8 and M9 up
+to the deck's widest strap and its spacing for wide metal (1.0 um). M7 keeps
+its signal tracks.
 
 Scan
 ----

@@ -250,7 +250,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # its current otherwise runs along the thin M4 pins from one edge.
 define_pdn_grid -name class -macro -cells fakeram7_64x21 -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid class -layer M5 -width 0.216 -spacing 0.096 -pitch 1.8 -offset 0.6
-add_pdn_connect -grid class -layers {M4 M5}
+# Use the kit's fixed M4-M5 via, one cut high
+# The generated via fills the 0.096-um height of the class map's M4 pins, and
+# the top, where the class map has no layout, then reads each via's M4 as a
+# shape four minimum widths high (M4.W.3).
+add_pdn_connect -grid class -layers {M4 M5} -fixed_vias VIA45
 add_pdn_connect -grid class -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
