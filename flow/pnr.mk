@@ -17,11 +17,14 @@ TOP_SETTINGS := flow/top/settings.tcl
 ENGINE_VIEW_SOURCE ?= views
 ENGINE_LEF := $(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine.lef
 ENGINE_LIBS := $(foreach corner,$(CORNERS),$(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine_$(corner).lib)
+# The partition's chain lengths, which the top's chains are balanced against
+ENGINE_CHAINS := $(ENGINE_DIR)/place/scan_chains.txt
 
 PNR_ENV = KIT_TCL=$(abspath $(KIT_TCL)) PNR_THREADS=$(PNR_THREADS)
 ENGINE_ENV = $(PNR_ENV) SETTINGS=$(ENGINE_SETTINGS) SDC_FILE=constraints/rxe_engine.func.sdc
 TOP_ENV = $(PNR_ENV) SETTINGS=$(TOP_SETTINGS) SDC_FILE=constraints/rxe_top.func.sdc \
-  BLOCK_LEFS=$(ENGINE_LEF) BLOCK_LIBS=$(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine_SS.lib
+  BLOCK_LEFS=$(ENGINE_LEF) BLOCK_LIBS=$(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine_SS.lib \
+  BLOCK_CHAINS=$(ENGINE_CHAINS)
 
 .PHONY: floorplan-engine place-engine abstract-engine floorplan-top place-top pictures check-floorplan pnr-force
 
@@ -56,7 +59,8 @@ $(ENGINE_DIR)/scan/scan.odb: $(ENGINE_DIR)/scan/inputs.sha256
 	$(call run_stage,flow/common/scan_stage.tcl,$(ENGINE_DIR)/scan/scan.log,\
 	  $(ENGINE_ENV) INPUT=$(ENGINE_DIR)/floorplan/floorplan.odb OUT=$(ENGINE_DIR)/scan)
 
-$(ENGINE_DIR)/place/inputs.sha256: $(ENGINE_DIR)/scan/scan.odb flow/common/place_stage.tcl $(ENGINE_SETTINGS) pnr-force
+$(ENGINE_DIR)/place/inputs.sha256: $(ENGINE_DIR)/scan/scan.odb flow/common/place_stage.tcl $(ENGINE_SETTINGS) \
+    $(PNR_COMMON) pnr-force
 	$(content_stamp)
 
 $(ENGINE_DIR)/place/placed.odb: $(ENGINE_DIR)/place/inputs.sha256
@@ -75,6 +79,8 @@ $(ENGINE_DIR)/abstract/rxe_engine.lef: $(ENGINE_DIR)/abstract/inputs.sha256
 $(ENGINE_DIR)/abstract/rxe_engine_%.lib: $(ENGINE_DIR)/abstract/inputs.sha256
 	$(call run_stage,flow/engine/timing_model.tcl,$(ENGINE_DIR)/abstract/timing_$*.log,\
 	  $(ENGINE_ENV) CORNER=$* INPUT=$(ENGINE_DIR)/place/placed.odb OUT=$(ENGINE_DIR)/abstract)
+
+$(ENGINE_CHAINS): $(ENGINE_DIR)/place/placed.odb
 
 floorplan-engine: $(ENGINE_DIR)/scan/scan.odb
 place-engine: $(ENGINE_DIR)/place/placed.odb
@@ -97,7 +103,7 @@ $(TOP_DIR)/scan/scan.odb: $(TOP_DIR)/scan/inputs.sha256
 	  $(TOP_ENV) INPUT=$(TOP_DIR)/floorplan/floorplan.odb OUT=$(TOP_DIR)/scan)
 
 $(TOP_DIR)/place/inputs.sha256: $(TOP_DIR)/scan/scan.odb $(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE)/rxe_engine_SS.lib $(TOP_SETTINGS) \
-    flow/common/place_stage.tcl pnr-force
+    $(ENGINE_CHAINS) flow/common/place_stage.tcl $(PNR_COMMON) pnr-force
 	$(content_stamp)
 
 $(TOP_DIR)/place/placed.odb: $(TOP_DIR)/place/inputs.sha256

@@ -9,7 +9,13 @@ set_routing_layers -signal M2-$top_layer
 # Spread the cells once to settle the pins and the chains
 global_placement -skip_io -density $placement_density
 place_level_pins
-stitch_chains $scan_chains
+
+# Stitch the chains, the partitions' own behind the level's flops, and list their lengths
+set through {}
+if {[info exists partition_chains]} {
+  set through [partition_scan_chains $partition_chains $::env(BLOCK_CHAINS)]
+}
+write_chain_table [stitch_chains $scan_chains $through] [file join $::env(OUT) scan_chains.txt]
 
 # Buffer the ports, then place for timing
 buffer_ports

@@ -128,9 +128,7 @@ proc clock_root {iterm} {
 proc serpentine {flops strip} {
   set keyed {}
   foreach inst $flops {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [centre [$inst getBBox]] x y
     set row [expr {int($y / $strip)}]
     set along [expr {$row % 2 == 0 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
@@ -142,8 +140,107 @@ proc serpentine {flops strip} {
   return $ordered
 }
 
-# Stitch the scan flops into chains by location, one clock to a chain
-proc stitch_chains {chains} {
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc port_point {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  return [centre [[lindex [$bterm getBPins] 0] getBBox]]
+}
+
+# Read a level's chain table: chain, flops and clock port on each line
+proc read_chain_table {path} {
+  if {![file exists $path]} {
+    error "no chain table $path"
+  }
+  set table [dict create]
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 3} {
+      lassign $line chain flops clock
+      dict set table $chain [list $flops $clock]
+    }
+  }
+  close $handle
+  return $table
+}
+
+proc write_chain_table {table path} {
+  set handle [open $path w]
+  dict for {chain entry} $table {
+    puts $handle "$chain [join $entry { }]"
+  }
+  close $handle
+  puts "scan: wrote $path"
+}
+
+# Return the partition pin, its chain length and its clock for each chain that passes through a partition
+proc partition_scan_chains {chains table_path} {
+  set table [read_chain_table $table_path]
+  set block [ord::get_db_block]
+  set through [dict create]
+  foreach chain $chains {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] != 1} {
+      error "scan_in\[$chain\] reaches [llength $pins] partition pins, expected one"
+    }
+    set pin [lindex $pins 0]
+    if {![regexp {^scan_in\[(\d+)\]$} [[$pin getMTerm] getName] -> inner] || ![dict exists $table $inner]} {
+      error "scan_in\[$chain\] reaches [[$pin getMTerm] getName], which has no entry in $table_path"
+    }
+    lassign [dict get $table $inner] length clock_pin
+    set clock [clock_root [[$pin getInst] findITerm $clock_pin]]
+    dict set through $chain [list $pin $length $clock]
+  }
+  return $through
+}
+
+# Give each chain of one clock its count of own flops, so that the chains
+# come out as equal as the fixed partition lengths allow
+proc fill_chains {own_flops fixed} {
+  set pool [lsort -integer -index 1 -decreasing $fixed]
+  while {1} {
+    set sum $own_flops
+    foreach item $pool {
+      incr sum [lindex $item 1]
+    }
+    set mean [expr {double($sum) / [llength $pool]}]
+    if {[llength $pool] > 1 && [lindex $pool 0 1] > $mean} {
+      set pool [lrange $pool 1 end]
+      continue
+    }
+    break
+  }
+  set counts [dict create]
+  foreach item $fixed {
+    dict set counts [lindex $item 0] 0
+  }
+  set base [expr {$sum / [llength $pool]}]
+  set extra [expr {$sum % [llength $pool]}]
+  foreach item [lsort -integer -index 1 $pool] {
+    lassign $item chain length
+    set target [expr {$base + ($extra > 0 ? 1 : 0)}]
+    incr extra -1
+    dict set counts $chain [expr {$target - $length}]
+  }
+  return $counts
+}
+
+# Stitch the scan flops into chains by location, one clock to a chain. A
+# chain that passes through a partition takes its share of the level's flops
+# in front of the partition's own chain.
+proc stitch_chains {chains {through {}}} {
   set block [ord::get_db_block]
   set by_clock [dict create]
   foreach inst [$block getInsts] {
@@ -152,53 +249,120 @@ proc stitch_chains {chains} {
     }
     dict lappend by_clock [clock_root [$inst findITerm CLK]] $inst
   }
-  set total 0
-  dict for {clock flops} $by_clock {
-    incr total [llength $flops]
-  }
 
-  # Give each clock chains in proportion to its flops, at least one
-  set counted {}
+  # Count each clock's flops with those inside the partitions
+  set totals [dict create]
+  set fixed [dict create]
   dict for {clock flops} $by_clock {
-    lappend counted [list [llength $flops] $clock]
+    dict set totals $clock [llength $flops]
+    dict set fixed $clock {}
   }
-  set clocks {}
-  set shares [dict create]
+  dict for {chain entry} $through {
+    lassign $entry pin length clock
+    if {![dict exists $totals $clock]} {
+      dict set totals $clock 0
+      dict set fixed $clock {}
+    }
+    dict incr totals $clock $length
+    dict lappend fixed $clock [list $chain $length]
+  }
+  set total 0
+  dict for {clock count} $totals {
+    incr total $count
+  }
+  set all_chains [expr {[llength $chains] + [dict size $through]}]
+
+  # Give each clock chains in proportion to its flops, at least one of the
+  # level's own for a clock with flops here
+  set counted {}
+  dict for {clock count} $totals {
+    lappend counted [list $count $clock]
+  }
   set left [llength $chains]
-  set remaining [llength $counted]
+  set remaining [dict size $by_clock]
+  set own_chains [dict create]
   foreach item [lsort -index 0 -integer $counted] {
     lassign $item count clock
-    incr remaining -1
-    set share [expr {round(double($count) / $total * [llength $chains])}]
-    set share [expr {$remaining == 0 ? $left : max(1, min($left - $remaining, $share))}]
-    dict set shares $clock $share
-    lappend clocks $clock
+    set share [expr {round(double($count) / $total * $all_chains) - [llength [dict get $fixed $clock]]}]
+    if {![dict exists $by_clock $clock]} {
+      set share 0
+    } else {
+      incr remaining -1
+      set share [expr {$remaining == 0 ? $left : max(1, min($left - $remaining, $share))}]
+    }
+    dict set own_chains $clock [lrange $chains 0 [expr {$share - 1}]]
+    set chains [lrange $chains $share end]
     set left [expr {$left - $share}]
   }
 
-  # Split each clock's flops into bands by height and stitch each band
-  set chain_index 0
+  # Cut each clock's flops into bands by height, one to a chain in the order
+  # of the chains' ends, and stitch each band along a serpentine
   set row_height [[find_site asap7sc7p5t] getHeight]
-  foreach clock $clocks {
-    set flops [lsort -command compare_y [dict get $by_clock $clock]]
-    set share [dict get $shares $clock]
-    set size [expr {int(ceil(double([llength $flops]) / $share))}]
-    for {set band 0} {$band < $share} {incr band} {
-      set members [lrange $flops [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
-      set chain [lindex $chains $chain_index]
-      stitch_one $chain [serpentine $members [expr {8 * $row_height}]]
-      puts "scan: chain $chain on $clock with [llength $members] flops"
-      incr chain_index
+  set lengths [dict create]
+  foreach item [lsort -index 0 -integer $counted] {
+    set clock [lindex $item 1]
+    set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
+    set members [dict get $fixed $clock]
+    set ends {}
+    foreach chain [dict get $own_chains $clock] {
+      lappend members [list $chain 0]
+      lappend ends [list $chain [port_point "scan_out\[$chain\]"]]
+    }
+    dict for {chain entry} $through {
+      if {[lindex $entry 2] eq $clock} {
+        lappend ends [list $chain [centre [[lindex $entry 0] getBBox]]]
+      }
+    }
+    set counts [fill_chains [llength $flops] $members]
+    set flops [lsort -command compare_y $flops]
+    set first 0
+    foreach item [lsort -command compare_points $ends] {
+      lassign $item chain end_point
+      set count [dict get $counts $chain]
+      set band [lrange $flops $first [expr {$first + $count - 1}]]
+      incr first $count
+      set band [serpentine $band [expr {8 * $row_height}]]
+      set band [orient_band $band [port_point "scan_in\[$chain\]"] $end_point]
+      if {[dict exists $through $chain]} {
+        lassign [dict get $through $chain] pin length
+        stitch_one $chain $band $pin
+        puts "scan: chain $chain on $clock with [llength $band] flops in front of [[$pin getInst] getName] [[$pin getMTerm] getName] ($length flops)"
+        dict set lengths $chain [list [expr {[llength $band] + $length}] $clock]
+      } else {
+        stitch_one $chain $band
+        puts "scan: chain $chain on $clock with [llength $band] flops"
+        dict set lengths $chain [list [llength $band] $clock]
+      }
     }
   }
+  return [dict create {*}[lsort -integer -stride 2 -index 0 $lengths]]
+}
+
+# Run a band from the end nearer its chain's start, if that shortens the wires to both ends
+proc orient_band {band start_point end_point} {
+  if {[llength $band] < 2} {
+    return $band
+  }
+  set first [centre [[lindex $band 0] getBBox]]
+  set last [centre [[lindex $band end] getBBox]]
+  set forward [expr {[distance $start_point $first] + [distance $last $end_point]}]
+  set backward [expr {[distance $start_point $last] + [distance $first $end_point]}]
+  return [expr {$backward < $forward ? [lreverse $band] : $band}]
 }
 
 proc compare_y {a b} {
   return [expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}]
 }
 
-# Wire one chain from scan_in[n] through the flops to scan_out[n]
-proc stitch_one {chain flops} {
+# Order chain ends by height, then from west to east
+proc compare_points {a b} {
+  lassign [lindex $a 1] ax ay
+  lassign [lindex $b 1] bx by
+  return [expr {$ay != $by ? $ay - $by : $ax - $bx}]
+}
+
+# Wire one chain from scan_in[n] through the flops to scan_out[n], or to a partition's scan input
+proc stitch_one {chain flops {partition_pin ""}} {
   set block [ord::get_db_block]
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -219,7 +383,12 @@ proc stitch_one {chain flops} {
       [$inst findITerm QN] connect $previous
     }
   }
-  drive_port $out_bterm $previous "scan_out_${chain}_buffer"
+  if {$partition_pin eq ""} {
+    drive_port $out_bterm $previous "scan_out_${chain}_buffer"
+  } elseif {$previous ne $in_net} {
+    $partition_pin disconnect
+    $partition_pin connect $previous
+  }
 }
 
 # Drive an output port from a net through a buffer, removing the tie that held it
