@@ -134,18 +134,19 @@ check-correlation:
 	{ grep -hE "^FAIL|rror" $$out/groute.log $$out/extracted.log 2>/dev/null | head -20; echo "CHECK-CORRELATION FAIL"; exit 1; }; \
 	echo "CHECK-CORRELATION PASS"
 
-# The floorplan and scan targets, by the flow's own floorplan check
+# The floorplan and scan targets, by the flow's own floorplan check; the top's
+# chains are counted with the partition's own, walked in the partition's layout
 check-targets:
 	@mkdir -p $(CHECKS_OUT)/targets; failed=""; \
 	for level in $(CHECK_TARGET_LEVELS); do \
-	  if [ $$level = rxe_engine ]; then def=$(ENGINE_CHECK_DEF); settings=flow/engine/settings.tcl; lefs=""; \
-	  else def=$(TOP_CHECK_DEF); settings=flow/top/settings.tcl; lefs=$(ENGINE_ABSTRACT_LEF); fi; \
+	  if [ $$level = rxe_engine ]; then def=$(ENGINE_CHECK_DEF); settings=flow/engine/settings.tcl; lefs=""; blocks=""; \
+	  else def=$(TOP_CHECK_DEF); settings=flow/top/settings.tcl; lefs=$(ENGINE_ABSTRACT_LEF); blocks=$(ENGINE_CHECK_DEF); fi; \
 	  echo "$$level: $$def"; \
-	  if [ ! -f "$$def" ] || { [ -n "$$lefs" ] && [ ! -f "$$lefs" ]; }; then \
-	    echo "FAIL: missing input $$def $$lefs"; failed="$$failed $$level"; continue; fi; \
-	  env KIT_TCL=$(abspath $(KIT_TCL)) SETTINGS=$$settings BLOCK_LEFS="$$lefs" DEF=$$def \
+	  if [ ! -f "$$def" ] || { [ -n "$$lefs" ] && [ ! -f "$$lefs" ]; } || { [ -n "$$blocks" ] && [ ! -f "$$blocks" ]; }; then \
+	    echo "FAIL: missing input $$def $$lefs $$blocks"; failed="$$failed $$level"; continue; fi; \
+	  env KIT_TCL=$(abspath $(KIT_TCL)) SETTINGS=$$settings BLOCK_LEFS="$$lefs" BLOCK_DEFS="$$blocks" DEF=$$def \
 	    timeout 1800 $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $(CHECKS_OUT)/targets/$$level.log 2>&1; \
-	  grep -E "FAIL|CHECK|utilization" $(CHECKS_OUT)/targets/$$level.log; \
+	  grep -E "FAIL|CHECK|utilization|^clock" $(CHECKS_OUT)/targets/$$level.log; \
 	  grep -q "^CHECK PASSED" $(CHECKS_OUT)/targets/$$level.log || failed="$$failed $$level"; \
 	done; \
 	$(call verdict,CHECK-TARGETS)

@@ -207,17 +207,19 @@ proc source_port {net} {
   return ""
 }
 
-# Walk one chain from its input port to its output port
-proc walk_chain {chain visited_name} {
+# Walk one chain from its input port to its output port. Return the level's
+# flops on it, the flops inside partitions and the clocks in the order met.
+proc walk_chain {block chain visited_name partitions} {
   upvar $visited_name visited
-  set block [ord::get_db_block]
   set start [$block findBTerm "scan_in\[$chain\]"]
   if {$start eq "NULL" || [$start getNet] eq "NULL"} {
     fail "chain $chain: no port scan_in\[$chain\]"
-    return 0
+    return {0 0 {}}
   }
   set net [$start getNet]
   set length 0
+  set inside 0
+  set clocks {}
   while {1} {
     set scan_pins {}
     set ports {}
@@ -229,52 +231,113 @@ proc walk_chain {chain visited_name} {
       }
     }
     if {[llength $scan_pins] == 0} {
-      if {"scan_out\[$chain\]" in $ports} {
-        return $length
+      if {"scan_out\[$chain\]" ni $ports} {
+        fail "chain $chain ends after $length flops at net [$net getName] without reaching scan_out\[$chain\]"
       }
-      fail "chain $chain ends after $length flops at net [$net getName] without reaching scan_out\[$chain\]"
-      return $length
+      return [list $length $inside $clocks]
     }
     if {[llength $scan_pins] > 1} {
       fail "chain $chain forks after $length flops"
-      return $length
+      return [list $length $inside $clocks]
     }
     set iterm [lindex $scan_pins 0]
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-      # Go through the partition's own chain to its matching output
+      # Count the partition's own chain from its layout and go on from its matching output
       set pin [[$iterm getMTerm] getName]
       regexp {\[(\d+)\]} $pin -> bit
-      set output [$inst findITerm "scan_out\[$bit\]"]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $partitions $master $bit]} {
+        lassign [dict get $partitions $master $bit] inner clock_pin
+        incr inside $inner
+        set clock [clock_root [$inst findITerm $clock_pin]]
+        if {$clock ni $clocks} {
+          lappend clocks $clock
+        }
+      } else {
+        fail "chain $chain: the flops of $master chain $bit cannot be counted without its layout"
+      }
       puts "chain $chain passes through [$inst getName] $pin"
-      set net [$output getNet]
+      set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
       continue
     }
     if {[info exists visited($inst)]} {
       fail "chain $chain meets [$inst getName] again"
-      return $length
+      return [list $length $inside $clocks]
     }
     set visited($inst) $chain
     incr length
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} {
       fail "chain $chain stops at [$inst getName], whose output is open"
-      return $length
+      return [list $length $inside $clocks]
     }
   }
 }
 
-# Check the chains, the scan enable and the flops
+# Walk each hardened partition's chains in its own layout, read into a database of its own
+set partitions [dict create]
+set block_defs [expr {[info exists ::env(BLOCK_DEFS)] ? $::env(BLOCK_DEFS) : ""}]
+foreach def $block_defs {
+  set partition_db [odb::dbDatabase_create]
+  odb::read_lef $partition_db $kit_tech_lef
+  foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    odb::read_lef $partition_db $lef
+  }
+  set partition_block [[odb::read_def [$partition_db getTech] $def] getBlock]
+  set master [$partition_block getName]
+  array unset partition_visited
+  array set partition_visited {}
+  foreach bterm [$partition_block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
+      continue
+    }
+    lassign [walk_chain $partition_block $bit partition_visited {}] inner - clocks
+    if {[llength $clocks] != 1} {
+      fail "$master chain $bit runs on clocks {$clocks}"
+    }
+    dict set partitions $master $bit [list $inner [lindex $clocks 0]]
+    puts "$master chain $bit: $inner flops on [lindex $clocks 0] in $def"
+  }
+}
+
+# Check the chains, their clocks and their balance within each clock
 set all_chains $scan_chains
 if {[info exists partition_chains]} {
   set all_chains [concat $partition_chains $scan_chains]
 }
 array set visited {}
+set by_clock [dict create]
 foreach chain $all_chains {
-  set length [walk_chain $chain visited]
-  puts "chain $chain: $length flops of this level"
+  lassign [walk_chain $block $chain visited $partitions] length inside clocks
+  set total [expr {$length + $inside}]
+  puts "chain $chain: $length flops of this level, $inside inside partitions, $total on [join $clocks { and }]"
   if {$chain in $scan_chains && $length == 0} {
     fail "chain $chain holds no flop"
+  }
+  if {[llength $clocks] > 1} {
+    fail "chain $chain crosses from [join $clocks { to }] without a lockup latch"
+  }
+  dict lappend by_clock [lindex $clocks 0] [list $chain $total]
+}
+dict for {clock chains} $by_clock {
+  set sum 0
+  foreach item $chains {
+    incr sum [lindex $item 1]
+  }
+  set mean [expr {double($sum) / [llength $chains]}]
+  set low [expr {$mean * (1.0 - $chain_tolerance / 100.0)}]
+  set high [expr {$mean * (1.0 + $chain_tolerance / 100.0)}]
+  puts [format "clock %s: %d chains, mean %.1f flops, allowed %.1f to %.1f" $clock [llength $chains] $mean $low $high]
+  foreach item $chains {
+    lassign $item chain total
+    if {$total < $low || $total > $high} {
+      fail [format "chain %d holds %d flops, outside %.1f to %.1f on %s" $chain $total $low $high $clock]
+    }
   }
 }
 set scan_flops 0

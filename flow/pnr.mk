@@ -126,8 +126,9 @@ check-floorplan: $(ENGINE_DIR)/place/placed.odb $(TOP_DIR)/place/placed.odb
 	env KIT_TCL=$(abspath $(KIT_TCL)) SETTINGS=$(ENGINE_SETTINGS) BLOCK_LEFS= DEF=$(ENGINE_DIR)/place/placed.def \
 	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $(ENGINE_DIR)/place/check.log 2>&1; \
 	  status=$$?; grep -E "FAIL|CHECK|utilization|^chain" $(ENGINE_DIR)/place/check.log; test $$status -eq 0
-	env KIT_TCL=$(abspath $(KIT_TCL)) SETTINGS=$(TOP_SETTINGS) BLOCK_LEFS=$(ENGINE_LEF) DEF=$(TOP_DIR)/place/placed.def \
+	env KIT_TCL=$(abspath $(KIT_TCL)) SETTINGS=$(TOP_SETTINGS) BLOCK_LEFS=$(ENGINE_LEF) \
+	  BLOCK_DEFS=$(ENGINE_DIR)/place/placed.def DEF=$(TOP_DIR)/place/placed.def \
 	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $(TOP_DIR)/place/check.log 2>&1; \
-	  status=$$?; grep -E "FAIL|CHECK|utilization|^chain 1[6-9]" $(TOP_DIR)/place/check.log; test $$status -eq 0
+	  status=$$?; grep -E "FAIL|CHECK|utilization|^clock" $(TOP_DIR)/place/check.log; test $$status -eq 0
 
 pnr-force:

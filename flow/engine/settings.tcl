@@ -31,6 +31,8 @@ proc pin_side {name} {
 
 # Scan
 set scan_chains {0 1 2 3}
+# Each chain within this many percent of the mean of its clock's chains
+set chain_tolerance 10
 set synchronizer_pattern {*reset_sync*}
 
 # SRAM orientations, so that each pin edge faces its logic

@@ -32,6 +32,8 @@ set pin_sides {
 # Scan
 set scan_chains {16 17 18 19}
 set partition_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+# Each chain within this many percent of the mean of its clock's chains
+set chain_tolerance 10
 set synchronizer_pattern {*reset_sync* *_sync.*}
 
 # Macro orientations: partitions' port edges and the banks' pin edges face the centre column
