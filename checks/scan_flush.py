@@ -94,8 +94,8 @@ class Level:
         return hops
 
 
-def trace_chain(levels, module_name, chain, cache):
-    """Return flops and inversions from scan_in[chain] to scan_out[chain] of a module"""
+def trace_chain(levels, module_name, chain, cache, members):
+    """Return flops and inversions from scan_in[chain] to scan_out[chain] of a module, and note its flops in members"""
     key = (module_name, chain)
     if key in cache:
         return cache[key]
@@ -124,6 +124,7 @@ def trace_chain(levels, module_name, chain, cache):
             raise CheckError(f"{module_name} chain {chain} meets {name} twice")
         visited.add(name)
         if kind == "flop":
+            members.setdefault(module_name, set()).add(name)
             flops += 1
             inversions += 1
             output = detail.get("QN", [])
@@ -133,7 +134,7 @@ def trace_chain(levels, module_name, chain, cache):
             continue
         cell, pin_bit, pins = detail
         inner = int(re.search(r"\[(\d+)\]", pin_bit).group(1))
-        inner_flops, inner_inversions = trace_chain(levels, cell, inner, cache)
+        inner_flops, inner_inversions = trace_chain(levels, cell, inner, cache, members)
         flops += inner_flops
         inversions += inner_inversions
         outputs = pins.get("scan_out", [])
@@ -235,14 +236,24 @@ def main():
         raise CheckError(f"{options.level} has {found} scan inputs, expected {options.chains}")
     levels = {name: Level(module, modules) for name, module in modules.items()}
     cache = {}
+    members = {}
     table = os.path.join(options.out, "chains.txt")
     with open(table, "w") as handle:
         for chain in range(options.chains):
-            flops, inversion = trace_chain(levels, options.level, chain, cache)
+            flops, inversion = trace_chain(levels, options.level, chain, cache, members)
             if flops == 0:
                 raise CheckError(f"chain {chain} holds no flop")
             say(f"chain {chain}: {flops} flops, {'inverting' if inversion else 'not inverting'}")
             handle.write(f"{chain} {flops} {inversion}\n")
+
+    # Find scan flops that no chain reaches, such as a loop that two swapped links close off
+    for module_name in sorted({key[0] for key in cache}):
+        flops = {name for cell, name, _ in modules[module_name].instances if SCAN_FLOP.match(cell)}
+        missing = sorted(flops - members.get(module_name, set()))
+        if missing:
+            raise CheckError(f"{len(missing)} of {len(flops)} scan flops of {module_name} are on no chain, "
+                             f"such as {', '.join(missing[:3])}")
+        say(f"{module_name}: all {len(flops)} scan flops are on the chains")
 
     # Build the bench with the netlist and the cell models
     masters = {cell for module in modules.values() for cell, _, _ in module.instances if cell not in modules}
