@@ -109,3 +109,14 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 0 (router); 108 markers of M4.W.3 at sign-off
      - 498.4 x 238.7 um die, 58,989 cells
      - runs/signoff_rxe_top.txt (fails ir, drc)
+   * - balanced scan chains
+     - rxe_top
+     - a4b9467 (checks at 9c304de)
+     - placement, on the placed partition's abstract
+     - +135.9 (axil_clk +426.1)
+     - 0
+     - not run
+     - 
+     - 
+     - 496.3 x 236.5 um core, 48,316 cells; longest chain 1,893 flops
+     - balanced scan chains of the top
