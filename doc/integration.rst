@@ -148,8 +148,9 @@ latch.
      - flops per chain
    * - 0 to 15
      - ``clk``
-     - ``u_engine`` k holds chains 4k to 4k+3
-     - 1,552, 1,552, 1,552 and 1,550 in each partition
+     - the top's core logic, then ``u_engine`` k for chains 4k to 4k+3
+     - 1,892 or 1,893: 261 of the top's and 1,631 in the partition, or 263
+       and 1,630 for each partition's chain 3
    * - 16
      - ``axil_aclk``
      - the top's AXI4-Lite logic
@@ -157,11 +158,12 @@ latch.
    * - 17 to 19
      - ``clk``
      - the top's core logic
-     - 3,390, 3,390 and 3,389
+     - 1,893 each
 
-The counts are from the first placement of both levels and change with the
-netlist. The four flops of the two reset synchronizers are left out of the
-chains. ASAP7's scan flop has only an inverted output, and each flop's
+The counts are from the placement of both levels on ``a4b9467`` (see the run
+record on the balanced scan chains of the top) and change with the netlist.
+The four flops of the two reset synchronizers are left out of the chains.
+ASAP7's scan flop has only an inverted output, and each flop's
 inverted output feeds the next flop's scan input, so a chain can invert the
 data that it shifts. Repair can also add inverters. The chain lengths and
 inversions of the delivered block are in the hand-off netlist.

@@ -997,11 +997,30 @@ Scan
 Scan flops are swapped in after the floorplan, each plain flop for its scan
 twin of the same drive, with ``scan_en`` on its scan enable. The reset
 synchronizers (found by name) and any flop without a scan twin stay plain.
-After global placement the flops are stitched into chains by place, along a
-serpentine through strips of eight rows. Each chain runs on one clock, found
-by tracing the flop's clock pin back through buffers and clock gates to its
-port. The chains are shared among the clocks in proportion to their flop
-counts, with at least one chain for each clock.
+After global placement the flops are stitched into chains by place. Each
+chain runs on one clock, found by tracing the flop's clock pin back through
+buffers and clock gates to its port.
+
+At the top, each of chains 0 to 15 runs from ``scan_in[n]`` through a share
+of the top's own flops to its partition's ``scan_in`` pin, and on through the
+partition's chain to ``scan_out[n]``. The partition's placement lists its
+chain lengths, and the top's placement reads them. The chains are shared
+among the clocks in proportion to their flop counts, partition flops
+included, with at least one of the level's own chains for each clock that
+has flops at that level. Within a clock, the level's flops are shared out so
+that every chain comes to the mean of that clock's chains. Each clock's
+flops are then cut into bands by height, one band to a chain in the order of
+the chains' end points (the ``scan_out`` port, or the partition's pin), and
+each band is stitched along a serpentine through strips of eight rows, from
+the end nearer the chain's scan input.
+
+Shift time follows the longest chain, so every chain must hold within 10% of
+the mean of the chains of its own clock, counting the flops inside a
+partition. At the top, ``clk`` has 9,863 flops of its own and 4 x 6,523 in
+the partitions, 35,955 in all, over 19 chains, a mean of 1,892.4 flops.
+``axil_aclk`` has one chain of 377. The floorplan check (``make
+check-targets``) walks every chain, counts the partition's flops by walking
+its chains in its own layout, and fails a chain outside this band.
 
 .. list-table::
    :header-rows: 1
@@ -1011,23 +1030,29 @@ counts, with at least one chain for each clock.
      - kept plain
      - chains
    * - ``rxe_engine``
-     - 6,206
+     - 6,523
      - none
-     - 0 to 3 on ``clk``: 1,552, 1,552, 1,552, 1,550
+     - 0 to 3 on ``clk``: 1,631, 1,631, 1,631, 1,630
    * - ``rxe_top``
-     - 10,546
+     - 10,240
      - 4 (the two reset synchronizers)
-     - 16 on ``axil_aclk``: 377; 17 to 19 on ``clk``: 3,390, 3,390, 3,389
+     - 0 to 15 on ``clk``: 261 of the top's and 1,631 of the partition's, or
+       263 and 1,630 for each partition's chain 3, so 1,892 or 1,893;
+       16 on ``axil_aclk``: 377; 17 to 19 on ``clk``: 1,893 each
 
-The counts are from the first placement (``make place-engine place-top`` on
-``aa11a7f``). The top's ``scan_in[15:0]`` and ``scan_out[15:0]`` pass through
-the partitions, four chains each. No chain crosses a clock, and the clock
-gates open in shift through their test enable, so no lockup latch is needed
-and none is inserted. Every scan flop has only the inverted output ``QN``,
-which drives the next flop's scan input, so the data is inverted at each flop.
-A chain's polarity follows from its cells' ``QN`` and any inverter that repair
-inserts, and it is read from the final netlist. In shift mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 10 ns.
+The counts are from the placement of the balanced chains (``make
+place-engine abstract-engine`` and ``make place-top
+ENGINE_VIEW_SOURCE=abstract`` on ``a4b9467``, see the run record on the
+balanced scan chains of the top). On the same netlist the earlier stitch,
+with the top's flops on chains 16 to 19 alone, had a longest chain of 3,288
+flops. No chain crosses a clock, and the clock gates open in shift through
+their test enable, so no lockup latch is needed and none is inserted. No
+chain ends on a synchronizer, since the synchronizers are on no chain. Every
+scan flop has only the inverted output ``QN``, which drives the next flop's
+scan input, so the data is inverted at each flop. A chain's polarity follows
+from its cells' ``QN`` and any inverter that repair inserts, and it is read
+from the final netlist. In shift mode ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 10 ns.
 
 Sizes
 -----

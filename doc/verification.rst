@@ -316,7 +316,8 @@ design before it was applied to this one. Their outputs go to
      - run so far
    * - ``check-scan``
      - every chain of both levels shifts a pattern from ``scan_in`` to
-       ``scan_out`` in simulation, with the chain's length and inversion
+       ``scan_out`` in simulation, with the chain's length and inversion,
+       and every scan flop is on a chain
      - the final netlists
      - not run on the design: there is no final netlist yet
    * - ``check-xprop``
@@ -346,8 +347,10 @@ design before it was applied to this one. Their outputs go to
      - not run on the design
    * - ``check-targets``
      - the floorplan targets of both levels: utilization band, macro
-       orientations and halos, pin sides and layers, and the scan chains and
-       scan enable
+       orientations and halos, pin sides and layers, the scan chains and
+       scan enable, and each chain's balance against its clock's mean
+       (plan, section Scan), partition flops counted in the partition's
+       layout
      - the final DEF, or the placed one before it exists
      - pass on the first placement, with the partition at 55.1% against
        53% to 57%
