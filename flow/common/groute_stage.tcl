@@ -14,6 +14,14 @@ set congestion_file [file join $::env(OUT) congestion.rpt]
 # The router writes no report when nothing overflows, and stops a report at 20000 edges.
 proc route_and_map {congestion_file} {
   file delete $congestion_file
+
+  # Clear an earlier route's congestion markers
+  # The router keeps them in the database and writes them into the report of
+  # a later route that overflows nowhere, which then reads as overflow.
+  set markers [[block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
   global_route -congestion_report_file $congestion_file -allow_congestion -verbose
   if {![grt::have_routes]} {
     error "global route left no routes"
