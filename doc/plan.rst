@@ -1123,38 +1123,65 @@ both clocks run at 10 ns.
 Sizes
 -----
 
+The requirements estimate about 118,000 placed instances: 26,000 in each
+partition and 14,000 in the top's own logic. The design as built has about
+203,000 placed instances without filler and decap cells, 1.7 times the
+estimate. The RTL is the same four-lane design throughout, and nothing was
+added or removed to approach a size.
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - planned
+     - estimate
      - synthesized
-     - placed
+     - routed, without filler and decap
      - ceiling, and at synthesis
-   * - ``rxe_engine``
+   * - ``rxe_engine``, each of four
      - 26,000
-     - 26,128 cells, 6,206 flops, 11,082 um2 with its SRAMs
-     - 33,833 standard cells (37,583 with taps), 55.1%
+     - 27,469 cells, 6,523 flops, 11,327 um2 with its SRAMs
+     - 36,455
      - 52,000; 78,000
    * - ``rxe_top``, own logic
      - 14,000
-     - 44,928 cells, 10,550 flops, 13,502 um2 with its SRAMs
-     - 52,852 standard cells
+     - 37,253 cells, 10,244 flops, 12,811 um2 with its SRAMs
+     - 56,748
      - 28,000; 42,000
+   * - block
+     - 118,000
+     - 147,129
+     - 202,568
+     -
 
-The synthesized figures are from ``make synth-engine synth-top`` on
-``e453533``, the top with the partition as a black box. The placed figures are
-from the first placement (``make place-engine place-top`` on ``aa11a7f``). At
+The synthesized partition lies 6% over its estimate. The top's own logic
+synthesizes to 2.7 times its estimate. It stays within the 42,000 cells that sign-off's
+``size`` check allows at synthesis. The growth from synthesis to routing is layout cells, not logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - added in layout
+     - ``rxe_engine``
+     - ``rxe_top``
+   * - taps
+     - 3,913
+     - 5,377
+   * - hold buffers
+     - 2,028 (2.2 for each of the 932 SRAM inputs on average)
+     - 7,745
+   * - setup and slew repair, port buffers
+     - 3,030
+     - 5,500
+   * - clock tree
+     - 214
+     - 870
+
+The estimate for the partition therefore becomes about 36,500 placed
+instances, and for the top's own logic about 57,000, about 203,000 for the
+block. The figures are from the
+routed layouts of commit ``7b750fe`` (``make eco-engine eco-top``, counted
+from the final DEF) and the synthesis summaries of the same commit. At
 ``LANES`` = 5 the partition synthesizes to 31,607 cells (``make trial``).
-
-The partition places about 30% above its plan, within its ceiling. The top's
-own logic is about three times its estimate and over the ceiling that the
-size check applies to synthesis, 42,000 cells. This is open.
-
-The first placement has a worst setup slack of +87.9 ps in the partition, and
-+151.5 ps on ``core_clk`` and +436.7 ps on ``axil_clk`` at the top, at SS in
-mode ``func``. These rest on the SRAMs' single timing view, so they are
-estimates.
 
 Throughput
 ----------
