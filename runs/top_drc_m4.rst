@@ -1,0 +1,40 @@
+Top DRC, rule M4.W.3
+====================
+
+Sign-off of the top at commit ``65a05f3`` failed ``drc`` with 108 markers of
+one rule, and the top of ``f43a1c9`` with 142:
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 142 of 'M4 vertical width may not be an even integer
+   multiple of its minimum width' at (299.42, 109.39) in rxe_top, (299.64,
+   109.39) in rxe_top, (299.11, 109.78) in rxe_top and 139 more
+
+Diagnosis
+---------
+
+The markers lay in two clusters, near (300, 110) and (127, 106) um, which are
+the north-east class map of ``u_engine2`` and of ``u_engine0``. A look at the
+merged GDS put every marker on one via cell of the partition,
+``via4_5_216_96_2_1_250_58``: the M4-M5 vias that the class-map grid drops on
+the SRAM's M4 supply pins. The generated via fills the crossing of a 0.216-um
+M5 strap with the pin, so its M4 shape is 0.096 um high, four times the
+minimum width. In the partition's own sign-off the class map is a black box
+taken as its LEF pins, whose M4 merges with the via. At the top the class map
+lies inside the partition's GDS with no layout, so the deck sees the via's M4
+alone. The transition tables and the rules SRAM, joined from the core
+straps, get the kit's fixed ``VIA45`` arrays, 24 nm high, and show no marker.
+
+Fix
+---
+
+The class-map grid now connects M4 to M5 with the fixed ``VIA45``. The grid
+makes the same 349 connections, as 1 x 3 cut arrays, and the floorplan's
+warnings are unchanged. No waiver is used.
+
+Results
+-------
+
+The figures of the sign-off run after the fix, and of the runs with two
+other window seeds, are in the README's table and in
+``runs/signoff_rxe_top.txt``.
