@@ -118,6 +118,7 @@ FORCE:
 # Layout stages
 -include flow/pnr.mk
 -include flow/route.mk
+-include flow/handoff.mk
 
 # Equivalence
 include tools/equivalence.mk
