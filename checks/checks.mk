@@ -54,7 +54,7 @@ SRAM_MODELS := $(wildcard sim/macros/*.v)
 
 .PHONY: checks check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets
 
-checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets
+checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model
 
 # Record a failed step and go on, so that every level is reported
 run_step = { $(1); } || failed="$$failed $(2)"

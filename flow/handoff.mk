@@ -7,7 +7,7 @@ HANDOFF_SCRIPTS := flow/handoff/views.tcl $(PNR_COMMON) flow/common/route_common
 HANDOFF_GDS_SCRIPTS := flow/handoff/gds.tcl flow/handoff/sram_abstracts.py flow/handoff/unify_cells.py \
   scripts/merge_gds.py $(KIT_TCL)
 
-.PHONY: handoff handoff-engine handoff-top
+.PHONY: handoff handoff-engine handoff-top check-model
 
 # Views of one level
 # $(1) level, $(2) its layout folder, $(3) settings, $(4) sign-off parasitics folder,
@@ -70,3 +70,14 @@ handoff-engine: $(HANDOFF_DIR)/rxe_engine/manifest.txt ## hand-off views of rxe_
 handoff-top: $(HANDOFF_DIR)/rxe_top/manifest.txt ## hand-off views of rxe_top in build/handoff
 handoff: handoff-engine handoff-top ## hand-off views of both levels, after the sign-off of each
 
+# The top's Liberty models against its routed netlist at the ports, within 5 ps
+MODEL_LEVEL ?= rxe_top
+MODEL_DIR ?= $(HANDOFF_DIR)/$(MODEL_LEVEL)
+MODEL_BLOCK_LIBS ?= $(if $(filter rxe_top,$(MODEL_LEVEL)),$(ENGINE_VIEWS)/rxe_engine_CORNER.lib)
+MODEL_LIMIT_PS := 5
+check-model: ## the top's timing models against its routed netlist
+	@$(PYTHON) checks/model_check.py --top $(MODEL_LEVEL) --netlist $(MODEL_DIR)/$(MODEL_LEVEL).v \
+	  --model $(MODEL_DIR)/$(MODEL_LEVEL)_CORNER.lib --spef $(MODEL_DIR)/$(MODEL_LEVEL)_CORNER.spef \
+	  --sdc constraints/$(MODEL_LEVEL).func.sdc --libs "$(MODEL_BLOCK_LIBS)" --corners SS FF \
+	  --kit-tcl $(KIT_TCL) --sta "$(STA)" --threads $(CHECK_THREADS) --limit $(MODEL_LIMIT_PS) --driven \
+	  --out $(CHECKS_OUT)/model/$(MODEL_LEVEL)
