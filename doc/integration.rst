@@ -1,36 +1,161 @@
 Fiesole-RXE integration notes
 =============================
 
-Fiesole-RXE is delivered as one hardened block, ``rxe_top``, with its GDS, LEF,
-Liberty timing views, netlist, parasitics and constraints. The block contains
-four placed copies of its own engine partition, which you do not handle
-separately. This page lists what the chip around the block must provide.
+Fiesole-RXE is delivered as one hardened block, ``rxe_top``, built in ASAP7
+for 800 MHz. The block contains four placed copies of its own engine
+partition, ``rxe_engine``, which you do not handle separately. The top holds
+five SRAMs of the kit and each partition nine. This page tells you what you receive, how the block meets the
+chip at its edges, and what the chip around it must provide.
+
+The layout figures on this page come from the views that ``make handoff``
+wrote at commit ``b9cf176`` from the layouts built at commit ``feacacc``,
+with the parasitics of a sign-off run of ``parasitics`` and ``slack`` on those
+layouts. The signed-off figures of timing, power and IR drop come from the
+full sign-off runs named in the README, at commits ``1ef1a4f`` (partition)
+and ``65a05f3`` (top), on layouts built at ``4e3a5c9``. The flow rebuilds the
+same layout from ``4e3a5c9`` and ``feacacc``: setup and hold slack at
+sign-off agree to the picosecond (+186.4 ps and +7.9 ps at the top).
+
+Delivered views
+---------------
+
+``make handoff`` writes the views into ``build/handoff/rxe_top``, and the same
+set for the partition into ``build/handoff/rxe_engine``. The README tells you
+how to run it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rxe_top.gds``
+     - the layout, with the cells' layouts, the four partitions' own layouts
+       and an abstract cell for each SRAM
+   * - ``rxe_top.lef``
+     - abstract: outline, signal pins, supply pins on M9, and every layer in
+       use blocked over the whole block
+   * - ``rxe_top_SS.lib``, ``rxe_top_TT.lib``, ``rxe_top_FF.lib``
+     - timing models, marked as estimates in their header and their
+       ``comment`` attribute
+   * - ``rxe_top.v``
+     - the final netlist without physical-only cells (taps, filler, decap),
+       for timing and simulation
+   * - ``rxe_top.physical.v``
+     - the final netlist with every cell and the supply connections, for LVS
+   * - ``rxe_top_SS.spef``, ``rxe_top_TT.spef``, ``rxe_top_FF.spef``
+     - parasitics of the sign-off extraction
+   * - ``rxe_top.func.sdc``, ``rxe_top.shift.sdc``
+     - the constraints of function and scan shift mode
+   * - ``manifest.txt``
+     - the checksum of each file and the commit that wrote them
+
+The SRAMs have no layout in the kit. Each SRAM cell in the GDS holds only its
+outline (layer 235/0), its pin shapes (datatype 251 on the metal layers) and
+their labels, taken from its LEF. Replace the cells ``fakeram_256x128``,
+``fakeram7_64x256`` and ``fakeram7_64x21`` by name with the supplier's
+layouts before chip DRC and LVS. The partitions are complete in the GDS down
+to their SRAM cells.
+
+Each model was written in a session of its own at its corner, on the sign-off
+parasitics, from the function-mode SDC without ``set_driving_cell``. The
+partition models inside the top's models are the partition's views of the
+same corner. The SDCs source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
+which counts each port budget from the mean clock arrival at the block's
+registers, so your timing run must provide that procedure or replace its
+uses by a reference pin or a clock latency of your own.
+
+Outline and pins
+----------------
+
+The block is 498.42 by 238.68 um. Signal pins lie on four edges, each
+interface on one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - place along the edge
+   * - west
+     - ``rec_in_*``: 163 pins (``rec_in_data`` 74 on M4 and 54 on M6)
+     - M4 and M6
+     - y = 114.3 to 124.6 um, in the channel between ``u_engine0`` and
+       ``u_engine1``
+   * - east
+     - ``rec_out_*``: 165 pins (``rec_out_data`` 75 on M4 and 53 on M6)
+     - M4 and M6
+     - y = 114.3 to 124.6 um, in the channel between ``u_engine2`` and
+       ``u_engine3``
+   * - north
+     - ``s_axil_*`` (112 pins), ``clk``, ``axil_aclk``, ``rst_n``,
+       ``axil_aresetn``
+     - M5 and M7 (``clk`` and ``rst_n`` on M5, ``axil_aclk`` and
+       ``axil_aresetn`` on M7)
+     - x = 231.9 to 266.4 um, over the centre column
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (42 pins)
+     - M5 and M7
+     - x = 231.9 to 266.4 um, over the centre column
+
+Signals inside the block use M2 to M7. M8 and M9 carry power only. The LEF
+blocks M1 to M9 over the whole outline, so the chip routes no signal across
+the block. ``VDD`` and ``VSS`` are pins on the block's M9 straps (see section
+Power).
 
 Clocks
 ------
 
-``clk`` and ``axil_aclk`` must come from one source. ``axil_aclk`` is the core
-clock divided by two, and each of its rising edges must coincide with a rising
+``clk`` (``core_clk``, 1.25 ns) and ``axil_aclk`` (``axil_clk``, 2.5 ns) must
+come from one source. ``axil_aclk`` is the core clock divided by two, and
+both clocks are defined with their rising edge at time 0 at the block's
+ports: each rising edge of ``axil_aclk`` coincides with every other rising
 edge of ``clk``. The block times the paths between the two clocks as ordinary
-single-cycle paths, with 20 ps of skew between the two clock ports allowed on
-top of the required uncertainty (35 ps setup, 10 ps hold). The chip's clock
-trees must keep the skew between the arrival at ``clk`` and at ``axil_aclk``
-within 20 ps at every corner. A larger skew shows as a setup or hold miss
-inside the block that the block's timing views cannot show to the chip's
-timing run.
+single-cycle paths. On these paths it allows 20 ps for the two clock ports to
+stand apart, on top of the required uncertainty, so setup is checked with
+55 ps and hold with 30 ps instead of 35 ps and 10 ps. Your clock trees must
+keep the arrival at ``clk`` and at ``axil_aclk`` within 20 ps of each other at
+every corner. A larger skew shows as a setup or hold miss inside the block
+that the block's models cannot show to your timing run.
 
-In scan shift both clocks run at 10 ns. No other clock enters the block.
+The block's own trees take these delays from each clock port to the
+registers, as the models give them (``min_clock_tree_path`` and
+``max_clock_tree_path`` at a 0-ps slew on the clock port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` (ps)
+     - ``axil_aclk`` (ps)
+   * - SS
+     - 282.7 to 343.9
+     - 333.9 to 348.9
+   * - TT
+     - 215.8 to 258.0
+     - 251.4 to 262.3
+   * - FF
+     - 176.5 to 211.7
+     - 204.8 to 213.6
+
+In scan shift both clocks run at 10 ns and still rise together. No other
+clock enters the block.
 
 Resets
 ------
 
 ``rst_n`` and ``axil_aresetn`` are asynchronous, active low, and may be
-asserted and released at any time. Each is synchronized inside the block.
-Hold each low for at least four cycles of its clock. The path from each reset
-port to its synchronizer is held under 1,000 ps, so that both stages of the
-synchronizer see the reset assert together. Route the reset to the port so
-that it arrives within the same cycle at every corner. Hold is not checked on
-either reset.
+asserted and released at any time and in any order. Each goes through a
+two-flop synchronizer on its own clock, and then through a chain of
+registers that closes the ports before the logic behind them enters reset
+(the plan, section Clocks and resets). Assert both at power-up while both
+clocks run, and hold each low for at least four cycles of its clock.
+
+The path from each reset port to its synchronizer is bounded to 1,000 ps, so
+that both stages see the reset assert together. Route each reset so that it
+arrives within the same cycle at every corner. Hold is not checked on either
+reset, and neither is timed against a clock.
 
 The record source and the record sink must be reset with ``rst_n``. A core
 reset drops every record in the block, including one that was partly received
@@ -40,44 +165,44 @@ reset would start a new record with the wrong bytes under a valid row index.
 
 An AXI4-Lite reset alone does not disturb the record streams. It clears
 ``ENABLE``, so software must set ``ENABLE`` again before new records are
-accepted.
+accepted. After a core reset, software should wait until ``STATUS.CORE_RESET``
+reads 0 before it accesses a counter or starts a table command.
 
-Ports and pins
---------------
+Port budgets
+------------
+
+A budget is the time that the chip may use outside the block, counted from the
+mean clock arrival at the block's port registers. The block's timing assumes
+that a ``BUFx4_ASAP7_75t_L`` drives every input, clocks included, and that
+every output drives 10 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - side
+   * - ports
      - clock
-     - budget in function mode (input and output)
-   * - record input (``rec_in_*``)
-     - west, in the channel between ``u_engine0`` and ``u_engine1``
+     - budget outside the block in function mode (input and output)
+   * - ``rec_in_*``, ``rec_in_ready``
      - ``clk``
      - 500 ps
-   * - record output (``rec_out_*``)
-     - east, in the channel between ``u_engine2`` and ``u_engine3``
+   * - ``rec_out_*``, ``rec_out_ready``
      - ``clk``
      - 550 ps
-   * - AXI4-Lite (``s_axil_*``)
-     - north, over the centre column
+   * - ``s_axil_*``
      - ``axil_aclk``
      - 1,000 ps
-   * - clocks and resets
-     - north, over the centre column
-     - 
-     - resets: at most 1,000 ps to the synchronizer
-   * - test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
-     - south, over the centre column
+   * - ``scan_in``, ``scan_out``
      - ``clk``
      - 625 ps (the chains are idle)
+   * - ``rst_n``, ``axil_aresetn``
+     - none
+     - at most 1,000 ps from the port to the synchronizer
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
 
-A budget is the time that the chip may use outside the block, counted from the
-mean clock arrival at the block's port registers. In scan shift every port
-has half the 10-ns period, 5,000 ps, outside the block. The block's timing
-assumes that a ``BUFx4_ASAP7_75t_L`` drives every input, clocks included, and
-that every output drives 10 fF.
+The minimum delay outside the block is 0 on every port. In scan shift every
+port has half the 10-ns period, 5,000 ps, outside the block.
 
 Every output port is driven from a register. Every input port is captured in
 a register, with three exceptions that act in the cycle of the transfer,
@@ -92,6 +217,37 @@ because a valid and ready source must see the ready of that cycle:
 ``rec_in_ready`` is computed from registers only. It assumes the worst case
 for the beat that may arrive in the current cycle, so it can fall one cycle
 early and you may see it low for a cycle while the block still has room.
+
+The models agree with the routed netlist at the ports. ``make check-model``
+compares, for every port and pair of clocks, setup and hold slack from the
+netlist with its sign-off parasitics and from the model, under the SDC
+without driving cells, as the models were written. The run of ``make
+check-model`` at commit ``b9cf176`` gave these largest differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - with the SDC's ``BUFx4`` driving the inputs (not judged)
+   * - SS
+     - 1.1 ps
+     - 5.7 ps (``s_axil_bready``, model pessimistic), over the 5-ps limit
+     - setup 18.9 ps pessimistic, hold 15.7 ps optimistic
+   * - FF
+     - 1.7 ps
+     - 2.7 ps
+     - setup 9.3 ps pessimistic, hold 8.2 ps optimistic
+
+With a driving cell on the inputs, the model is optimistic for hold on the
+inputs whose first cell stands far from the pin (``rec_in_data``,
+``rec_in_row``, ``s_axil_wdata`` and ``s_axil_awaddr``, up to 15.7 ps at SS
+and 8.2 ps at FF at ``rec_in_data[124]`` and ``rec_in_data[91]``). The
+model holds each pin's load as one capacitance, while the routed netlist
+sees the driver's resistance working into the wire. Keep 10 ps of hold margin
+on the west and north inputs beyond what the models show at FF, or time the
+block at its netlist with the delivered SPEF.
 
 AXI4-Lite
 ---------
@@ -120,24 +276,69 @@ matter to the interconnect in front of it:
 Power
 -----
 
-The block's grid ends in an M8 and M9 mesh. Its IR-drop analysis models
-flip-chip bumps with 16-um pads, VDD at (12.5 + 50i, 12.5 + 50j) um from the
-die's lower-left corner and VSS at the same pitch, 25 um further in both
-directions. There are 50 bumps of each. Each bump is a source at three points
-of the M9 strap under its pad, at its centre and 6.4 um to either side. Chip
-integration must confirm this bump model. The static drop budget is 3% per
-rail in all, of which the engine partitions take 1.0% and the top 2.0%. The
-analysis assumes 3.0 mW for each 256x128 and 64x256 SRAM and 0.5 mW for each
-64x21 class map.
+The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.70 V
+nominal (0.63 V at SS and 0.77 V at FF). Its grid has M1 and M2 rails, M5,
+M6 and M7 straps, and ends in an M8 and M9 mesh of 1.6-um straps on a 50-um
+pitch, laid under the bump rows and columns. The LEF gives ten ``VDD`` straps
+on M9 at x = 12.5 + 50i um and ten ``VSS`` straps at x = 37.5 + 50i um, each
+over the full height of the block.
+
+The block's IR-drop analysis models flip-chip bumps with 16-um pads, ``VDD``
+at (12.5 + 50i, 12.5 + 50j) um from the die's lower-left corner and ``VSS``
+at the same pitch, 25 um further in both directions, 50 bumps of each. Each
+bump is a source at three points of the M9 strap under its pad, at its centre
+and 6.4 um to either side. Chip integration must confirm this bump model or
+give the block its real bump map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power of the block, workload at TT
+     - 233.4 mW, of which 48.8 mW in each partition
+     - sign-off at ``65a05f3`` and ``1ef1a4f``
+   * - mean current in each rail at 0.70 V
+     - 333 mA, 6.7 mA a bump
+     - from the power above
+   * - static IR drop budget per rail
+     - 3% in all: 1.0% inside the partitions, 2.0% at the top
+     - the specification
+   * - static IR drop, partition
+     - within its 1.0% share
+     - sign-off at ``1ef1a4f``
+   * - static IR drop, top
+     - ``VDD`` 9.90% (69.3 mV) at ``u_engine3``, against 2.0%. ``VSS`` was
+       not judged, because some source points lie beyond the M9 straps.
+     - sign-off at ``65a05f3``, open
+
+The power and the drop assume 3.0 mW for each 256x128 and 64x256 SRAM and
+0.5 mW for each 64x21 class map, 83 mW for the 41 SRAMs of the block. The
+top's grid is being reworked for its drop, so the drop figures must be taken
+again from the next sign-off. The current is a mean over the workload.
+Neither peak current nor electromigration was analysed, since the kit's LEF
+gives no current limits.
 
 Test
 ----
 
 ``test_mode`` must be held at 1 during scan shift and capture, and at 0 in
 functional operation. ``scan_en`` selects shift. Both go to the clock gates'
-test enable without a register. There are 20 chains, from ``scan_in[n]`` to
-``scan_out[n]``. Each chain runs on one clock, so no chain needs a lockup
-latch.
+test enable without a register. In shift mode ``scan_en`` and ``test_mode``
+are 1, both clocks run at 10 ns, and ``scan_in`` and ``scan_out`` have 5,000
+ps outside the block.
+
+There are 20 chains, from ``scan_in[n]`` to ``scan_out[n]``. Each chain runs on
+one clock, so no chain needs a lockup latch. The four flops of the two reset
+synchronizers are left out of the chains. ASAP7's scan flop has only an
+inverted output, and each flop's inverted output feeds the next flop's scan
+input, so a chain can invert the data that it shifts. The table gives the
+chains as ``make check-scan`` found them on the sign-off netlists of the
+layouts built at ``feacacc``, where every chain flushed without error.
+
+.. Refresh this table from the output of make check-scan once the chains are
+   rebalanced, and name that run and its commit in the sentence above.
 
 .. list-table::
    :header-rows: 1
@@ -145,26 +346,72 @@ latch.
    * - chains
      - clock
      - through
-     - flops per chain
-   * - 0 to 15
+     - flops
+     - inverting
+   * - 4k to 4k+3 (k = 0 to 3)
      - ``clk``
-     - ``u_engine`` k holds chains 4k to 4k+3
-     - 1,552, 1,552, 1,552 and 1,550 in each partition
+     - ``u_engine`` k
+     - 1,631, 1,631, 1,631 and 1,630
+     - the first three, not the fourth
    * - 16
      - ``axil_aclk``
      - the top's AXI4-Lite logic
      - 377
-   * - 17 to 19
+     - yes
+   * - 17, 18 and 19
      - ``clk``
      - the top's core logic
-     - 3,390, 3,390 and 3,389
+     - 3,288, 3,288 and 3,287
+     - 17 and 18 no, 19 yes
 
-The counts are from the first placement of both levels and change with the
-netlist. The four flops of the two reset synchronizers are left out of the
-chains. ASAP7's scan flop has only an inverted output, and each flop's
-inverted output feeds the next flop's scan input, so a chain can invert the
-data that it shifts. Repair can also add inverters. The chain lengths and
-inversions of the delivered block are in the hand-off netlist.
+Shift time follows the longest chain, 3,288 flops. The top's own chains are
+not balanced against the partitions' chains yet.
+
+SRAM views
+----------
+
+The kit gives each SRAM one timing view, which serves every corner, and no
+layout. The constraints derate the SRAMs' cell delays by 10% early and late
+for this reason. Every path that starts or ends at an SRAM, the models at
+every corner, and the power and IR drop of the SRAMs are therefore estimates.
+The models say so in their header. With the supplier's views of each corner,
+the block must be timed again from its netlist and SPEF, and its models
+written again.
+
+What the chip must provide
+--------------------------
+
+* ``clk`` and ``axil_aclk`` from one source, ``axil_aclk`` divided by two and
+  rising with every other edge of ``clk``, within 20 ps of each other at the
+  block's ports at every corner.
+* Each input driven no weaker than a ``BUFx4_ASAP7_75t_L``, and each output
+  loaded with at most 10 fF, within the port budgets above.
+* ``rst_n`` and ``axil_aresetn`` asserted at power-up for at least four cycles
+  of their clocks, each within 1,000 ps of its synchronizer, and ``rst_n``
+  shared with the record source and sink.
+* ``scan_en`` and ``test_mode`` held at 0 in functional operation.
+* ``VDD`` and ``VSS`` bumps as the bump model above, or the real bump map for
+  a new analysis of the drop.
+* The SRAMs' layouts and their timing views of each corner.
+
+What the block's sign-off did not check
+---------------------------------------
+
+* The SRAMs: their layout, and their timing beyond the single typical view.
+* Transistor-level LVS: the kit has no LVS deck, so sign-off traced the GDS's
+  metal to the cells' pins and extracted no device. The partitions were
+  traced to their pins at the top.
+* Antenna rules, which the kit does not give.
+* Crosstalk: no noise or crosstalk analysis was run, and the router's repair
+  against crosstalk was turned off at the top.
+* Electromigration and peak current, for want of current limits.
+* Scan capture at speed: only function mode and shift mode are constrained.
+  The scan chains are checked by the project's own flush (``make
+  check-scan``), not by sign-off.
+* Equivalence in test mode: the netlists were proved equal to the RTL with
+  ``scan_en`` and ``test_mode`` at 0 only.
+* At the top, static IR drop and one DRC rule (M4.W.3, 108 markers in the
+  centre column) fail and are open.
 
 Engine partition
 ----------------
@@ -172,13 +419,17 @@ Engine partition
 You do not need this section for chip integration, where the partition is
 inside the block and nothing about it changes what the chip must provide. It
 is for the integrator who places the hardened ``rxe_engine`` inside
-``rxe_top``.
+``rxe_top``. Its views stand in ``build/handoff/rxe_engine``, in the same set
+as the top's.
 
-Every path between a register of the top and a register of the partition is
-split into 750 ps outside the partition and 500 ps, less the uncertainty,
-inside it, in both directions, with a minimum of 0. In shift the same split
-gives 6,000 ps outside. The partition's timing assumes a ``BUFx4_ASAP7_75t_L``
-on every input and 5 fF on every output.
+The partition is 206.118 by 113.13 um. All its ports are on the east edge,
+on M4 and M6 (horizontal), and its supply pins are eleven M6 straps of each
+net, which the top reaches from its M7 straps. Every path between a register
+of the top and a register of the partition is split into 750 ps outside the
+partition and 500 ps, less the uncertainty, inside it, in both directions,
+with a minimum of 0. In shift the same split gives 6,000 ps outside. The
+partition's timing assumes a ``BUFx4_ASAP7_75t_L`` on every input and 5 fF on
+every output.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +453,9 @@ on every input and 5 fF on every output.
 
 ``span_ready`` acts in the cycle of the transfer: it drives only the hold
 logic of the partition's report register and a one-entry skid register, so
-keep the top's drive of it short. All ports are on the partition's east edge,
-on M4 and M6 (horizontal) and M5 (vertical). Its supply pins are on M6, and
-the top reaches them from its M7 straps.
+keep the top's drive of it short.
+
+The top is timed with the partition's views from the flow (``make
+views-engine``), which are written from the flow's own extraction. The
+hand-off models of the partition are written the same way from the sign-off
+extraction. ``make check-model`` does not compare the partition's models.
