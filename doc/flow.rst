@@ -1,0 +1,364 @@
+Fiesole-RXE flow guide
+======================
+
+The Fiesole-RXE flow takes the RTL of a hardened block in ASAP7 to its
+hand-off views through a chain of make targets. Each stage is one Tcl script
+that reads the previous stage's database and writes its own, with its log
+beside it. The flow builds the engine partition ``rxe_engine`` first, writes
+its views, and then builds the top ``rxe_top`` around four copies of it.
+This guide is written for you if you start the next block on this kit: it
+tells you what each stage does, where each setting lives, and what to copy.
+
+The tools' README names the tool that runs each step and holds every command
+and option that belongs to one tool. The layout scripts keep to OpenROAD's
+commands and variables. The timers of the own checks are OpenSTA and
+OpenROAD.
+
+Stages
+------
+
+Every stage writes into ``build/LEVEL/STAGE``. ``build`` is a link to a
+folder of your own outside the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target (partition, top)
+     - script
+     - writes
+   * - technology set-up
+     - ``kit``
+     - ``flow/kit/build_kit.py``
+     - ``build/kit``: Liberty, LEF and ``kit.tcl``
+   * - synthesis
+     - ``synth-engine``, ``synth-top``
+     - ``tools/synth.tcl``
+     - ``synth/synth.v``, ``summary.txt``, ``cells.txt``
+   * - floorplan
+     - ``floorplan-engine``, ``floorplan-top``
+     - ``flow/engine/floorplan.tcl``, ``flow/top/floorplan.tcl``
+     - ``floorplan/floorplan.odb``: outline, macros, taps, grid, pins
+   * - scan swap
+     - (with the floorplan)
+     - ``flow/common/scan_stage.tcl``
+     - ``scan/scan.odb``: every plain flop swapped for its scan twin
+   * - placement
+     - ``place-engine``, ``place-top``
+     - ``flow/common/place_stage.tcl``
+     - ``place/placed.odb``: chains stitched, cells placed, setup repaired
+   * - clock tree
+     - ``cts-engine``, ``cts-top``
+     - ``flow/common/cts_stage.tcl``
+     - ``cts/cts.odb``: trees, setup and hold repair
+   * - global route
+     - ``groute-engine``, ``groute-top``
+     - ``flow/common/groute_stage.tcl``
+     - ``groute/groute.odb`` and a congestion map
+   * - detailed route
+     - ``route-engine``, ``route-top``
+     - ``flow/common/droute_stage.tcl``
+     - ``route/route.odb``
+   * - finish
+     - ``finish-engine``, ``finish-top``
+     - ``flow/common/finish_stage.tcl``
+     - ``final/final.odb``, ``.def`` and ``.gds``, with fill
+   * - ECO
+     - ``eco-engine``, ``eco-top``
+     - ``flow/common/eco_stage.tcl``
+     - ``eco/eco.odb``, ``.def`` and ``.gds``: the layout that is signed off
+   * - partition views
+     - ``views-engine``
+     - ``flow/engine/views_stage.tcl``
+     - ``views/rxe_engine.lef`` and ``rxe_engine_SS.lib``, ``_TT``, ``_FF``,
+       which the top is built with
+   * - hand-off
+     - ``handoff``
+     - ``flow/handoff/views.tcl``, ``flow/handoff/gds.tcl``
+     - ``build/handoff/LEVEL``: the views that chip integration receives
+
+The stages of each level hang on each other through stamps. A stage's
+``inputs.sha256`` lists the checksums of its inputs, and is rewritten only
+when one of them changes, so a stage runs again for new contents and never
+for a new date. The database of each stage goes with a DEF of the same
+layout, which the pictures, the own checks and the sign-off read.
+
+The ECO stage times the routed layout with the sign-off parasitics where a
+sign-off run left them (``SIGNOFF_SPEF_ENGINE`` and ``SIGNOFF_SPEF_TOP``
+name the folder), and otherwise with the flow's own extraction. It repairs
+only what misses, and writes the layout unchanged when nothing does.
+
+Pass the thread counts on every call, because other runs share the machine.
+``THREADS`` sets synthesis and the equivalence check, ``PNR_THREADS`` the
+layout stages, ``ROUTE_THREADS`` the detailed router, whose default is 8, and
+``CHECK_THREADS`` the own checks::
+
+    make eco-engine views-engine eco-top THREADS=4 PNR_THREADS=4 ROUTE_THREADS=4
+
+Settings by stage
+-----------------
+
+A level's settings are Tcl variables in ``flow/engine/settings.tcl`` or
+``flow/top/settings.tcl``, which every stage of that level sources. What is
+the same for every level stands in ``flow/cells.tcl`` and
+``flow/margins.tcl``, and what belongs to one tool stands in
+``tools/hooks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - settings
+     - file
+   * - floorplan
+     - ``target_utilization``, ``core_height``, ``core_space``,
+       ``port_channel``, ``macro_halo``, ``beside_rules``, ``cell_growth``,
+       ``hold_buffers_per_sram_input``; at the top ``centre_column``,
+       ``partition_channel``, ``engine_gap``, ``feed_band``,
+       ``template_shift``
+     - level settings
+   * - floorplan
+     - macro orientations (``macro_rules``), ``tap_distance``, pin layers and
+       sides (``pin_hor_layers``, ``pin_ver_layers``, ``pin_sides``,
+       ``place_level_pins``), ``top_layer``, ``top_supply_layer``
+     - level settings
+   * - floorplan
+     - the supply grid: layers, widths and pitches, and the top's bump model
+       (``bump_pitch``, ``bump_offset``, ``bump_pad``)
+     - the level's floorplan script, and the bump model in the top's settings
+   * - floorplan (top)
+     - the router's own settings for the top, kept in its database
+     - ``tools/hooks/top_floorplan.tcl``
+   * - scan
+     - ``scan_chains``, ``synchronizer_pattern``; the scan twins and the
+       lockup latch
+     - level settings; ``flow/cells.tcl``
+   * - placement
+     - ``placement_density``, ``port_buffer``, ``setup_margin_place``
+     - level settings; ``flow/margins.tcl``
+   * - clock tree
+     - tree buffers and root buffer, skew bound of 30 ps,
+       ``setup_margin_cts``, ``hold_margin``
+     - ``flow/cells.tcl``, ``flow/common/cts_stage.tcl``,
+       ``flow/margins.tcl``
+   * - global route
+     - ``route_adjustments``, ``one_track_edges_allowed``,
+       ``setup_margin_grt``; the floors below which the layout is not routed
+       (setup -25 ps, hold -5 ps, over 1,000 overflowing edges)
+     - level settings; ``flow/margins.tcl``;
+       ``flow/common/groute_stage.tcl``
+   * - detailed route and ECO
+     - ``setup_margin_drt``, ``hold_margin``; fill cells
+     - ``flow/margins.tcl``; ``flow/cells.tcl``
+   * - every stage
+     - cells that are never used, hold buffers
+     - ``flow/cells.tcl``
+   * - every stage
+     - wire RC for estimates, the clock wires on M5, M8 and M9 resistance
+       for extraction
+     - ``flow/common/setup.tcl``, ``flow/common/route_common.tcl``
+   * - hand-off
+     - where the sign-off parasitics lie (``HANDOFF_SPEF_ENGINE``,
+       ``HANDOFF_SPEF_TOP``)
+     - ``flow/handoff.mk``
+
+Constraints stand apart from the flow, one SDC for each level and mode in
+``constraints/``. Every stage reads the function-mode SDC. After the clock
+tree is built, the stages read it again with ``clock_tree_built`` set, so
+that the port budgets count from the mean clock arrival at the registers.
+
+Technology set-up
+-----------------
+
+``make kit`` runs ``flow/kit/build_kit.py`` on the ASAP7 platform of
+OpenROAD-flow-scripts and writes ``build/kit``. It copies the cells' Liberty
+for SS, TT and FF in LVT, RVT and SLVT, uncompressed, the SRAMs' single
+timing views, the technology and cell LEF, and the platform's wire RC and
+track files. It writes ``kit.tcl``, the lists that every script sources
+(``kit_tech_lef``, ``kit_cell_lefs``, ``kit_macro_lefs``, ``kit_libs(CORNER)``
+with LVT first and the SRAMs last, ``kit_rc_tcl``, ``kit_tracks_tcl``,
+``kit_rcx_rules``, ``kit_layer_map`` and the cells' GDS).
+
+The set-up only removes or tightens, and never loosens or adds. It removes
+``DFFHQx4`` and ``DFFLQx4`` from every corner and Vt, because they are the only
+flip-flops with a Q output. The scan flops have QN alone, so these two have no
+scan twin, and a netlist that holds one cannot be put on a chain. The script
+fails if it does not find both in every sequential library. Every other file
+is an exact copy.
+
+The technology LEF gives M8 and M9 no resistance. The flow sets them to the
+extraction rules' 8.4e-3 and 8.9e-3 ohm per square before each extraction.
+
+Cell lists
+----------
+
+``flow/cells.tcl`` is the one set of cell lists. Synthesis and every layout
+stage source it, so a list changes everywhere at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - list
+     - cells
+     - why
+   * - ``dont_use_cells``
+     - ``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``, ``DFFL*``, ``DHL*``, ``DLL*``,
+       flops in RVT and SLVT
+     - The first two are the platform's rule against pin crowding. Scan
+       flops come only from the swap and clock gates only from the RTL. The
+       design has no falling edge and no latch, and every register is LVT.
+   * - ``clock_buffers``, ``clock_root_buffer``, ``clock_inverters``
+     - ``BUFx4`` to ``BUFx12f`` (root ``BUFx12f``), ``INVx4`` to ``INVx13``,
+       all LVT
+     - tree cells
+   * - ``clock_gate_cell``
+     - ``ICGx1_ASAP7_75t_L``
+     - the RTL's clock gate wrapper
+   * - ``hold_buffers``, ``hold_buffer``
+     - ``HB1xp67`` to ``HB4xp67`` in RVT; ``BUFx2``
+     - The delay cells are freed for hold repair alone. They are slower and
+       leak less, so a short path needs fewer of them.
+   * - ``tie_high``, ``tie_low``, ``tap_cell``
+     - ``TIEHIx1``, ``TIELOx1``, ``TAPCELL``
+     - 
+   * - ``filler_cells``, ``decap_cells``, ``fill_cells``
+     - ``FILLER`` and ``FILLERxp5``, ``DECAPx1`` to ``DECAPx10``, in all three
+       Vt
+     - Fill goes in after routing. These cells and the taps are the
+       physical-only cells that the logical netlists leave out.
+   * - ``scan_flop``, ``scan_flop_map``, ``lockup_latch``
+     - ``SDFHx1`` to ``SDFHx3`` for ``DFFHQNx1`` to ``DFFHQNx3``; ``DLLx1``
+     - the swap keeps each flop's drive and its stored polarity
+
+Margins
+-------
+
+The constraints carry 35 ps of setup and 10 ps of hold uncertainty, 20 ps
+more between the two clocks, and 5% OCV. On top of these, every repair keeps
+a margin for what the later stages still lose, down to the sign-off timer.
+Each margin is the next stage's margin plus what is lost between the two
+stages. The margins are set in ``flow/margins.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup margin
+     - derivation
+   * - placement
+     - 65 ps
+     - the clock-tree margin, plus 30 ps for the skew of the tree still to be
+       built
+   * - clock tree
+     - 35 ps
+     - the global-route margin, plus 30 ps that routed wires cost over the
+       estimated ones
+   * - global route
+     - see the Fiesole-RXE correlation record
+     - the detailed-route margin less what detailed routing gives back. The
+       global-route RC and this margin are being calibrated against the
+       extracted layout, and the correlation record gives both with their
+       runs.
+   * - detailed route and ECO
+     - 25 ps
+     - the difference seen on this kit between the flow's timing and the
+       sign-off timer's
+   * - every stage
+     - hold 10 ps
+     - 
+
+The worst setup slack at SS that each stage reported shows how much of its
+margin a later stage spent. These are from ``make eco-engine views-engine
+eco-top`` at commit ``feacacc`` and from the sign-off run of ``parasitics``
+and ``slack`` on those layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``rxe_engine`` (ps)
+     - ``rxe_top`` (ps)
+   * - placement
+     - +134.6
+     - +82.2
+   * - clock tree
+     - +112.0
+     - +91.0
+   * - global route, after repair
+     - +90.8
+     - +106.2
+   * - finish, extracted in the flow
+     - +124.1
+     - +149.1
+   * - sign-off
+     - +130.0
+     - +186.4
+
+Hold at FF was +8.3 ps in the partition and +4.7 ps at the top after the
+flow's extraction, and +5.3 ps and +7.9 ps at sign-off.
+
+Views and hand-off
+------------------
+
+The top is built with the partition's views from ``make views-engine``: an
+abstract LEF with every used layer blocked, and one Liberty model for each
+corner. Each model is written in a session of its own, with only that
+corner's Liberty loaded, from the SDC without ``set_driving_cell``. With
+several corners loaded, a fast model takes slow clock-to-output times and
+hides hold misses at the top, and a driving cell on the clock port can count
+into every arc of a model.
+
+``make handoff`` writes the views that chip integration receives, for both
+levels, into ``build/handoff/rxe_top`` and ``build/handoff/rxe_engine``. It
+needs the sign-off parasitics of each level and fails if they are missing or
+older than the layout. Run the sign-off first, or point the make variables at
+a run of its ``parasitics`` group::
+
+    signoff run signoff/rxe_engine.toml --only parasitics,slack -j 4 --out build/signoff/handoff-rxe_engine
+    signoff run signoff/rxe_top.toml --only parasitics,slack -j 4 --out build/signoff/handoff-rxe_top
+    make handoff THREADS=4 PNR_THREADS=4 ROUTE_THREADS=4 \
+      HANDOFF_SPEF_ENGINE=build/signoff/handoff-rxe_engine/parasitics \
+      HANDOFF_SPEF_TOP=build/signoff/handoff-rxe_top/parasitics
+    make check-model
+
+The hand-off models are written like the partition's views, but on the
+sign-off parasitics and with the partition's views of the same corner inside
+the top. The GDS is streamed from the ECO stage's DEF with the cells' GDS,
+the partitions' hand-off GDS and an abstract cell for each SRAM, written from
+its LEF, since the kit has no SRAM layout. The merge brings each cell that
+the top shares with a partition in twice, so the flow proves each copy equal
+to its original and folds it back. The integration notes list the views and
+what the chip must do with them.
+
+``make check-model`` compares the top's models with its routed netlist at the
+ports (the integration notes give its figures). Run it after every change to
+the top's layout or constraints.
+
+Starting a new block
+--------------------
+
+#. Make ``build`` a link to a folder of your own and run ``make kit``. Keep
+   the set-up as it is unless the new block needs another cell removed, and
+   then remove it in ``flow/kit/build_kit.py``, with the reason beside it.
+#. Write the block's SDC for each mode in ``constraints/``, with its port
+   budgets counted from the mean clock arrival, and its design description
+   and sign-off configuration.
+#. Synthesize with the ``synthesize`` macro of the tools' make include, and
+   read ``summary.txt`` for cells, flops and area before you size the
+   outline.
+#. Copy ``flow/engine/settings.tcl`` (a block with SRAMs and its pins on one
+   edge) or ``flow/top/settings.tcl`` (a block with partitions and bumps) to
+   ``flow/NEW/settings.tcl``, and set ``level``, the outline, the pin sides
+   and layers, and the scan chains. Copy the matching floorplan script and
+   change its macro placement and its grid.
+#. Add the level's rules to ``flow/pnr.mk`` and one ``route_level`` line to
+   ``flow/route.mk``. The stage scripts in ``flow/common`` serve every level
+   unchanged.
+#. Run the stages one at a time at first. After placement, run
+   ``check-placed-engine`` (or its copy for the new level) and ``early``, and after global route read the
+   congestion map before you go on.
+#. Keep the margins of ``flow/margins.tcl`` until the block's own
+   correlation between global route and the extracted layout is measured, as
+   the correlation record does for this block.
+#. For a partition, add a views stage like ``views-engine``. For the hand-off,
+   add one ``handoff_level`` line to ``flow/handoff.mk``.
