@@ -1,0 +1,85 @@
+Hand-off models against the routed top
+======================================
+
+The hand-off views of both levels were written by ``make handoff`` at commit
+``b9cf176``, from the layouts that ``make eco-engine views-engine eco-top``
+built at commit ``feacacc``, with the parasitics of ``signoff run ... --only
+parasitics,slack`` on those layouts (setup +186.4 ps and hold +7.9 ps at the
+top, as in the full sign-off). ``make check-model`` then compared the top's
+SS and FF models with the routed netlist, port by port.
+
+Results
+-------
+
+Both sessions of each corner read the function-mode SDC without
+``set_driving_cell``, as the models are written. The driven rows read the SDC
+as committed, with a ``BUFx4`` on every input, and are reported only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, largest difference
+     - hold, largest difference
+     - over 5 ps
+     - driven: setup, hold
+   * - SS
+     - 1.1 ps
+     - 5.7 ps
+     - 1 of 940
+     - 18.9 ps, 15.7 ps (205 over 5 ps)
+   * - FF
+     - 1.7 ps
+     - 2.7 ps
+     - 0 of 940
+     - 9.3 ps, 8.2 ps (71 over 5 ps)
+
+The check fails on one port::
+
+    FAIL SS hold  s_axil_bready  axil_clk->axil_clk  netlist -244.8  model -250.5  difference -5.7 ps
+    SS hold: 470 port slacks, largest difference 5.7 ps, 1 over 5.0 ps
+    MODEL CHECK FAIL
+
+The model is pessimistic there. The router's timer, which writes the models,
+gives the last ``AO32x1_ASAP7_75t_R`` on that path (``_65021_``) 23.5 ps,
+where the sign-off timer and OpenSTA give 29.2 ps. Both timers agree on the
+rest of the path. The limit stays at 5 ps, so the item is open.
+
+With a driving cell on the inputs, the model is pessimistic for setup and
+optimistic for hold on inputs whose first cell stands far from the pin
+(``rec_in_data[124]``: 29.5 fF on the port's net, driver delay 65.9 ps in
+the netlist and 43.1 ps into the model's lumped pin). The integration notes
+ask the chip for 10 ps of extra hold margin on those inputs.
+
+Failing on bad inputs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the FF models given as the SS models
+     - 913 port slacks off, up to 348.6 ps (``rec_out_data[67]`` setup)
+   * - no netlist in the model folder
+     - ``FAIL: missing input .../rxe_top.v``
+   * - no SPEF in the model folder
+     - ``FAIL: missing input .../rxe_top_SS.spef``
+
+A model written from the committed SDC, driving cell left in, came out byte
+for byte equal to the hand-off model, so the router's model writer leaves
+the driving cell out of its arcs. That input does not separate good from bad
+here, and the flow keeps the SDC without ``set_driving_cell`` for a writer
+that would count it.
+
+OpenROAD's own ``write_timing_model`` was tried at SS on the same layout. Its
+model lies up to 39.2 ps (setup) and 33.2 ps (hold) from the netlist, because
+it writes the arcs without the SDC's derates, so the router's writer was
+kept.
+
+Not checked
+-----------
+
+The partition's models were not compared. The reset ports are timed by
+``set_max_delay`` alone and are left out of the comparison. Shift mode was
+not compared.
