@@ -68,7 +68,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=axil_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=slots"
     ],
     "timescale": "1ns/1ps"
   },

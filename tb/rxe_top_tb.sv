@@ -1075,15 +1075,18 @@ module rxe_top_tb;
     wait_cycles(hold_cycles);
   endtask
 
-  // Send single records with long pauses on an idle block: after the first beat
-  // of records of 40 to 100 bytes, and before an empty last beat
-  task automatic run_paused(input string name);
+  // Send records with long pauses on an idle block: after the first beat of
+  // records of 40 to 100 bytes, and before an empty last beat. With ahead set,
+  // the records since the last paused one go first at full rate, so that the
+  // paused record meets as many busy lane slots as records went before it.
+  task automatic run_paused(input string name, input bit ahead = 1'b0);
     logic [31:0] base [COUNTER_COUNT];
     logic [31:0] counters [COUNTER_COUNT];
     int          first;
     int          last;
     int          hold_cycles;
     int          paused = 0;
+    int          next_record = 0;
     bit          mid_pause;
     bit          late_end;
 
@@ -1104,7 +1107,7 @@ module rxe_top_tb;
       wait_records(5000);
       wait_status(STATUS_IDLE, 1'b1, 200, "IDLE");
       src_stop = mid_pause ? first + 1 : last;
-      src_pos = first;
+      src_pos = ahead ? rec_first[next_record] : first;
       src_limit = r + 1;
       hold_cycles = 150 + $urandom_range(60);
       pause_before(src_stop, hold_cycles);
@@ -1117,12 +1120,15 @@ module rxe_top_tb;
       end
       src_stop = -1;
       wait_records(5000);
-      say($sformatf("row %h: %0d bytes in %0d beats, last keep %h, sent with pauses",
-                    in_row[first], rec_bytes[r], rec_beat_count[r], in_keep[last]));
+      say($sformatf("row %h: %0d bytes in %0d beats, last keep %h, sent with pauses after %0d records",
+                    in_row[first], rec_bytes[r], rec_beat_count[r], in_keep[last], ahead ? r - next_record : 0));
+      next_record = r + 1;
       paused++;
     end
     if (paused == 0)
       fail($sformatf("case %s has no record to send with pauses", name));
+    if (ahead && next_record != record_count)
+      fail($sformatf("case %s does not end with a paused record", name));
     derive_counters(counters);
     check_counters(counters, base);
     say($sformatf("case %s: %0d records sent with pauses", name, paused));
@@ -1763,6 +1769,7 @@ module rxe_top_tb;
       "core_reset":   test_core_reset();
       "axil_reset":   test_axil_reset();
       "registers":    test_registers();
+      "slots":        run_paused("slots", 1'b1);
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(20);
