@@ -1,6 +1,7 @@
 # Own checks of both levels
 
 PYTHON ?= python3
+YOSYS ?= yosys
 VERILATOR ?= verilator
 STA ?= sta
 OPENROAD ?= openroad
@@ -52,9 +53,9 @@ MARGINS_TCL ?= flow/margins.tcl
 ENGINE_COPIES := u_engine0 u_engine1 u_engine2 u_engine3
 SRAM_MODELS := $(wildcard sim/macros/*.v)
 
-.PHONY: checks check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets
+.PHONY: checks check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-mutants
 
-checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets
+checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-mutants
 
 # Record a failed step and go on, so that every level is reported
 run_step = { $(1); } || failed="$$failed $(2)"
@@ -149,3 +150,13 @@ check-targets:
 	  grep -q "^CHECK PASSED" $(CHECKS_OUT)/targets/$$level.log || failed="$$failed $$level"; \
 	done; \
 	$(call verdict,CHECK-TARGETS)
+
+# Surviving mutants that change no output, each proved equal to its unit
+EQUIVALENT_MUTANTS ?= fill_low
+
+check-mutants:
+	@failed=""; \
+	for name in $(EQUIVALENT_MUTANTS); do \
+	  $(call run_step,$(PYTHON) checks/mutant_equivalence.py --name $$name --yosys "$(YOSYS)" --out $(CHECKS_OUT)/mutants/$$name,$$name); \
+	done; \
+	$(call verdict,CHECK-MUTANTS)
