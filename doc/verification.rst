@@ -111,6 +111,13 @@ The generator is seeded, so it writes the same files every time.
      - 200
      - two 0-byte records first, then records of 0 to 256 bytes with many
        short ones
+   * - ``slots``
+     - ``kv``, with state 0 accepting
+     - 560
+     - 32 rounds, round k holding k records of 256 bytes, a record of 0 bytes
+       and a 48-byte record with an empty last beat; the final rule row of
+       state 0 sets group 0 to 0 to 0, so a record of 0 bytes leaves as the
+       template alone (``=``) with ``rec_out_match`` 1
 
 Testbenches
 -----------
@@ -238,6 +245,14 @@ cases) and ``+watchdog`` (core cycles before the run is stopped).
        ``ENABLE`` 1, records in the block), ``STATUS`` polled during a table
        write, and a read and a write of one register in one cycle
      - 
+   * - ``slots``
+     - case ``slots``, each round sent from an idle block: its records of
+       256 bytes and its record of 0 bytes at full rate, then the 48-byte
+       record held for 150 to 210 cycles after its first beat and again
+       before its empty last beat. Both short records thus meet every number
+       of busy lane slots from 0 to 31, and together the rounds place each of
+       them on all 32 lane slots
+     - 
 
 Running the benches
 ~~~~~~~~~~~~~~~~~~~
@@ -298,6 +313,118 @@ disabled while their reset is 1 or unknown.
      - table transfers come only while the partition is idle, and
        ``LANES`` is 4 or 5
 
+Mutants
+-------
+
+The sign-off's mutant check plants one fault at a time in the RTL (a bit of
+an operator, condition, constant or register inverted or stuck, or a lost
+reset) and runs every bench run of the level against it. A mutant is caught
+when a run fails or hangs. Each level draws 30 mutants over all modules and
+20 more in control logic. A mutant that survives is answered with a new test,
+or it stays listed with the reason why no test can catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - survivors
+   * - ``rxe_top``
+     - 29 of 30 (96.7%, at least 85%), one more proved equivalent by the
+       sign-off and drawn again
+     - 19 of 20 (95%, at least 70%)
+     - ``u_subst.issue_fill_low``, ``u_subst.needs_read_b``
+   * - ``rxe_engine``
+     - 29 of 30 (96.7%, at least 85%)
+     - 20 of 20 (100%, at least 70%)
+     - the tag-file clock gate of lane 3
+
+Two earlier survivors at the top are caught by the run ``slots``. The first
+held the feed's ``request_kept`` at 1 on lane slot 31 (``rtl/rxe_feed.sv``
+line 306), so that the slot asks for a word that is not yet released. Only a
+record that arrives slowly while the other 31 lane slots are busy shows it,
+and the run sends such a record with output wrong at row ``478b``. The second
+held ``t_marker`` at 0 in lane 2 of engine 3 (``rtl/rxe_lane.sv`` line 273),
+so that a record of 0 bytes leaves that lane in a state other than 0. It
+needs a record of 0 bytes on that lane and a final rule row of state 0 that
+differs from those of the states after one byte. The case ``slots`` has both,
+and row ``7950`` leaves empty instead of as the template.
+
+The three survivors that remain are listed below with the argument for each.
+You can check each one from the RTL named.
+
+Bit 1 of ``reach_a`` in ``issue_fill_low``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds bit 1 of ``reach_a`` at 0 in the comparison
+``reach_a >= 5'd16`` of ``rtl/rxe_subst.sv`` (line 596). ``reach_a`` is 5
+bits wide, so the comparison is true exactly when bit 4 is set, and bit 1
+takes no part in it. The mutant therefore changes no value in any cycle and
+is equivalent. ``make check-mutants`` proves the mutated substitution unit
+equal to the original register by register. The sign-off's own proof works on
+the whole top and gave no answer within its time, so it still reports the
+mutant as a survivor.
+
+Literal chunk in ``needs_read_b``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds ``!b_pool`` at 1 in ``needs_read_b`` (``rtl/rxe_subst.sv``
+line 303), so the substitution unit plans a bank read for a chunk B that is a
+literal. Such a chunk takes its bytes from the template pool and never uses
+the bank's data. The extra read is published in the bank plan like any
+other, so the input write and the feed keep off that bank for the cycle and
+no two accesses meet. The extra read goes to row 0 of the record's own
+buffer slot on the record's start bank. When chunk A reads the same bank in that cycle,
+A is in the same slot, and the OR of the two row addresses in
+``rxe_buffer`` is A's own row, so A's data are unchanged.
+
+The mutant is not equivalent, because it changes the cycle in which some
+input writes, feed transfers and output beats happen, and so the order in
+which records leave. In the run ``patterns`` most output cycles differ. Every
+output byte, flag and counter stays correct, and the throughput runs keep
+their floors. The interface leaves exactly this free: ``rec_in_ready`` can
+fall for a cycle when a write meets a substitution read on one bank, a feed
+read waits on a busy bank, and records leave in the order in which their
+scan completes. No test that the interface justifies can tell the mutant
+apart, so it stays a survivor. Only a throughput floor could see it, and
+only on a workload for which the plan sets none. On a trial stream of 400
+matching 32-byte records of the ``email`` rule set, which is not among the
+cases, it lowers the input rate from 14.73 to 14.54 bytes per cycle.
+
+Tag-file clock gate of lane 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts the clock at the gate of lane 3's tag file
+(``rtl/rxe_clock_gate.sv`` line 10), so that lane's tag registers and done
+copies load at the falling edge in the middle of a cycle instead of at the
+rising edge that ends it. It is equivalent in every cycle at the ports, for
+these reasons:
+
+1. Every input of the tag file, the gate's enable included, comes from
+   registers of the rising edge, so it holds the same value at the falling
+   edge as just before the next rising edge. The gate then latches the
+   enable of the same cycle. Every write stores the same value, half a cycle
+   earlier.
+2. A slot's working tags are read only by the same slot's next byte in the
+   apply stage, which comes at least two cycles later, because the two slots
+   of a lane take alternate cycles.
+3. A slot's done copy is read only by the lane pair's bus register, which
+   loads it when the fixup unit moves the record into its apply stage. The
+   done flag rises at the edge that ends the last byte's apply stage, the
+   fixup grants in the next cycle and loads in the one after, so the load
+   comes at least two cycles after the write. The copy is not written again before the fixup takes the
+   record, because the lane holds the slot's next record end until then, and
+   that end needs four more cycles to reach the apply stage.
+
+Every reader thus samples the same value in every cycle, and no output of the
+partition changes. The mutant changes timing alone, because the tag
+registers would capture on a half-cycle path, which the timing checks of the
+layout see and a simulation without delays does not. The sign-off's proof cuts clock
+gates out and gave no answer. A simulation of the mutant beside the original
+gave the same value on every output port in every cycle of all eight
+partition runs.
+
 Own checks
 ----------
 
@@ -351,6 +478,12 @@ design before it was applied to this one. Their outputs go to
      - the final DEF, or the placed one before it exists
      - pass on the first placement, with the partition at 55.1% against
        53% to 57%
+   * - ``check-mutants``
+     - each surviving mutant listed as equivalent is proved equal to the
+       unit that holds it, register by register (see section Mutants)
+     - the RTL
+     - pass: ``fill_low``, 22,161 points proved in 41 s; it fails on a
+       planted mutant that drops bit 4 of ``reach_a`` instead
 
 ``check-slvt`` and ``check-targets`` were run on the placed layouts of the
 first placement (``aa11a7f``). ``check-xprop`` was run on the working tree of
@@ -382,7 +515,7 @@ The sign-off command judges the design against its configuration in
    * - command
      - what it runs
    * - ``make signoff-ci``
-     - the groups lock, design, bench and mutants of both levels
+     - the groups lock, design, bench, mutants and coverage of both levels
    * - ``make early``
      - lock, taps and constraints of both levels on their placed DEFs
    * - ``make ci``
@@ -403,17 +536,25 @@ Results so far
    * - what
      - result
      - run
-   * - partition bench, all seven runs
-     - pass; span latency 6 cycles
-     - sign-off groups bench and mutants on ``47dc94b``; the latency from
+   * - partition bench, all eight runs
+     - pass; span latency 6 cycles; 99.7% of lines and 99.4% of branches
+       covered
+     - sign-off groups bench and coverage on ``1912dff``; the latency from
        run ``latency``
-   * - top bench
-     - 13.55 bytes per cycle on ``workload`` against 15.5; the throughput
-       runs miss their floors
-     - on the commit that added the top bench (``eb350f0``)
+   * - top bench, all twelve runs
+     - pass; 16.00 bytes per cycle on ``workload``, 12.73, 15.09 and 16.00 on
+       ``tput16``, ``tput32`` and ``tput80``; 99.9% of lines and 99.7% of
+       branches covered
+     - sign-off groups bench and coverage on ``1912dff``
    * - mutant check of the partition
-     - pass
-     - sign-off group mutants, on ``47dc94b``
+     - pass; 29 of 30 and 20 of 20 caught, one survivor (see Mutants), 85 s
+     - sign-off group mutants, on ``1912dff``
+   * - mutant check of the top
+     - pass; 29 of 30 and 19 of 20 caught, two survivors (see Mutants), 527 s
+     - sign-off group mutants, on ``1912dff``
+   * - proof of the equivalent mutant
+     - ``fill_low`` proved, 22,161 points in 41 s
+     - ``make check-mutants`` on ``1912dff``
    * - equivalence of the placed partition with its RTL
      - proved in 55 s, scan held off
      - ``make equiv-engine``, on ``61f93b9``
@@ -446,8 +587,6 @@ speaks for them yet:
 * the unit R and C check (``check-rc``) and the slack correlation
   (``check-correlation``);
 * the scan flush of the final netlists (``check-scan``).
-
-The mutant check of the top has no recorded result.
 
 The slack figures of the placement rest on the SRAMs' single timing view, so
 they are estimates until the SRAMs have a view per corner.
