@@ -53,7 +53,7 @@ MARGINS_TCL ?= flow/margins.tcl
 ENGINE_COPIES := u_engine0 u_engine1 u_engine2 u_engine3
 SRAM_MODELS := $(wildcard sim/macros/*.v)
 
-.PHONY: checks check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-mutants
+.PHONY: checks check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-mutants
 
 checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-mutants
 

@@ -28,9 +28,13 @@ straps, get the kit's fixed ``VIA45`` arrays, 24 nm high, and show no marker.
 Fix
 ---
 
-The class-map grid now connects M4 to M5 with the fixed ``VIA45``. The grid
-makes the same 349 connections, as 1 x 3 cut arrays, and the floorplan's
-warnings are unchanged. No waiver is used.
+A first fix gave the class-map grid the kit's fixed ``VIA45``. The grid then
+made 1 x 3 cut arrays, but still drew their M4 over the whole crossing, 0.096
+um high, and the top's DRC at ``7b750fe`` kept all 142 markers. The vias that
+the core straps (0.12 um) drop on the other SRAMs' pins of the same height are
+one cut high, with 24-nm M4. The class map's own straps are now 0.12 um wide
+too, on the same 1.8-um pitch, and the grid makes the same connections as
+1 x 2 arrays with 24-nm M4. No waiver is used.
 
 Results
 -------

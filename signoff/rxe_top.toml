@@ -35,9 +35,9 @@ lib = { slow = "build/rxe_engine/views/rxe_engine_SS.lib", typical = "build/rxe_
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement; each partition's scan input is rewired to the last top flop of its chain"
 
 [[timing.port]]
 name = "*"

@@ -245,16 +245,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Cross each class map with wide M5 straps of its own
+# Cross each class map with M5 straps of its own, three of each net
 # A class map is 5.5 um wide and gets one core strap of each net at most, so
 # its current otherwise runs along the thin M4 pins from one edge.
 define_pdn_grid -name class -macro -cells fakeram7_64x21 -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid class -layer M5 -width 0.216 -spacing 0.096 -pitch 1.8 -offset 0.6
-# Use the kit's fixed M4-M5 via, one cut high
-# The generated via fills the 0.096-um height of the class map's M4 pins, and
-# the top, where the class map has no layout, then reads each via's M4 as a
-# shape four minimum widths high (M4.W.3).
-add_pdn_connect -grid class -layers {M4 M5} -fixed_vias VIA45
+# Keep them as narrow as the core straps
+# Over a 0.216-um strap the M4-M5 via fills the 0.096-um height of the class
+# map's M4 pins, and the top, where the class map has no layout, then reads
+# each via's M4 as a shape four minimum widths high (M4.W.3). Over 0.12 um the
+# via is the kit's one-cut-high array.
+add_pdn_stripe -grid class -layer M5 -width 0.12 -spacing 0.192 -pitch 1.8 -offset 0.6
+add_pdn_connect -grid class -layers {M4 M5}
 add_pdn_connect -grid class -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
