@@ -45,8 +45,7 @@ proc load_stage {odb} {
 
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
-  source $::kit_rc_tcl
-  set_wire_rc -clock -layer M5
+  source [file join $::flow_dir layer_rc.tcl]
   set_dont_use $::dont_use_cells
 }
 

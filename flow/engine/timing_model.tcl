@@ -25,7 +25,7 @@ foreach line [split [read $input] \n] {
 close $input
 close $output
 read_sdc $plain_sdc
-source $kit_rc_tcl
+source [file join $flow_dir layer_rc.tcl]
 estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_$corner -cell_name $level \
