@@ -49,6 +49,7 @@ GROUTE_MARGIN_VARIABLE ?= setup_margin_grt
 CORRELATION_PATHS ?= 200
 CORRELATION_LEVEL ?= rxe_engine
 MARGINS_TCL ?= flow/margins.tcl
+RC_SETTINGS ?= flow/layer_rc.tcl
 ENGINE_COPIES := u_engine0 u_engine1 u_engine2 u_engine3
 SRAM_MODELS := $(wildcard sim/macros/*.v)
 
@@ -111,7 +112,7 @@ check-flat:
 
 check-rc:
 	@mkdir -p $(CHECKS_OUT)/rc; \
-	env DEF=$(ENGINE_FINAL_DEF) SPEF=$(ENGINE_SPEF_SS) RCX_RULES=$(RCX_RULES) KIT_TCL=$(KIT_TCL) \
+	env DEF=$(ENGINE_FINAL_DEF) SPEF=$(ENGINE_SPEF_SS) RCX_RULES=$(RCX_RULES) KIT_TCL=$(KIT_TCL) RC_SETTINGS=$(RC_SETTINGS) \
 	  timeout 3600 $(OPENROAD) -python -threads $(CHECK_THREADS) -exit checks/layer_rc.py > $(CHECKS_OUT)/rc/rc.log 2>&1; \
 	grep -vE "^\[(INFO|WARNING)|^Warning|^OpenROAD|^Features|^This program|^Components" $(CHECKS_OUT)/rc/rc.log; \
 	grep -q "^RC CHECK PASS" $(CHECKS_OUT)/rc/rc.log || { echo "CHECK-RC FAIL"; exit 1; }; echo "CHECK-RC PASS"
@@ -121,7 +122,8 @@ check-correlation:
 	@mkdir -p $(CHECKS_OUT)/correlation; out=$(CHECKS_OUT)/correlation; \
 	{ [ -n "$(PNR)" ] || { echo "FAIL: PNR is not set"; false; }; } && \
 	echo "global-route slack from $(ENGINE_GROUTE_DB)" && \
-	env KIT_TCL=$(KIT_TCL) GROUTE_DB=$(ENGINE_GROUTE_DB) SDC=$(ENGINE_SDC) OUT=$$out/groute.txt THREADS=$(CHECK_THREADS) \
+	env KIT_TCL=$(KIT_TCL) GROUTE_DB=$(ENGINE_GROUTE_DB) SDC=$(ENGINE_SDC) RC_SETTINGS=$(RC_SETTINGS) OUT=$$out/groute.txt \
+	  THREADS=$(CHECK_THREADS) \
 	  timeout 3600 $(PNR) checks/groute_slack.tcl > $$out/groute.log 2>&1 && \
 	grep -E "^(worst|wrote)" $$out/groute.log && \
 	echo "extracted slack from $(ENGINE_FINAL_V) and $(ENGINE_SPEF_SS)" && \

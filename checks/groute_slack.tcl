@@ -1,6 +1,6 @@
 # Setup slack at global route, by endpoint
 
-foreach name {KIT_TCL GROUTE_DB SDC OUT} {
+foreach name {KIT_TCL GROUTE_DB SDC RC_SETTINGS OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL: $name is not set"
     exit 1
@@ -9,6 +9,12 @@ foreach name {KIT_TCL GROUTE_DB SDC OUT} {
 foreach name {KIT_TCL GROUTE_DB SDC} {
   if {![file exists $::env($name)]} {
     puts "FAIL: missing input $::env($name) ($name)"
+    exit 1
+  }
+}
+foreach settings $::env(RC_SETTINGS) {
+  if {![file exists $settings]} {
+    puts "FAIL: missing input $settings (RC_SETTINGS)"
     exit 1
   }
 }
@@ -22,8 +28,9 @@ foreach lib [concat $kit_libs(SS) [expr {[info exists ::env(EXTRA_LIBS)] ? $::en
 read_db $::env(GROUTE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $kit_rc_tcl
-set_wire_rc -clock -layer M5
+foreach settings $::env(RC_SETTINGS) {
+  source $settings
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -4,6 +4,9 @@
 # segment (-max_res 0), and coupling is grounded at each segment's node (a
 # coupling threshold far above any value), so each segment's resistance and
 # whole capacitance (Miller factor 1) belong to the layer of that one shape.
+# The extractor adds a via's resistance to the wire segment beside it, so the
+# cut layers carry none here: the estimates price vias apart (set_layer_rc
+# -via), and the extraction must not read the values under test.
 
 import os
 import re
@@ -76,14 +79,24 @@ def main():
     say(f"reading {def_path}")
     design.evalTclString(f"read_def {def_path}")
 
-    # Read the estimate values as the flow sets them
-    rc_files = os.environ.get("RC_SETTINGS", "").split() or [design.evalTclString("set kit_rc_tcl").strip()]
+    # Check the estimate files before the long extraction
+    rc_files = need("RC_SETTINGS").split()
     for path in rc_files:
         if not os.path.exists(path):
             raise CheckError(f"missing input {path}")
+
+    # Extract every shape as a segment of its own, with no via resistance
+    db_tech = design.getTech().getDB().getTech()
+    for layer in db_tech.getLayers():
+        if layer.getType() == "CUT":
+            layer.setResistance(0.0)
+    say(f"extracting with {rules}")
+    design.evalTclString(f"extract_parasitics -ext_model_file {rules} -max_res 0 -coupling_threshold 1e6")
+
+    # Read the estimate values as the flow sets them
+    for path in rc_files:
         say(f"estimate values from {path}")
         design.evalTclString(f"source {path}")
-    db_tech = design.getTech().getDB().getTech()
     estimate = {}
     for name in LAYERS:
         layer = db_tech.findLayer(name)
@@ -96,10 +109,6 @@ def main():
         if ohm_per_m <= 0 or farad_per_m <= 0:
             raise CheckError(f"no set_layer_rc value for {name}")
         estimate[name] = (ohm_per_m * 1e-6, farad_per_m * 1e9)
-
-    # Extract every shape as a segment of its own
-    say(f"extracting with {rules}")
-    design.evalTclString(f"extract_parasitics -ext_model_file {rules} -max_res 0 -coupling_threshold 1e6")
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     sums = {}
