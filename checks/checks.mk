@@ -50,6 +50,7 @@ CORRELATION_PATHS ?= 200
 CORRELATION_LEVEL ?= rxe_engine
 MARGINS_TCL ?= flow/margins.tcl
 RC_SETTINGS ?= flow/layer_rc.tcl
+ESTIMATE_HOOKS ?= tools/hooks/route_estimate.tcl
 ENGINE_COPIES := u_engine0 u_engine1 u_engine2 u_engine3
 SRAM_MODELS := $(wildcard sim/macros/*.v)
 
@@ -122,7 +123,7 @@ check-correlation:
 	@mkdir -p $(CHECKS_OUT)/correlation; out=$(CHECKS_OUT)/correlation; \
 	{ [ -n "$(PNR)" ] || { echo "FAIL: PNR is not set"; false; }; } && \
 	echo "global-route slack from $(ENGINE_GROUTE_DB)" && \
-	env KIT_TCL=$(KIT_TCL) GROUTE_DB=$(ENGINE_GROUTE_DB) SDC=$(ENGINE_SDC) RC_SETTINGS=$(RC_SETTINGS) OUT=$$out/groute.txt \
+	env KIT_TCL=$(KIT_TCL) GROUTE_DB=$(ENGINE_GROUTE_DB) SDC=$(ENGINE_SDC) RC_SETTINGS="$(RC_SETTINGS) $(ESTIMATE_HOOKS)" OUT=$$out/groute.txt \
 	  THREADS=$(CHECK_THREADS) \
 	  timeout 3600 $(PNR) checks/groute_slack.tcl > $$out/groute.log 2>&1 && \
 	grep -E "^(worst|wrote)" $$out/groute.log && \

@@ -46,6 +46,7 @@ proc load_stage {odb} {
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source [file join $::flow_dir layer_rc.tcl]
+  source [file join $::root_dir tools hooks route_estimate.tcl]
   set_dont_use $::dont_use_cells
 }
 
