@@ -33,6 +33,11 @@ foreach settings $::env(RC_SETTINGS) {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Read the constraints again on the estimated wires, as the flow does
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 
 # Write the worst path to each endpoint

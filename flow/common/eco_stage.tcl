@@ -20,6 +20,9 @@ if {$spef_dir ne "" && [file exists [file join $spef_dir SS.spef]] && [file exis
   read_extraction [file join $::env(OUT) routed.spef]
   puts "eco: parasitics extracted"
 }
+
+# Count the port budgets on these wires, as sign-off does
+read_constraints_after_tree
 report_corners routed
 set limit_violations [report_limits routed]
 set setup_wns [worst_slack -max]
@@ -135,5 +138,6 @@ save_stage $::env(OUT) eco
 write_gds eco
 
 read_extraction [file join $::env(OUT) eco.spef]
+read_constraints_after_tree
 report_corners eco
 report_limits eco

@@ -29,6 +29,7 @@ write_gds final
 
 # Time the extracted layout at both corners
 read_extraction [file join $::env(OUT) final.spef]
+read_constraints_after_tree
 report_corners final
 report_clock_skew -digits 1
 report_clock_skew -hold -corner FF -digits 1

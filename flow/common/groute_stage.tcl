@@ -65,7 +65,7 @@ set_route_adjustments
 
 # Route, and stop before any repair where the routes overflow far, since repair only adds to them
 set overflow_edges [route_and_map $congestion_file]
-estimate_parasitics -global_routing
+estimate_and_budget -global_routing
 report_corners global_route
 if {$overflow_edges > 1000} {
   report_limits global_route
@@ -94,7 +94,7 @@ check_placement -verbose
 
 # Route again from the start, so that the report shows the guides that detailed routing gets
 set overflow_edges [route_and_map $congestion_file]
-estimate_parasitics -global_routing
+estimate_and_budget -global_routing
 report_corners groute
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_expanded -digits 1

@@ -24,6 +24,16 @@ proc read_constraints_after_tree {} {
   set_propagated_clock [all_clocks]
 }
 
+# Estimate the wires, then read the constraints again on them, as sign-off
+# reads its constraints after the parasitics: read before any wire, the port
+# budgets count from a register that is nearest the mean only without wires
+# Estimate once more, since the constraints set the ports' loads.
+proc estimate_and_budget {args} {
+  estimate_parasitics {*}$args
+  read_constraints_after_tree
+  estimate_parasitics {*}$args
+}
+
 # Print worst setup and hold slack at each corner
 proc report_corners {stage} {
   foreach corner {SS FF} {
