@@ -813,7 +813,9 @@ Margins
 The constraints give 35 ps of setup and 10 ps of hold uncertainty, 20 ps more
 between the two clocks, and 5% OCV. On top of these, every repair in the flow
 keeps a margin for what the later stages still lose, down to the sign-off
-timer. The margins are set in ``flow/margins.tcl``.
+timer. A negative margin means that the later stages give setup back. The
+margins are set in ``flow/margins.tcl``, and the wire values that the
+estimates use in ``flow/layer_rc.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -827,19 +829,39 @@ timer. The margins are set in ``flow/margins.tcl``.
        be built
    * - clock tree
      - 35
-     - the global-route margin, plus 30 ps that routed wires cost over the
-       estimated ones
+     - at least the global-route margin plus the 36 ps by which the first
+       global-route estimate read the worst endpoint below the tree's own
+       estimate (16 ps in all), so 19 ps are spare
    * - global route
-     - 5
-     - the detailed-route margin less 20 ps, because detailed routing gave
-       back 20 to 45 ps of setup on this kit
+     - -20
+     - global-route estimates read the 200 worst endpoints 15 to 98 ps
+       (median 26 ps) below their extracted slack, so any margin down to
+       -25 ps keeps every endpoint within 10 ps of optimism
    * - detailed route
      - 25
      - the difference seen on this kit between the flow's timing and the
-       sign-off timer's
+       sign-off timer's (12 ps on the final partition, the flow reading low)
    * - every stage
      - hold 10
      - 
+
+The global-route margin was 5 ps, derived from detailed routing giving back 20
+to 45 ps of setup. With the wire values that the set-up copies from the
+platform, the partition's global-route slack lay 18 to 82 ps below the
+extracted slack, so detailed routing gave setup back as that derivation said,
+but the 5-ps margin left 135 of the 200 worst endpoints more than 30 ps from
+it, and the best single margin for that layout (-28 ps) still left 12. With
+the calibrated wire values, gcell-center estimates and port budgets counted on
+the wires, the difference is 15 to 98 ps, and the margin of -20 ps puts 190 of
+the 200 within 30 ps and none over 5.3 ps optimistic. The ten that lie further
+out are long wires between the lanes and the fixup, which the estimates
+overstate. The measurement, its causes and the derivation of the wire values
+are in the Fiesole-RXE correlation record.
+
+Every stage after the clock tree reads the constraints again once its wires
+are estimated or extracted, as sign-off reads them after its parasitics,
+because the port budgets count from the register nearest the mean clock
+arrival, and without wires a different register is nearest.
 
 Floorplan derivation
 --------------------

@@ -5,9 +5,11 @@
 set setup_margin_place 65
 set setup_margin_cts 35
 
-# Global route may stop 20 ps short of the final margin, because detailed
-# routing gave back 20 to 45 ps of setup on this kit.
-set setup_margin_grt 5
+# Global route may end 20 ps short of zero. Its estimates read the 200 worst
+# endpoints at least 15 ps (median 26 ps) worse than sign-off's extraction, so
+# a margin down to -25 ps keeps every one within 10 ps of optimism, and -20
+# leaves 5 ps for the next layout.
+set setup_margin_grt -20
 set setup_margin_drt 25
 
 # Hold margin for every repair, both levels
