@@ -109,3 +109,15 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 0 (router); 108 markers of M4.W.3 at sign-off
      - 498.4 x 238.7 um die, 58,989 cells
      - runs/signoff_rxe_top.txt (fails ir, drc)
+   * - calibrated wire values, correlation
+     - rxe_engine
+     - 963bbb8
+     - GDS, sign-off parasitics and slack only
+     - +103.9
+     - 0
+     - +1.5
+     - 2 one-track edges at global route
+     - 0
+     - 205.0 x 112.0 um core, 54.5%, 36,510 cells
+     - wire values and global-route correlation (check-rc passes,
+       check-correlation fails on 10 of 200 endpoints)

@@ -1,0 +1,330 @@
+Fiesole-RXE correlation record
+==============================
+
+The layout stages estimate wire resistance and capacitance from per-layer
+unit values until the design is routed, and global route repairs timing on
+those estimates with its own setup margin. Two own checks hold the estimates
+to sign-off's extraction on the routed partition ``rxe_engine``:
+``check-rc`` compares the unit R and C of each routing layer, and
+``check-correlation`` compares the global-route slack of the 200 worst setup
+endpoints, less the global-route margin, with their slack in sign-off's
+extracted timing. This record gives both results on the final routed
+partition, how the unit values and the margin were derived, and how you rerun
+both checks on a new block.
+
+Run
+---
+
+The partition was built at commit ``963bbb8`` with ``make eco-engine
+THREADS=4 PNR_THREADS=4 ROUTE_THREADS=4``, from the synthesized netlist of
+27,469 cells, and routed with 0 violations (33,653 nets). Sign-off's
+extraction and timing ran as ``signoff run signoff/rxe_engine.toml --only
+parasitics,slack -j 4 --out build/signoff/rxe_engine``, and then ``make
+check-rc check-correlation``. Both sign-off groups passed, with setup +103.9 ps
+at SS and hold +1.5 ps at FF (cfg_wdata[12] to its register). ``check-rc``
+passed and ``check-correlation`` failed on 10 of the 200 endpoints, all of
+them pessimistic.
+
+Unit R and C
+------------
+
+Each wire shape is extracted as a segment of its own with the kit's rules,
+coupling grounded (Miller factor 1) and no via resistance, and its R and C
+are summed by layer and divided by the layer's routed length. The estimate
+is the value that the flow's wire settings give the layer. The limit is 5%
+on each value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - routed length (um)
+     - R extracted (ohm/um)
+     - R estimated
+     - difference
+     - C extracted (fF/um)
+     - C estimated
+     - difference
+   * - M2
+     - 48,146
+     - 32.43
+     - 32.50
+     - +0.2%
+     - 0.1758
+     - 0.1744
+     - -0.8%
+   * - M3
+     - 95,298
+     - 32.57
+     - 32.57
+     - 0.0%
+     - 0.1573
+     - 0.1565
+     - -0.5%
+   * - M4
+     - 78,674
+     - 18.56
+     - 18.56
+     - 0.0%
+     - 0.1722
+     - 0.1718
+     - -0.2%
+   * - M5
+     - 73,209
+     - 19.28
+     - 19.27
+     - -0.1%
+     - 0.1714
+     - 0.1725
+     - +0.7%
+   * - M6
+     - 82,519
+     - 11.97
+     - 11.97
+     - 0.0%
+     - 0.1900
+     - 0.1901
+     - +0.1%
+
+The extraction of the check and sign-off's SPEF hold the same capacitance
+(65,220 against 65,234 fF), which ties the check to sign-off.
+
+Derivation of the unit values
+-----------------------------
+
+The set-up copies the platform's wire values, which were fitted on other
+designs, and the flow now reads ``flow/layer_rc.tcl`` instead. That file
+keeps the platform's M1, M7 and via values and sets M2 to M6 from the routed
+partition.
+
+Resistance starts from the extraction rules' sheet value at each layer's
+minimum width. The extractor reads short segments higher per micron, and the
+routed average lies above the rules' value by the share that M2's many short
+jogs and the upper layers' long runs give it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rules (ohm/um)
+     - routed average (ohm/um)
+     - over the rules
+     - platform value (ohm/um)
+   * - M2
+     - 29.71
+     - 32.50
+     - 9.4%
+     - 46.23
+   * - M3
+     - 31.29
+     - 32.57
+     - 4.1%
+     - 36.33
+   * - M4
+     - 18.04
+     - 18.56
+     - 2.9%
+     - 20.31
+   * - M5
+     - 18.99
+     - 19.27
+     - 1.5%
+     - 19.30
+   * - M6
+     - 11.88
+     - 11.97
+     - 0.8%
+     - 11.86
+
+Capacitance has no such fixed value, because it follows how closely the
+router packs each layer, so it is the routed average itself. The values in
+the file come from a partition built with a first calibration, and the
+final partition lies within 1% of them, so one more pass changes nothing
+that the check can see.
+
+The extractor adds each via's resistance to the wire segment beside it. The
+estimates price vias apart, with the platform's via values, so the check
+clears the cut layers' resistance before it extracts. Counted with the vias,
+M2 would read 70.6 ohm/um, and a value fitted to that would count each via
+twice.
+
+Placement uses one value for all signal wires and one for clock wires. The
+signal value is the layers' average weighted by routed signal length (22.37
+ohm/um and 0.1734 fF/um). The clock value is the average of the extracted
+clock nets (25.60 ohm/um and 0.1394 fF/um), whose wires have fewer
+neighbours and carry about a fifth less capacitance per micron than signal
+wires.
+
+Slack correlation
+-----------------
+
+The global-route side times ``groute.odb`` at SS with the flow's wire
+settings and global-route estimate, and reads the constraints again on the
+estimated wires as the stage does. The extracted side times the final
+netlist with sign-off's SS SPEF. The difference is the global-route slack,
+less the margin, minus the extracted slack, so a positive difference is
+optimistic. The check allows at most 30 ps either way and at most 10 ps of
+optimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - difference (ps)
+     - before (margin 5 ps)
+     - after (margin -20 ps)
+   * - below -50
+     - 22
+     - 2
+   * - -50 to -30
+     - 113
+     - 8
+   * - -30 to -20
+     - 65
+     - 8
+   * - -20 to -10
+     - 0
+     - 30
+   * - -10 to 0
+     - 0
+     - 131
+   * - 0 to +10
+     - 0
+     - 21
+   * - over +10
+     - 0
+     - 0
+   * - worst optimistic
+     - -22.8, u_fixup.span_tags[98] (none optimistic)
+     - +5.3, u_lane1.word_head[0]
+   * - worst pessimistic
+     - -87.1, span_tags[124]
+     - -78.4, u_fixup.span_tags[62]
+   * - median
+     - -32.1
+     - -5.9
+   * - outside 30 ps
+     - 135
+     - 10
+
+Before is the partition built at commit ``feacacc`` with the platform's wire
+values, taut-path estimates and a 5-ps margin, timed as the check then did.
+The global-route slack of the 200 worst endpoints after the change lies from
+69.1 to 110.8 ps.
+
+Causes
+------
+
+Each endpoint's worst path at global route was timed again in the extracted
+layout from the same startpoint, and the difference was split by where it
+arises: the clock latency of the launching and capturing registers, the
+latency of the register that a port budget counts from, the SRAMs' own arcs,
+and the wires (wire delay, and the change in cell delay and setup time that
+the load brings). The mean of each part over the 200 endpoints, in ps, with
+no margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - before
+     - after
+   * - clock latency at the registers
+     - +22.6
+     - +23.9
+   * - port budgets
+     - -30.2
+     - -29.9
+   * - SRAM arcs
+     - 0.0
+     - 0.0
+   * - wires
+     - -24.5
+     - -23.6
+   * - total
+     - -31.9
+     - -29.3
+
+Global route estimates the clock tree about 10% slower than extraction finds
+it: its clock wires carry 30% more capacitance, since the estimates give
+clock nets the signal average of each layer. Most of the 200 endpoints are
+input paths, where the capturing register's later clock (+28 ps) and the
+later clock of the register that the input budget counts from (-33 ps)
+nearly cancel. The SRAMs' arcs come from one timing view in both, and their
+loads count under wires.
+
+Timed in the sign-off timer on the router's own estimates, the same paths
+lie 3.2 ps (mean) from the router's timing, and up to 27.7 ps on output
+ports, where the router counts the budget's register on its early clock and
+gives reconvergence credit. The rest of each difference comes from the
+estimated wires.
+
+Three causes were fixed in the flow:
+
+* Unit values. The platform's values read M2 resistance 42% high and M4
+  capacitance 9% high; the calibrated values lie within 1%.
+* Port budgets. The constraints pick the register nearest the mean clock
+  arrival when they are read, and global route, the ECO stage and the final
+  report read them before any wire. On the earlier layout the flow read
+  fast-corner hold at cfg_wdata[9] as +7.9 ps and sign-off -0.9 ps, against
+  different registers; read again after the parasitics, the flow reads
+  -0.7 ps. Every stage after the tree now reads the constraints again once
+  its wires are estimated or extracted.
+* Estimated route length. The router's default estimate follows taut paths,
+  which put 11% more capacitance on signal nets over 20 um than extraction
+  found. Estimates from gcell centers, as OpenROAD makes them, come within
+  3% on those nets, and overstate short nets more (29%), where the pins'
+  load dominates. With the calibrated values, the 200 worst endpoints spread
+  over 130 ps against sign-off with taut paths and over 84 ps with centers.
+
+What remains is per net and not fixable by a layer value. Long wires between
+the lanes and the fixup take M2 and M3 guides at global route and are lifted
+to M4 and M5 by detailed routing (one such net reads 2,884 ohm estimated and
+1,700 ohm extracted), and wires over the SRAMs and in sparse regions read
+0.12 to 0.14 fF/um, against layer averages of 0.16 to 0.19. The ten
+endpoints outside 30 ps are of this kind: nine lane-to-fixup registers of
+``u_fixup.span_tags`` and the output ``span_tags[115]``.
+
+Global-route margin
+-------------------
+
+With no margin, the 200 worst endpoints read 14.7 to 98.4 ps (median
+25.9 ps) lower at global route than extracted. The margin must keep the
+least pessimistic within 10 ps of optimism, so it must be at least
+-14.7 - 10 = -24.7 ps. It is set to -20 ps, which leaves 5 ps for the next
+layout and puts the median at -5.9 ps. No single margin brings the ten
+long-wire endpoints within 30 ps without leaving others more than 10 ps
+optimistic.
+
+Rerunning on a new block
+------------------------
+
+1. Build the block to its routed layout with the flow's current wire
+   values, and run sign-off's ``parasitics`` and ``slack`` groups into
+   ``build/signoff/NAME``. The checks read the SS SPEF and ``final.v`` there,
+   the ECO stage's DEF and the global-route database.
+2. Run ``make check-rc``. Point ``ENGINE_FINAL_DEF`` and ``ENGINE_SPEF_SS``
+   at the new block, and ``RC_SETTINGS`` at its wire settings if they are
+   not ``flow/layer_rc.tcl``. Every layer needs at least 50 um of wire.
+3. If a layer misses, take the extracted averages that the check prints as
+   the new values of ``set_layer_rc``, recompute the signal and clock values
+   as length-weighted means, rebuild, and check again. Resistance should stay
+   a few percent over the rules' value; capacitance follows the new block's
+   density.
+4. Run ``make check-correlation`` with ``ENGINE_GROUTE_DB``,
+   ``ENGINE_FINAL_V``, ``ENGINE_SDC`` and ``CORRELATION_LEVEL`` set for the
+   block. The global-route side needs the router's estimate hook
+   (``ESTIMATE_HOOKS``), as the stages do.
+5. Set ``setup_margin_grt`` from the printed differences: at least the most
+   optimistic difference at margin 0, less 10 ps, and a few ps above that.
+   Where endpoints stay outside 30 ps, trace them as above before you widen
+   anything else.
+
+Open
+----
+
+``check-correlation`` fails on the ten long-wire endpoints above. The global
+router's layer assignment of long nets, which detailed routing changes, is
+the next place to look. Hold at FF is +1.5 ps on the final partition (+5.3 ps
+before), on input paths from cfg_wdata, which the flow now reads within
+1.4 ps of sign-off; the ECO stage repairs hold only below zero. Only the
+``parasitics`` and ``slack`` groups of sign-off were run on this layout.
