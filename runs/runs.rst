@@ -120,3 +120,15 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 
      - 496.3 x 236.5 um core, 48,316 cells; longest chain 1,893 flops
      - balanced scan chains of the top
+   * - calibrated wire values, correlation
+     - rxe_engine
+     - 963bbb8
+     - GDS, sign-off parasitics and slack only
+     - +103.9
+     - 0
+     - +1.5
+     - 2 one-track edges at global route
+     - 0
+     - 205.0 x 112.0 um core, 54.5%, 36,510 cells
+     - wire values and global-route correlation (check-rc passes,
+       check-correlation fails on 10 of 200 endpoints)
