@@ -34,10 +34,10 @@ gds = "build/rxe_engine/eco/eco.gds"
 lib = { slow = "build/rxe_engine/views/rxe_engine_SS.lib", typical = "build/rxe_engine/views/rxe_engine_TT.lib", fast = "build/rxe_engine/views/rxe_engine_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_engine*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement; each partition's scan input is rewired to the last top flop of its chain"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement; each partition's scan input, which only its first scan flop reads and only with scan_en at 1, is rewired to the last top flop of its chain"
 
 [[timing.port]]
 name = "*"
