@@ -86,3 +86,7 @@ equiv-engine: $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/rtl.v ## equivalence of 
 	    echo "equiv-engine: FAIL in $$seconds s ($${verdict:-no verdict}, exit $$status), see $$PWD/report.json"; \
 	    exit 1; \
 	  fi
+
+# Prove a unit against a mutated copy of its RTL, for check-mutants
+MUTANT_PROOF = env PROOF_LIBS="$(equiv_libraries)" PROOF_THREADS=$(THREADS) PROOF_BUDGET_S=$(EQUIV_BUDGET_S) \
+  tools/prove_mutant.sh
