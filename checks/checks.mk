@@ -1,7 +1,6 @@
 # Own checks of both levels
 
 PYTHON ?= python3
-YOSYS ?= yosys
 VERILATOR ?= verilator
 STA ?= sta
 OPENROAD ?= openroad
@@ -14,6 +13,9 @@ CHECKS_OUT ?= build/checks
 SIM4 ?=
 SIM4_GATE_FLAGS ?=
 PNR ?=
+
+# Proof of a unit against a mutated copy, from the equivalence settings
+MUTANT_PROOF ?=
 
 ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_LIBERTY_DIR ?= $(ASAP7_DIR)/lib/NLDM
@@ -155,9 +157,10 @@ check-targets:
 # Surviving mutants that change no output, each proved equal to its unit
 EQUIVALENT_MUTANTS ?= fill_low
 
-check-mutants:
+check-mutants: | $(KIT_TCL)
 	@failed=""; \
 	for name in $(EQUIVALENT_MUTANTS); do \
-	  $(call run_step,$(PYTHON) checks/mutant_equivalence.py --name $$name --yosys "$(YOSYS)" --out $(CHECKS_OUT)/mutants/$$name,$$name); \
+	  $(call run_step,$(PYTHON) checks/mutant_equivalence.py --name $$name --prover '$(MUTANT_PROOF)' \
+	    --out $(CHECKS_OUT)/mutants/$$name,$$name); \
 	done; \
 	$(call verdict,CHECK-MUTANTS)

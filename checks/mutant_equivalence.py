@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import shlex
 import subprocess
 import sys
 
@@ -16,29 +17,17 @@ MUTANTS = {
         "sources": ["rtl/rxe_clock_gate.sv", "rtl/rxe_sram_64x256.sv",
                     "rtl/rxe_subst_rotate.sv", "rtl/rxe_subst_setup.sv",
                     "rtl/rxe_subst_pack.sv", "rtl/rxe_subst.sv"],
-        "blackboxes": ["sim/cells/ICGx1_ASAP7_75t_L.v",
-                       "sim/macros/fakeram7_64x256.v"],
     },
 }
-
-
-def read_design(name, sources, blackboxes, top):
-    lines = ["read_verilog -sv -lib %s" % path for path in blackboxes]
-    lines.append("read_slang --ignore-assertions %s --top %s" %
-                 (" ".join(sources), top))
-    lines.append("hierarchy -top %s" % top)
-    lines.append("proc; flatten; memory -nomap; memory_map; opt_clean")
-    lines.append("rename %s %s" % (top, name))
-    lines.append("design -stash %s" % name)
-    return lines
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", required=True, choices=sorted(MUTANTS))
     parser.add_argument("--mutant", help="replacement text instead of the listed one")
-    parser.add_argument("--yosys", default="yosys")
-    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--prover", required=True,
+                        help="command of the equivalence checker, given top, folder, original and mutated files")
+    parser.add_argument("--timeout", type=int, default=1500)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -57,47 +46,33 @@ def main():
     mutated = os.path.join(args.out, os.path.basename(spec["file"]))
     with open(mutated, "w") as handle:
         handle.write(text.replace(spec["original"], mutant_text))
-    print("mutant %s: %s, '%s' becomes '%s'" % (args.name, spec["file"], spec["original"], mutant_text))
+    print("mutant %s: %s, '%s' becomes '%s'" % (args.name, spec["file"], spec["original"], mutant_text),
+          flush=True)
 
-    # Prove every register input and output of the unit equal, step by step
-    gate_sources = [mutated if path == spec["file"] else path for path in spec["sources"]]
-    status = os.path.join(args.out, "status.txt")
-    script = read_design("gold", spec["sources"], spec["blackboxes"], spec["top"])
-    script += read_design("gate", gate_sources, spec["blackboxes"], spec["top"])
-    script += [
-        "design -copy-from gold -as gold gold",
-        "design -copy-from gate -as gate gate",
-        "equiv_make gold gate equiv",
-        "hierarchy -top equiv",
-        "equiv_simple -seq 2 -ignore-unknown-cells",
-        "tee -o %s equiv_status" % status,
-    ]
-    script_path = os.path.join(args.out, "proof.ys")
-    with open(script_path, "w") as handle:
-        handle.write("\n".join(script) + "\n")
-    if os.path.exists(status):
-        os.remove(status)
+    # Prove the unit and its mutant equal
+    prover = shlex.split(args.prover)
+    if not prover:
+        print("FAIL: no equivalence checker is set")
+        print("MUTANT PROOF FAIL")
+        return 1
+    mutant_sources = [mutated if path == spec["file"] else path for path in spec["sources"]]
+    command = prover + [spec["top"], args.out, " ".join(spec["sources"]), " ".join(mutant_sources)]
+    print("proving %s against its mutant in %s" % (spec["top"], args.out), flush=True)
+    try:
+        result = subprocess.run(command, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        print("FAIL: no answer within %d s" % args.timeout)
+        print("MUTANT PROOF FAIL")
+        return 1
+    except OSError as error:
+        print("FAIL: %s" % error)
+        print("MUTANT PROOF FAIL")
+        return 1
 
-    log_path = os.path.join(args.out, "proof.log")
-    print("proving %s against its mutant, log in %s" % (spec["top"], log_path))
-    with open(log_path, "w") as log:
-        try:
-            result = subprocess.run([args.yosys, "-q", "-s", script_path], stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            print("FAIL: no answer within %d s" % args.timeout)
-            print("MUTANT PROOF FAIL")
-            return 1
-        except OSError as error:
-            print("FAIL: %s" % error)
-            print("MUTANT PROOF FAIL")
-            return 1
-    report = open(status).read() if os.path.exists(status) else ""
-    for line in report.splitlines():
-        if "$equiv cells" in line or "proven" in line:
-            print(line.strip())
-    if result.returncode != 0 or "Equivalence successfully proven!" not in report:
-        print("FAIL: the unit and its mutant are not proved equal")
+    # Pass on a proof of equality alone, because a difference, no answer and a
+    # refusal all end with other codes
+    if result.returncode != 0:
+        print("FAIL: the unit and its mutant are not proved equal (exit %d)" % result.returncode)
         print("MUTANT PROOF FAIL")
         return 1
     print("MUTANT PROOF PASS")

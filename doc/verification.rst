@@ -361,10 +361,15 @@ The mutant holds bit 1 of ``reach_a`` at 0 in the comparison
 ``reach_a >= 5'd16`` of ``rtl/rxe_subst.sv`` (line 596). ``reach_a`` is 5
 bits wide, so the comparison is true exactly when bit 4 is set, and bit 1
 takes no part in it. The mutant therefore changes no value in any cycle and
-is equivalent. ``make check-mutants`` proves the mutated substitution unit
-equal to the original register by register. The sign-off's own proof works on
-the whole top and gave no answer within its time, so it still reports the
-mutant as a survivor.
+is equivalent. ``make check-mutants`` proves it with the equivalence checker.
+The mutated substitution unit is synthesized, and the netlist is proved equal
+to the RTL of the original and to the RTL of the mutant. Both proofs compare
+all 1,567 points, among them 474 output bits and 265 SRAM pins, from the first
+clock tick. All 5,787 register bits stay on both sides, and the registers pair
+by function rather than by name. Together they make the original and the
+mutant equal, and the second shows that synthesis kept the mutation. The
+sign-off's own proof works on the whole top and gave no answer within its
+time, so it still reports the mutant as a survivor.
 
 Literal chunk in ``needs_read_b``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,10 +488,11 @@ design before it was applied to this one. Their outputs go to
        53% to 57%
    * - ``check-mutants``
      - each surviving mutant listed as equivalent is proved equal to the
-       unit that holds it, register by register (see section Mutants)
+       unit that holds it by the equivalence checker (see section Mutants)
      - the RTL
-     - pass: ``fill_low``, 22,161 points proved in 41 s; it fails on a
-       planted mutant that drops bit 4 of ``reach_a`` instead
+     - pass: ``fill_low``, 1,567 points in each of the two proofs, 12 s in
+       all. A planted mutant that drops bit 4 of ``reach_a`` instead fails
+       (not equivalent, exit 1, at register ``issue_fill_low``)
 
 ``check-slvt`` and ``check-targets`` were run on the placed layouts of the
 first placement (``aa11a7f``). ``check-xprop`` was run on the working tree of
@@ -556,8 +562,9 @@ Results so far
      - pass; 29 of 30 and 19 of 20 caught, two survivors (see Mutants), 527 s
      - sign-off group mutants, on ``1912dff``
    * - proof of the equivalent mutant
-     - ``fill_low`` proved, 22,161 points in 41 s
-     - ``make check-mutants`` on ``1912dff``
+     - ``fill_low`` proved by the equivalence checker, 1,567 points in each
+       of two proofs, 12 s
+     - ``make check-mutants`` on the RTL of ``538340d``
    * - equivalence of the placed partition with its RTL
      - proved in 55 s, scan held off
      - ``make equiv-engine``, on ``61f93b9``
