@@ -14,3 +14,8 @@ set setup_margin_drt 25
 
 # Hold margin for every repair, both levels
 set hold_margin 10
+
+# Repair the routed layout by ECO when hold, on sign-off's parasitics, is below
+# this. A partition's hold reads a few picoseconds worse in flat timing at the
+# top than alone, where its own sign-off judges it.
+set hold_target_eco 5

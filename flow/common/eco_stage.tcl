@@ -29,7 +29,7 @@ set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 
 # Write the routed layout unchanged when nothing misses
-if {$setup_wns >= 0 && $hold_wns >= 0 && $limit_violations == 0} {
+if {$setup_wns >= 0 && $hold_wns >= $hold_target_eco && $limit_violations == 0} {
   puts "eco: nothing to repair"
   save_stage $::env(OUT) eco
   write_gds eco
