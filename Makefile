@@ -177,15 +177,18 @@ check-power-sources: $(TOP_DIR)/floorplan/floorplan.odb ## the committed bump so
 
 # Whole sign-off: both levels from the sources to GDS, the sign-off command on
 # each, then the own checks; every step runs and the target fails if any did
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_THREADS ?= 8
-signoff: ## both levels to GDS, full sign-off and the own checks
+SIGNOFF_FLAGS ?=
+signoff: ## both levels to GDS, full sign-off, the hand-off views and the own checks
 	@failed=""; \
 	$(MAKE) eco-engine views-engine || failed="$$failed partition-flow"; \
-	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-rxe_engine"; \
+	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-rxe_engine"; \
 	$(MAKE) eco-top || failed="$$failed top-flow"; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
-	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-rxe_top"; \
-	$(MAKE) checks || failed="$$failed own-checks"; \
+	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-rxe_top"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) -k checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 .PHONY: signoff
