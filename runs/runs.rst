@@ -132,3 +132,47 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 205.0 x 112.0 um core, 54.5%, 36,510 cells
      - wire values and global-route correlation (check-rc passes,
        check-correlation fails on 10 of 200 endpoints)
+   * - top IR drop and M4.W.3 (scratch ``power,ir`` and ``drc``)
+     - rxe_top
+     - f43a1c9, 7b750fe and 63679e2
+     - GDS, sign-off groups ``power``, ``ir`` and ``drc``
+     - 
+     - 
+     - 
+     - 
+     - 142 M4.W.3 markers at f43a1c9 and 7b750fe, none after the class-map straps were narrowed
+     - 488.2 x 238.7 um die
+     - top IR drop (9.79% to 0.71% on VDD); top DRC, rule M4.W.3
+   * - partition outline at 56%
+     - rxe_engine
+     - c7adc53, signed off at f43a1c9
+     - sign-off, SIGNOFF PASS
+     - +125.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 199.9 x 112.0 um core, 56.1%
+     - partition outline at 56%
+   * - release 1.0, make signoff on a clean checkout
+     - rxe_engine
+     - 9918c5a
+     - sign-off, SIGNOFF PASS (28 checks)
+     - +109.0
+     - 0
+     - +8.2
+     - 5 one-track edges at global route
+     - 0
+     - 201.0 x 113.1 um die (22,738 um2), 55.9%, 36,475 cells
+     - runs/signoff_rxe_engine.txt
+   * - release 1.0, make signoff on a clean checkout
+     - rxe_top
+     - 9918c5a
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +140.1
+     - 0
+     - +6.7
+     - 0 at global route
+     - 0
+     - 488.2 x 238.7 um die (116,510 um2), 55,165 cells
+     - runs/signoff_rxe_top.txt
