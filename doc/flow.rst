@@ -154,9 +154,10 @@ the same for every level stands in ``flow/cells.tcl`` and
      - cells that are never used, hold buffers
      - ``flow/cells.tcl``
    * - every stage
-     - wire RC for estimates, the clock wires on M5, M8 and M9 resistance
-       for extraction
-     - ``flow/common/setup.tcl``, ``flow/common/route_common.tcl``
+     - wire RC for estimates (per-layer values calibrated on the routed
+       partition), the clock wires on M5, M8 and M9 resistance for extraction
+     - ``flow/layer_rc.tcl``, ``flow/common/setup.tcl``,
+       ``flow/common/route_common.tcl``
    * - hand-off
      - where the sign-off parasitics lie (``HANDOFF_SPEF_ENGINE``,
        ``HANDOFF_SPEF_TOP``)
@@ -254,11 +255,11 @@ stages. The margins are set in ``flow/margins.tcl``.
      - the global-route margin, plus 30 ps that routed wires cost over the
        estimated ones
    * - global route
-     - see the Fiesole-RXE correlation record
-     - the detailed-route margin less what detailed routing gives back. The
-       global-route RC and this margin are being calibrated against the
-       extracted layout, and the correlation record gives both with their
-       runs.
+     - -20 ps
+     - with the calibrated wire values, global route reads most of the 200
+       worst endpoints of the partition 15 ps or more worse than extraction;
+       -20 ps keeps them within 10 ps of optimism (the Fiesole-RXE
+       correlation record)
    * - detailed route and ECO
      - 25 ps
      - the difference seen on this kit between the flow's timing and the
@@ -268,9 +269,8 @@ stages. The margins are set in ``flow/margins.tcl``.
      - 
 
 The worst setup slack at SS that each stage reported shows how much of its
-margin a later stage spent. These are from ``make eco-engine views-engine
-eco-top`` at commit ``feacacc`` and from the sign-off run of ``parasitics``
-and ``slack`` on those layouts.
+margin a later stage spent. These are from the release run, ``make signoff``
+on a clean checkout of commit ``9918c5a``.
 
 .. list-table::
    :header-rows: 1
@@ -279,23 +279,26 @@ and ``slack`` on those layouts.
      - ``rxe_engine`` (ps)
      - ``rxe_top`` (ps)
    * - placement
-     - +134.6
-     - +82.2
+     - +166.7
+     - +177.8
    * - clock tree
-     - +112.0
-     - +91.0
+     - +103.8
+     - +134.4
    * - global route, after repair
-     - +90.8
-     - +106.2
+     - +83.5
+     - +97.3
    * - finish, extracted in the flow
-     - +124.1
-     - +149.1
+     - +106.4
+     - +127.7
    * - sign-off
-     - +130.0
-     - +186.4
+     - +109.0
+     - +140.1
 
-Hold at FF was +8.3 ps in the partition and +4.7 ps at the top after the
-flow's extraction, and +5.3 ps and +7.9 ps at sign-off.
+Hold at FF was +7.5 ps in the partition and +6.5 ps at the top after the
+flow's extraction, and +8.2 ps and +6.7 ps at sign-off. The ECO stage repairs
+a routed layout whose hold lies below 5 ps (``hold_target_eco``), so that the
+partition keeps what flat timing at the top takes from it. Neither level
+needed it in this run.
 
 Views and hand-off
 ------------------
