@@ -15,15 +15,14 @@ both checks on a new block.
 Run
 ---
 
-The partition was built at commit ``963bbb8`` with ``make eco-engine
-THREADS=4 PNR_THREADS=4 ROUTE_THREADS=4``, from the synthesized netlist of
-27,469 cells, and routed with 0 violations (33,653 nets). Sign-off's
-extraction and timing ran as ``signoff run signoff/rxe_engine.toml --only
-parasitics,slack -j 4 --out build/signoff/rxe_engine``, and then ``make
-check-rc check-correlation``. Both sign-off groups passed, with setup +103.9 ps
-at SS and hold +1.5 ps at FF (cfg_wdata[12] to its register). ``check-rc``
-passed and ``check-correlation`` failed on 10 of the 200 endpoints, all of
-them pessimistic.
+The figures of this record come from the release run, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``9918c5a``, which
+built the partition with the calibrated values below and signed it off (setup
++109.0 ps at SS, hold +8.2 ps at FF), then ran ``check-rc`` and
+``check-correlation`` on it. ``check-rc`` passed and ``check-correlation``
+failed on 13 of the 200 endpoints. The causes below were traced on the
+partition of commit ``963bbb8``, where the calibration was made, with
+10 endpoints outside the window.
 
 Unit R and C
 ------------
@@ -46,48 +45,51 @@ on each value.
      - C estimated
      - difference
    * - M2
-     - 48,146
-     - 32.43
+     - 46,912
+     - 32.48
      - 32.50
-     - +0.2%
-     - 0.1758
-     - 0.1744
-     - -0.8%
-   * - M3
-     - 95,298
-     - 32.57
-     - 32.57
-     - 0.0%
-     - 0.1573
-     - 0.1565
-     - -0.5%
-   * - M4
-     - 78,674
-     - 18.56
-     - 18.56
-     - 0.0%
-     - 0.1722
-     - 0.1718
-     - -0.2%
-   * - M5
-     - 73,209
-     - 19.28
-     - 19.27
-     - -0.1%
-     - 0.1714
-     - 0.1725
-     - +0.7%
-   * - M6
-     - 82,519
-     - 11.97
-     - 11.97
-     - 0.0%
-     - 0.1900
-     - 0.1901
      - +0.1%
+     - 0.1745
+     - 0.1744
+     - -0.0%
+   * - M3
+     - 95,684
+     - 32.54
+     - 32.57
+     - +0.1%
+     - 0.1553
+     - 0.1565
+     - +0.8%
+   * - M4
+     - 77,221
+     - 18.56
+     - 18.56
+     - 0.0%
+     - 0.1678
+     - 0.1718
+     - +2.4%
+   * - M5
+     - 75,691
+     - 19.26
+     - 19.27
+     - +0.1%
+     - 0.1723
+     - 0.1725
+     - +0.1%
+   * - M6
+     - 81,367
+     - 11.97
+     - 11.97
+     - 0.0%
+     - 0.1828
+     - 0.1901
+     - +4.0%
 
-The extraction of the check and sign-off's SPEF hold the same capacitance
-(65,220 against 65,234 fF), which ties the check to sign-off.
+The values were fitted on the partition of commit ``963bbb8``, where every
+layer came within 0.8%. On the release layout M4 and M6 capacitance read 2.4%
+and 4.0% high, within the 5% limit. At ``963bbb8`` the extraction of the check
+and sign-off's SPEF held the same capacitance (65,220 against 65,234 fF),
+which ties the check to sign-off.
 
 Derivation of the unit values
 -----------------------------
@@ -171,40 +173,52 @@ optimism.
 
    * - difference (ps)
      - before (margin 5 ps)
-     - after (margin -20 ps)
+     - after, ``963bbb8`` (margin -20 ps)
+     - release, ``9918c5a`` (margin -20 ps)
    * - below -50
      - 22
      - 2
+     - 3
    * - -50 to -30
      - 113
      - 8
+     - 9
    * - -30 to -20
      - 65
      - 8
+     - 7
    * - -20 to -10
      - 0
      - 30
+     - 21
    * - -10 to 0
      - 0
      - 131
+     - 71
    * - 0 to +10
      - 0
      - 21
+     - 88
    * - over +10
      - 0
      - 0
+     - 1
    * - worst optimistic
      - -22.8, u_fixup.span_tags[98] (none optimistic)
      - +5.3, u_lane1.word_head[0]
+     - +12.3, u_fixup.span_tags[51]
    * - worst pessimistic
      - -87.1, span_tags[124]
      - -78.4, u_fixup.span_tags[62]
+     - -65.8, u_fixup.span_tags[99]
    * - median
      - -32.1
      - -5.9
+     - -0.5
    * - outside 30 ps
      - 135
      - 10
+     - 12
 
 Before is the partition built at commit ``feacacc`` with the platform's wire
 values, taut-path estimates and a 5-ps margin, timed as the check then did.
@@ -322,9 +336,12 @@ Rerunning on a new block
 Open
 ----
 
-``check-correlation`` fails on the ten long-wire endpoints above. The global
-router's layer assignment of long nets, which detailed routing changes, is
-the next place to look. Hold at FF is +1.5 ps on the final partition (+5.3 ps
-before), on input paths from cfg_wdata, which the flow now reads within
-1.4 ps of sign-off; the ECO stage repairs hold only below zero. Only the
-``parasitics`` and ``slack`` groups of sign-off were run on this layout.
+``check-correlation`` fails on the release layout: 12 endpoints lie more than
+30 ps pessimistic, all but one on the long wires between the lanes and the
+fixup, and ``u_fixup.span_tags[51]`` reads 12.3 ps optimistic, over the 10-ps
+bound. The global router's layer assignment of long nets, which detailed
+routing changes, is the next place to look. A margin change alone cannot
+close it, because a lower margin leaves the optimistic endpoint further out
+and a higher one the pessimistic endpoints. Hold at FF is +8.2 ps on the
+release partition, and the ECO stage now repairs a routed layout whose hold
+lies below 5 ps.
