@@ -7,14 +7,14 @@ partition, ``rxe_engine``, which you do not handle separately. The top holds
 five SRAMs of the kit and each partition nine. This page tells you what you receive, how the block meets the
 chip at its edges, and what the chip around it must provide.
 
-The layout figures on this page come from the views that ``make handoff``
-wrote at commit ``b9cf176`` from the layouts built at commit ``feacacc``,
-with the parasitics of a sign-off run of ``parasitics`` and ``slack`` on those
-layouts. The signed-off figures of timing, power and IR drop come from the
-full sign-off runs named in the README, at commits ``1ef1a4f`` (partition)
-and ``65a05f3`` (top), on layouts built at ``4e3a5c9``. The flow rebuilds the
-same layout from ``4e3a5c9`` and ``feacacc``: setup and hold slack at
-sign-off agree to the picosecond (+186.4 ps and +7.9 ps at the top).
+The layout, timing, power and check figures on this page come from the
+release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit ``9918c5a``. That run built both levels to GDS, signed off each of
+them (SIGNOFF PASS at both levels, setup +140.1 ps at SS and hold +6.7 ps at
+FF at the top), wrote the views below from the sign-off parasitics, and ran
+the project's own checks on them. Two own checks failed: the model check, on
+one port (section Port budgets), and the partition's global-route
+correlation, which concerns the flow and not the views.
 
 Delivered views
 ---------------
@@ -49,6 +49,11 @@ how to run it.
    * - ``manifest.txt``
      - the checksum of each file and the commit that wrote them
 
+The manifest of the release run names commit ``9918c5a`` "with changes",
+because the recording sign-off had rewritten its table of figures
+(``runs/signoff.csv``) before the views were written. No design file differed
+from the commit.
+
 The SRAMs have no layout in the kit. Each SRAM cell in the GDS holds only its
 outline (layer 235/0), its pin shapes (datatype 251 on the metal layers) and
 their labels, taken from its LEF. Replace the cells ``fakeram_256x128``,
@@ -68,7 +73,7 @@ uses by a reference pin or a clock latency of your own.
 Outline and pins
 ----------------
 
-The block is 498.42 by 238.68 um. Signal pins lie on four edges, each
+The block is 488.16 by 238.68 um. Signal pins lie on four edges, each
 interface on one edge.
 
 .. list-table::
@@ -79,25 +84,25 @@ interface on one edge.
      - layers
      - place along the edge
    * - west
-     - ``rec_in_*``: 163 pins (``rec_in_data`` 74 on M4 and 54 on M6)
+     - ``rec_in_*``: 163 pins (``rec_in_data`` 72 on M4 and 56 on M6)
      - M4 and M6
      - y = 114.3 to 124.6 um, in the channel between ``u_engine0`` and
        ``u_engine1``
    * - east
-     - ``rec_out_*``: 165 pins (``rec_out_data`` 75 on M4 and 53 on M6)
+     - ``rec_out_*``: 165 pins (``rec_out_data`` 70 on M4 and 58 on M6)
      - M4 and M6
      - y = 114.3 to 124.6 um, in the channel between ``u_engine2`` and
        ``u_engine3``
    * - north
      - ``s_axil_*`` (112 pins), ``clk``, ``axil_aclk``, ``rst_n``,
        ``axil_aresetn``
-     - M5 and M7 (``clk`` and ``rst_n`` on M5, ``axil_aclk`` and
+     - M5 and M7 (``clk`` on M5, ``axil_aclk``, ``rst_n`` and
        ``axil_aresetn`` on M7)
-     - x = 231.9 to 266.4 um, over the centre column
+     - x = 226.8 to 261.3 um, over the centre column
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (42 pins)
      - M5 and M7
-     - x = 231.9 to 266.4 um, over the centre column
+     - x = 226.8 to 261.3 um, over the centre column
 
 Signals inside the block use M2 to M7. M8 and M9 carry power only. The LEF
 blocks M1 to M9 over the whole outline, so the chip routes no signal across
@@ -130,14 +135,14 @@ registers, as the models give them (``min_clock_tree_path`` and
      - ``clk`` (ps)
      - ``axil_aclk`` (ps)
    * - SS
-     - 282.7 to 343.9
-     - 333.9 to 348.9
+     - 309.2 to 354.7
+     - 353.8 to 368.3
    * - TT
-     - 215.8 to 258.0
-     - 251.4 to 262.3
+     - 235.1 to 266.1
+     - 266.3 to 277.2
    * - FF
-     - 176.5 to 211.7
-     - 204.8 to 213.6
+     - 191.1 to 216.4
+     - 216.8 to 225.4
 
 In scan shift both clocks run at 10 ns and still rise together. No other
 clock enters the block.
@@ -221,8 +226,8 @@ early and you may see it low for a cycle while the block still has room.
 The models agree with the routed netlist at the ports. ``make check-model``
 compares, for every port and pair of clocks, setup and hold slack from the
 netlist with its sign-off parasitics and from the model, under the SDC
-without driving cells, as the models were written. The run of ``make
-check-model`` at commit ``b9cf176`` gave these largest differences:
+without driving cells, as the models were written. In the release run it
+gave these largest differences:
 
 .. list-table::
    :header-rows: 1
@@ -232,22 +237,28 @@ check-model`` at commit ``b9cf176`` gave these largest differences:
      - hold
      - with the SDC's ``BUFx4`` driving the inputs (not judged)
    * - SS
-     - 1.1 ps
-     - 5.7 ps (``s_axil_bready``, model pessimistic), over the 5-ps limit
-     - setup 18.9 ps pessimistic, hold 15.7 ps optimistic
+     - 1.0 ps
+     - 5.9 ps (``s_axil_bready``, model pessimistic), over the 5-ps limit
+     - setup 21.1 ps pessimistic, hold 17.4 ps optimistic
    * - FF
-     - 1.7 ps
+     - 0.7 ps
      - 2.7 ps
-     - setup 9.3 ps pessimistic, hold 8.2 ps optimistic
+     - setup 12.0 ps pessimistic, hold 10.6 ps optimistic
+
+The check therefore fails, on this one port alone. Every other port agrees
+within 1.0 ps at SS. At ``s_axil_bready`` the model shows less hold slack
+than the netlist, so your timing run sees that path as worse than it is.
 
 With a driving cell on the inputs, the model is optimistic for hold on the
-inputs whose first cell stands far from the pin (``rec_in_data``,
-``rec_in_row``, ``s_axil_wdata`` and ``s_axil_awaddr``, up to 15.7 ps at SS
-and 8.2 ps at FF at ``rec_in_data[124]`` and ``rec_in_data[91]``). The
-model holds each pin's load as one capacitance, while the routed netlist
-sees the driver's resistance working into the wire. Keep 10 ps of hold margin
-on the west and north inputs beyond what the models show at FF, or time the
-block at its netlist with the delivered SPEF.
+inputs whose first cell stands far from the pin, up to 17.4 ps at SS and
+10.6 ps at FF, both at ``rec_in_data[90]``. Most of them are bits of
+``rec_in_data`` and ``rec_in_row``, and a few are bits of ``rec_in_keep``,
+``rec_in_valid``, ``s_axil_araddr``, ``s_axil_awaddr``, ``s_axil_wdata`` and
+``scan_in``. The model holds each pin's load as one capacitance, while the
+routed netlist sees the driver's resistance working into the wire. Keep 11 ps
+of hold margin on the inputs of the west, north and south edges beyond what
+the models show at FF, or time the block at its netlist with the delivered
+SPEF.
 
 AXI4-Lite
 ---------
@@ -278,17 +289,40 @@ Power
 
 The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.70 V
 nominal (0.63 V at SS and 0.77 V at FF). Its grid has M1 and M2 rails, M5,
-M6 and M7 straps, and ends in an M8 and M9 mesh of 1.6-um straps on a 50-um
-pitch, laid under the bump rows and columns. The LEF gives ten ``VDD`` straps
-on M9 at x = 12.5 + 50i um and ten ``VSS`` straps at x = 37.5 + 50i um, each
-over the full height of the block.
+M6 and M7 straps, and ends in an M8 and M9 mesh of 2.0-um straps with one
+strap of each rail every 10 um. The LEF gives the M9 straps of the mesh as the
+supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps on M9
+     - centres
+     - extent in y
+   * - ``VDD``
+     - 48, each 2.0 um wide
+     - x = 12.5 + 10i um (i = 0 to 47)
+     - 1.07 to 237.61 um
+   * - ``VSS``
+     - 47, each 2.0 um wide
+     - x = 17.5 + 10i um (i = 0 to 46)
+     - 1.07 to 238.50 um
 
 The block's IR-drop analysis models flip-chip bumps with 16-um pads, ``VDD``
 at (12.5 + 50i, 12.5 + 50j) um from the die's lower-left corner and ``VSS``
-at the same pitch, 25 um further in both directions, 50 bumps of each. Each
-bump is a source at three points of the M9 strap under its pad, at its centre
+at the same pitch, 25 um further in both directions. Only a pad that lies
+wholly on the die is a bump, which gives 50 ``VDD`` bumps (10 columns of 5)
+and 36 ``VSS`` bumps (9 columns of 4). Each bump stands on an M9 strap of its
+own rail and is a source at three points of that strap, at the pad's centre
 and 6.4 um to either side. Chip integration must confirm this bump model or
 give the block its real bump map.
+
+The top's M7 straps feed each partition's M6 supply pins. The partition's
+abstract, with which the top is built and signed off, gives each M6 pin strap
+as pieces 10.8 um long, the top's M7 pitch for each rail, so that the drop
+analysis draws the partition's current along the strap where the M7 straps
+feed it.
 
 .. list-table::
    :header-rows: 1
@@ -297,28 +331,29 @@ give the block its real bump map.
      - value
      - run
    * - power of the block, workload at TT
-     - 233.4 mW, of which 48.8 mW in each partition
-     - sign-off at ``65a05f3`` and ``1ef1a4f``
+     - 233.9 mW, of which 48.95 mW in each partition
+     - release run, sign-off of both levels
    * - mean current in each rail at 0.70 V
-     - 333 mA, 6.7 mA a bump
+     - 334 mA, 6.7 mA a ``VDD`` bump and 9.3 mA a ``VSS`` bump
      - from the power above
    * - static IR drop budget per rail
      - 3% in all: 1.0% inside the partitions, 2.0% at the top
      - the specification
    * - static IR drop, partition
-     - within its 1.0% share
-     - sign-off at ``1ef1a4f``
+     - ``VDD`` 0.67% (4.7 mV), ``VSS`` 0.72% (5.05 mV), both at the class
+       map of lane 3
+     - release run, sign-off of the partition
    * - static IR drop, top
-     - ``VDD`` 9.90% (69.3 mV) at ``u_engine3``, against 2.0%. ``VSS`` was
-       not judged, because some source points lie beyond the M9 straps.
-     - sign-off at ``65a05f3``, open
+     - ``VDD`` 0.70% (4.92 mV) at (227.3, 84.5) um beside bank 0, ``VSS``
+       0.97% (6.78 mV) at (215.0, 229.5) um in the centre column
+     - release run, sign-off of the top
 
 The power and the drop assume 3.0 mW for each 256x128 and 64x256 SRAM and
-0.5 mW for each 64x21 class map, 83 mW for the 41 SRAMs of the block. The
-top's grid is being reworked for its drop, so the drop figures must be taken
-again from the next sign-off. The current is a mean over the workload.
-Neither peak current nor electromigration was analysed, since the kit's LEF
-gives no current limits.
+0.5 mW for each 64x21 class map, 83 mW for the 41 SRAMs of the block. The top
+counts each partition at the power of the partition's own sign-off. The drop
+is static, with ideal supplies at the bump sources. The current is a mean
+over the workload. Neither peak current nor electromigration was analysed,
+since the kit's LEF gives no current limits.
 
 Test
 ----
@@ -333,12 +368,10 @@ There are 20 chains, from ``scan_in[n]`` to ``scan_out[n]``. Each chain runs on
 one clock, so no chain needs a lockup latch. The four flops of the two reset
 synchronizers are left out of the chains. ASAP7's scan flop has only an
 inverted output, and each flop's inverted output feeds the next flop's scan
-input, so a chain can invert the data that it shifts. The table gives the
-chains as ``make check-scan`` found them on the sign-off netlists of the
-layouts built at ``feacacc``, where every chain flushed without error.
-
-.. Refresh this table from the output of make check-scan once the chains are
-   rebalanced, and name that run and its commit in the sentence above.
+input, so a chain can invert the data that it shifts. A chain with an odd
+number of flops delivers its data inverted at ``scan_out``. The table gives
+the chains as ``make check-scan`` found them on the final netlists of the
+release run, where every chain flushed without error.
 
 .. list-table::
    :header-rows: 1
@@ -348,12 +381,16 @@ layouts built at ``feacacc``, where every chain flushed without error.
      - through
      - flops
      - inverting
-   * - 4k to 4k+3 (k = 0 to 3)
+   * - 4k, 4k+1 and 4k+2 (k = 0 to 3)
      - ``clk``
-     - the top's core logic, then ``u_engine`` k
-     - 1,892 or 1,893: 261 of the top's and 1,631 in the partition, or 263
-       and 1,630 for each partition's chain 3
-     - INVERSION_A
+     - the top's core logic, then chains 0, 1 and 2 of ``u_engine`` k
+     - 1,892: 261 of the top's and 1,631 in the partition
+     - no
+   * - 4k+3 (k = 0 to 3)
+     - ``clk``
+     - the top's core logic, then chain 3 of ``u_engine`` k
+     - 1,893: 263 of the top's and 1,630 in the partition
+     - yes
    * - 16
      - ``axil_aclk``
      - the top's AXI4-Lite logic
@@ -363,7 +400,7 @@ layouts built at ``feacacc``, where every chain flushed without error.
      - ``clk``
      - the top's core logic
      - 1,893 each
-     - INVERSION_B
+     - yes
 
 Shift time follows the longest chain, 1,893 flops.
 
@@ -402,6 +439,13 @@ What the block's sign-off did not check
   metal to the cells' pins and extracted no device. The partitions were
   traced to their pins at the top.
 * Antenna rules, which the kit does not give.
+* DRC outside the windows that the deck drew: 51 of the partition's 252
+  windows and 236 of the top's 1,176. Markers of the rules that the
+  platform's own blocks also break (11 rules with 26,138 markers in the
+  partition, 16 rules with 205,584 at the top) were counted and not judged.
+* Flat timing: the top's sign-off timed each partition by its Liberty view.
+  The project's own flat timing (``make check-flat``) times the top with the
+  partitions' netlists and parasitics in place.
 * Crosstalk: no noise or crosstalk analysis was run, and the router's repair
   against crosstalk was turned off at the top.
 * Electromigration and peak current, for want of current limits.
@@ -409,7 +453,8 @@ What the block's sign-off did not check
   The scan chains are checked by the project's own flush (``make
   check-scan``), not by sign-off.
 * Equivalence in test mode: the netlists were proved equal to the RTL with
-  ``scan_en`` and ``test_mode`` at 0 only.
+  ``scan_en`` and ``test_mode`` at 0 only, and at the top with the
+  partitions' ``scan_in`` pins at 0 too.
 
 Engine partition
 ----------------
@@ -420,9 +465,12 @@ is for the integrator who places the hardened ``rxe_engine`` inside
 ``rxe_top``. Its views stand in ``build/handoff/rxe_engine``, in the same set
 as the top's.
 
-The partition is 206.118 by 113.13 um. All its ports are on the east edge,
+The partition is 200.988 by 113.13 um. All its ports are on the east edge,
 on M4 and M6 (horizontal), and its supply pins are eleven M6 straps of each
-net, which the top reaches from its M7 straps. Every path between a register
+net, which the top reaches from its M7 straps. The hand-off LEF gives each
+strap whole, 0.288 by 199.908 um, while the abstract that the top is built
+and signed off with (``make views-engine``) gives it in pieces (section
+Power). Every path between a register
 of the top and a register of the partition is split into 750 ps outside the
 partition and 500 ps, less the uncertainty, inside it, in both directions,
 with a minimum of 0. In shift the same split gives 6,000 ps outside. The

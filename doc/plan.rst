@@ -804,8 +804,11 @@ output and have no scan twin, and it fails if it cannot find both.
 LVT is the base library. Synthesis reads the slow corner of all three Vt,
 LVT first, and may use any of them for logic. It chose RVT for about 75%
 of the logic to save leakage, and every flop is LVT. SLVT must stay at most
-35% of the instances of each level (``make check-slvt``). The first placement
-holds 0.1% SLVT in the partition and 3.6% at the top.
+35% of the instances of each level (``make check-slvt``). The routed layouts
+of the release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit ``9918c5a``, hold 0.1% SLVT in the partition (35 of 32,562
+cells) and 0.5% at the top (226 of 49,788 cells), with tap, filler and decap
+cells and macros left out.
 
 Margins
 -------

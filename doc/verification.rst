@@ -437,7 +437,9 @@ The own checks cover what neither the benches nor the sign-off cover. Each
 prints its progress, ends with PASS or FAIL, and fails when an input is
 missing. Each was seen to fail on a planted fault in a small stand-in
 design before it was applied to this one. Their outputs go to
-``build/checks``.
+``build/checks``. ``make signoff`` runs every one of them after the sign-off
+of both levels. The last column gives the verdict of the release run, whose
+figures are in section Results so far.
 
 .. list-table::
    :header-rows: 1
@@ -445,38 +447,40 @@ design before it was applied to this one. Their outputs go to
    * - target
      - what it checks
      - input
-     - run so far
+     - release run (``9918c5a``)
    * - ``check-scan``
      - every chain of both levels shifts a pattern from ``scan_in`` to
        ``scan_out`` in simulation, with the chain's length and inversion,
        and every scan flop is on a chain
      - the final netlists
-     - not run on the design: there is no final netlist yet
+     - pass
    * - ``check-xprop``
      - no control output is unknown after each reset, in a four-state
        simulation from unknown registers, for the RTL and the synthesized
        netlist of both levels
      - RTL and ``synth.v`` of both levels
-     - see below
+     - pass in all four steps
    * - ``check-slvt``
      - SLVT is at most 35% of the instances of each level
      - the final DEF, or the placed one before it exists
-     - pass on the first placement: 0.1% in the partition, 3.6% at the top
+     - pass on the routed layouts
    * - ``check-flat``
      - the top with the four partitions' netlists and parasitics in place of
        their timing views meets timing at SS and FF
      - final netlists and parasitics of both levels
-     - not run on the design
+     - pass
    * - ``check-rc``
      - resistance and capacitance per unit length of each routing layer, from
-       the extracted parasitics against the kit's rules
+       the extracted parasitics against the flow's estimates, within 5%, and
+       the check's own extraction within 2% of sign-off's in total capacitance
      - final DEF and parasitics of the partition
-     - not run on the design
+     - pass
    * - ``check-correlation``
-     - the slack of the worst 200 endpoints at global route against the slack
-       of the extracted layout, within the global-route margin
+     - the slack of the worst 200 endpoints at global route, less the
+       global-route margin, against the slack of the extracted layout, within
+       30 ps and at most 10 ps optimistic
      - global-route database, final netlist and parasitics of the partition
-     - not run on the design
+     - fail on 13 endpoints
    * - ``check-targets``
      - the floorplan targets of both levels: utilization band, macro
        orientations and halos, pin sides and layers, the scan chains and
@@ -484,28 +488,31 @@ design before it was applied to this one. Their outputs go to
        (plan, section Scan), partition flops counted in the partition's
        layout
      - the final DEF, or the placed one before it exists
-     - pass on the first placement, with the partition at 55.1% against
-       53% to 57%
+     - pass on the routed layouts
+   * - ``check-model``
+     - setup and hold slack at every port of the top, at SS and FF, from the
+       hand-off models against the routed netlist with its sign-off
+       parasitics, within 5 ps (the integration notes, section Port budgets)
+     - hand-off views, final netlist and parasitics of the top
+     - fail on one port
    * - ``check-mutants``
      - each surviving mutant listed as equivalent is proved equal to the
        unit that holds it by the equivalence checker (see section Mutants)
      - the RTL
-     - pass: ``fill_low``, 1,567 points in each of the two proofs, 12 s in
-       all. A planted mutant that drops bit 4 of ``reach_a`` instead fails
+     - pass. A planted mutant that drops bit 4 of ``reach_a`` instead fails
        (not equivalent, exit 1, at register ``issue_fill_low``)
 
-``check-slvt`` and ``check-targets`` were run on the placed layouts of the
-first placement (``aa11a7f``). ``check-xprop`` was run on the working tree of
-the last landing, while the
-throughput work had open changes to the distributor and the substitution
-unit. The RTL of ``rxe_engine`` passed. The RTL of ``rxe_top`` passed the
-core-reset case, with no unknown control output in either case, but failed
-the AXI4-Lite-reset case because assertions of the distributor, the feed and
-the substitution unit fired in the first cycles, before ``rst_n`` had ever
-been asserted. The two netlist steps did not start, because the Makefile
-and the checks' include both use the name ``ENGINE_SYNTH`` (and
-``TOP_SYNTH``), and the Makefile's value is the synthesis folder, not the
-netlist. Both are open.
+Two own checks fail in the release run, and both are open. The correlation
+check fails because global route reads one endpoint of the partition more
+than 10 ps above its extracted slack and twelve more than 30 ps below it. The
+model check fails on the SS hold of ``s_axil_bready``, where the model is
+pessimistic by more than the 5 ps allowed. Section Results so far gives the
+figures of both.
+
+``check-xprop`` ran all four steps on ``9918c5a``. Neither the RTL nor the
+synthesized netlist of either level shows an unknown control output, the
+partition in 403 checked cycles and the top in 683 cycles of each of its
+core-reset and AXI4-Lite-reset cases.
 
 ``make check-placed-engine`` and ``make check-placed-top`` check the placed
 layout of each level for unconstrained endpoints, constraints that match
@@ -532,6 +539,10 @@ The sign-off command judges the design against its configuration in
        its placed-design check and its equivalence with the RTL, placement of
        the top, ``early`` and ``check-targets``; this is what continuous
        integration runs
+   * - ``make signoff``
+     - both levels to GDS, the full sign-off of each, the hand-off views and
+       every own check. ``SIGNOFF_FLAGS=--record`` writes the figures of both
+       sign-off runs to ``runs/signoff.csv``
    * - ``signoff run signoff/rxe_top.toml``
      - every check of the top, routing, power, DRC and LVS included; the
        partition's file likewise
@@ -539,32 +550,100 @@ The sign-off command judges the design against its configuration in
 Results so far
 --------------
 
+The release run is ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit ``9918c5a``. It built both levels to GDS, ran the full
+sign-off of each, wrote the hand-off views and ran every own check.
+
 .. list-table::
    :header-rows: 1
 
    * - what
      - result
      - run
+   * - full sign-off of the partition
+     - SIGNOFF PASS, 28 checks passed and 6 not applicable (frozen, antenna,
+       rebuilt, levels, faults, record). Setup +109.0 ps at SS, hold +8.2 ps
+       at FF, 48.95 mW on the workload at TT, static IR drop 0.67% on VDD and
+       0.72% on VSS against 1.0%, no DRC violation in the 51 of 252 windows
+       checked (26,138 markers of 11 rules that the platform's own blocks
+       also break are not judged), and the routed netlist proved equal to
+       the synthesized one and to the RTL with ``scan_en`` and ``test_mode``
+       at 0
+     - release run, ``9918c5a``
+   * - full sign-off of the top
+     - SIGNOFF PASS, 29 checks passed and 5 not applicable (frozen, antenna,
+       rebuilt, faults, record). Setup +140.1 ps at SS, hold +6.7 ps at FF,
+       233.9 mW on the workload at TT, static IR drop 0.70% on VDD and 0.97%
+       on VSS against 2.0%, no DRC violation in the 236 of 1,176 windows
+       checked (205,584 markers of 16 such rules not judged), and the routed
+       netlist proved equal to the synthesized one and to the RTL with scan
+       held off
+     - release run, ``9918c5a``
    * - partition bench, all eight runs
      - pass; span latency 6 cycles; 99.7% of lines and 99.4% of branches
        covered
-     - sign-off groups bench and coverage on ``1912dff``; the latency from
-       run ``latency``
+     - sign-off groups bench and coverage in the release run, ``9918c5a``;
+       the latency from run ``latency``
    * - top bench, all twelve runs
      - pass; 16.00 bytes per cycle on ``workload``, 12.73, 15.09 and 16.00 on
        ``tput16``, ``tput32`` and ``tput80``; 99.9% of lines and 99.7% of
        branches covered
-     - sign-off groups bench and coverage on ``1912dff``
+     - sign-off groups bench and coverage in the release run, ``9918c5a``
+   * - gate-level simulation of the partition
+     - pass: all eight runs on the synthesized and the final netlist, each
+       from three random start states and from all ones, without cell delays
+     - sign-off group gatesim in the release run, ``9918c5a``
+   * - gate-level simulation of the top
+     - pass: all twelve runs on the synthesized and the final netlist, each
+       from three random start states and from all ones, without cell delays
+     - sign-off group gatesim in the release run, ``9918c5a``
    * - mutant check of the partition
-     - pass; 29 of 30 and 20 of 20 caught, one survivor (see Mutants), 85 s
-     - sign-off group mutants, on ``1912dff``
+     - pass; 29 of 30 and 20 of 20 caught, one survivor (see Mutants), 454 s
+     - sign-off group mutants in the release run, ``9918c5a``
    * - mutant check of the top
-     - pass; 29 of 30 and 19 of 20 caught, two survivors (see Mutants), 527 s
-     - sign-off group mutants, on ``1912dff``
+     - pass; 29 of 30 and 19 of 20 caught, two survivors (see Mutants),
+       1,236 s
+     - sign-off group mutants in the release run, ``9918c5a``
+   * - flat timing of the top with the partitions in place
+     - pass: setup +128.7 ps and hold +23.9 ps at SS, setup +369.1 ps and
+       hold +6.7 ps at FF, no violation
+     - ``check-flat`` in the release run, ``9918c5a``
+   * - unit R and C of the partition's routing layers
+     - pass: resistance within 0.1% and capacitance within 4.0% (M6) of the
+       estimates on M2 to M6, total capacitance within 0.1% of the sign-off
+       parasitics
+     - ``check-rc`` in the release run, ``9918c5a``
+   * - slack correlation of the partition
+     - fail: differences from -65.8 to +12.3 ps over the 200 endpoints (mean
+       -4.6 ps), 12 endpoints 34.0 to 65.8 ps pessimistic and one 12.3 ps
+       optimistic, all of them on ``span_tags`` or its registers
+     - ``check-correlation`` in the release run, ``9918c5a``
+   * - scan flush
+     - pass: the partition's four chains (1,631, 1,631, 1,631 and 1,630
+       flops) and the top's twenty (1,892 or 1,893 flops on ``clk``, 377 on
+       ``axil_aclk``) delivered every bit, and all 6,523 and 10,240 scan flops
+       are on a chain
+     - ``check-scan`` in the release run, ``9918c5a``
+   * - hand-off models of the top against its netlist
+     - fail: largest difference 1.0 ps (setup) and 5.9 ps (hold, at
+       ``s_axil_bready``) at SS, 0.7 ps and 2.7 ps at FF, against 5 ps
+     - ``check-model`` in the release run, ``9918c5a``
+   * - floorplan targets
+     - pass: the routed partition at 55.9% against 55.5% to 56.5%, the top's
+       19 chains on ``clk`` within 1,703.1 to 2,081.6 flops (mean 1,892.4) and
+       its chain on ``axil_aclk`` at 377 within 339.3 to 414.7
+     - ``check-targets`` in the release run, ``9918c5a``
+   * - SLVT share
+     - pass: 0.1% in the partition (35 of 32,562 cells), 0.5% at the top
+       (226 of 49,788 cells), tap, filler and decap cells and macros left out
+     - ``check-slvt`` in the release run, ``9918c5a``
+   * - four-state reset check
+     - pass in all four steps (see Own checks)
+     - ``check-xprop`` in the release run, ``9918c5a``
    * - proof of the equivalent mutant
      - ``fill_low`` proved by the equivalence checker, 1,567 points in each
-       of two proofs, 12 s
-     - ``make check-mutants`` on the RTL of ``538340d``
+       of two proofs, 4 s and 3 s
+     - ``check-mutants`` in the release run, ``9918c5a``
    * - equivalence of the placed partition with its RTL
      - proved in 55 s, scan held off
      - ``make equiv-engine``, on ``61f93b9``
@@ -574,13 +653,6 @@ Results so far
    * - early sign-off
      - lock, taps, constraints and constrained endpoints pass at both levels
      - ``make early`` on the first placement (``aa11a7f``)
-   * - SLVT share and floorplan targets
-     - pass at both levels
-     - ``make check-slvt check-targets`` on the first placement
-       (``aa11a7f``)
-   * - four-state reset check
-     - see Own checks
-     - ``make check-xprop`` on the working tree of ``ed80e2f``
 
 Not yet run
 -----------
@@ -588,15 +660,15 @@ Not yet run
 These have not been run on the design, so nothing in this page or the plan
 speaks for them yet:
 
-* clock tree, routing, extraction and the final layout of either level;
-* the full sign-off of either level (timing at every corner, hold, power,
-  IR drop, DRC, LVS, antenna, coverage and the gate-level checks);
-* gate-level simulation of the benches on the synthesized and final
-  netlists;
-* flat timing of the top with the partitions in place (``check-flat``);
-* the unit R and C check (``check-rc``) and the slack correlation
-  (``check-correlation``);
-* the scan flush of the final netlists (``check-scan``).
+* the sign-off at its release bars (``signoff run ... --release``), under
+  which no check may stay open;
+* DRC in the windows that the release run did not draw (201 of the
+  partition's 252 and 940 of the top's 1,176); another ``--seed`` draws
+  others;
+* equivalence of the netlists with the RTL in test mode, with ``scan_en`` or
+  ``test_mode`` at 1.
 
-The slack figures of the placement rest on the SRAMs' single timing view, so
-they are estimates until the SRAMs have a view per corner.
+Every slack figure on a path that starts or ends at an SRAM rests on the
+SRAMs' single typical timing view, derated by 10%, so it is an estimate until
+the SRAMs have a view per corner. Their power, and with it the IR drop, rests
+on the assumed figure of each SRAM.
