@@ -909,14 +909,17 @@ place-engine`` on ``aa11a7f``, with the netlist of ``make synth-engine`` on
 clock tree and the hold buffers come after placement. The first placement
 reached 55.1%.
 
-Stated outlines, at RTL freeze (layouts built at commit ``4e3a5c9``, signed
-off in the runs recorded in ``runs/signoff.csv``): the partition's core is
-205.0 by 112.0 um, its die 206.1 by 113.1 um (23,318 um2), with 36,826 cells
-routed at 54.6% utilization; the top's core is 496.3 by 236.5 um, its die
-498.4 by 238.7 um (118,960 um2), 2.09:1, with 10-um channels between the
-partitions. The routed partition stands 1.4 points below the 56% aim once the
-lane regions are released before repair (section Partition arrangement); the
-outline was kept, since narrowing it moves the top's outline and its bumps.
+The stated outlines are those of the routed layouts of the release run,
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``9918c5a``. The partition's core is 199.9 by 112.05 um and its die 201.0 by
+113.1 um (22,738 um2), with 32,562 cells routed at 55.9% utilization, tap,
+filler and decap cells aside. The top's core is 486.0 by 236.5 um and its die
+488.2 by 238.7 um (116,514 um2), 2.05:1, with 10-um channels between the
+partitions. At RTL freeze the partition's core was 205.0 um wide, and its
+routed layout at commit ``4e3a5c9`` held only 54.6%, because it grew 5.0%
+beyond its hold buffers and not 12%. The core was narrowed for that growth,
+and the floorplan check now holds the routed layout to 55.5% to 56.5% (the
+run record on the partition's 56% outline).
 
 Earlier, the outline followed the synthesized netlist, and the top followed
 the partition's outline. The netlist of commit ``f6f832a``, with the
