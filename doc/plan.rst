@@ -887,27 +887,27 @@ follows from the area that the routed layout will need at 56% utilization.
      - 7,421
      - four 256x128, four 64x21 and one 64x256
    * - standard cells
-     - 4,287
+     - 4,555
      - the synthesized netlist, every flop counted as its scan twin
    * - growth to routing
-     - 514
-     - 12% of the standard cells
+     - 228
+     - 5.0% of the standard cells, the growth measured beyond the hold
+       buffers on the routed partition of ``4e3a5c9``
    * - hold buffers
      - 340
      - five ``BUFx2`` at each of the 932 SRAM inputs (138 at each
        transition table, 29 at each class map, 264 at the rules SRAM)
    * - total
-     - 12,562
+     - 12,544
      - 
    * - core
-     - 22,433
-     - the total at 56%, 200.2 by 112.05 um
+     - 22,399
+     - the total at 56%, 199.9 by 112.05 um
 
-The figures are from the floorplan of the first placement (``make
-place-engine`` on ``aa11a7f``, with the netlist of ``make synth-engine`` on
-``e453533``). The placed utilization must lie between 53% and 57%, since the
-clock tree and the hold buffers come after placement. The first placement
-reached 55.1%.
+The figures are from the floorplan stage of the release run (``make
+signoff`` on a clean checkout of ``9918c5a``). The placed utilization must
+lie between 53.0% and 56.5%, since the clock tree and the hold buffers come
+after placement, and the routed one between 55.5% and 56.5%.
 
 The stated outlines are those of the routed layouts of the release run,
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
@@ -965,10 +965,10 @@ up to 60 um from their registers (136.6 ps sink slew and 112.9 ps skew at SS;
 Top outline and arrangement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's core is two partitions (201.3 by 113.1 um each) wide with an 84-um
-centre column between them, 486.6 um, and two partitions high with a 10-um
+The top's core is two partitions (201.0 by 113.1 um each) wide with an 84-um
+centre column between them, 486.0 um, and two partitions high with a 10-um
 channel between them, 236.5 um after rounding to rows. With its 1.08-um
-margin the die is 488.8 by 238.7 um, 2.05:1.
+margin the die is 488.2 by 238.7 um, 2.05:1.
 
 ``u_engine0`` stands in the south-west corner and ``u_engine1`` in the
 north-west (R0), ``u_engine2`` in the south-east and ``u_engine3`` in the
@@ -1075,8 +1075,11 @@ current is drawn along the strap where the top's M7 straps feed it.
 
 The measured drop is above the estimate, because the top's own cells draw
 their current through the M1 to M6 grid of the column and the channels. The
-partition's own drop, in its own sign-off at commit ``f43a1c9``, is 0.28% on
-VDD and 0.38% on VSS against its 1.0%. The first row of the table is a
+partition's own drop, in its own sign-off in the release run (commit
+``9918c5a``), is 0.67% on VDD and 0.72% on VSS against its 1.0%. It rose from
+0.28% and 0.38% when the class maps' own M5 straps were narrowed to 0.12 um
+(the run record on the top's M4.W.3 markers). In the release run the top
+drops 0.70% on VDD and 0.97% on VSS. The first row of the table is a
 scratch run of sign-off's ``power`` and ``ir`` checks on the routed top of
 commit ``c7adc53``, with each partition's 48.8 mW given to the drop solver.
 The second reruns that run's drop script on the same layout with the pin

@@ -31,7 +31,7 @@ The measured growth, beyond the hold allowance, is
 (12,544 - 7,421 - 340) / 4,555 - 1 = 5.0%. With that allowance the floorplan
 gives a core of 199.9 by 112.05 um and a die of 201.0 by 113.1 um
 (22,738 um2, against the goal of at most 22,900). The top follows by its
-scripts: 488.2 by 238.7 um (116,533 um2, against at most 117,000), with its
+scripts: 488.2 by 238.7 um (116,514 um2, against at most 117,000), with its
 bumps regenerated from the same model.
 
 The floorplan check now holds a routed partition to 55.5-56.5% and a placed

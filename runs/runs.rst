@@ -174,5 +174,5 @@ Figures resting on the SRAMs' single timing view are estimates.
      - +6.7
      - 0 at global route
      - 0
-     - 488.2 x 238.7 um die (116,510 um2), 55,165 cells
+     - 488.2 x 238.7 um die (116,514 um2), 55,165 cells
      - runs/signoff_rxe_top.txt
