@@ -155,6 +155,12 @@ configuration transfer gets exactly one ``cfg_rvalid``.
        cycles before the transition-table read, must be at most 8 cycles, and
        15 more bytes must cost 30 cycles
      - R9
+   * - ``config``
+     - table writes to every lane, reads of missing lanes, reads mixed with
+       staging accesses, the unused addresses and the staging row, then case
+       ``patterns_kv`` scanned with ``span_ready`` random on the tables as
+       restored
+     - 
    * - ``patterns``
      - the four pattern cases, spread over all slots, with ``span_ready``
        random in two of them and 30% feed gaps in one
