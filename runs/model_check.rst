@@ -83,3 +83,31 @@ Not checked
 The partition's models were not compared. The reset ports are timed by
 ``set_max_delay`` alone and are left out of the comparison. Shift mode was
 not compared.
+
+Release run and further attempts
+--------------------------------
+
+In the release run (``make signoff`` on a clean checkout of ``9918c5a``) the
+check failed on the same port, 5.9 ps pessimistic at SS
+(netlist -253.1 ps, model -259.0 ps); every other port at SS and FF lay
+within 2.7 ps. Three ways to close it were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - the open timer's own model writer in place of the router's
+     - up to 39.2 ps off, because it leaves the SDC's derates out of the arcs
+   * - the router's timer with another delay calculator
+     - the router ignores ``set_delay_calculator``: -259.0 ps on the routed
+       netlist itself with the default, ``dmp_ceff_two_pole`` and
+       ``arnoldi``, so the model is true to the timer that wrote it
+   * - the open timer with other delay calculators, for comparison
+     - -253.1 ps (default and ``dmp_ceff_elmore``), -255.4 ps
+       (``dmp_ceff_two_pole``), -255.2 ps (``arnoldi``)
+
+The 5.9 ps is a difference of the two timers on the routed netlist, not of
+the model against its timer. The item stays open in ``signoff/pending``; a
+chip that times the block with the sign-off timer sees the hold of
+``s_axil_bready`` 5.9 ps better than the model says.
