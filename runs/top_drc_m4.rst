@@ -39,6 +39,35 @@ too, on the same 1.8-um pitch, and the grid makes the same connections as
 Results
 -------
 
-The figures of the sign-off run after the fix, and of the runs with two
-other window seeds, are in the README's table and in
-``runs/signoff_rxe_top.txt``.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - M4.W.3
+     - other classes beyond a stock block's
+   * - sign-off at ``65a05f3``
+     - 240 of 1,200
+     - 108
+     - none
+   * - ``--only drc`` at ``f43a1c9`` and ``7b750fe``
+     - 236 of 1,176
+     - 142
+     - none
+   * - ``--only drc`` after the narrowed class-map straps (``63679e2`` and later)
+     - 236 of 1,176
+     - 0
+     - none
+   * - release run, full sign-off of ``9918c5a``
+     - 236 of 1,176, default seed
+     - 0
+     - none
+   * - ``--only drc --seed 2`` and ``--seed 3`` on the release layout
+     - 236 of 1,176 each
+     - 0
+     - none
+
+The three seeds of the release layout found no class that a stock block does
+not also break; about 207,000 markers lie in the 16 rules that stock blocks
+break, which sign-off does not judge. Windows outside the three samples were
+not checked.
