@@ -54,7 +54,7 @@ Results
      - 236 of 1,176
      - 142
      - none
-   * - ``--only drc`` after the narrowed class-map straps (``63679e2`` and later)
+   * - ``--only drc`` after the narrowed class-map straps (``874f51f``)
      - 236 of 1,176
      - 0
      - none
