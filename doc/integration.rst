@@ -64,7 +64,7 @@ to their SRAM cells.
 Each model was written in a session of its own at its corner, on the sign-off
 parasitics, from the function-mode SDC without ``set_driving_cell``. The
 partition models inside the top's models are the partition's views of the
-same corner. The SDCs source the sign-off command's helper
+same corner. The SDCs source the sign-off command's procedure file
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
 which counts each port budget from the mean clock arrival at the block's
 registers, so your timing run must provide that procedure or replace its
