@@ -42,6 +42,7 @@ set ::clock_tree_built 1
 read_sdc $plain_sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+source [file join $root_dir tools hooks model_timing.tcl]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
