@@ -15,9 +15,10 @@ both checks on a new block.
 Run
 ---
 
-The figures of this record come from the release run, ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``9918c5a``, which
-built the partition with the calibrated values below and signed it off (setup
+The figures of this record come from the first release run, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``9918c5a``. The
+release run on ``9d86bc5`` built the same partition and gave the same
+figures in both checks. The first run built the partition with the calibrated values below and signed it off (setup
 +109.0 ps at SS, hold +8.2 ps at FF), then ran ``check-rc`` and
 ``check-correlation`` on it. ``check-rc`` passed and ``check-correlation``
 failed on 13 of the 200 endpoints. The causes below were traced on the

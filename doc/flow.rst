@@ -270,7 +270,8 @@ stages. The margins are set in ``flow/margins.tcl``.
 
 The worst setup slack at SS that each stage reported shows how much of its
 margin a later stage spent. These are from the release run, ``make signoff``
-on a clean checkout of commit ``9918c5a``.
+on a clean checkout of commit ``9d86bc5``, whose layouts equal those of the
+first release run on ``9918c5a``.
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +326,13 @@ a run of its ``parasitics`` group::
     make check-model
 
 The hand-off models are written like the partition's views, but on the
-sign-off parasitics and with the partition's views of the same corner inside
-the top. The GDS is streamed from the ECO stage's DEF with the cells' GDS,
+sign-off parasitics, with the partition's views of the same corner inside
+the top, and with the inputs of a gate that carry one signal timed one by
+one, as the sign-off timer times them (a hook in ``tools/hooks``). The
+router's default times them as switching together, which made one hold of
+the top's SS model 5.9 ps pessimistic against the routed netlist
+(``runs/model_check.rst``). The layout stages keep that default, which is
+the more pessimistic for hold. The GDS is streamed from the ECO stage's DEF with the cells' GDS,
 the partitions' hand-off GDS and an abstract cell for each SRAM, written from
 its LEF, since the kit has no SRAM layout. The merge brings each cell that
 the top shares with a partition in twice, so the flow proves each copy equal

@@ -9,12 +9,12 @@ chip at its edges, and what the chip around it must provide.
 
 The layout, timing, power and check figures on this page come from the
 release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-commit ``9918c5a``. That run built both levels to GDS, signed off each of
+commit ``9d86bc5``. That run built both levels to GDS, signed off each of
 them (SIGNOFF PASS at both levels, setup +140.1 ps at SS and hold +6.7 ps at
 FF at the top), wrote the views below from the sign-off parasitics, and ran
-the project's own checks on them. Two own checks failed: the model check, on
-one port (section Port budgets), and the partition's global-route
-correlation, which concerns the flow and not the views.
+the project's own checks on them. The model check passed (section Port
+budgets). One own check failed: the partition's global-route correlation,
+which concerns the flow and not the views.
 
 Delivered views
 ---------------
@@ -49,10 +49,9 @@ how to run it.
    * - ``manifest.txt``
      - the checksum of each file and the commit that wrote them
 
-The manifest of the release run names commit ``9918c5a`` "with changes",
-because the recording sign-off had rewritten its table of figures
-(``runs/signoff.csv``) before the views were written. No design file differed
-from the commit.
+The manifest of the release run names commit ``9d86bc5``. The recording
+sign-off wrote the same figures to its table (``runs/signoff.csv``) as the
+commit holds, so no file differed from the commit.
 
 The SRAMs have no layout in the kit. Each SRAM cell in the GDS holds only its
 outline (layer 235/0), its pin shapes (datatype 251 on the metal layers) and
@@ -238,16 +237,18 @@ gave these largest differences:
      - with the SDC's ``BUFx4`` driving the inputs (not judged)
    * - SS
      - 1.0 ps
-     - 5.9 ps (``s_axil_bready``, model pessimistic), over the 5-ps limit
+     - 0.8 ps
      - setup 21.1 ps pessimistic, hold 17.4 ps optimistic
    * - FF
      - 0.7 ps
-     - 2.7 ps
+     - 0.5 ps
      - setup 12.0 ps pessimistic, hold 10.6 ps optimistic
 
-The check therefore fails, on this one port alone. Every other port agrees
-within 1.0 ps at SS. At ``s_axil_bready`` the model shows less hold slack
-than the netlist, so your timing run sees that path as worse than it is.
+The check passes: every port agrees within 1.0 ps, against the limit of
+5 ps. The models are written with the inputs of a gate that carry one
+signal timed one by one, as the sign-off timer times them. Written the
+router's default way, they read the hold of ``s_axil_bready`` 5.9 ps
+pessimistic at SS in the first release run (``9918c5a``).
 
 With a driving cell on the inputs, the model is optimistic for hold on the
 inputs whose first cell stands far from the pin, up to 17.4 ps at SS and

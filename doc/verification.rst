@@ -453,7 +453,7 @@ figures are in section Results so far.
    * - target
      - what it checks
      - input
-     - release run (``9918c5a``)
+     - release run (``9d86bc5``)
    * - ``check-scan``
      - every chain of both levels shifts a pattern from ``scan_in`` to
        ``scan_out`` in simulation, with the chain's length and inversion,
@@ -500,7 +500,7 @@ figures are in section Results so far.
        hand-off models against the routed netlist with its sign-off
        parasitics, within 5 ps (the integration notes, section Port budgets)
      - hand-off views, final netlist and parasitics of the top
-     - fail on one port
+     - pass
    * - ``check-mutants``
      - each surviving mutant listed as equivalent is proved equal to the
        unit that holds it by the equivalence checker (see section Mutants)
@@ -508,14 +508,16 @@ figures are in section Results so far.
      - pass. A planted mutant that drops bit 4 of ``reach_a`` instead fails
        (not equivalent, exit 1, at register ``issue_fill_low``)
 
-Two own checks fail in the release run, and both are open. The correlation
-check fails because global route reads one endpoint of the partition more
-than 10 ps above its extracted slack and twelve more than 30 ps below it. The
-model check fails on the SS hold of ``s_axil_bready``, where the model is
-pessimistic by more than the 5 ps allowed. Section Results so far gives the
-figures of both.
+One own check fails in the release run and is open. The correlation check
+fails because global route reads one endpoint of the partition more than
+10 ps above its extracted slack and twelve more than 30 ps below it. Section
+Results so far gives its figures. The model check failed in the first
+release run (``9918c5a``), 5.9 ps pessimistic on the SS hold of
+``s_axil_bready``; the models are now written with a gate's joined inputs
+timed one by one, as sign-off times them, and it passes (see
+``runs/model_check.rst``).
 
-``check-xprop`` ran all four steps on ``9918c5a``. Neither the RTL nor the
+``check-xprop`` ran all four steps on ``9d86bc5``. Neither the RTL nor the
 synthesized netlist of either level shows an unknown control output, the
 partition in 403 checked cycles and the top in 683 cycles of each of its
 core-reset and AXI4-Lite-reset cases.
@@ -557,8 +559,10 @@ Results so far
 --------------
 
 The release run is ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit ``9918c5a``. It built both levels to GDS, ran the full
-sign-off of each, wrote the hand-off views and ran every own check.
+checkout of commit ``9d86bc5``. It built both levels to GDS, ran the full
+sign-off of each, wrote the hand-off views and ran every own check. Its
+layouts, netlists and figures equal those of the first release run, on
+``9918c5a``, except the hand-off models and with them the model check.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +579,7 @@ sign-off of each, wrote the hand-off views and ran every own check.
        also break are not judged), and the routed netlist proved equal to
        the synthesized one and to the RTL with ``scan_en`` and ``test_mode``
        at 0
-     - release run, ``9918c5a``
+     - release run, ``9d86bc5``
    * - full sign-off of the top
      - SIGNOFF PASS, 29 checks passed and 5 not applicable (frozen, antenna,
        rebuilt, faults, record). Setup +140.1 ps at SS, hold +6.7 ps at FF,
@@ -584,72 +588,79 @@ sign-off of each, wrote the hand-off views and ran every own check.
        checked (205,584 markers of 16 such rules not judged), and the routed
        netlist proved equal to the synthesized one and to the RTL with scan
        held off
-     - release run, ``9918c5a``
+     - release run, ``9d86bc5``
+   * - sign-off at the release bars, both levels
+     - SIGNOFF PASS, ``rxe_engine`` 29 checks and ``rxe_top`` 30 checks
+       passed, the record check included (every figure within 2% of
+       ``runs/signoff.csv``); nothing open
+     - ``signoff run signoff/NAME.toml --release`` on the release run's
+       clone and build, ``9d86bc5``
    * - partition bench, all eight runs
      - pass; span latency 6 cycles; 99.7% of lines and 99.4% of branches
        covered
-     - sign-off groups bench and coverage in the release run, ``9918c5a``;
+     - sign-off groups bench and coverage in the release run, ``9d86bc5``;
        the latency from run ``latency``
    * - top bench, all twelve runs
      - pass; 16.00 bytes per cycle on ``workload``, 12.73, 15.09 and 16.00 on
        ``tput16``, ``tput32`` and ``tput80``; 99.9% of lines and 99.7% of
        branches covered
-     - sign-off groups bench and coverage in the release run, ``9918c5a``
+     - sign-off groups bench and coverage in the release run, ``9d86bc5``
    * - gate-level simulation of the partition
      - pass: all eight runs on the synthesized and the final netlist, each
        from three random start states and from all ones, without cell delays
-     - sign-off group gatesim in the release run, ``9918c5a``
+     - sign-off group gatesim in the release run, ``9d86bc5``
    * - gate-level simulation of the top
      - pass: all twelve runs on the synthesized and the final netlist, each
        from three random start states and from all ones, without cell delays
-     - sign-off group gatesim in the release run, ``9918c5a``
+     - sign-off group gatesim in the release run, ``9d86bc5``
    * - mutant check of the partition
      - pass; 29 of 30 and 20 of 20 caught, one survivor (see Mutants), 454 s
-     - sign-off group mutants in the release run, ``9918c5a``
+     - sign-off group mutants in the release run, ``9d86bc5``
    * - mutant check of the top
      - pass; 29 of 30 and 19 of 20 caught, two survivors (see Mutants),
        1,236 s
-     - sign-off group mutants in the release run, ``9918c5a``
+     - sign-off group mutants in the release run, ``9d86bc5``
    * - flat timing of the top with the partitions in place
      - pass: setup +128.7 ps and hold +23.9 ps at SS, setup +369.1 ps and
        hold +6.7 ps at FF, no violation
-     - ``check-flat`` in the release run, ``9918c5a``
+     - ``check-flat`` in the release run, ``9d86bc5``
    * - unit R and C of the partition's routing layers
      - pass: resistance within 0.1% and capacitance within 4.0% (M6) of the
        estimates on M2 to M6, total capacitance within 0.1% of the sign-off
        parasitics
-     - ``check-rc`` in the release run, ``9918c5a``
+     - ``check-rc`` in the release run, ``9d86bc5``
    * - slack correlation of the partition
      - fail: differences from -65.8 to +12.3 ps over the 200 endpoints (mean
        -4.6 ps), 12 endpoints 34.0 to 65.8 ps pessimistic and one 12.3 ps
        optimistic, all of them on ``span_tags`` or its registers
-     - ``check-correlation`` in the release run, ``9918c5a``
+     - ``check-correlation`` in the release run, ``9d86bc5``
    * - scan flush
      - pass: the partition's four chains (1,631, 1,631, 1,631 and 1,630
        flops) and the top's twenty (1,892 or 1,893 flops on ``clk``, 377 on
        ``axil_aclk``) delivered every bit, and all 6,523 and 10,240 scan flops
        are on a chain
-     - ``check-scan`` in the release run, ``9918c5a``
+     - ``check-scan`` in the release run, ``9d86bc5``
    * - hand-off models of the top against its netlist
-     - fail: largest difference 1.0 ps (setup) and 5.9 ps (hold, at
-       ``s_axil_bready``) at SS, 0.7 ps and 2.7 ps at FF, against 5 ps
-     - ``check-model`` in the release run, ``9918c5a``
+     - pass: largest difference 1.0 ps (setup) and 0.8 ps (hold) at SS,
+       0.7 ps and 0.5 ps at FF, against 5 ps (5.9 ps at ``s_axil_bready`` in
+       the first release run, ``9918c5a``)
+     - ``check-model`` in the release run, ``9d86bc5``
    * - floorplan targets
      - pass: the routed partition at 55.9% against 55.5% to 56.5%, the top's
        19 chains on ``clk`` within 1,703.1 to 2,081.6 flops (mean 1,892.4) and
        its chain on ``axil_aclk`` at 377 within 339.3 to 414.7
-     - ``check-targets`` in the release run, ``9918c5a``
+     - ``check-targets`` in the release run, ``9d86bc5``
    * - SLVT share
      - pass: 0.1% in the partition (35 of 32,562 cells), 0.5% at the top
        (226 of 49,788 cells), tap, filler and decap cells and macros left out
-     - ``check-slvt`` in the release run, ``9918c5a``
+     - ``check-slvt`` in the release run, ``9d86bc5``
    * - four-state reset check
      - pass in all four steps (see Own checks)
-     - ``check-xprop`` in the release run, ``9918c5a``
+     - ``check-xprop`` in the release run, ``9d86bc5``
    * - proof of the equivalent mutant
      - ``fill_low`` proved by the equivalence checker, 1,567 points in each
        of two proofs, 4 s and 3 s
-     - ``check-mutants`` in the release run, ``9918c5a``
+     - ``check-mutants`` in the release run, ``9d86bc5``
    * - equivalence of the placed partition with its RTL
      - proved in 55 s, scan held off
      - ``make equiv-engine``, on ``61f93b9``
@@ -666,8 +677,6 @@ Not yet run
 These have not been run on the design, so nothing in this page or the plan
 speaks for them yet:
 
-* the sign-off at its release bars (``signoff run ... --release``), under
-  which no check may stay open;
 * DRC in the windows that the release run did not draw (201 of the
   partition's 252 and 940 of the top's 1,176); another ``--seed`` draws
   others;

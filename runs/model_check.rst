@@ -108,6 +108,59 @@ within 2.7 ps. Three ways to close it were tried:
        (``dmp_ceff_two_pole``), -255.2 ps (``arnoldi``)
 
 The 5.9 ps is a difference of the two timers on the routed netlist, not of
-the model against its timer. The item stays open in ``signoff/pending``; a
-chip that times the block with the sign-off timer sees the hold of
-``s_axil_bready`` 5.9 ps better than the model says.
+the model against its timer.
+
+Cause and fix
+-------------
+
+``report_dcalc`` on the last ``AO32x1`` of the path (``_65021_``, pin B2 to
+Y, falling) showed the same input slew (16.6 ps) and load (0.47 fF) in both
+timers. The router's timer then takes 6.0 ps off the delay (5.7 ps after the
+early derate) because it times inputs of a gate that carry one signal as
+switching together; the sign-off timer times them one by one. The router has
+a setting for this, which ``tools/README.rst`` (section Hooks) records. From
+commit ``0ea7f4f`` a hook sets it, and from ``9d86bc5`` the hand-off views
+source that hook before each model is written. The layout stages keep the
+router's default, which is the more pessimistic for hold.
+
+Release 1.0 was then built again from a clean checkout of ``9d86bc5`` by
+``make signoff SIGNOFF_FLAGS=--record``. Its layouts, netlists and sign-off
+figures equal those of the ``9918c5a`` run (``runs/signoff.csv`` unchanged,
+the routed netlist byte for byte the same), and ``make check-model`` passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, largest difference
+     - hold, largest difference
+     - over 5 ps
+     - driven (not judged): setup, hold
+   * - SS
+     - 1.0 ps
+     - 0.8 ps (was 5.9 ps at ``s_axil_bready``)
+     - 0 of 940
+     - 21.1 ps, 17.4 ps
+   * - FF
+     - 0.7 ps
+     - 0.5 ps (was 2.7 ps)
+     - 0 of 940
+     - 12.0 ps, 10.6 ps
+
+The check was seen to fail on two bad inputs from that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the SS model of the ``9918c5a`` run, written with the router's
+       default, beside the ``9d86bc5`` netlist (the same netlist)
+     - ``FAIL SS hold s_axil_bready ... netlist -253.1 model -259.0
+       difference -5.9 ps``, exit 2
+   * - the FF model given as the SS model
+     - 935 of 940 port slacks at SS off by more than 5 ps, up to 361.3 ps,
+       exit 2
+
+The driven rows (the SDC's ``BUFx4`` on every input) are reported only; the
+integration notes keep their hold margin for those inputs.

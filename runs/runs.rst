@@ -154,7 +154,7 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 0
      - 199.9 x 112.0 um core, 56.1%
      - partition outline at 56%
-   * - release 1.0, make signoff on a clean checkout
+   * - first release run, make signoff on a clean checkout
      - rxe_engine
      - 9918c5a
      - sign-off, SIGNOFF PASS (28 checks)
@@ -164,8 +164,8 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 5 one-track edges at global route
      - 0
      - 201.0 x 113.1 um die (22,738 um2), 55.9%, 36,475 cells
-     - runs/signoff_rxe_engine.txt
-   * - release 1.0, make signoff on a clean checkout
+     - runs/signoff.csv
+   * - first release run, make signoff on a clean checkout
      - rxe_top
      - 9918c5a
      - sign-off, SIGNOFF PASS (29 checks)
@@ -175,4 +175,26 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 0 at global route
      - 0
      - 488.2 x 238.7 um die (116,514 um2), 55,165 cells
-     - runs/signoff_rxe_top.txt
+     - model check failed (5.9 ps, runs/model_check.rst)
+   * - release 1.0, make signoff on a clean checkout
+     - rxe_engine
+     - 9d86bc5
+     - sign-off, SIGNOFF PASS (28 checks); --release PASS (29)
+     - +109.0
+     - 0
+     - +8.2
+     - 5 one-track edges at global route
+     - 0
+     - 201.0 x 113.1 um die (22,738 um2), 55.9%, 36,475 cells
+     - runs/signoff_rxe_engine.txt, runs/signoff_release.txt
+   * - release 1.0, make signoff on a clean checkout
+     - rxe_top
+     - 9d86bc5
+     - sign-off, SIGNOFF PASS (29 checks); model check PASS
+     - +140.1
+     - 0
+     - +6.7
+     - 0 at global route
+     - 0
+     - 488.2 x 238.7 um die (116,514 um2), 55,165 cells
+     - runs/signoff_rxe_top.txt, runs/model_check.rst
