@@ -1,12 +1,14 @@
 # Equivalence of the placed partition with its RTL
 
-.PHONY: equiv-engine
+.PHONY: equiv-engine equiv-engine-test
 
 EQUIV_DIR := build/rxe_engine/equiv
 EQUIV_LAYOUT := build/rxe_engine/place/placed.odb
 EQUIV_NETLIST ?= $(EQUIV_DIR)/placed.v
 EQUIV_BUDGET_S := 600
 EQUIV_RSS_GB := 8
+# Held inputs: function mode by default; equiv-engine-test holds test mode
+EQUIV_CONSTANTS ?= {scan_en: 0, test_mode: 0}
 
 # The checker refuses a path through a symbolic link, and build/ is one, so
 # every path that it reads is resolved first
@@ -58,9 +60,9 @@ coarse_cells: true
 mode: replace
 golden_x: free
 clock: [clk]
-# Hold the functional mode. scan_en selects the scan chains, and test_mode
-# opens the clock gates.
-constants: {scan_en: 0, test_mode: 0}
+# Hold the mode. scan_en selects the scan chains, and test_mode opens the
+# clock gates.
+constants: $(EQUIV_CONSTANTS)
 budget_wall_s: $(EQUIV_BUDGET_S)
 budget_rss_gb: $(EQUIV_RSS_GB)
 threads: $(THREADS)
@@ -80,13 +82,19 @@ equiv-engine: $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/rtl.v ## equivalence of 
 	  seconds=$$(( $$(date +%s) - start )); \
 	  verdict=$$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' eqcheck.out | tail -1); \
 	  if [ $$status -eq 0 ]; then \
-	    echo "equiv-engine: PASS in $$seconds s ($$verdict)"; \
+	    echo "equiv-engine $(EQUIV_CONSTANTS): PASS in $$seconds s ($$verdict)"; \
 	  else \
 	    tail -5 eqcheck.out; \
-	    echo "equiv-engine: FAIL in $$seconds s ($${verdict:-no verdict}, exit $$status), see $$PWD/report.json"; \
+	    echo "equiv-engine $(EQUIV_CONSTANTS): FAIL in $$seconds s ($${verdict:-no verdict}, exit $$status), see $$PWD/report.json"; \
 	    exit 1; \
 	  fi
 
 # Prove a unit against a mutated copy of its RTL, for check-mutants
 MUTANT_PROOF = env PROOF_LIBS="$(equiv_libraries)" PROOF_THREADS=$(THREADS) PROOF_BUDGET_S=$(EQUIV_BUDGET_S) \
   tools/prove_mutant.sh
+
+# The same proof in test mode: clock gates open, scan shift off, in a folder
+# of its own
+equiv-engine-test: ## equivalence of the placed rxe_engine with its RTL, test_mode at 1
+	@$(MAKE) --no-print-directory equiv-engine EQUIV_DIR=build/rxe_engine/equiv-test \
+	  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 1}"
