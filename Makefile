@@ -155,7 +155,7 @@ early: $(ENGINE_DIR)/place/placed.def $(TOP_NETLIST) ## constraints and taps of 
 	signoff run signoff/rxe_engine.toml --early $(ENGINE_DIR)/place/placed.def -j $(THREADS) --out build/signoff/early-rxe_engine
 	signoff run signoff/rxe_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out build/signoff/early-rxe_top
 
-ci: signoff-ci place-engine check-placed-engine equiv-engine early ## what continuous integration runs
+ci: signoff-ci place-engine check-placed-engine equiv-engine equiv-engine-test early ## what continuous integration runs
 	$(MAKE) check-targets CHECK_TARGET_LEVELS=rxe_engine
 	@echo "ci: all steps passed"
 

@@ -664,6 +664,11 @@ layouts, netlists and figures equal those of the first release run, on
    * - equivalence of the placed partition with its RTL
      - proved in 55 s, scan held off
      - ``make equiv-engine``, on ``61f93b9``
+   * - equivalence of the partition with its RTL in test mode
+     - proved for the placed netlist (61 s) and the routed one (60 s) with
+       ``test_mode`` at 1; a netlist with a fault that acts only in test mode
+       fails it (``runs/equivalence_test_mode.rst``)
+     - ``make equiv-engine-test`` on the release run's build, ``9d86bc5``
    * - placed-design check
      - pass at both levels, after the supply and macro fixes
      - ``make check-placed-engine check-placed-top``, on ``aa11a7f``
@@ -680,8 +685,9 @@ speaks for them yet:
 * DRC in the windows that the release run did not draw (201 of the
   partition's 252 and 940 of the top's 1,176); another ``--seed`` draws
   others;
-* equivalence of the netlists with the RTL in test mode, with ``scan_en`` or
-  ``test_mode`` at 1.
+* equivalence of the top's netlists with the RTL in test mode, and of
+  either level in scan shift, where the chains have no counterpart in the
+  RTL (the partition's placed and routed netlists are proved in test mode).
 
 Every slack figure on a path that starts or ends at an SRAM rests on the
 SRAMs' single typical timing view, derated by 10%, so it is an estimate until

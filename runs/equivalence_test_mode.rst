@@ -1,0 +1,61 @@
+Partition equivalence in test mode
+==================================
+
+``make equiv-engine-test`` runs the partition's equivalence proof against its
+RTL with ``test_mode`` held at 1 and ``scan_en`` at 0, in
+``build/rxe_engine/equiv-test``. ``make equiv-engine`` runs the same proof
+with both at 0. In the RTL, ``test_mode`` reaches only the ``SE`` pin of the
+lanes' clock gates, at both levels (``rtl/rxe_engine.sv``,
+``rtl/rxe_lane.sv``, ``rtl/rxe_top.sv``), so test mode opens those gates and
+changes nothing else.
+
+Runs on the release layouts
+---------------------------
+
+All on the clone and build of the release run (``make signoff`` on a clean
+checkout of ``9d86bc5``), with the proof's make include of commit
+``7f9bfc2`` and 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - held inputs
+     - result
+   * - placed partition (``make equiv-engine-test``)
+     - ``test_mode`` 1, ``scan_en`` 0
+     - EQUIVALENT, 61 s
+   * - routed partition, the sign-off's ``layout/final.v``
+       (``EQUIV_NETLIST`` set to it)
+     - ``test_mode`` 1, ``scan_en`` 0
+     - EQUIVALENT, 60 s
+
+Failing on a bad input
+----------------------
+
+A copy of the routed netlist had the inverter that drives ``span_tags[109]``
+(``rebuffer3855``) replaced by a ``NOR2x1`` whose second input is
+``test_mode``, so the port reads 0 in test mode alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - held inputs
+     - result
+   * - ``test_mode`` 1, ``scan_en`` 0
+     - NOT-EQUIVALENT, exit 1, in 31 s: the target fails
+   * - ``test_mode`` 0, ``scan_en`` 0
+     - EQUIVALENT in 76 s, as it must: the fault acts in test mode only
+
+A first bad input, the ``SE`` pin of two of the four clock gates tied to 0,
+proved equivalent in test mode too. That is right: every register behind
+those gates also holds its value through its own enable in the data path
+(the registers are ``$_DFFE_PP_`` flops), so an open or a closed gate stores
+the same values.
+
+Not checked
+-----------
+
+The top's netlists in test mode (the sign-off compares the top with scan
+and test mode held at 0 only), and scan shift, where the netlist's chains
+have no counterpart in the RTL.
