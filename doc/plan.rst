@@ -806,7 +806,7 @@ LVT first, and may use any of them for logic. It chose RVT for about 75%
 of the logic to save leakage, and every flop is LVT. SLVT must stay at most
 35% of the instances of each level (``make check-slvt``). The routed layouts
 of the release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit ``9918c5a``, hold 0.1% SLVT in the partition (35 of 32,562
+checkout of commit ``9d86bc5``, hold 0.1% SLVT in the partition (35 of 32,562
 cells) and 0.5% at the top (226 of 49,788 cells), with tap, filler and decap
 cells and macros left out.
 
@@ -905,13 +905,13 @@ follows from the area that the routed layout will need at 56% utilization.
      - the total at 56%, 199.9 by 112.05 um
 
 The figures are from the floorplan stage of the release run (``make
-signoff`` on a clean checkout of ``9918c5a``). The placed utilization must
+signoff`` on a clean checkout of ``9d86bc5``). The placed utilization must
 lie between 53.0% and 56.5%, since the clock tree and the hold buffers come
 after placement, and the routed one between 55.5% and 56.5%.
 
 The stated outlines are those of the routed layouts of the release run,
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-``9918c5a``. The partition's core is 199.9 by 112.05 um and its die 201.0 by
+``9d86bc5``. The partition's core is 199.9 by 112.05 um and its die 201.0 by
 113.1 um (22,738 um2), with 32,562 cells routed at 55.9% utilization, tap,
 filler and decap cells aside. The top's core is 486.0 by 236.5 um and its die
 488.2 by 238.7 um (116,514 um2), 2.05:1, with 10-um channels between the
@@ -1076,7 +1076,7 @@ current is drawn along the strap where the top's M7 straps feed it.
 The measured drop is above the estimate, because the top's own cells draw
 their current through the M1 to M6 grid of the column and the channels. The
 partition's own drop, in its own sign-off in the release run (commit
-``9918c5a``), is 0.67% on VDD and 0.72% on VSS against its 1.0%. It rose from
+``9d86bc5``), is 0.67% on VDD and 0.72% on VSS against its 1.0%. It rose from
 0.28% and 0.38% when the class maps' own M5 straps were narrowed to 0.12 um
 (the run record on the top's M4.W.3 markers). In the release run the top
 drops 0.70% on VDD and 0.97% on VSS. The first row of the table is a

@@ -126,7 +126,8 @@ router's default, which is the more pessimistic for hold.
 Release 1.0 was then built again from a clean checkout of ``9d86bc5`` by
 ``make signoff SIGNOFF_FLAGS=--record``. Its layouts, netlists and sign-off
 figures equal those of the ``9918c5a`` run (``runs/signoff.csv`` unchanged,
-the routed netlist byte for byte the same), and ``make check-model`` passed:
+the ECO stage's DEF of each level and the routed netlist byte for byte the
+same), and ``make check-model`` passed:
 
 .. list-table::
    :header-rows: 1
