@@ -440,10 +440,14 @@ What the block's sign-off did not check
   metal to the cells' pins and extracted no device. The partitions were
   traced to their pins at the top.
 * Antenna rules, which the kit does not give.
-* DRC outside the windows that the deck drew: 51 of the partition's 252
-  windows and 236 of the top's 1,176. Markers of the rules that the
+* DRC outside the windows that the deck drew: each draw takes 51 of the
+  partition's 252 windows and 236 of the top's 1,176. Beside sign-off's own
+  draw, four more at the partition and six more at the top passed
+  (``runs/drc_seeds.rst``); the draws overlap, and the windows that they
+  covered together were not counted. Markers of the rules that the
   platform's own blocks also break (11 rules with 26,138 markers in the
-  partition, 16 rules with 205,584 at the top) were counted and not judged.
+  partition, 16 rules with 205,584 at the top, in sign-off's own draw) were
+  counted and not judged.
 * Flat timing: the top's sign-off timed each partition by its Liberty view.
   The project's own flat timing (``make check-flat``) times the top with the
   partitions' netlists and parasitics in place.
@@ -453,9 +457,13 @@ What the block's sign-off did not check
 * Scan capture at speed: only function mode and shift mode are constrained.
   The scan chains are checked by the project's own flush (``make
   check-scan``), not by sign-off.
-* Equivalence in test mode: the netlists were proved equal to the RTL with
-  ``scan_en`` and ``test_mode`` at 0 only, and at the top with the
-  partitions' ``scan_in`` pins at 0 too.
+* Equivalence in test mode: sign-off proved the netlists equal to the RTL
+  with ``scan_en`` and ``test_mode`` at 0 only, and at the top with the
+  partitions' ``scan_in`` pins at 0 too. The project's own proof shows the
+  partition's placed and routed netlists equal to the RTL with
+  ``test_mode`` at 1 (``runs/equivalence_test_mode.rst``); the top's were
+  not proved in test mode. In the RTL, ``test_mode`` reaches only the clock
+  gates' test enables.
 
 Engine partition
 ----------------

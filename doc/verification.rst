@@ -682,9 +682,10 @@ Not yet run
 These have not been run on the design, so nothing in this page or the plan
 speaks for them yet:
 
-* DRC in the windows that the release run did not draw (201 of the
-  partition's 252 and 940 of the top's 1,176); another ``--seed`` draws
-  others;
+* DRC in the windows that no draw took. Beside the release run's own draw,
+  seeds 2 to 7 at the top and 2 to 5 in the partition passed on the release
+  layouts (``runs/drc_seeds.rst``), but the draws overlap and the windows
+  that they covered together were not counted;
 * equivalence of the top's netlists with the RTL in test mode, and of
   either level in scan shift, where the chains have no counterpart in the
   RTL (the partition's placed and routed netlists are proved in test mode).

@@ -69,5 +69,6 @@ Results
 
 The three seeds of the release layout found no class that a stock block does
 not also break; about 207,000 markers lie in the 16 rules that stock blocks
-break, which sign-off does not judge. Windows outside the three samples were
-not checked.
+break, which sign-off does not judge. Seeds 4 to 7 on the equal layouts of
+release 1.0 (``9d86bc5``) found none either (``runs/drc_seeds.rst``).
+Windows outside every draw were not checked.
