@@ -1,6 +1,6 @@
 # Equivalence of the placed partition with its RTL
 
-.PHONY: equiv-engine equiv-engine-test
+.PHONY: equiv-engine equiv-engine-test equiv-top-test
 
 EQUIV_DIR := build/rxe_engine/equiv
 EQUIV_LAYOUT := build/rxe_engine/place/placed.odb
@@ -98,3 +98,84 @@ MUTANT_PROOF = env PROOF_LIBS="$(equiv_libraries)" PROOF_THREADS=$(THREADS) PROO
 equiv-engine-test: ## equivalence of the placed rxe_engine with its RTL, test_mode at 1
 	@$(MAKE) --no-print-directory equiv-engine EQUIV_DIR=build/rxe_engine/equiv-test \
 	  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 1}"
+
+# The routed top against its RTL in test mode, each partition a black box
+# compared at its pins. Both sides hold the partitions' scan_in pins at 0, as
+# the sign-off's comparison does: the top's chains feed them in the netlist
+# and its scan_in ports in the RTL, and with scan_en at 0 nothing reads them.
+EQUIV_TOP_DIR := build/rxe_top/equiv-test
+EQUIV_TOP_LAYOUT := $(TOP_DIR)/eco/eco.odb
+EQUIV_TOP_TEST_MODE ?= 1
+# With 600 s the checker spent its share searching for a relation and gave no
+# answer; with 1,500 s it proved the same pair in 16 s
+EQUIV_TOP_BUDGET_S := 1500
+hold_partition_scan_in = perl -0pi -e '$$n = 0 + s/\.scan_in\((?:\{[^}]*\}|scan_in\[\d+:\d+\])\)/.scan_in(4'"'"'b0000)/g; \
+  die "$(1): $$n partition scan inputs, not 4\n" unless $$n == 4' $(1)
+
+$(EQUIV_TOP_DIR)/routed.v: $(EQUIV_TOP_LAYOUT) flow/common/write_netlist.tcl flow/cells.tcl
+	@mkdir -p $(@D)
+	@echo "equiv: netlist of $<"
+	@env INPUT=$< NETLIST=$@ $(PNR) flow/common/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; exit 1; }
+
+$(EQUIV_TOP_DIR)/in/netlist.v: $(EQUIV_TOP_DIR)/routed.v tools/equivalence.mk
+	@mkdir -p $(@D)
+	@echo "equiv: top netlist copy without scan_out, partition scan inputs at 0"
+	@perl -0pe 's/,\s*scan_out\);/);/; s/^( *)output (\[[0-9]+:0\] )?scan_out;/$$1wire $$2scan_out;/m' $< > $@
+	@$(call hold_partition_scan_in,$@) || { rm -f $@; exit 1; }
+	@if grep -q -E '^ *output .*scan_out' $@ || ! grep -q -E '^ *wire .*scan_out;' $@; then \
+	  echo "equiv: scan_out not taken off $@"; rm -f $@; exit 1; \
+	fi
+
+$(EQUIV_TOP_DIR)/in/rtl.v: $(TOP_RTL) tools/equivalence.mk | $(KIT_TCL)
+	@mkdir -p $(@D)
+	@echo "equiv: reference of rxe_top, rxe_engine a black box"
+	@$(SYNTHESIS) ref --top rxe_top --blackbox rxe_engine $(addprefix --lib ,$(equiv_libraries)) \
+	  --remove-port scan_out --threads $(THREADS) --findings $(EQUIV_TOP_DIR)/findings.txt \
+	  -o $@ $(TOP_RTL) > $(EQUIV_TOP_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_TOP_DIR)/reference.log; exit 1; }
+	@$(call hold_partition_scan_in,$@) || { rm -f $@; exit 1; }
+
+# Two clocks: glitches and crossings are left to the sign-off. The resets
+# start the run; registers without one may hold what serves after it.
+define equiv_top_job
+input_paths:
+  - [in/rtl.v, in/rtl.v.boxes]
+  - [in/netlist.v, in/rtl.v.boxes]
+verilog_design1_top: rxe_top
+verilog_design2_top: rxe_top
+liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(equiv_libraries)))]
+coarse_cells: true
+mode: replace
+golden_x: free
+reset: {rst_n: 0, axil_aresetn: 0}
+reset_cycles: 8
+unset_registers: chosen_after_reset
+clock: [clk, axil_aclk]
+control_rule: off
+constants: {scan_en: 0, test_mode: $(EQUIV_TOP_TEST_MODE)}
+budget_wall_s: $(EQUIV_TOP_BUDGET_S)
+budget_rss_gb: 16
+threads: $(THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+
+equiv-top-test: $(EQUIV_TOP_DIR)/in/netlist.v $(EQUIV_TOP_DIR)/in/rtl.v ## equivalence of the routed rxe_top with its RTL, test_mode at 1
+	$(file > $(EQUIV_TOP_DIR)/job.yaml,$(equiv_top_job))
+	@cd $$(realpath $(EQUIV_TOP_DIR)) || exit 1; \
+	  rm -f report.json eqcheck.log; \
+	  echo "equiv: proving in $$PWD, at most $(EQUIV_TOP_BUDGET_S) s"; \
+	  start=$$(date +%s); \
+	  $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  verdict=$$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' eqcheck.out | tail -1); \
+	  if [ $$status -eq 0 ]; then \
+	    echo "equiv-top-test (test_mode $(EQUIV_TOP_TEST_MODE)): PASS in $$seconds s ($$verdict)"; \
+	  else \
+	    tail -5 eqcheck.out; \
+	    echo "equiv-top-test (test_mode $(EQUIV_TOP_TEST_MODE)): FAIL in $$seconds s ($${verdict:-no verdict}, exit $$status), see $$PWD/report.json"; \
+	    exit 1; \
+	  fi
+
