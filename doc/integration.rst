@@ -457,13 +457,14 @@ What the block's sign-off did not check
 * Scan capture at speed: only function mode and shift mode are constrained.
   The scan chains are checked by the project's own flush (``make
   check-scan``), not by sign-off.
-* Equivalence in test mode: sign-off proved the netlists equal to the RTL
-  with ``scan_en`` and ``test_mode`` at 0 only, and at the top with the
-  partitions' ``scan_in`` pins at 0 too. The project's own proof shows the
-  partition's placed and routed netlists equal to the RTL with
-  ``test_mode`` at 1 (``runs/equivalence_test_mode.rst``); the top's were
-  not proved in test mode. In the RTL, ``test_mode`` reaches only the clock
-  gates' test enables.
+* Equivalence in test mode and scan shift: sign-off proved the netlists
+  equal to the RTL with ``scan_en`` and ``test_mode`` at 0 only, and at the
+  top with the partitions' ``scan_in`` pins at 0 too. The project's own
+  proof shows the
+  partition's placed and routed netlists and the top's routed netlist
+  (partitions as black boxes) equal to the RTL with ``test_mode`` at 1
+  (``runs/equivalence_test_mode.rst``). Scan shift is not proved. In the
+  RTL, ``test_mode`` reaches only the clock gates' test enables.
 
 Engine partition
 ----------------

@@ -669,6 +669,12 @@ layouts, netlists and figures equal those of the first release run, on
        ``test_mode`` at 1; a netlist with a fault that acts only in test mode
        fails it (``runs/equivalence_test_mode.rst``)
      - ``make equiv-engine-test`` on the release run's build, ``9d86bc5``
+   * - equivalence of the routed top with its RTL in test mode
+     - proved in 27 s with ``test_mode`` at 1, partitions as black boxes and
+       their ``scan_in`` pins at 0 on both sides; a netlist with a fault
+       that acts only in test mode fails it
+     - ``make equiv-top-test`` (``1bfc2fb``) on the release run's build,
+       ``9d86bc5``
    * - placed-design check
      - pass at both levels, after the supply and macro fixes
      - ``make check-placed-engine check-placed-top``, on ``aa11a7f``
@@ -686,9 +692,9 @@ speaks for them yet:
   seeds 2 to 7 at the top and 2 to 5 in the partition passed on the release
   layouts (``runs/drc_seeds.rst``), but the draws overlap and the windows
   that they covered together were not counted;
-* equivalence of the top's netlists with the RTL in test mode, and of
-  either level in scan shift, where the chains have no counterpart in the
-  RTL (the partition's placed and routed netlists are proved in test mode).
+* equivalence of either level in scan shift, where the chains have no
+  counterpart in the RTL (both levels' routed netlists, and the partition's
+  placed one, are proved in test mode).
 
 Every slack figure on a path that starts or ends at an SRAM rests on the
 SRAMs' single typical timing view, derated by 10%, so it is an estimate until

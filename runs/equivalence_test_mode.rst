@@ -1,5 +1,5 @@
-Partition equivalence in test mode
-==================================
+Equivalence in test mode
+========================
 
 ``make equiv-engine-test`` runs the partition's equivalence proof against its
 RTL with ``test_mode`` held at 1 and ``scan_en`` at 0, in
@@ -53,9 +53,46 @@ those gates also holds its value through its own enable in the data path
 (the registers are ``$_DFFE_PP_`` flops), so an open or a closed gate stores
 the same values.
 
+The routed top
+--------------
+
+``make equiv-top-test`` (from commit ``1bfc2fb``) proves the top's routed
+netlist, written from the ECO stage's database, against its RTL with
+``test_mode`` at 1 and ``scan_en`` at 0. Each ``rxe_engine`` is a black box
+compared at its pins, and both sides hold the partitions' ``scan_in`` pins
+at 0, as the sign-off's own comparison does: in the netlist the top's chains
+drive them, in the RTL the top's ``scan_in`` ports, and with ``scan_en`` at 0
+no register reads them. The job names both clocks and both resets, so
+glitches and clock crossings are left to the sign-off.
+
+On the release layout (``9d86bc5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - ``test_mode``
+     - result
+   * - routed top
+     - 1
+     - EQUIVALENT, 27 s (29 s on a second run)
+   * - routed top, ``rec_out_valid``'s output buffer (``output411``) made an
+       ``OR2x2`` with ``test_mode`` as its second input
+     - 1
+     - NOT-EQUIVALENT, exit 1, 22 s: the target fails
+   * - the same faulty netlist
+     - 0
+     - EQUIVALENT, 27 s, as it must
+
+The copy that holds the partitions' ``scan_in`` pins stops unless it finds
+exactly four of them; on a netlist with none it stopped with ``0 partition
+scan inputs, not 4``. With a budget of 600 s the checker searched for a
+register relation until the budget ran out and gave no answer (exit 2), so
+the job allows 1,500 s.
+
 Not checked
 -----------
 
-The top's netlists in test mode (the sign-off compares the top with scan
-and test mode held at 0 only), and scan shift, where the netlist's chains
-have no counterpart in the RTL.
+Scan shift, where the netlists' chains have no counterpart in the RTL, and
+the top's placed netlist. The top's proof is not part of ``make ci``, since
+it needs the routed top, nor of ``make checks``.
