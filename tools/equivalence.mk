@@ -70,24 +70,31 @@ report_json: report.json
 log_file: eqcheck.log
 endef
 
-# Prove the copy equal to the reference
-equiv-engine: $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/rtl.v ## equivalence of the placed rxe_engine with its RTL
-	$(file > $(EQUIV_DIR)/job.yaml,$(equiv_job))
-	@cd $$(realpath $(EQUIV_DIR)) || exit 1; \
+# Run the job in its folder and judge the exit status
+# $(1) folder, $(2) budget in seconds, $(3) name of the proof in its verdict line
+define prove_job
+	@cd $$(realpath $(1)) || exit 1; \
 	  rm -f report.json eqcheck.log; \
-	  echo "equiv: proving in $$PWD, at most $(EQUIV_BUDGET_S) s"; \
+	  echo "equiv: proving in $$PWD, at most $(2) s"; \
 	  start=$$(date +%s); \
 	  $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  verdict=$$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' eqcheck.out | tail -1); \
 	  if [ $$status -eq 0 ]; then \
-	    echo "equiv-engine $(EQUIV_CONSTANTS): PASS in $$seconds s ($$verdict)"; \
+	    echo "$(3): PASS in $$seconds s ($$verdict)"; \
 	  else \
 	    tail -5 eqcheck.out; \
-	    echo "equiv-engine $(EQUIV_CONSTANTS): FAIL in $$seconds s ($${verdict:-no verdict}, exit $$status), see $$PWD/report.json"; \
+	    echo "$(3): FAIL in $$seconds s ($${verdict:-no verdict}, exit $$status), see $$PWD/report.json"; \
 	    exit 1; \
 	  fi
+endef
+
+# Prove the copy equal to the reference (the name holds commas, so it goes in by a variable)
+equiv_engine_name = equiv-engine $(EQUIV_CONSTANTS)
+equiv-engine: $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/rtl.v ## equivalence of the placed rxe_engine with its RTL
+	$(file > $(EQUIV_DIR)/job.yaml,$(equiv_job))
+	$(call prove_job,$(EQUIV_DIR),$(EQUIV_BUDGET_S),$(equiv_engine_name))
 
 # Prove a unit against a mutated copy of its RTL, for check-mutants
 MUTANT_PROOF = env PROOF_LIBS="$(equiv_libraries)" PROOF_THREADS=$(THREADS) PROOF_BUDGET_S=$(EQUIV_BUDGET_S) \
@@ -163,19 +170,4 @@ endef
 
 equiv-top-test: $(EQUIV_TOP_DIR)/in/netlist.v $(EQUIV_TOP_DIR)/in/rtl.v ## equivalence of the routed rxe_top with its RTL, test_mode at 1
 	$(file > $(EQUIV_TOP_DIR)/job.yaml,$(equiv_top_job))
-	@cd $$(realpath $(EQUIV_TOP_DIR)) || exit 1; \
-	  rm -f report.json eqcheck.log; \
-	  echo "equiv: proving in $$PWD, at most $(EQUIV_TOP_BUDGET_S) s"; \
-	  start=$$(date +%s); \
-	  $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; \
-	  status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  verdict=$$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' eqcheck.out | tail -1); \
-	  if [ $$status -eq 0 ]; then \
-	    echo "equiv-top-test (test_mode $(EQUIV_TOP_TEST_MODE)): PASS in $$seconds s ($$verdict)"; \
-	  else \
-	    tail -5 eqcheck.out; \
-	    echo "equiv-top-test (test_mode $(EQUIV_TOP_TEST_MODE)): FAIL in $$seconds s ($${verdict:-no verdict}, exit $$status), see $$PWD/report.json"; \
-	    exit 1; \
-	  fi
-
+	$(call prove_job,$(EQUIV_TOP_DIR),$(EQUIV_TOP_BUDGET_S),equiv-top-test (test_mode $(EQUIV_TOP_TEST_MODE)))
