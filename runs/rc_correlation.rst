@@ -95,3 +95,39 @@ hold slack at sign-off fell, since global route no longer repairs against
 overstated wires, and hold at FF keeps only 1.5 ps. The other sign-off groups
 were not run on either level, so the full sign-off and the ``record`` check
 (figures within 2% of the run table) are still to be rerun.
+
+Further trials on the release layouts
+-------------------------------------
+
+``make check-correlation`` was run again on the build of the first release
+run (``9918c5a``, whose partition equals release 1.0's), with the global-route
+session changed by an extra estimate hook given in ``ESTIMATE_HOOKS`` (trials
+only; nothing of them is in the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route session
+     - endpoints failing
+     - range of differences
+   * - as the flow (the release figure)
+     - 13
+     - -65.8 to +12.3 ps, mean -4.6 ps
+   * - a gate's joined inputs timed one by one, as sign-off times them
+     - 12
+     - -55.5 to +12.3 ps, mean -3.6 ps
+   * - the router's rule-based estimate, from the kit's extraction rules,
+       in place of gcell centres
+     - 78
+     - -73.9 to +12.6 ps, mean -2.7 ps
+
+Along the worst output path, ``span_tags[109]`` (-55.5 ps), two parts were
+traced. The net from ``output274`` to ``rebuffer3854`` runs 73 um. It carries
+13.5 fF at global route and 9.8 fF extracted, 0.185 against 0.134 fF/um,
+because its extracted coupling is that of a sparse region. The clock reaches
+the launching register 23.3 ps later at global route than extracted, since the
+tree's upper nets carry up to 25% more capacitance there (the trunk's nets
+are routed with double spacing). For the output ports, the capture side
+counts from the mean clock arrival, and the trunk's overstatement does not
+cancel. Neither part is a per-layer value or a single margin, so the item
+stays open.
