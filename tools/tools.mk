@@ -14,6 +14,11 @@ synthesize = env SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4)
   SYNTH_BLACKBOXES="$(5)" SYNTH_PARAMETERS="$(6)" SYNTH_THREADS=$(THREADS) KIT_TCL=$(KIT_TCL) \
   $(SYNTHESIS) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
 
+# The same run with the units of the top kept as modules, for counting only
+synthesize_units = env SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+  SYNTH_BLACKBOXES="$(5)" SYNTH_PARAMETERS="$(6)" SYNTH_THREADS=$(THREADS) KIT_TCL=$(KIT_TCL) \
+  $(SYNTHESIS) tools/synth_units.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
+
 # Run one layout stage script
 PNR = $(ROUTER) -exit -no_splash
 
