@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help kit synth-engine synth-top trial versions FORCE
+.PHONY: help kit synth-engine synth-top trial unit-sizes versions FORCE
 
 # Shared with the layout stages (flow/pnr.mk)
 #   THREADS         thread count of every tool run (PNR_THREADS too)
@@ -109,6 +109,24 @@ trial: $(foreach lanes,$(TRIAL_LANES),$(ENGINE_SYNTH)/trial_lanes$(lanes)/synth.
 	  awk -v lanes=$$lanes '{ value[$$1] = $$2 } END { printf "%-6s %8s %8s %10s %8s\n", lanes, value["cells"], value["flops"], value["area_um2"], value["SLVT_share"] }' \
 	    $(ENGINE_SYNTH)/trial_lanes$$lanes/summary.txt; \
 	done
+
+# Cells and flops of the top by unit, from the flat netlist and from a run
+# with the units kept as modules
+TOP_UNITS_SYNTH := build/rxe_top/synth_units
+TOP_SIZES := build/rxe_top/sizes
+
+$(TOP_UNITS_SYNTH)/inputs.sha256: private STAMP_WORDS = $(TOP_RTL)
+$(TOP_UNITS_SYNTH)/inputs.sha256: $(TOP_RTL) constraints/rxe_top.func.sdc $(SYNTH_COMMON) tools/synth_units.tcl FORCE
+	$(stamp_inputs)
+
+$(TOP_UNITS_SYNTH)/synth.v: $(TOP_UNITS_SYNTH)/inputs.sha256 | $(KIT_TCL)
+	@echo "synthesis of rxe_top with its units kept"
+	@$(call synthesize_units,rxe_top,$(TOP_RTL),constraints/rxe_top.func.sdc,$(TOP_UNITS_SYNTH),rxe_engine,)
+
+unit-sizes: $(TOP_NETLIST) $(TOP_UNITS_SYNTH)/synth.v ## cells and flops of rxe_top by unit
+	python3 checks/unit_sizes.py --netlist $(TOP_NETLIST) --summary $(TOP_SYNTH)/summary.txt \
+	  --kept $(TOP_UNITS_SYNTH)/synth.v --kept-summary $(TOP_UNITS_SYNTH)/summary.txt \
+	  --liberty-dir $(KIT_DIR)/lib --out $(TOP_SIZES)
 
 versions: ## print the tools' versions
 	@$(TOOL_VERSIONS)
