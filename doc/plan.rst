@@ -1185,8 +1185,10 @@ added or removed to approach a size.
      -
 
 The synthesized partition lies 6% over its estimate. The top's own logic
-synthesizes to 2.7 times its estimate. It stays within the 42,000 cells that sign-off's
-``size`` check allows at synthesis. The growth from synthesis to routing is layout cells, not logic:
+synthesizes to 2.7 times its estimate, mostly in the substitution unit and
+the feed, as the unit table at the end of this section shows. It stays
+within the 42,000 cells that sign-off's ``size`` check allows at synthesis.
+The growth from synthesis to routing is layout cells, not logic:
 
 .. list-table::
    :header-rows: 1
@@ -1213,6 +1215,123 @@ block. The figures are from the
 routed layouts of commit ``7b750fe`` (``make eco-engine eco-top``, counted
 from the final DEF) and the synthesis summaries of the same commit. At
 ``LANES`` = 5 the partition synthesizes to 31,607 cells (``make trial``).
+
+The table below shows where the top's own cells lie. A register, clock gate
+or SRAM belongs to the unit in its instance path. The netlist is flat, so
+every other cell is unnamed, and it belongs to the unit whose registers,
+clock gates or SRAMs it reaches through unnamed cells alone. A cell that
+reaches those of several units is counted in a row of its own, and a cell
+that reaches only ports or partitions takes the unit of the registers that
+feed it. The rotators hold no registers, so this rule counts their cells in
+the substitution control, whose ``chunk_data`` registers they feed. The last
+column comes from a second synthesis of the same RTL with the same settings,
+in which every unit is kept as a module after optimization across the
+borders. It names the rotators, and it puts 730 inverters at the module
+borders into the top's own row. The flat columns add up to the synthesis
+summary, and ``make unit-sizes`` fails if they do not. The figures are from
+commit ``d02a758`` (``make unit-sizes``), on the netlist of ``make
+synth-top``, which is the release netlist byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - flops
+     - cells, units kept
+   * - record buffer, four SRAMs not counted
+     - ``u_buffer``
+     - 249
+     - 0
+     - 249
+   * - distributor
+     - ``u_distributor``
+     - 3,575
+     - 1,913
+     - 3,515
+   * - feed
+     - ``u_feed``
+     - 9,496
+     - 1,889
+     - 9,318
+   * - substitution setup
+     - ``u_subst.u_setup``
+     - 7,540
+     - 1,609
+     - 7,529
+   * - substitution rotators
+     - ``u_subst.u_rotate_a``, ``u_subst.u_rotate_b``
+     - in the control
+     - 0
+     - 1,041
+   * - substitution packer
+     - ``u_subst.u_pack``
+     - 6,568
+     - 2,620
+     - 6,399
+   * - substitution control, template SRAM not counted
+     - ``u_subst``
+     - 5,224
+     - 1,282
+     - 4,403
+   * - table sequencer
+     - ``u_csr.u_sequencer``
+     - 1,299
+     - 342
+     - 1,249
+   * - CSR and AXI4-Lite
+     - ``u_csr``
+     - 2,464
+     - 573
+     - 2,608
+   * - resets and test enable
+     - ``u_core_reset_sync``, ``u_axil_reset_sync`` and the registers of
+       ``rxe_top``
+     - 33
+     - 16
+     - 758
+   * - cells that feed several units
+     -
+     - 805
+     - 0
+     -
+   * - total
+     -
+     - 37,253
+     - 10,244
+     - 37,069
+
+The substitution unit holds 52% of the cells and the feed 25%, and these two
+explain the growth. Both keep their state in flops rather than SRAMs, and
+most of their logic selects among many entries of it:
+
+- The feed tracks 32 lane slots and queues up to 32 records, every field in
+  flops. Each cycle it grants one slot and reads that slot's fields through
+  32-way selectors, and it picks a free slot for the oldest record, so its
+  logic outnumbers its flops four to one.
+- The packer stages 16 slots of 16 bytes in 2,048 flops, each byte behind a
+  clock gate of its own (272 gates in the unit), and reads the head slot onto
+  the 128-bit output through a 16-way selector.
+- The setup holds three records of 216 bits and three span entries of 167
+  bits in flops, and selects among the four partitions' span reports, each
+  167 bits wide.
+- The substitution control carries 128-bit literal and chunk words through
+  its issue, align and chunk stages, and the two 128-bit byte rotators add
+  about 1,040 cells.
+
+The distributor keeps the row and bank of each of the 64 buffers in 1,152
+flops, and its input skid buffer takes another 302. The CSR keeps six 32-bit
+counters and eight 32-bit table words in flops, and its sequencer a 256-bit
+row.
+
+The rule leaves 805 cells (2.2%) to no single unit. Of these, 532 reach both
+the CSR and its table sequencer (256 of them the substitution control too),
+and 219 reach the substitution setup and control alone. Where a cell's loads
+lie in one unit but its logic serves another, the rule counts it with the
+loads. The kept run shows how far that moves the figures. Apart from the
+top's own row and the substitution control with its rotators, every unit
+lies within 180 cells of it, the feed (178) and the packer (169) furthest.
 
 Throughput
 ----------
