@@ -1229,7 +1229,7 @@ in which every unit is kept as a module after optimization across the
 borders. It names the rotators, and it puts 730 inverters at the module
 borders into the top's own row. The flat columns add up to the synthesis
 summary, and ``make unit-sizes`` fails if they do not. The figures are from
-commit ``d02a758`` (``make unit-sizes``), on the netlist of ``make
+commit ``fdb044a`` (``make unit-sizes``), on the netlist of ``make
 synth-top``, which is the release netlist byte for byte.
 
 .. list-table::
