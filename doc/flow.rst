@@ -184,8 +184,16 @@ The set-up only removes or tightens, and never loosens or adds. It removes
 ``DFFHQx4`` and ``DFFLQx4`` from every corner and Vt, because they are the only
 flip-flops with a Q output. The scan flops have QN alone, so these two have no
 scan twin, and a netlist that holds one cannot be put on a chain. The script
-fails if it does not find both in every sequential library. Every other file
-is an exact copy.
+fails if it does not find both in every sequential library.
+
+It also removes the condition ``(ENA) + (!ENA * SE)`` from the falling arc
+from ``CLK`` to ``GCLK`` of every clock gate (``ICG*``). Where case analysis
+holds a gate open, as ``test_mode`` does in scan shift, the timer otherwise
+disables the gate's rising arc too, and the registers behind it lose their
+clock. With the condition in place, 9,784 of the partition's 28,390 setup and hold
+checks went untimed in shift mode. Sign-off's timer makes the same change, and
+function mode times the same either way. The script fails unless every
+clock gate has exactly one such arc. Every other file is an exact copy.
 
 The technology LEF gives M8 and M9 no resistance. The flow sets them to the
 extraction rules' 8.4e-3 and 8.9e-3 ohm per square before each extraction.

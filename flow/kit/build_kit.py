@@ -2,10 +2,15 @@
 """ASAP7 set-up for both levels"""
 
 # The set-up only removes or tightens what the platform ships, never loosens
-# or adds. It removes one thing: DFFHQx4 and DFFLQx4 (every corner and Vt),
-# the only flip-flops with a Q output. The scan flops have QN alone, so these
-# two have no scan twin, and a netlist that holds one cannot take a chain.
-# Every other file is an exact copy, uncompressed where the platform packs it.
+# or adds. It removes two things. The first is DFFHQx4 and DFFLQx4 (every
+# corner and Vt), the only flip-flops with a Q output. The scan flops have QN
+# alone, so these two have no scan twin, and a netlist that holds one cannot
+# take a chain. The second is the open-gate condition on each clock gate's
+# falling arc from CLK to GCLK. Where case analysis holds a gate open, as
+# test_mode does in scan shift, the timer then disables the gate's rising arc
+# as well, and the registers behind it are left without a clock (9,784 of the
+# partition's 28,390 setup and hold checks in shift mode). Every other file
+# is an exact copy, uncompressed where the platform packs it.
 
 import gzip
 import os
@@ -14,6 +19,8 @@ import shutil
 import sys
 
 NO_SCAN_TWIN = ("DFFHQx4", "DFFLQx4")
+CLOCK_GATE = "ICG"
+GATE_OPEN = "(ENA) + (!ENA * SE)"
 CORNERS = ("SS", "TT", "FF")
 THRESHOLDS = ("LVT", "RVT", "SLVT")
 GROUPS = (
@@ -74,6 +81,26 @@ def remove_cells(text, prefixes):
     return "".join(pieces), removed
 
 
+def drop_gate_fall_conditions(text):
+    """Remove the open gate's condition from the falling clock arc of every clock gate."""
+    pattern = re.compile(r"^[ \t]*cell[ \t]*\([ \t]*\"?(" + CLOCK_GATE + r"[A-Za-z0-9_]*)\"?[ \t]*\)", re.M)
+    condition = re.compile(r"(timing_type : combinational_fall;\n)[ \t]*when : \"" + re.escape(GATE_OPEN) + r"\";\n")
+    pieces = []
+    gates = []
+    position = 0
+    for match in pattern.finditer(text):
+        end = cell_end(text, match.end())
+        cell, count = condition.subn(r"\1", text[match.start():end])
+        if count != 1:
+            raise ValueError(f"{match.group(1)}: {count} open-gate conditions on a falling clock arc, expected 1")
+        pieces.append(text[position:match.start()])
+        pieces.append(cell)
+        gates.append(match.group(1))
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces), gates
+
+
 def write_if_changed(path, text):
     """Keep the file's date when its content is the same, for make."""
     if os.path.exists(path):
@@ -100,7 +127,8 @@ def main():
     os.makedirs(libs_out, exist_ok=True)
     os.makedirs(lefs_out, exist_ok=True)
 
-    # Copy the cell Liberty, dropping the flops without a scan twin
+    # Copy the cell Liberty, dropping the flops without a scan twin and the
+    # clock gates' arc condition
     cell_libs = {corner: [] for corner in CORNERS}
     for corner in CORNERS:
         for vt in THRESHOLDS:
@@ -115,7 +143,14 @@ def main():
                     text, removed = remove_cells(text, NO_SCAN_TWIN)
                     if len(removed) != len(NO_SCAN_TWIN):
                         sys.exit(f"{source}: expected {NO_SCAN_TWIN}, removed {removed}")
-                    print(f"kit: {os.path.basename(target)} without {' '.join(removed)}")
+                    try:
+                        text, gates = drop_gate_fall_conditions(text)
+                    except ValueError as error:
+                        sys.exit(f"{source}: {error}")
+                    if not gates:
+                        sys.exit(f"{source}: no clock gate")
+                    print(f"kit: {os.path.basename(target)} without {' '.join(removed)},"
+                          f" {len(gates)} clock gates with an unconditional falling arc")
                 write_if_changed(target, text)
                 cell_libs[corner].append(target)
 
