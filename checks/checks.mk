@@ -57,9 +57,9 @@ ESTIMATE_HOOKS ?= tools/hooks/route_estimate.tcl
 ENGINE_COPIES := u_engine0 u_engine1 u_engine2 u_engine3
 SRAM_MODELS := $(wildcard sim/macros/*.v)
 
-.PHONY: checks check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-mutants
+.PHONY: checks check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-handoff-sdc check-mutants
 
-checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-mutants
+checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-handoff-sdc check-mutants
 
 # Record a failed step and go on, so that every level is reported
 run_step = { $(1); } || failed="$$failed $(2)"

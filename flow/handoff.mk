@@ -6,8 +6,9 @@ HANDOFF_SPEF_TOP ?= build/signoff/rxe_top/parasitics
 HANDOFF_SCRIPTS := flow/handoff/views.tcl $(PNR_COMMON) flow/common/route_common.tcl
 HANDOFF_GDS_SCRIPTS := flow/handoff/gds.tcl flow/handoff/sram_abstracts.py flow/handoff/unify_cells.py \
   scripts/merge_gds.py $(KIT_TCL)
+HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-engine handoff-top check-model
+.PHONY: handoff handoff-engine handoff-top check-model check-handoff-sdc
 
 # Views of one level
 # $(1) level, $(2) its layout folder, $(3) settings, $(4) sign-off parasitics folder,
@@ -18,8 +19,8 @@ $(1)_HANDOFF_WORK := $(2)/handoff
 $(1)_HANDOFF_ENV = $(PNR_ENV) SETTINGS=$(3) SDC_FILE=constraints/$(1).func.sdc \
   INPUT=$(2)/eco/eco.odb OUT=$(HANDOFF_DIR)/$(1) WORK=$(2)/handoff
 $(1)_HANDOFF_FILES := $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).gds \
-  $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
-  $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(HANDOFF_DIR)/$(1)/$(1).shift.sdc
+  $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).$(mode).sdc))
 
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(2)/eco/eco.odb $(HANDOFF_SCRIPTS)
 	$$(call run_stage,flow/handoff/views.tcl,$(2)/handoff/lef.log,$$($(1)_HANDOFF_ENV) VIEW=lef)
@@ -51,10 +52,6 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/eco/eco.def $(6) $(HANDOFF_GDS_SCRIPTS)
 	  BLOCK_LEFS="$(filter %.lef,$(6))" BLOCK_GDS="$(filter %.gds,$(6))" tclsh flow/handoff/gds.tcl \
 	  > $(2)/handoff/gds.log 2>&1 || { tail -20 $(2)/handoff/gds.log; exit 1; }
 
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
 # List the views with their checksums and the commit that made them
 $(HANDOFF_DIR)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES) $(HANDOFF_DIR)/$(1)/$(1).physical.v
 	@{ echo "# $(1) hand-off views, written by make handoff at commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD || echo ' with changes')"; \
@@ -65,6 +62,26 @@ endef
 $(eval $(call handoff_level,rxe_engine,$(ENGINE_DIR),$(ENGINE_SETTINGS),$(HANDOFF_SPEF_ENGINE),,))
 $(eval $(call handoff_level,rxe_top,$(TOP_DIR),$(TOP_SETTINGS),$(HANDOFF_SPEF_TOP),\
   $(ENGINE_VIEWS)/rxe_engine_CORNER.lib,$(ENGINE_VIEW_LEF) $(HANDOFF_DIR)/rxe_engine/rxe_engine.gds))
+
+# SDC of one level and mode at each corner, its port budgets resolved on the
+# layout as sign-off resolves them, so that nothing is sourced
+# $(1) level, $(2) its layout folder, $(3) mode, $(4) partition LEF, $(5) partition views by corner
+define handoff_sdc
+$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).$(3).sdc): $(HANDOFF_DIR)/$(1)/$(1)_%.$(3).sdc: \
+    $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(2)/eco/eco.def constraints/$(1).$(3).sdc $(4) $(subst CORNER,%,$(5)) \
+    flow/handoff/sdc.tcl $(KIT_TCL)
+	@mkdir -p $$(@D) $(2)/handoff
+	@echo "sdc $$@"
+	@env KIT_TCL=$(KIT_TCL) CORNER=$$* DEF=$(2)/eco/eco.def SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$$*.spef \
+	  SDC=constraints/$(1).$(3).sdc BLOCK_LEFS="$(4)" BLOCK_LIBS="$(strip $(subst CORNER,$$*,$(5)))" OUT=$$@ THREADS=$(THREADS) \
+	  $(OPENROAD) -exit -no_splash flow/handoff/sdc.tcl > $(2)/handoff/sdc_$(3)_$$*.log 2>&1 \
+	  || { rm -f $$@; grep -E "^FAIL|Error" $(2)/handoff/sdc_$(3)_$$*.log || tail -20 $(2)/handoff/sdc_$(3)_$$*.log; exit 1; }
+	@grep -E "^[a-z_]+: " $(2)/handoff/sdc_$(3)_$$*.log
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,rxe_engine,$(ENGINE_DIR),$(mode),,)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,rxe_top,$(TOP_DIR),$(mode),$(ENGINE_VIEW_LEF),\
+  $(ENGINE_VIEWS)/rxe_engine_CORNER.lib)))
 
 handoff-engine: $(HANDOFF_DIR)/rxe_engine/manifest.txt ## hand-off views of rxe_engine in build/handoff
 handoff-top: $(HANDOFF_DIR)/rxe_top/manifest.txt ## hand-off views of rxe_top in build/handoff
@@ -81,3 +98,23 @@ check-model: ## the top's timing models against its routed netlist
 	  --sdc constraints/$(MODEL_LEVEL).func.sdc --libs "$(MODEL_BLOCK_LIBS)" --corners SS FF \
 	  --kit-tcl $(KIT_TCL) --sta "$(STA)" --threads $(CHECK_THREADS) --limit $(MODEL_LIMIT_PS) --driven \
 	  --out $(CHECKS_OUT)/model/$(MODEL_LEVEL)
+
+# The hand-off SDCs in sessions of their own on the hand-off views, against
+# the sign-off slack of each mode at SS and FF; CHECK_SDC_DIR takes the SDCs
+# from another folder
+HANDOFF_SDC_LEVELS ?= rxe_engine rxe_top
+HANDOFF_SDC_CORNERS ?= SS FF
+HANDOFF_SDC_LIMIT_PS := 1
+CHECK_SDC_DIR ?=
+check-handoff-sdc: ## the hand-off SDCs alone against the sign-off slack, within 1 ps
+	@failed=""; \
+	for level in $(HANDOFF_SDC_LEVELS); do \
+	  if [ $$level = rxe_engine ]; then signoff=$(dir $(patsubst %/,%,$(HANDOFF_SPEF_ENGINE))); libs=""; \
+	  else signoff=$(dir $(patsubst %/,%,$(HANDOFF_SPEF_TOP))); libs=$(HANDOFF_DIR)/rxe_engine/rxe_engine_CORNER.lib; fi; \
+	  $(PYTHON) checks/handoff_sdc.py --level $$level --views $(HANDOFF_DIR)/$$level \
+	    $(if $(CHECK_SDC_DIR),--sdc-dir $(CHECK_SDC_DIR)) --libs "$$libs" --signoff $$signoff \
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_SDC_CORNERS) --kit-tcl $(KIT_TCL) --sta "$(STA)" \
+	    --jobs $(CHECK_THREADS) --limit $(HANDOFF_SDC_LIMIT_PS) --out $(CHECKS_OUT)/handoff_sdc/$$level \
+	    || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK-HANDOFF-SDC FAIL:$$failed"; exit 1; fi; echo "CHECK-HANDOFF-SDC PASS"
