@@ -74,7 +74,8 @@ folder of your own outside the checkout.
        which the top is built with
    * - hand-off
      - ``handoff``
-     - ``flow/handoff/views.tcl``, ``flow/handoff/gds.tcl``
+     - ``flow/handoff/views.tcl``, ``flow/handoff/gds.tcl``,
+       ``flow/handoff/sdc.tcl``
      - ``build/handoff/LEVEL``: the views that chip integration receives
 
 The stages of each level hang on each other through stamps. A stage's
@@ -332,6 +333,9 @@ a run of its ``parasitics`` group::
       HANDOFF_SPEF_ENGINE=build/signoff/handoff-rxe_engine/parasitics \
       HANDOFF_SPEF_TOP=build/signoff/handoff-rxe_top/parasitics
     make check-model
+    make check-handoff-sdc \
+      HANDOFF_SPEF_ENGINE=build/signoff/handoff-rxe_engine/parasitics \
+      HANDOFF_SPEF_TOP=build/signoff/handoff-rxe_top/parasitics
 
 The hand-off models are written like the partition's views, but on the
 sign-off parasitics, with the partition's views of the same corner inside
@@ -347,9 +351,26 @@ the top shares with a partition in twice, so the flow proves each copy equal
 to its original and folds it back. The integration notes list the views and
 what the chip must do with them.
 
+The hand-off SDCs stand alone. ``flow/handoff/sdc.tcl`` reads a level's
+ECO DEF with one corner's Liberty and the sign-off parasitics in an OpenROAD
+session of its own, sources the mode's SDC from ``constraints/`` as sign-off
+does, and writes it out again with each ``at_mean_arrival`` call replaced by
+the clock and reference register that the call returned, and with the
+clocks propagated. That makes one SDC for each level, mode and corner
+(``LEVEL_CORNER.MODE.sdc``), twelve sessions in all, about 70 s each for the
+partition and 105 s for the top. The script fails on any other use of the
+procedure file, so a new SDC must take its budgets through a variable set
+from ``at_mean_arrival``, as the committed ones do.
+
 ``make check-model`` compares the top's models with its routed netlist at the
-ports (the integration notes give its figures). Run it after every change to
-the top's layout or constraints.
+ports (the integration notes give its figures). ``make check-handoff-sdc``
+times each hand-off SDC at SS and FF with only the hand-off netlist, SPEF and
+Liberty, and compares the worst slack and each endpoint's slack with the
+sign-off run that the parasitics came from (``report.json`` and the timing
+tables beside ``HANDOFF_SPEF_ENGINE`` and ``HANDOFF_SPEF_TOP``), within 1 ps.
+It runs ``CHECK_THREADS`` sessions at a time, one thread each, in about two
+minutes for both levels. ``CHECK_SDC_DIR`` takes the SDCs from another
+folder. Run both after every change to a layout or the constraints.
 
 Starting a new block
 --------------------

@@ -44,8 +44,11 @@ how to run it.
      - the final netlist with every cell and the supply connections, for LVS
    * - ``rxe_top_SS.spef``, ``rxe_top_TT.spef``, ``rxe_top_FF.spef``
      - parasitics of the sign-off extraction
-   * - ``rxe_top.func.sdc``, ``rxe_top.shift.sdc``
-     - the constraints of function and scan shift mode
+   * - ``rxe_top_SS.func.sdc``, ``rxe_top_SS.shift.sdc``, and the same
+       pair for TT and FF
+     - the constraints of function and scan shift mode at each corner, with
+       every port budget counted from a register of the block (section
+       Timing the block with its SDCs)
    * - ``manifest.txt``
      - the checksum of each file and the commit that wrote them
 
@@ -63,11 +66,7 @@ to their SRAM cells.
 Each model was written in a session of its own at its corner, on the sign-off
 parasitics, from the function-mode SDC without ``set_driving_cell``. The
 partition models inside the top's models are the partition's views of the
-same corner. The SDCs source the sign-off command's procedure file
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
-which counts each port budget from the mean clock arrival at the block's
-registers, so your timing run must provide that procedure or replace its
-uses by a reference pin or a clock latency of your own.
+same corner.
 
 Outline and pins
 ----------------
@@ -260,6 +259,100 @@ routed netlist sees the driver's resistance working into the wire. Keep 11 ps
 of hold margin on the inputs of the west, north and south edges beyond what
 the models show at FF, or time the block at its netlist with the delivered
 SPEF.
+
+Timing the block with its SDCs
+------------------------------
+
+Each SDC holds one mode at one corner and sources nothing. Sign-off counts a
+port budget from the mean clock arrival at the block's registers, and the
+SDC gives that arrival as the register nearest the mean: every
+``set_input_delay`` and ``set_output_delay`` names it as its
+``-reference_pin``, and the comment above it gives the mean. The register
+differs by corner, so read the SDC of the corner that you time. Both modes
+take the same registers at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` register (mean arrival)
+     - ``axil_clk`` register (mean arrival)
+   * - SS
+     - ``u_subst.u_pack.g_slot[10].g_byte[11].stored[0]$_DFF_P_`` (375.0 ps)
+     - ``u_csr.table_data[3][14]$_DFFE_PP_`` (390.6 ps)
+   * - TT
+     - ``u_distributor.in_record$_DFFE_PP_`` (275.5 ps)
+     - ``u_csr.table_data[6][24]$_DFFE_PP_`` (290.9 ps)
+   * - FF
+     - ``u_csr.u_sequencer.row_data[68]$_DFFE_PP_`` (219.3 ps)
+     - ``u_csr.table_data[4][18]$_DFFE_PP_`` (234.3 ps)
+
+To time the block alone as sign-off timed it, read the kit's Liberty of one
+corner with the SRAM views and the partition's hand-off models
+(``rxe_engine_SS.lib`` for SS), then ``rxe_top.v``, the SDC and the SPEF of
+that corner. The SDC propagates the clocks. If the block sits in a larger
+netlist, put its instance path in front of each reference register.
+
+Time scan shift only with the clock gates' Liberty mended. In the kit's
+``ICG`` cells the falling arc from ``CLK`` to ``GCLK`` has the condition
+``(ENA) + (!ENA * SE)``. In shift ``test_mode`` holds every gate open, and
+OpenSTA then passes no rising edge through the gate either, so the
+registers behind it have no clock. With the kit's file as shipped, 9,784 of
+the partition's 28,390 setup and hold checks were untimed in shift mode.
+Remove that condition from your copy, as the project's technology set-up
+does and as sign-off does for its own timer. Function mode times the same
+either way.
+
+``make check-handoff-sdc`` reads each SDC of both levels at SS and FF in a
+timer session of its own, with nothing but the files above, and fails when
+the worst setup or hold slack differs from the sign-off figure of that mode
+and corner by more than 1 ps, or when any endpoint's slack differs from
+sign-off's by more than 1 ps. It leaves out the endpoints whose path meets a
+partition pin, because sign-off timed the top with the partition's views
+from the flow (section Engine partition). On the release layouts, with the
+SDCs that ``make handoff`` wrote from them, every worst slack timed alone
+equalled the sign-off figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - setup at FF (ps)
+     - hold at FF (ps)
+   * - ``rxe_top``
+     - function
+     - +140.1
+     - +23.9
+     - +365.4
+     - +6.7
+   * - ``rxe_top``
+     - scan shift
+     - +896.5
+     - +23.9
+     - +945.6
+     - +6.7
+   * - ``rxe_engine``
+     - function
+     - +109.0
+     - +24.4
+     - +268.3
+     - +8.2
+   * - ``rxe_engine``
+     - scan shift
+     - +3,609.0
+     - +24.4
+     - +3,768.3
+     - +8.2
+
+Every setup and hold check off the partitions' pins, 43,019 at the top and
+all 28,390 in the partition, had the sign-off slack to within 0.05 ps. On the
+2,317 checks whose path meets a partition pin, the partition's hand-off
+models gave up to 43.8 ps more setup slack than the flow's views did (at
+``u_engine1/cfg_wdata[11]`` at SS), and none of them holds the worst slack.
+The TT SDCs were written but not timed.
 
 AXI4-Lite
 ---------

@@ -501,6 +501,17 @@ figures are in section Results so far.
        parasitics, within 5 ps (the integration notes, section Port budgets)
      - hand-off views, final netlist and parasitics of the top
      - pass
+   * - ``check-handoff-sdc``
+     - each hand-off SDC of both levels and modes at SS and FF, in a timer
+       session of its own with only the hand-off netlist, SPEF and Liberty:
+       the worst setup and hold slack against the sign-off figures, and
+       every endpoint's slack against sign-off's, within 1 ps; endpoints
+       whose path meets a partition pin are reported and not judged
+       (integration notes, section Timing the block with its SDCs)
+     - hand-off views of both levels, sign-off report and timing tables
+     - not in the release run; pass on its layouts. A budget 10 ps too
+       large fails it at either level, and so does a reference register
+       that is not in the netlist (``runs/handoff_sdc.rst``)
    * - ``check-mutants``
      - each surviving mutant listed as equivalent is proved equal to the
        unit that holds it by the equivalence checker (see section Mutants)
@@ -645,6 +656,11 @@ layouts, netlists and figures equal those of the first release run, on
        0.7 ps and 0.5 ps at FF, against 5 ps (5.9 ps at ``s_axil_bready`` in
        the first release run, ``9918c5a``)
      - ``check-model`` in the release run, ``9d86bc5``
+   * - hand-off SDCs, each timed alone
+     - pass: worst setup and hold equal to the sign-off figures at SS and FF
+       in both modes at both levels, and every check off the partition pins
+       within 0.03 ps of sign-off's
+     - ``check-handoff-sdc`` on the release layouts (``runs/handoff_sdc.rst``)
    * - floorplan targets
      - pass: the routed partition at 55.9% against 55.5% to 56.5%, the top's
        19 chains on ``clk`` within 1,703.1 to 2,081.6 flops (mean 1,892.4) and

@@ -198,3 +198,14 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 0
      - 488.2 x 238.7 um die (116,514 um2), 55,165 cells
      - runs/signoff_rxe_top.txt, runs/model_check.rst
+   * - hand-off SDCs timed alone, on the release layouts
+     - both
+     - 23c84f9 (layouts of 9d86bc5)
+     - hand-off
+     - +109.0 (rxe_engine), +140.1 (rxe_top), as at sign-off
+     - 0
+     - +8.2, +6.7, as at sign-off
+     - 
+     - 
+     - 
+     - runs/handoff_sdc.rst
