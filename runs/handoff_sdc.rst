@@ -6,7 +6,7 @@ clock arrival through the sign-off command's procedure file, which chip
 integration does not have. ``make handoff`` now writes one SDC for each
 level, mode and corner with that arrival resolved to a reference register,
 and ``make check-handoff-sdc`` times each one alone. Both ran at commit
-``23c84f9`` on a copy of the release 1.0 build (``9d86bc5``): its ECO DEFs,
+``57033d7`` on a copy of the release 1.0 build (``9d86bc5``): its ECO DEFs,
 its hand-off netlists and its sign-off parasitics, report and timing tables.
 
 Cause and fix

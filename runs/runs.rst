@@ -200,7 +200,7 @@ Figures resting on the SRAMs' single timing view are estimates.
      - runs/signoff_rxe_top.txt, runs/model_check.rst
    * - hand-off SDCs timed alone, on the release layouts
      - both
-     - 23c84f9 (layouts of 9d86bc5)
+     - 57033d7 (layouts of 9d86bc5)
      - hand-off
      - +109.0 (rxe_engine), +140.1 (rxe_top), as at sign-off
      - 0
