@@ -17,8 +17,8 @@ Run
 
 The figures of this record come from the first release run, ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``9918c5a``. The
-release run on ``9d86bc5`` built the same partition and gave the same
-figures in both checks. The first run built the partition with the calibrated values below and signed it off (setup
+release runs on ``9d86bc5`` (release 1.0) and on release 1.1 built the same
+partition and gave the same figures in both checks. The first run built the partition with the calibrated values below and signed it off (setup
 +109.0 ps at SS, hold +8.2 ps at FF), then ran ``check-rc`` and
 ``check-correlation`` on it. ``check-rc`` passed and ``check-correlation``
 failed on 13 of the 200 endpoints. The causes below were traced on the
@@ -302,13 +302,16 @@ endpoints outside 30 ps are of this kind: nine lane-to-fixup registers of
 Global-route margin
 -------------------
 
-With no margin, the 200 worst endpoints read 14.7 to 98.4 ps (median
-25.9 ps) lower at global route than extracted. The margin must keep the
-least pessimistic within 10 ps of optimism, so it must be at least
--14.7 - 10 = -24.7 ps. It is set to -20 ps, which leaves 5 ps for the next
-layout and puts the median at -5.9 ps. No single margin brings the ten
-long-wire endpoints within 30 ps without leaving others more than 10 ps
-optimistic.
+With no margin, the 200 worst endpoints of the release partition read 7.7 to
+85.8 ps (median 20.4 ps) lower at global route than extracted, so global
+route is pessimistic at every one of them. The margin must keep the least
+pessimistic within 10 ps of optimism, so it must be at least
+-7.7 - 10 = -17.7 ps, and a higher margin pushes the pessimistic tail further
+out. The margin of -20 ps, derived on the layout of ``963bbb8`` (least
+pessimistic endpoint 14.7 ps), puts the median at -0.4 ps and fails 13
+endpoints; -17.7 ps fails 14. Each attempt's best margin, from its printed
+differences, lay between -14.9 and -27.6 ps, so the sign held in every
+layout. The flow guide (section Margins) gives the measured reasons.
 
 Rerunning on a new block
 ------------------------
@@ -334,15 +337,65 @@ Rerunning on a new block
    Where endpoints stay outside 30 ps, trace them as above before you widen
    anything else.
 
+Attempts at the causes
+----------------------
+
+Release 1.1 attacked each of the three causes in the flow, rebuilt the
+partition, and judged it with sign-off's parasitics. The run record
+(Wire values and global-route correlation, section Attempts at the three
+causes) gives each histogram and the five worst endpoints at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - endpoints failing (margin -20 ps)
+     - range (ps)
+     - best margin (failing)
+   * - release 1.0 flow
+     - 13
+     - -65.8 to +12.3
+     - -20.0 (13)
+   * - long nets kept on M4 to M6 (from 50 um; from 100 um)
+     - 19; 14
+     - -53.2 to +37.8; -67.5 to +12.5
+     - -14.9 (11); -17.5 (12)
+   * - wires cut by repeaters (over 60 um; over 100 um)
+     - 18; 10
+     - -106.1 to +8.3; -87.8 to +20.1
+     - -27.6 (12); -19.9 (9)
+   * - clock nets annotated with their own extraction
+     - 43
+     - -67.2 to +17.9
+     - -15.4 (17)
+
+Keeping long nets on the upper layers cut the nets that detailed routing
+lifts from 355 to 97 and narrowed their resistance error, but capacitance
+still spread by about 30% either way, and the endpoints moved rather than
+closed. Repeaters on long wires brought in other endpoints (a clock gate's
+enable, an SRAM address). The clock's own extraction removed the trunk's
+23 ps from the launch at the output ports, and the capture side moved by as
+much. None of the attempts was taken into the flow.
+
+Two measurements explain what remains. On identical parasitics the router's
+timer reads every output port 26.3 ps worse than sign-off's timer: it counts
+an output budget from its reference register's early latency with
+reconvergence credit, where sign-off's timer takes the late latency. And
+global route overstates nets under 20 um by 31% in capacitance (median),
+from gcell centres, where the placement estimate comes within 7%. Timed in
+sign-off's timer, the global-route parasitics of the release layout spread
+over 60.9 ps, and over 45.3 ps with the short nets estimated from placement
+(one endpoint failing at a margin of -10.4 ps).
+
 Open
 ----
 
-``check-correlation`` fails on the release layout: 12 endpoints lie more than
-30 ps pessimistic, all but one on the long wires between the lanes and the
-fixup, and ``u_fixup.span_tags[51]`` reads 12.3 ps optimistic, over the 10-ps
-bound. The global router's layer assignment of long nets, which detailed
-routing changes, is the next place to look. A margin change alone cannot
-close it, because a lower margin leaves the optimistic endpoint further out
-and a higher one the pessimistic endpoints. Hold at FF is +8.2 ps on the
-release partition, and the ECO stage now repairs a routed layout whose hold
-lies below 5 ps.
+``check-correlation`` fails on the release layout, release 1.1's as 1.0's:
+13 of the 200 endpoints, 12 of them 30 to 65.8 ps pessimistic and
+``u_fixup.span_tags[51]`` 12.3 ps optimistic. Nine of the 13 are output
+ports, which carry the 26.3 ps of the router's reading of output budgets.
+Estimating short nets from placement is the next change for the flow; it
+brings the register paths within the bounds, and the output ports stay
+outside them until the router reads output budgets as sign-off does. Hold at
+FF is +8.2 ps on the release partition, and the ECO stage repairs a routed
+layout whose hold lies below 5 ps.

@@ -265,9 +265,9 @@ stages. The margins are set in ``flow/margins.tcl``.
        estimated ones
    * - global route
      - -20 ps
-     - with the calibrated wire values, global route reads most of the 200
-       worst endpoints of the partition 15 ps or more worse than extraction;
-       -20 ps keeps them within 10 ps of optimism (the Fiesole-RXE
+     - global route reads every one of the partition's 200 worst endpoints
+       worse than extraction (7.7 to 85.8 ps, median 20.4 ps), so the margin
+       is negative, and -20 ps puts the median near zero (the Fiesole-RXE
        correlation record)
    * - detailed route and ECO
      - 25 ps
@@ -276,6 +276,17 @@ stages. The margins are set in ``flow/margins.tcl``.
    * - every stage
      - hold 10 ps
      - 
+
+The global-route margin is negative because the estimates stay pessimistic,
+for three measured reasons. Nets under 20 um get 31% more capacitance
+(median) from gcell centres than extraction gives them, and every path
+crosses several. Clock nets get 39% more capacitance and 26% more
+resistance, which delays launch and capture alike on paths between
+registers. And the router's timer reads every output port 26.3 ps worse than
+sign-off's timer on the same parasitics, because it counts an output budget
+from the reference register's early latency. Its size follows the median
+difference of the release partition, and a new block needs it derived again
+from its own printed differences, as the correlation record describes.
 
 The worst setup slack at SS that each stage reported shows how much of its
 margin a later stage spent. These are from the release run, ``make signoff``

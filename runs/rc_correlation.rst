@@ -131,3 +131,228 @@ are routed with double spacing). For the output ports, the capture side
 counts from the mean clock arrival, and the trunk's overstatement does not
 cancel. Neither part is a per-layer value or a single margin, so the item
 stays open.
+
+Attempts at the three causes (release 1.1)
+------------------------------------------
+
+Each attempt changed one thing in the partition's flow, rebuilt the partition
+from its floorplan (``make eco-engine THREADS=8``, about two minutes), and was
+judged on that layout with sign-off's SS parasitics (``signoff run
+signoff/rxe_engine.toml --only parasitics`` into a folder of its own) and
+``make check-correlation``. The starting point is the release 1.0 flow at
+``d91b7f4``, whose rebuilt partition equals release 1.0's byte for byte. The
+attempts lived on branches and none is in the flow.
+
+The difference is the global-route slack, less the -20 ps margin, minus the
+extracted slack; "raw" is the same without the margin. The best margin is
+the one that leaves the fewest endpoints outside the check's bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - failing
+     - range (ps)
+     - raw mean, median (ps)
+     - best margin (failing)
+     - global-route WNS, routed WNS and FF hold in the flow (ps)
+   * - release 1.0
+     - none
+     - 13
+     - -65.8 to +12.3
+     - -24.6, -20.4
+     - -20.0 (13)
+     - +83.5; +106.4, +7.5
+   * - A1
+     - nets of 50 um (bounding box) and more kept on M4 to M6 at global
+       and detailed route (1,759 nets)
+     - 19
+     - -53.2 to +37.8
+     - -18.5, -16.0
+     - -14.9 (11)
+     - +83.3; +82.1, +12.3
+   * - A1b
+     - the same from 100 um
+     - 14
+     - -67.5 to +12.5
+     - -23.9, -20.1
+     - -17.5 (12)
+     - +79.2; +95.4, +6.9
+   * - A2
+     - placement repair cuts wires over 60 um (1,289 long wires buffered)
+     - 18
+     - -106.1 to +8.3
+     - -29.3, -26.5
+     - -27.6 (12)
+     - +88.5; not kept
+   * - A2b
+     - the same over 100 um (257 long wires)
+     - 10
+     - -87.8 to +20.1
+     - -21.7, -19.8
+     - -19.9 (9)
+     - +85.3; +120.8, +8.2
+   * - A3
+     - the clock nets annotated with their own extraction from the routed
+       layout at global route, the best that routing the tree first could
+       give
+     - 43
+     - -67.2 to +17.9
+     - -21.7, -16.7
+     - -15.4 (17)
+     - estimate only, same layout
+
+Histograms of the 200 differences, 10-ps bins (lower edge), and the five
+worst endpoints at each end::
+
+    release 1.0  [-70]1 [-60]2 [-50]5 [-40]4 [-30]7 [-20]21 [-10]71 [0]88 [10]1
+                 low  -65.8 u_fixup.span_tags[99]  -55.5 span_tags[109]  -51.5 span_tags[126]
+                      -49.1 span_tags[50]  -48.6 span_tags[91]
+                 high +12.3 u_fixup.span_tags[51]  +10.0 u_fixup.skid[13]  +9.7 u_fixup.skid[144]
+                      +9.3 u_fixup.skid[146]  +9.2 u_fixup.span_tags[30]
+    A1           [-60]2 [-40]5 [-30]3 [-20]5 [-10]38 [0]135 [10]11 [30]1
+                 low  -53.2 span_tags[12]  -50.1 span_tags[91]  -39.0 span_tags[109]
+                      -37.5 u_fixup.span_tags[55]  -35.7 u_fixup.span_tags[132]
+                 high +37.8 span_tags[75]  +19.0 span_tags[10]  +15.0 u_fixup.span_tags[26]
+                      +14.7 span_tags[141]  +13.7 u_fixup.span_buf[5]
+    A1b          [-70]1 [-60]2 [-50]5 [-40]4 [-30]8 [-20]21 [-10]61 [0]96 [10]2
+                 low  -67.5 span_tags[12]  -50.6 u_fixup.span_tags[99]  -50.3 span_tags[52]
+                      -49.0 span_tags[100]  -43.7 span_tags[109]
+                 high +12.5 u_fixup.span_tags[51]  +10.8 u_fixup.skid[94]  +9.9 u_fixup.skid[30]
+                      +9.7 u_fixup.skid[13]  +9.7 u_fixup.skid[128]
+    A2           [-110]1 [-70]2 [-60]3 [-50]3 [-40]9 [-30]3 [-20]27 [-10]134 [0]18
+                 low  -106.1 u_lane3.u_tags.u_clock_gate.u_icg/ENA  -63.4 feed_credit[1]
+                      -62.7 span_tags[105]  -57.6 u_fixup.span_tags[114]  -57.0 feed_credit[3]
+                 high +8.3 u_fixup.span_tags[51]  +5.9 g_pair[1].u_pair.row_out
+                      +2.4 u_fixup.skid[149]  +1.8 u_fixup.skid[156]  +1.1 u_fixup.span_error
+    A2b          [-90]1 [-60]2 [-40]3 [-30]3 [-20]9 [-10]77 [0]101 [10]3 [20]1
+                 low  -87.8 u_lane1.u_class.u_macro/addr_in[0]  -54.3 span_tags[138]
+                      -51.7 span_tags[39]  -39.3 span_tags[100]  -37.1 span_tags[35]
+                 high +20.1 u_fixup.s2_grant[3]  +19.2 u_fixup.s2_grant[0]
+                      +17.8 u_fixup.s2_grant[2]  +10.1 u_fixup.span_tags[51]  +10.0 u_fixup.skid[27]
+    A3           [-70]1 [-60]2 [-50]6 [-40]5 [-30]8 [-20]20 [-10]33 [0]96 [10]29
+                 low  -67.2 u_fixup.span_tags[99]  -57.4 span_tags[109]  -52.8 span_tags[126]
+                      -49.9 span_tags[91]  -48.0 span_tags[58]
+                 high +17.9 u_fixup.span_tags[51]  +15.0 u_fixup.skid[144]
+                      +14.5 u_fixup.skid[146]  +14.3 u_fixup.skid[94]  +13.6 u_fixup.skid[13]
+
+Layer assignment (A1)
+~~~~~~~~~~~~~~~~~~~~~
+
+The guide layers and the routed layers of every signal net routed over
+50 um were compared, with R and C of the global-route estimate against
+sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - A1
+   * - nets routed over 50 um
+     - 2,213
+     - 2,195
+   * - share on M2 and M3, guides against routed (mean per net)
+     - 32% against 20%
+     - 17% against 9%
+   * - nets lifted by detailed routing (M2 and M3 share down by over 30 points)
+     - 355
+     - 97
+   * - R estimated over extracted, median (10th to 90th percentile)
+     - 1.05 (0.85 to 1.26)
+     - 1.04 (0.89 to 1.20)
+   * - the same for the lifted nets
+     - 1.23
+     - 1.16
+   * - C estimated over extracted, median (10th to 90th percentile)
+     - 1.06 (0.86 to 1.36)
+     - 1.01 (0.81 to 1.34)
+
+On the release layout the lane-to-fixup net ``net2944`` on the path to
+``u_fixup.span_tags[99]`` had 56% of its guides on M2 and M3 and 1% of its
+74 um routed there, and its resistance read 2.03 times the extracted value.
+The layer range brought guides and routes together, but the endpoints did not
+follow: the spread of capacitance was unchanged, and new outliers came from
+it. On ``span_tags[75]`` two nets of 65 and 67 um, held to M4 and M5, read
+25 ps faster at global route than extracted.
+
+Long nets (A2)
+~~~~~~~~~~~~~~
+
+The repair tool puts the delay-optimal repeater spacing of its buffers at
+212 um on this kit (RSZ-0065). A first-order estimate from the SS Liberty
+(BUFx4, 39 ps intrinsic delay, 1.63 ps/fF) and the calibrated M2 to M5 values
+gives 120 to 160 um. The limits tried were 60 um, where a net's measured
+capacitance spread of about 30% costs at most about 10 ps, and 100 um. Cutting
+the wires shortened the estimated nets, but the buffers' own input slews
+carried the error on, and nets that had not been among the 200 worst came in:
+a clock gate's enable (-106.1 ps) and an SRAM address input (-87.8 ps).
+
+Clock (A3)
+~~~~~~~~~~
+
+Global route puts 39% more capacitance (median) and 26% more resistance on
+the clock nets than extraction, on the trunk's double-spaced nets and on
+every other clock net alike, and the tree reads 23 to 29 ps late. With the
+clock nets annotated with their own extraction, the launch clock of
+``span_tags[109]`` reads 269.9 ps at global route and extracted, so the
+trunk's 23 ps is gone at the output ports. The capture side moved by as much:
+the router counts an output budget from its reference register's early
+latency with reconvergence credit, and sign-off's timer from the late latency
+without it. The overstated tree had made up most of that difference, so the
+endpoints did not improve, and the optimistic end grew. Routing the tree
+ahead of global route was not built into the flow for that reason.
+
+What limits the correlation
+---------------------------
+
+Two measurements on the release 1.0 layout show what the attempts did not
+reach.
+
+The router's timer and sign-off's differ on output ports. On identical
+parasitics (sign-off's SS SPEF read into both), the router reads every output
+port 26.3 ps worse than sign-off's timer, and registers from -8.8 to +1.9 ps
+(the 400 worst endpoints). The reason is the reference register of the
+output budget, as above. No wire value or margin changes it.
+
+Short nets carry most of the remaining spread. Global route overstates nets
+under 20 um by 31% (median) in capacitance, from gcell centres, and every
+path crosses several of them. The global-route estimates, written as a SPEF
+by the router and timed in sign-off's timer, gave these raw differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route parasitics, timed in sign-off's timer
+     - raw range (ps)
+     - raw mean (ps)
+     - spread (ps)
+     - failing at the best margin
+   * - the router's estimates
+     - -66.7 to -5.8
+     - -18.8
+     - 60.9
+     - 2 (at -15.7 ps)
+   * - nets under 20 um (bounding box) from the placement estimate
+     - -45.7 to -0.5
+     - -13.0
+     - 45.3
+     - 1 (at -10.4 ps)
+   * - nets under 20 um routed, from their extraction (the bound)
+     - -40.2 to -3.8
+     - -13.6
+     - 36.5
+     - 0 (at -13.7 ps)
+
+The placement estimate of those nets came within 7% in capacitance (median),
+against 31% from gcell centres. Timed in the router, with the same short-net
+estimates read in as a SPEF, the register paths came within the bounds, and
+13 endpoints still failed at the best margin (-15.3 ps), 15 of 17 at -10 ps
+being output ports. Short-net estimates from placement are therefore the next
+change for the flow, and the output ports stay outside the bounds until the
+router's reading of output budgets matches sign-off's.
+
+Not run for the attempts: sign-off's ``slack`` group and every other check,
+since no attempt was taken into the flow. The flow's own routed timing is in
+the first table.
