@@ -385,7 +385,11 @@ global route overstates nets under 20 um by 31% in capacitance (median),
 from gcell centres, where the placement estimate comes within 7%. Timed in
 sign-off's timer, the global-route parasitics of the release layout spread
 over 60.9 ps, and over 45.3 ps with the short nets estimated from placement
-(one endpoint failing at a margin of -10.4 ps).
+(one endpoint failing at a margin of -10.4 ps). Built into the flow, short
+nets from placement brought the spread from 78.1 to 67.3 ps and the best
+margin to -13.3 ps, with 12 endpoints failing, 9 of them output ports, and
+the fast corner's hold then took 1,792 more buffers at global route, which
+put the partition at the top of its utilization band. It was not taken.
 
 Open
 ----
@@ -394,8 +398,8 @@ Open
 13 of the 200 endpoints, 12 of them 30 to 65.8 ps pessimistic and
 ``u_fixup.span_tags[51]`` 12.3 ps optimistic. Nine of the 13 are output
 ports, which carry the 26.3 ps of the router's reading of output budgets.
-Estimating short nets from placement is the next change for the flow; it
-brings the register paths within the bounds, and the output ports stay
-outside them until the router reads output budgets as sign-off does. Hold at
+Short nets estimated from placement bring most register paths within the
+bounds, at the cost of hold buffers, and the output ports stay outside them
+until the router reads output budgets as sign-off does. Hold at
 FF is +8.2 ps on the release partition, and the ECO stage repairs a routed
 layout whose hold lies below 5 ps.

@@ -349,9 +349,52 @@ The placement estimate of those nets came within 7% in capacitance (median),
 against 31% from gcell centres. Timed in the router, with the same short-net
 estimates read in as a SPEF, the register paths came within the bounds, and
 13 endpoints still failed at the best margin (-15.3 ps), 15 of 17 at -10 ps
-being output ports. Short-net estimates from placement are therefore the next
-change for the flow, and the output ports stay outside the bounds until the
-router's reading of output budgets matches sign-off's.
+being output ports.
+
+A fourth attempt built this into the flow: every global-route estimate, in
+the stage and in the check, took nets whose pins lie within 20 um (27,908
+nets) from the placement estimate, read over the routes' estimates as a SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 flow
+     - short nets from placement
+   * - failing at -20 ps
+     - 13
+     - 44
+   * - raw range, mean (ps)
+     - -85.8 to -7.7, -24.6
+     - -70.7 to -3.4, -19.9
+   * - spread (ps)
+     - 78.1
+     - 67.3
+   * - best margin (failing; output ports among them at -10 ps)
+     - -20.0 (13)
+     - -13.3 (12; 9 of 12)
+   * - cells and utilization after global route
+     - 36,475, 55.9%
+     - 38,267, 56.5%
+   * - routed setup WNS and FF hold in the flow (ps)
+     - +106.4, +7.5
+     - +98.0, +12.4
+
+Histogram at a margin of -20 ps and the five worst endpoints at each end::
+
+    short nets   [-60]2 [-50]3 [-40]5 [-30]2 [-20]19 [-10]45 [0]90 [10]34
+                 low  -50.7 u_fixup.span_tags[72]  -50.6 span_tags[91]  -48.2 span_tags[52]
+                      -46.8 span_tags[35]  -41.9 span_tags[109]
+                 high +16.6 span_tags[135]  +15.9 span_tags[141]  +13.9 span_tags[58]
+                      +13.6 u_fixup.span_tags[138]  +13.6 u_fixup.span_tags[112]
+
+The spread fell by 11 ps and the best margin moved to -13.3 ps, but the
+output ports kept the check failing, and the fast corner's hold, read on the
+lighter short nets, took 1,792 more hold buffers at global route, which put
+the partition at the top of its utilization band (55.5 to 56.5%). The change
+was not taken into the flow: it does not pass the check, and it would cost
+area that the outline does not have. The output ports stay outside the
+bounds until the router's reading of output budgets matches sign-off's.
 
 Not run for the attempts: sign-off's ``slack`` group and every other check,
 since no attempt was taken into the flow. The flow's own routed timing is in
