@@ -209,3 +209,36 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 
      - 
      - runs/handoff_sdc.rst
+   * - correlation attempt A1b, long nets from 100 um held to M4 to M6
+     - rxe_engine
+     - d91b7f4 with the change in the record
+     - ECO; correlation check FAIL (14)
+     - +95.4 (flow)
+     - 0
+     - +6.9 (flow)
+     - 3 one-track edges at global route
+     - 
+     - 55.9%, 36,483 cells at global route
+     - runs/rc_correlation.rst
+   * - correlation attempt A2b, wires over 100 um cut at placement
+     - rxe_engine
+     - d91b7f4 with the change in the record
+     - ECO; correlation check FAIL (10)
+     - +120.8 (flow)
+     - 0
+     - +8.2 (flow)
+     - 3 one-track edges at global route
+     - 
+     - 56.0%, 36,691 cells at global route
+     - runs/rc_correlation.rst
+   * - correlation attempt, short nets estimated from placement
+     - rxe_engine
+     - 9d48bc0 with the change in the record
+     - ECO; correlation check FAIL (44 at -20 ps, 12 at -13.3 ps)
+     - +98.0 (flow)
+     - 0
+     - +12.4 (flow)
+     - 9 one-track edges at global route
+     - 
+     - 56.5%, 38,267 cells at global route
+     - runs/rc_correlation.rst
