@@ -233,7 +233,7 @@ Figures resting on the SRAMs' single timing view are estimates.
      - runs/rc_correlation.rst
    * - correlation attempt, short nets estimated from placement
      - rxe_engine
-     - 9d48bc0 with the change in the record
+     - 188892e with the change in the record
      - ECO; correlation check FAIL (44 at -20 ps, 12 at -13.3 ps)
      - +98.0 (flow)
      - 0
