@@ -32,6 +32,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+# The gate check binds into the design, which the design's own bench may not do
+[[extra_bench]]
+top = "rxe_engine_tb"
+files = ["tb/rxe_engine_tb.sv", "tb/rxe_engine_gate_check.sv"]
+plusargs = ["+test=lengths"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=workload"
 
