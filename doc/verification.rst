@@ -185,6 +185,39 @@ configuration transfer gets exactly one ``cfg_rvalid``.
 
 The latency assertion of ``rxe_engine`` is active in every run.
 
+Gate check
+~~~~~~~~~~
+
+The partition has a second bench for the mutant check, set as an extra bench
+in the partition's sign-off configuration. It is the partition bench with
+``tb/rxe_engine_gate_check.sv`` added and runs ``lengths`` alone. That file
+binds a check to every clock gate cell (``ICGx1_ASAP7_75t_L``), which fails
+the run when a gated clock rises while ``clk`` is low or later than the
+rising edge of ``clk``. The run also fails when no gate cell was bound or a
+bound gate never opened. The check is bound to the cell and not to
+``rxe_clock_gate``, because the mutant check simulates a flattened copy of
+the RTL that keeps the cells but not the wrapper. It stands in a bench of its
+own because the design's own bench must not reach inside the design. The
+sign-off counts an extra bench in the mutant and coverage checks, but not at
+a release.
+
+The check was seen to fail on three bad inputs, each in a scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result of run ``lengths``
+   * - the clock of lane 3's tag-file gate inverted by hand in the RTL
+     - gated clock of ``u_lane3`` rose at 21.250 ns while ``clk`` was low
+   * - a gate cell model whose output rises 0.1 ns late
+     - gated clock of ``u_lane0`` rose at 21.975 ns, after the rising edge
+       of ``clk`` at 21.875 ns
+   * - the bind to the gate cell removed
+     - no clock gate cell was found to check, and the sign-off's mutant
+       check stops with an error before any mutant, because the run fails
+       with no mutant on
+
 Top bench
 ~~~~~~~~~
 
@@ -272,6 +305,8 @@ and the mutant check, use::
 The reports go to ``build/signoff/ci-rxe_engine`` and
 ``build/signoff/ci-rxe_top``. To run the benches of one level alone, use
 ``signoff run signoff/rxe_top.toml --only bench`` (or the partition's file).
+The group bench runs the design's own bench alone, and the partition's gate
+check runs in the groups mutants and coverage.
 
 Assertions
 ----------
@@ -324,10 +359,12 @@ Mutants
 
 The sign-off's mutant check plants one fault at a time in the RTL (a bit of
 an operator, condition, constant or register inverted or stuck, or a lost
-reset) and runs every bench run of the level against it. A mutant is caught
-when a run fails or hangs. Each level draws 30 mutants over all modules and
-20 more in control logic. A mutant that survives is answered with a new test,
-or it stays listed with the reason why no test can catch it.
+reset) and runs every bench run of the level against it, the partition's
+gate check included. It reads the RTL without its assertions, so only a
+bench can catch a mutant. A mutant is caught when a run fails or hangs. Each
+level draws 30 mutants over all modules and 20 more in control logic. A
+mutant that survives is answered with a new test, or it stays listed with the
+reason why no test can catch it.
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +379,10 @@ or it stays listed with the reason why no test can catch it.
      - 19 of 20 (95%, at least 70%)
      - ``u_subst.issue_fill_low``, ``u_subst.needs_read_b``
    * - ``rxe_engine``
-     - 29 of 30 (96.7%, at least 85%)
+     - 30 of 30 (100%, at least 85%); 29 of 30 (96.7%) by the design's own
+       bench alone, which is what counts at a release
      - 20 of 20 (100%, at least 70%)
-     - the tag-file clock gate of lane 3
+     - none; at a release, the tag-file clock gate of lane 3
 
 Two earlier survivors at the top are caught by the run ``slots``. The first
 held the feed's ``request_kept`` at 1 on lane slot 31 (``rtl/rxe_feed.sv``
@@ -357,8 +395,9 @@ needs a record of 0 bytes on that lane and a final rule row of state 0 that
 differs from those of the states after one byte. The case ``slots`` has both,
 and row ``7950`` leaves empty instead of as the template.
 
-The three survivors that remain are listed below with the argument for each.
-You can check each one from the RTL named.
+Two survivors remain at the top, and one in the partition is caught only by
+the gate check. They are listed below with the argument for each. You can
+check each one from the RTL named.
 
 Bit 1 of ``reach_a`` in ``issue_fill_low``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,27 +420,74 @@ Literal chunk in ``needs_read_b``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant holds ``!b_pool`` at 1 in ``needs_read_b`` (``rtl/rxe_subst.sv``
-line 303), so the substitution unit plans a bank read for a chunk B that is a
-literal. Such a chunk takes its bytes from the template pool and never uses
-the bank's data. The extra read is published in the bank plan like any
-other, so the input write and the feed keep off that bank for the cycle and
-no two accesses meet. The extra read goes to row 0 of the record's own
-buffer slot on the record's start bank. When chunk A reads the same bank in that cycle,
-A is in the same slot, and the OR of the two row addresses in
-``rxe_buffer`` is A's own row, so A's data are unchanged.
+line 303). It acts only in a cycle in which chunk A ends its segment and
+chunk B, from the same record, is a template literal. The original plans no
+bank read for B then, and the mutant plans one. A literal segment carries
+word 0, so the read goes to row 0 of the record's own buffer slot in the
+record's start bank. B still takes its bytes from the template row, because
+the align stage picks the literal for a literal chunk, and the data read are
+never used. When A reads the same bank in that cycle, both reads are in one
+slot and the OR of the two row addresses in ``rxe_buffer`` is A's own row, so
+A's data are unchanged. The RTL assertion ``read_banks_differ`` fires on this
+(run ``patterns``, at 18,093 ns), but the mutant check reads the RTL without
+its assertions.
 
-The mutant is not equivalent, because it changes the cycle in which some
-input writes, feed transfers and output beats happen, and so the order in
-which records leave. In the run ``patterns`` most output cycles differ. Every
-output byte, flag and counter stays correct, and the throughput runs keep
-their floors. The interface leaves exactly this free: ``rec_in_ready`` can
-fall for a cycle when a write meets a substitution read on one bank, a feed
-read waits on a busy bank, and records leave in the order in which their
-scan completes. No test that the interface justifies can tell the mutant
-apart, so it stays a survivor. Only a throughput floor could see it, and
-only on a workload for which the plan sets none. On a trial stream of 400
-matching 32-byte records of the ``email`` rule set, which is not among the
-cases, it lowers the input rate from 14.73 to 14.54 bytes per cycle.
+The extra read moves cycles in one of two ways:
+
+1. When the distributor claims that bank for the input write (at least
+   8 buffer slots free and a beat waiting), B is not taken in that cycle. It
+   is taken one cycle later, and the record's later chunks and output beats
+   can follow later.
+2. Otherwise B is taken and the bank is in the plan for the next cycle. A
+   write to that bank waits a cycle in the input skid buffer, and
+   ``rec_in_ready`` falls if the skid buffer fills. A feed read of that bank
+   waits a cycle, so a lane can get its word later and finish its scan
+   later, and records can leave in another order.
+
+The interface leaves each of these free. ``rec_in_ready`` can fall for a
+cycle when the input write meets a substitution read on one bank, and the
+interface does not say in which cycles the substitution unit reads. A feed
+read waits on a busy bank, and the order is otherwise free. Records leave in
+the order in which their scan completes. No latency bound applies at the
+top. The only figures that the top must reach are the throughput floors of
+the plan, section Throughput, on the workloads that it names, and the mutant
+keeps them. The flattened RTL that the mutant check builds was simulated
+with the mutant off and on. Every output byte, flag and counter was correct
+in all twelve runs, and the runs gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floor
+     - original
+     - mutant
+   * - ``workload``
+     - 15.5
+     - 16.00
+     - 16.00
+   * - ``tput16``
+     - 12.0
+     - 12.73
+     - 12.73
+   * - ``tput32``
+     - 14.0
+     - 15.09
+     - 15.22
+   * - ``tput80``
+     - 14.5
+     - 16.00
+     - 16.00
+
+In the same comparison, 1,110 of the 1,200 records of run ``patterns`` end
+in another cycle and 816 leave at another place in the order, while the
+input waits in 453 cycles instead of 509. In runs ``lengths``, ``tput16``,
+``registers`` and ``slots`` no record end and no input wait moves. No test
+that the interface justifies can tell the mutant apart, so it stays a
+survivor. Only a throughput floor could see it, and only on a workload for
+which the plan sets none. On a trial stream of 400 matching 32-byte records of the
+``email`` rule set, which is not among the cases, it lowers the input rate
+from 14.73 to 14.54 bytes per cycle.
 
 Tag-file clock gate of lane 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,6 +521,12 @@ layout see and a simulation without delays does not. The sign-off's proof cuts c
 gates out and gave no answer. A simulation of the mutant beside the original
 gave the same value on every output port in every cycle of all eight
 partition runs.
+
+The gate check (section Gate check) sees the clock itself and catches the
+mutant. Lane 3's gated clock first rises at 21.250 ns, at a falling edge of
+``clk``, and the run fails there. The design's own bench cannot hold this
+check, so at a release, where only that bench counts, the mutant is still a
+survivor.
 
 Own checks
 ----------
@@ -627,6 +719,11 @@ layouts, netlists and figures equal those of the first release run, on
    * - mutant check of the partition
      - pass; 29 of 30 and 20 of 20 caught, one survivor (see Mutants), 454 s
      - sign-off group mutants in the release run, ``9d86bc5``
+   * - mutant check of the partition with the gate check
+     - pass; 30 of 30 and 20 of 20 caught, the tag-file clock gate of lane 3
+       by the gate check; 29 of 30 and 20 of 20 by the design's own bench
+       alone; 149 s
+     - ``make signoff-ci`` on ``6d7a869``
    * - mutant check of the top
      - pass; 29 of 30 and 19 of 20 caught, two survivors (see Mutants),
        1,236 s
