@@ -15,6 +15,7 @@ foreach path [concat $::env(KIT_TCL) $::env(NETLIST) $::env(SPEF) $::env(SDC) $l
 }
 set corner $::env(CORNER)
 source $::env(KIT_TCL)
+source [file join [file dirname [info script]] link_netlist.tcl]
 
 # Link with the corner's cells, the SRAMs and the partitions' views
 foreach lib $kit_libs($corner) {
@@ -32,21 +33,7 @@ foreach library [get_libs *] {
     }
   }
 }
-read_verilog $::env(NETLIST)
-if {[catch {link_design $::env(TOP)} message]} {
-  puts "FAIL: link: $message"
-  exit 1
-}
-set unlinked 0
-foreach cell [get_cells *] {
-  if {[get_property $cell liberty_cell] in {"" NULL}} {
-    puts "FAIL: no Liberty cell for [get_full_name $cell] ([get_property $cell ref_name])"
-    incr unlinked
-  }
-}
-if {$unlinked > 0} {
-  exit 1
-}
+link_netlist $::env(NETLIST) $::env(TOP)
 
 # Read the SDC alone, and stop at any line that it cannot apply
 # OpenSTA only warns about a name that matches nothing, which would leave a

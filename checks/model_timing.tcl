@@ -16,26 +16,13 @@ foreach path [concat $::env(KIT_TCL) $::env(NETLIST) $::env(SDC) $libs $spef] {
 }
 set corner $::env(CORNER)
 source $::env(KIT_TCL)
+source [file join [file dirname [info script]] link_netlist.tcl]
 
 # Link with the corner's cells, the SRAMs and the given views
 foreach lib [concat $kit_libs($corner) $libs] {
   read_liberty $lib
 }
-read_verilog $::env(NETLIST)
-if {[catch {link_design $::env(TOP)} message]} {
-  puts "FAIL: link: $message"
-  exit 1
-}
-set unlinked 0
-foreach cell [get_cells *] {
-  if {[get_property $cell liberty_cell] in {"" NULL}} {
-    puts "FAIL: no Liberty cell for [get_full_name $cell] ([get_property $cell ref_name])"
-    incr unlinked
-  }
-}
-if {$unlinked > 0} {
-  exit 1
-}
+link_netlist $::env(NETLIST) $::env(TOP)
 if {$spef ne ""} {
   read_spef $spef
 }
