@@ -290,8 +290,8 @@ from its own printed differences, as the correlation record describes.
 
 The worst setup slack at SS that each stage reported shows how much of its
 margin a later stage spent. These are from the release run, ``make signoff``
-on a clean checkout of commit ``9d86bc5``, whose layouts equal those of the
-first release run on ``9918c5a``.
+on a clean checkout of commit ``0fc4c73`` (release 1.1), whose layouts equal
+those of release 1.0 (``9d86bc5``) and of the first release run (``9918c5a``).
 
 .. list-table::
    :header-rows: 1

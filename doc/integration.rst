@@ -9,7 +9,7 @@ chip at its edges, and what the chip around it must provide.
 
 The layout, timing, power and check figures on this page come from the
 release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-commit ``9d86bc5``. That run built both levels to GDS, signed off each of
+commit ``0fc4c73`` (release 1.1). That run built both levels to GDS, signed off each of
 them (SIGNOFF PASS at both levels, setup +140.1 ps at SS and hold +6.7 ps at
 FF at the top), wrote the views below from the sign-off parasitics, and ran
 the project's own checks on them. The model check passed (section Port
@@ -52,7 +52,7 @@ how to run it.
    * - ``manifest.txt``
      - the checksum of each file and the commit that wrote them
 
-The manifest of the release run names commit ``9d86bc5``. The recording
+The manifest of the release run names commit ``0fc4c73``. The recording
 sign-off wrote the same figures to its table (``runs/signoff.csv``) as the
 commit holds, so no file differed from the commit.
 

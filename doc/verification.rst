@@ -662,10 +662,10 @@ Results so far
 --------------
 
 The release run is ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit ``9d86bc5``. It built both levels to GDS, ran the full
-sign-off of each, wrote the hand-off views and ran every own check. Its
-layouts, netlists and figures equal those of the first release run, on
-``9918c5a``, except the hand-off models and with them the model check.
+checkout of commit ``0fc4c73`` (release 1.1). It built both levels to GDS,
+ran the full sign-off of each, wrote the hand-off views and ran every own
+check. Its layouts and netlists equal those of release 1.0 (``9d86bc5``)
+byte for byte, and so do its sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +682,7 @@ layouts, netlists and figures equal those of the first release run, on
        also break are not judged), and the routed netlist proved equal to
        the synthesized one and to the RTL with ``scan_en`` and ``test_mode``
        at 0
-     - release run, ``9d86bc5``
+     - release run, ``0fc4c73``
    * - full sign-off of the top
      - SIGNOFF PASS, 29 checks passed and 5 not applicable (frozen, antenna,
        rebuilt, faults, record). Setup +140.1 ps at SS, hold +6.7 ps at FF,
@@ -691,89 +691,87 @@ layouts, netlists and figures equal those of the first release run, on
        checked (205,584 markers of 16 such rules not judged), and the routed
        netlist proved equal to the synthesized one and to the RTL with scan
        held off
-     - release run, ``9d86bc5``
+     - release run, ``0fc4c73``
    * - sign-off at the release bars, both levels
      - SIGNOFF PASS, ``rxe_engine`` 29 checks and ``rxe_top`` 30 checks
        passed, the record check included (every figure within 2% of
        ``runs/signoff.csv``); nothing open
      - ``signoff run signoff/NAME.toml --release`` on the release run's
-       clone and build, ``9d86bc5``
+       clone and build, ``0fc4c73``
    * - partition bench, all eight runs
      - pass; span latency 6 cycles; 99.7% of lines and 99.4% of branches
        covered
-     - sign-off groups bench and coverage in the release run, ``9d86bc5``;
+     - sign-off groups bench and coverage in the release run, ``0fc4c73``;
        the latency from run ``latency``
    * - top bench, all twelve runs
      - pass; 16.00 bytes per cycle on ``workload``, 12.73, 15.09 and 16.00 on
        ``tput16``, ``tput32`` and ``tput80``; 99.9% of lines and 99.7% of
        branches covered
-     - sign-off groups bench and coverage in the release run, ``9d86bc5``
+     - sign-off groups bench and coverage in the release run, ``0fc4c73``
    * - gate-level simulation of the partition
      - pass: all eight runs on the synthesized and the final netlist, each
        from three random start states and from all ones, without cell delays
-     - sign-off group gatesim in the release run, ``9d86bc5``
+     - sign-off group gatesim in the release run, ``0fc4c73``
    * - gate-level simulation of the top
      - pass: all twelve runs on the synthesized and the final netlist, each
        from three random start states and from all ones, without cell delays
-     - sign-off group gatesim in the release run, ``9d86bc5``
+     - sign-off group gatesim in the release run, ``0fc4c73``
    * - mutant check of the partition
-     - pass; 29 of 30 and 20 of 20 caught, one survivor (see Mutants), 454 s
-     - sign-off group mutants in the release run, ``9d86bc5``
-   * - mutant check of the partition with the gate check
      - pass; 30 of 30 and 20 of 20 caught, the tag-file clock gate of lane 3
        by the gate check; 29 of 30 and 20 of 20 by the design's own bench
-       alone; 149 s
-     - ``make signoff-ci`` on ``6d7a869``
+       alone, which counts at a release; 584 s
+     - sign-off group mutants in the release run, ``0fc4c73``
    * - mutant check of the top
      - pass; 29 of 30 and 19 of 20 caught, two survivors (see Mutants),
-       1,236 s
-     - sign-off group mutants in the release run, ``9d86bc5``
+       1,605 s
+     - sign-off group mutants in the release run, ``0fc4c73``
    * - flat timing of the top with the partitions in place
      - pass: setup +128.7 ps and hold +23.9 ps at SS, setup +369.1 ps and
        hold +6.7 ps at FF, no violation
-     - ``check-flat`` in the release run, ``9d86bc5``
+     - ``check-flat`` in the release run, ``0fc4c73``
    * - unit R and C of the partition's routing layers
      - pass: resistance within 0.1% and capacitance within 4.0% (M6) of the
        estimates on M2 to M6, total capacitance within 0.1% of the sign-off
        parasitics
-     - ``check-rc`` in the release run, ``9d86bc5``
+     - ``check-rc`` in the release run, ``0fc4c73``
    * - slack correlation of the partition
      - fail: differences from -65.8 to +12.3 ps over the 200 endpoints (mean
        -4.6 ps), 12 endpoints 34.0 to 65.8 ps pessimistic and one 12.3 ps
        optimistic, all of them on ``span_tags`` or its registers
-     - ``check-correlation`` in the release run, ``9d86bc5``
+     - ``check-correlation`` in the release run, ``0fc4c73``
    * - scan flush
      - pass: the partition's four chains (1,631, 1,631, 1,631 and 1,630
        flops) and the top's twenty (1,892 or 1,893 flops on ``clk``, 377 on
        ``axil_aclk``) delivered every bit, and all 6,523 and 10,240 scan flops
        are on a chain
-     - ``check-scan`` in the release run, ``9d86bc5``
+     - ``check-scan`` in the release run, ``0fc4c73``
    * - hand-off models of the top against its netlist
      - pass: largest difference 1.0 ps (setup) and 0.8 ps (hold) at SS,
        0.7 ps and 0.5 ps at FF, against 5 ps (5.9 ps at ``s_axil_bready`` in
        the first release run, ``9918c5a``)
-     - ``check-model`` in the release run, ``9d86bc5``
+     - ``check-model`` in the release run, ``0fc4c73``
    * - hand-off SDCs, each timed alone
      - pass: worst setup and hold equal to the sign-off figures at SS and FF
        in both modes at both levels, and every check off the partition pins
        within 0.03 ps of sign-off's
-     - ``check-handoff-sdc`` on the release layouts (``runs/handoff_sdc.rst``)
+     - ``check-handoff-sdc`` in the release run, ``0fc4c73``
+       (``runs/handoff_sdc.rst``)
    * - floorplan targets
      - pass: the routed partition at 55.9% against 55.5% to 56.5%, the top's
        19 chains on ``clk`` within 1,703.1 to 2,081.6 flops (mean 1,892.4) and
        its chain on ``axil_aclk`` at 377 within 339.3 to 414.7
-     - ``check-targets`` in the release run, ``9d86bc5``
+     - ``check-targets`` in the release run, ``0fc4c73``
    * - SLVT share
      - pass: 0.1% in the partition (35 of 32,562 cells), 0.5% at the top
        (226 of 49,788 cells), tap, filler and decap cells and macros left out
-     - ``check-slvt`` in the release run, ``9d86bc5``
+     - ``check-slvt`` in the release run, ``0fc4c73``
    * - four-state reset check
      - pass in all four steps (see Own checks)
-     - ``check-xprop`` in the release run, ``9d86bc5``
+     - ``check-xprop`` in the release run, ``0fc4c73``
    * - proof of the equivalent mutant
      - ``fill_low`` proved by the equivalence checker, 1,567 points in each
        of two proofs, 4 s and 3 s
-     - ``check-mutants`` in the release run, ``9d86bc5``
+     - ``check-mutants`` in the release run, ``0fc4c73``
    * - equivalence of the placed partition with its RTL
      - proved in 55 s, scan held off
      - ``make equiv-engine``, on ``61f93b9``
@@ -781,7 +779,7 @@ layouts, netlists and figures equal those of the first release run, on
      - proved for the placed netlist (61 s) and the routed one (60 s) with
        ``test_mode`` at 1; a netlist with a fault that acts only in test mode
        fails it (``runs/equivalence_test_mode.rst``)
-     - ``make equiv-engine-test`` on the release run's build, ``9d86bc5``
+     - ``make equiv-engine-test`` on the release 1.0 run's build, ``9d86bc5``
    * - equivalence of the routed top with its RTL in test mode
      - proved in 27 s with ``test_mode`` at 1, partitions as black boxes and
        their ``scan_in`` pins at 0 on both sides; a netlist with a fault
