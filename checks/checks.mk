@@ -53,7 +53,6 @@ CORRELATION_PATHS ?= 200
 CORRELATION_LEVEL ?= rxe_engine
 MARGINS_TCL ?= flow/margins.tcl
 RC_SETTINGS ?= flow/layer_rc.tcl
-ESTIMATE_HOOKS ?= tools/hooks/route_estimate.tcl
 ENGINE_COPIES := u_engine0 u_engine1 u_engine2 u_engine3
 SRAM_MODELS := $(wildcard sim/macros/*.v)
 
@@ -126,10 +125,10 @@ check-correlation:
 	@mkdir -p $(CHECKS_OUT)/correlation; out=$(CHECKS_OUT)/correlation; \
 	{ [ -n "$(PNR)" ] || { echo "FAIL: PNR is not set"; false; }; } && \
 	echo "global-route slack from $(ENGINE_GROUTE_DB)" && \
-	env KIT_TCL=$(KIT_TCL) GROUTE_DB=$(ENGINE_GROUTE_DB) SDC=$(ENGINE_SDC) RC_SETTINGS="$(RC_SETTINGS) $(ESTIMATE_HOOKS)" OUT=$$out/groute.txt \
-	  THREADS=$(CHECK_THREADS) \
+	env KIT_TCL=$(abspath $(KIT_TCL)) GROUTE_DB=$(ENGINE_GROUTE_DB) SDC_FILE=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl \
+	  OUT=$$out/groute ENDPOINTS=$$out/groute.txt PNR_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(PYTHON) \
 	  timeout 3600 $(PNR) checks/groute_slack.tcl > $$out/groute.log 2>&1 && \
-	grep -E "^(worst|wrote)" $$out/groute.log && \
+	grep -E "^(groute_check|port budgets: |estimates: |wrote)" $$out/groute.log && \
 	echo "extracted slack from $(ENGINE_FINAL_V) and $(ENGINE_SPEF_SS)" && \
 	env KIT_TCL=$(KIT_TCL) NETLIST=$(ENGINE_FINAL_V) TOP=$(CORRELATION_LEVEL) SPEF=$(ENGINE_SPEF_SS) SDC=$(ENGINE_SDC) \
 	  ENDPOINTS=$$out/groute.txt OUT=$$out/extracted.txt timeout 3600 $(STA) -no_splash -exit checks/endpoint_slack.tcl \
