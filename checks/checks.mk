@@ -128,7 +128,7 @@ check-correlation:
 	env KIT_TCL=$(abspath $(KIT_TCL)) GROUTE_DB=$(ENGINE_GROUTE_DB) SDC_FILE=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl \
 	  OUT=$$out/groute ENDPOINTS=$$out/groute.txt PNR_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(PYTHON) \
 	  timeout 3600 $(PNR) checks/groute_slack.tcl > $$out/groute.log 2>&1 && \
-	grep -E "^(groute_check|port budgets: |estimates: |wrote)" $$out/groute.log && \
+	grep -E "^(groute_check|wrote)" $$out/groute.log && \
 	echo "extracted slack from $(ENGINE_FINAL_V) and $(ENGINE_SPEF_SS)" && \
 	env KIT_TCL=$(KIT_TCL) NETLIST=$(ENGINE_FINAL_V) TOP=$(CORRELATION_LEVEL) SPEF=$(ENGINE_SPEF_SS) SDC=$(ENGINE_SDC) \
 	  ENDPOINTS=$$out/groute.txt OUT=$$out/extracted.txt timeout 3600 $(STA) -no_splash -exit checks/endpoint_slack.tcl \

@@ -3,7 +3,7 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_SPEF_ENGINE ?= build/signoff/rxe_engine/parasitics
 HANDOFF_SPEF_TOP ?= build/signoff/rxe_top/parasitics
-HANDOFF_SCRIPTS := flow/handoff/views.tcl $(PNR_COMMON) flow/common/route_common.tcl flow/common/port_budgets.tcl
+HANDOFF_SCRIPTS := flow/handoff/views.tcl $(PNR_COMMON) flow/common/route_common.tcl
 HANDOFF_GDS_SCRIPTS := flow/handoff/gds.tcl flow/handoff/sram_abstracts.py flow/handoff/unify_cells.py \
   scripts/merge_gds.py $(KIT_TCL)
 HANDOFF_MODES := func shift

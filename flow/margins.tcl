@@ -9,14 +9,11 @@ set setup_margin_cts 35
 # endpoints at least 15 ps (median 26 ps) worse than sign-off's extraction, so
 # a margin down to -25 ps keeps every one within 10 ps of optimism, and -20
 # leaves 5 ps for the next layout.
-set setup_margin_grt -2
+set setup_margin_grt -20
 set setup_margin_drt 25
 
 # Hold margin for every repair, both levels
 set hold_margin 10
-
-# Hold margin of the global-route repair
-set hold_margin_grt 7
 
 # Repair the routed layout by ECO when hold, on sign-off's parasitics, is below
 # this. A partition's hold reads a few picoseconds worse in flat timing at the

@@ -5,7 +5,7 @@ ROUTE_THREADS ?= 8
 SIGNOFF_SPEF_ENGINE ?=
 SIGNOFF_SPEF_TOP ?=
 
-ROUTE_COMMON := $(PNR_COMMON) flow/common/route_common.tcl flow/common/port_budgets.tcl $(ENGINE_SETTINGS) $(TOP_SETTINGS)
+ROUTE_COMMON := $(PNR_COMMON) flow/common/route_common.tcl $(ENGINE_SETTINGS) $(TOP_SETTINGS)
 ENGINE_VIEWS := $(ENGINE_DIR)/views
 ENGINE_VIEW_LEF := $(ENGINE_VIEWS)/rxe_engine.lef
 ENGINE_VIEW_LIBS := $(foreach corner,$(CORNERS),$(ENGINE_VIEWS)/rxe_engine_$(corner).lib)

@@ -87,14 +87,14 @@ if {$overflow_edges > 1000} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_grt
-repair_hold $hold_margin_grt
+repair_hold
 
 # Repair the scan enable nets last, whose slews the case analysis of the
 # function mode hides, so that the buffers change no timed path
 set test_ports [get_ports {scan_en test_mode}]
-in_every_corner {unset_case_analysis $test_ports}
+unset_case_analysis $test_ports
 repair_design
-in_every_corner {set_case_analysis 0 $test_ports}
+set_case_analysis 0 $test_ports
 detailed_placement
 global_route -end_incremental
 connect_supplies
