@@ -432,6 +432,18 @@ A's data are unchanged. The RTL assertion ``read_banks_differ`` fires on this
 (run ``patterns``, at 18,093 ns), but the mutant check reads the RTL without
 its assertions.
 
+An extra bench cannot catch the mutant either. A check bound to the
+substitution unit's read ports of the buffer (``sub_en``, ``sub_bank0`` and
+``sub_bank1``) fails run ``patterns`` on the RTL with the mutation made by
+hand, at 18,095.625 ns with both reads on bank 0 (rows 1 and 0). The
+flattened copy that the mutant check simulates renames every net, however,
+and only the top's ports, the macros, the clock gate cells and the memories
+keep their names. The check has no unit to bind to there, so as an extra
+bench it failed its own test that a unit was bound, and the mutant check
+stopped in its run with no mutant on. When both reads fall on one bank, the
+buffer's macros see one read with A's row, as in the original, so a check on
+their pins cannot tell the two apart.
+
 The extra read moves cycles in one of two ways:
 
 1. When the distributor claims that bank for the input write (at least
