@@ -399,3 +399,169 @@ bounds until the router's reading of output budgets matches sign-off's.
 Not run for the attempts: sign-off's ``slack`` group and every other check,
 since no attempt was taken into the flow. The flow's own routed timing is in
 the first table.
+
+Fifth attempt: the three causes together (release 1.2)
+-------------------------------------------------------
+
+Attempt A5 (commit ``907502d``) put the three causes into the flow at once,
+each at its cause, and was judged on a routed partition. It did not pass the
+check, and commit ``699b023`` returned the stages to release 1.1's flow.
+
+Port budgets as sign-off reads them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage behind the tree, and the check, wrote the constraints again with
+each budget as a number (``flow/common/port_budgets.tcl``, generated files
+``budgets/budgets_SS.sdc`` and ``budgets_FF.sdc`` in each stage folder). The
+number is the latency that sign-off's timer reads at its reference register,
+the register whose midway latency lies nearest the mean of all registers'
+(macros and clock gates left out): the late latency for ``-max``, the early
+one for ``-min``. A number holds at one corner only. With ``-min`` taken at
+FF in a single mode, SS read input hold 110 ps too pessimistic (-67.0 ps),
+which hold repair would have padded. Each corner therefore got a mode of its
+own (``read_sdc -mode``, ``define_scene``), and repair ran on both modes.
+
+Measured before any layout, with the stage's own procedures on sign-off's SS
+and FF SPEF of the release partition, against sign-off's own slacks of the
+release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - reference register (release 1.1 flow)
+     - budgets as numbers (A5)
+   * - 213 output ports, setup at SS
+     - -24.8 to -14.2 ps (median -24.6)
+     - -1.18 to -0.83 ps (median -1.00)
+   * - 213 output ports, hold at FF
+     - 
+     - +0.01 to +0.22 ps
+   * - the 351 register endpoints of the earlier 400-worst list, setup at SS
+     - -8.85 to +0.26 ps
+     - -8.85 to +1.03 ps
+
+13,272 of 13,982 register endpoints read exactly as before, and the other 710,
+709 of them launched from an input port, moved by +0.54 to +0.84 ps. The
+1-ps aim for the output ports was missed by 0.18 ps. The cause is the choice
+of register: 130 registers lie within 0.05 ps of the mean, and their late
+latencies spread from 264.7 to 267.8 ps. The router's clock buffers differ
+from sign-off's timer by up to 0.07 ps, so it took
+``u_lane0.t_position[7]`` (late 264.96 ps) where sign-off took
+``u_lane3.word_data[1][207]``.
+
+Short nets and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every global-route estimate, in the stage and in the check, took nets whose
+pins lie within 20 um from the placement estimate, and the clock nets from
+their own global routes with every layer's capacitance scaled by 0.80, the
+share that the tree's wider spacing leaves (extracted clock wires carry
+0.139 fF/um against 0.173 fF/um for signal wires). Both were read over the
+routes' estimates as SPEF subsets. On the attempt's routed layout the clock
+nets' C then read 1.11 times the extracted value (median, 1.00 to 1.24 from
+the 10th to the 90th percentile), against 1.39 on the release layout, and
+their resistance 1.26 times, as before.
+
+Margins
+~~~~~~~
+
+The setup margin at global route was derived from the first routed layout of
+the attempt, whose best margin was -2.0 ps, and set to -2 ps. Global route
+met setup by over 100 ps, so this margin moved no cell. The hold margin of
+the global-route repair was derived from the FF hold differences between
+global route and extraction on the same layout. On the 200 worst hold
+endpoints global route read -2.6 to +1.4 ps from extraction (median 0.0),
+and on the 1,000 worst -6.8 to +3.7 ps. The ECO's 5-ps target plus the 1.4 ps
+gives 6.4 ps, taken as 7 ps.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 flow
+     - A5 (``907502d``)
+   * - failing at the margin taken (-20 ps and -2 ps)
+     - 13 (10 with the check's new reading)
+     - 7
+   * - best margin (failing)
+     - -20.0 (13)
+     - -1.2 (1)
+   * - raw range, mean, spread (ps)
+     - -85.8 to -7.7, -24.6, 78.1
+     - -43.8 to +8.7, -2.7, 52.5
+   * - hold buffers at CTS and global route
+     - 1,447 and 752
+     - 1,517 and 2,010
+   * - cells and utilization after global route
+     - 36,475, 55.9%
+     - 37,799, 56.4%
+   * - routed cells and utilization
+     - 36,475, 55.9%
+     - 37,799, 56.4%
+   * - global route setup WNS and FF hold (ps)
+     - +83.5, +9.0
+     - +101.6, +11.1
+   * - routed setup WNS and FF hold in the flow (ps)
+     - +106.4, +7.5
+     - +98.8, +11.1
+   * - detailed router's violations, overflow
+     - 0, 5 one-track edges
+     - 0, 3 one-track edges
+
+Histogram at the margin taken (-2 ps) and the five worst endpoints at each
+end::
+
+    A5           [-50]1 [-30]1 [-20]8 [-10]90 [0]94 [10]6
+                 low  -41.8 span_tags[82]  -23.6 u_fixup.s1_grant[2]  -17.5 cfg_wdata_q[24]
+                      -16.8 u_fixup.span_tags[62]  -13.3 u_fixup.span_tags[17]
+                 high +10.7 u_fixup.skid[23]  +10.6 u_fixup.skid[40]  +10.5 u_fixup.skid[42]
+                      +10.5 u_fixup.skid[110]  +10.3 u_fixup.skid[120]
+
+The spread fell from 78.1 to 52.5 ps and the mean from -24.6 to -2.7 ps. At
+the best margin one endpoint still fails: ``span_tags[82]`` reads 43.8 ps
+worse at global route than extracted. The buffer ``output388`` that drives
+its port wire sees 18.6 fF at global route and 13.1 fF extracted, and the
+two inverters after it add the rest. Its guides run longer than its routed
+wire, as on the outliers of A1.
+
+Variants of the same code, each a full run from placement to ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets from placement, hold margin
+     - raw spread (ps)
+     - best margin (failing)
+     - note
+   * - under 20 um, 8 ps
+     - 62.9
+     - -2.0 (3)
+     - ``u_fixup.span_tags[62]``, ``[72]`` and ``span_tags[97]`` 36 to 55 ps
+       pessimistic; their nets of 26 and 17 pins had guides of 136 and 101 um
+       for 64 and 51 um routed
+   * - under 40 um, 7 ps
+     - 74.9
+     - -2.0 (7)
+     - three output ports 34 to 55 ps pessimistic
+   * - under 80 um, 7 ps
+     - 46.9
+     - -1.1 (2)
+     - the extracted worst endpoint, ``u_fixup.span_tags[96]`` (108.4 ps),
+       read 44 ps optimistic at global route, outside its 200 worst
+
+The placement estimate misses the detours of routing, so taking it for
+longer nets hides optimistic endpoints outside the 200 that the check
+compares. Gcell centres overstate nets with many pins or with long guides.
+Neither estimate holds every path within the 40-ps window on this layout.
+
+What limits it now is the spread of single nets' capacitance at global route,
+about 40% either way on a few nets over 40 um. The attempt also cost 1,258 more hold buffers
+and half a point of utilization, leaving the partition at 56.4%, within its
+band of 55.5 to 56.5%.
+
+Not run for A5: sign-off's ``slack`` group, the top and every other check,
+since the attempt was not taken into the flow.
