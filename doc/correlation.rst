@@ -330,8 +330,9 @@ Rerunning on a new block
    density.
 4. Run ``make check-correlation`` with ``ENGINE_GROUTE_DB``,
    ``ENGINE_FINAL_V``, ``ENGINE_SDC`` and ``CORRELATION_LEVEL`` set for the
-   block. The global-route side needs the router's estimate hook
-   (``ESTIMATE_HOOKS``), as the stages do.
+   block. The global-route side loads the database and estimates its wires
+   through the stage's own procedures, so it reads global route exactly as
+   the stage does.
 5. Set ``setup_margin_grt`` from the printed differences: at least the most
    optimistic difference at margin 0, less 10 ps, and a few ps above that.
    Where endpoints stay outside 30 ps, trace them as above before you widen
@@ -368,6 +369,11 @@ causes) gives each histogram and the five worst endpoints at both ends.
      - 43
      - -67.2 to +17.9
      - -15.4 (17)
+   * - A5, release 1.2: budgets as numbers, nets under 20 um from placement,
+       clock nets at the tree's spacing (margin -2 ps)
+     - 7 (at -2 ps)
+     - -41.8 to +10.7
+     - -1.2 (1)
 
 Keeping long nets on the upper layers cut the nets that detailed routing
 lifts from 355 to 97 and narrowed their resistance error, but capacitance
@@ -391,15 +397,30 @@ margin to -13.3 ps, with 12 endpoints failing, 9 of them output ports, and
 the fast corner's hold then took 1,792 more buffers at global route, which
 put the partition at the top of its utilization band. It was not taken.
 
+Release 1.2 put the three causes together in attempt A5 (commit
+``907502d``). The stages behind the tree gave the router each port budget as
+a number, the latency that sign-off's timer reads at its reference register,
+in a mode for each corner. On identical parasitics the output ports then read
+-1.18 to -0.83 ps from sign-off's own slacks, against -24.8 to -14.2 ps. Nets
+under 20 um took the placement estimate, and clock nets their routes at the
+capacitance of the tree's spacing (1.11 times the extracted value, against
+1.39). The spread fell from 78.1 to 52.5 ps, and at the best margin of
+-1.2 ps one endpoint still failed, the output ``span_tags[82]``, 43.8 ps
+pessimistic: one net on its path reads 18.6 fF at global route and 13.1 fF
+extracted. Taking the placement estimate for nets up to 40 or 80 um did not
+help, since it misses the router's detours, and at 80 um the extracted worst
+endpoint read 44 ps optimistic outside the 200 that the check compares. A5
+also cost 1,258 more hold buffers at global route (56.4% utilization). It was
+not taken into the flow.
+
 Open
 ----
 
-``check-correlation`` fails on the release layout, release 1.1's as 1.0's:
-13 of the 200 endpoints, 12 of them 30 to 65.8 ps pessimistic and
-``u_fixup.span_tags[51]`` 12.3 ps optimistic. Nine of the 13 are output
-ports, which carry the 26.3 ps of the router's reading of output budgets.
-Short nets estimated from placement bring most register paths within the
-bounds, at the cost of hold buffers, and the output ports stay outside them
-until the router reads output budgets as sign-off does. Hold at
-FF is +8.2 ps on the release partition, and the ECO stage repairs a routed
-layout whose hold lies below 5 ps.
+``check-correlation`` fails on the release layout. With the check reading
+global route through the stage's own procedures, both corners loaded, 10 of
+the 200 endpoints fail at the -20 ps margin (13 when it read the slow corner
+alone). The best figure of the five attempts is A5's, one endpoint at its best
+margin. What limits it is the spread of single nets' capacitance at global
+route, up to about 40% on a few nets over 40 um whose guides run longer than
+their routed wire. Hold at FF is +8.2 ps on the release partition, and the
+ECO stage repairs a routed layout whose hold lies below 5 ps.

@@ -264,3 +264,47 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 0
      - 488.2 x 238.7 um die (116,514 um2); routed DEF equal to release 1.0's
      - runs/signoff_rxe_top.txt, runs/signoff_release.txt
+   * - attempt A5: budgets as numbers, nets under 20 um from placement, clock nets at the tree's spacing
+     - rxe_engine
+     - 907502d
+     - ECO; correlation check FAIL (7 at -2 ps, 1 at its best margin of -1.2 ps); not taken
+     - +98.8 (flow)
+     - 0
+     - +11.1 (flow)
+     - 3 one-track edges at global route
+     - 0
+     - 56.4%, 37,799 cells at global route (2,010 hold buffers there)
+     - runs/rc_correlation.rst
+   * - A5 variant, nets under 20 um, global-route hold margin 8 ps
+     - rxe_engine
+     - 907502d with those values
+     - ECO; correlation check FAIL (3 at its best margin of -2.0 ps)
+     - +103.6 (flow)
+     - 0
+     - +11.5 (flow)
+     - 
+     - 0
+     - 56.5%, 38,172 cells at global route
+     - runs/rc_correlation.rst
+   * - A5 variant, nets under 40 um
+     - rxe_engine
+     - 907502d with that reach
+     - ECO; correlation check FAIL (7 at -2 ps)
+     - +101.8 (flow)
+     - 0
+     - +10.6 (flow)
+     - 
+     - 
+     - 56.3%, 37,621 cells at global route
+     - runs/rc_correlation.rst
+   * - A5 variant, nets under 80 um
+     - rxe_engine
+     - 907502d with that reach
+     - ECO; correlation check FAIL (2 at its best margin of -1.1 ps; one endpoint 44 ps optimistic outside the 200)
+     - +99.2 (flow)
+     - 0
+     - +10.7 (flow)
+     - 
+     - 
+     - 56.3%, 37,587 cells at global route
+     - runs/rc_correlation.rst
