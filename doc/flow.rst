@@ -288,6 +288,15 @@ from the reference register's early latency. Its size follows the median
 difference of the release partition, and a new block needs it derived again
 from its own printed differences, as the correlation record describes.
 
+Attempt A5 of release 1.2 removed the first two reasons, and the margin
+derived from its routed layout was then -2 ps. Its global-route hold margin
+was derived the same way, from the fast corner's hold at global route
+against extraction on one layout. On the 200 worst hold endpoints global
+route read -2.6 to +1.4 ps from extraction, so a repair to the ECO stage's
+5-ps target plus 1.4 ps, 7 ps in all, leaves every one of them at or above
+the target once routed. The flow kept release 1.1's 10 ps, since A5 was not
+taken (the Fiesole-RXE correlation record, section Attempts at the causes).
+
 The worst setup slack at SS that each stage reported shows how much of its
 margin a later stage spent. These are from the release run, ``make signoff``
 on a clean checkout of commit ``0fc4c73`` (release 1.1), whose layouts equal
