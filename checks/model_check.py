@@ -87,15 +87,33 @@ def read_slacks(path):
     return slacks
 
 
-def run_session(options, corner, role, netlist, top, libs, spef, sdc, out):
-    """One timer session, with its log beside its table"""
+def read_caps(path):
+    caps = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise CheckError(f"{path} line {number} unparsed: {line.strip()}")
+            caps[words[0]] = float(words[1])
+    if not caps:
+        raise CheckError(f"no input capacitances in {path}")
+    return caps
+
+
+def run_session(options, corner, role, netlist, top, libs, spef, sdc, out, caps=""):
+    """One timer session, with its log beside its table; the input loads too when caps names a file"""
     log = out[:-len(".txt")] + ".log"
     environment = dict(os.environ, KIT_TCL=options.kit_tcl, CORNER=corner, TOP=top, NETLIST=netlist,
-                       LIBS=" ".join(libs), SPEF=spef, SDC=sdc, OUT=out)
+                       LIBS=" ".join(libs), SPEF=spef, SDC=sdc, OUT=out, CAPS=caps)
     command = [options.sta, "-threads", str(options.threads), "-no_splash", "-exit",
                os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_timing.tcl")]
     inputs = [netlist] + libs + ([spef] if spef else []) + [sdc]
     say(f"{role} at {corner}: {' '.join(os.path.basename(item) for item in inputs)}")
+    for path in (out, caps):
+        if path and os.path.exists(path):
+            os.remove(path)
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
@@ -106,8 +124,10 @@ def run_session(options, corner, role, netlist, top, libs, spef, sdc, out):
         for line in handle:
             if line.startswith(("FAIL", "corner", "not against")):
                 say(f"  {line.rstrip()}")
-    if result.returncode != 0 or not os.path.exists(out):
+    if result.returncode != 0 or not os.path.exists(out) or (caps and not os.path.exists(caps)):
         raise CheckError(f"{role} session at {corner} failed (exit {result.returncode}), see {log}")
+    if caps:
+        return read_slacks(out), read_caps(caps)
     return read_slacks(out)
 
 
@@ -145,6 +165,30 @@ def compare(corner, flat, model, limit, shown, judged=True):
     return failures
 
 
+def compare_caps(corner, flat, model, limit, shown):
+    """Count the input pins whose capacitance differs by more than the limit or stands on one side only"""
+    failures = 0
+    differences = []
+    for port in sorted(set(flat) | set(model)):
+        if port not in model or port not in flat:
+            failures += 1
+            side = "the netlist" if port in flat else "the model"
+            say(f"  FAIL {corner} capacitance {port}: only in {side}")
+            continue
+        differences.append((abs(model[port] - flat[port]), model[port] - flat[port], port))
+    differences.sort(reverse=True)
+    over = [item for item in differences if item[0] > limit]
+    failures += len(over)
+    for size, difference, port in differences[:max(shown, len(over))]:
+        verdict = "FAIL" if size > limit else "    "
+        say(f"  {verdict} {corner} capacitance {port:28} netlist {flat[port]:8.4f}  model {model[port]:8.4f}"
+            f"  difference {difference:+7.4f} fF")
+    if differences:
+        say(f"{corner} capacitance: {len(differences)} input pins, largest difference {differences[0][0]:.4f} fF, "
+            f"{len(over)} over {limit:.2f} fF")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -158,6 +202,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference, ps")
+    parser.add_argument("--cap-limit", type=float, help="largest difference of an input pin's capacitance, fF")
     parser.add_argument("--shown", type=int, default=5, help="largest differences printed per corner")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--driven", action="store_true", help="also report the slacks with the SDC's driving cells")
@@ -184,10 +229,16 @@ def main():
                     raise CheckError(f"missing input {path}")
 
             # Judge the model in the constraints that it was written from
+            judge_caps = options.cap_limit is not None
             flat = run_session(options, corner, "netlist", options.netlist, options.top, libs, spef, model_sdc,
-                               os.path.join(options.out, f"netlist_{corner}.txt"))
+                               os.path.join(options.out, f"netlist_{corner}.txt"),
+                               os.path.join(options.out, f"netlist_caps_{corner}.txt") if judge_caps else "")
             modelled = run_session(options, corner, "model", harness, f"{options.top}_model_harness",
-                                   libs + [model], "", model_sdc, os.path.join(options.out, f"model_{corner}.txt"))
+                                   libs + [model], "", model_sdc, os.path.join(options.out, f"model_{corner}.txt"),
+                                   os.path.join(options.out, f"model_caps_{corner}.txt") if judge_caps else "")
+            if judge_caps:
+                (flat, flat_caps), (modelled, model_caps) = flat, modelled
+                failures += compare_caps(corner, flat_caps, model_caps, options.cap_limit, options.shown)
             failures += compare(corner, flat, modelled, options.limit, options.shown)
 
             # Report, and do not judge, the same with the SDC's driving cells on the ports
@@ -203,7 +254,7 @@ def main():
         say("MODEL CHECK FAIL")
         return 1
     if failures:
-        say(f"FAIL: {failures} port slacks differ by more than {options.limit:.1f} ps or have no counterpart")
+        say(f"FAIL: {failures} port slacks or input capacitances differ by more than the limits or have no counterpart")
         say("MODEL CHECK FAIL")
         return 1
     say("MODEL CHECK PASS")

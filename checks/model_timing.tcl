@@ -27,6 +27,23 @@ if {$spef ne ""} {
   read_spef $spef
 }
 
+# Write the load of each input port, wires and pins, before the SDC adds its own
+if {[info exists ::env(CAPS)] && $::env(CAPS) ne ""} {
+  set rows {}
+  foreach port [all_inputs] {
+    set net [[[sta::get_port_pin $port] term] net]
+    if {$net in {"" NULL}} {
+      puts "FAIL: input port [get_full_name $port] is on no net"
+      exit 1
+    }
+    lappend rows [format "%s %.4f" [get_full_name $port] [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]]
+  }
+  set handle [open $::env(CAPS) w]
+  puts $handle [join $rows \n]
+  close $handle
+  puts "corner $corner: [llength $rows] input capacitances written to $::env(CAPS)"
+}
+
 # Read the constraints before the clocks are propagated, so that every port
 # budget counts from its clock port. A model holds no registers to take a
 # mean clock arrival from, and both sessions must read the budgets alike.

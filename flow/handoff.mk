@@ -87,17 +87,32 @@ handoff-engine: $(HANDOFF_DIR)/rxe_engine/manifest.txt ## hand-off views of rxe_
 handoff-top: $(HANDOFF_DIR)/rxe_top/manifest.txt ## hand-off views of rxe_top in build/handoff
 handoff: handoff-engine handoff-top ## hand-off views of both levels, after the sign-off of each
 
-# The top's Liberty models against its routed netlist at the ports, within 5 ps
-MODEL_LEVEL ?= rxe_top
-MODEL_DIR ?= $(HANDOFF_DIR)/$(MODEL_LEVEL)
-MODEL_BLOCK_LIBS ?= $(if $(filter rxe_top,$(MODEL_LEVEL)),$(ENGINE_VIEWS)/rxe_engine_CORNER.lib)
-MODEL_LIMIT_PS := 5
-check-model: ## the top's timing models against its routed netlist
-	@$(PYTHON) checks/model_check.py --top $(MODEL_LEVEL) --netlist $(MODEL_DIR)/$(MODEL_LEVEL).v \
-	  --model $(MODEL_DIR)/$(MODEL_LEVEL)_CORNER.lib --spef $(MODEL_DIR)/$(MODEL_LEVEL)_CORNER.spef \
-	  --sdc constraints/$(MODEL_LEVEL).func.sdc --libs "$(MODEL_BLOCK_LIBS)" --corners SS FF \
-	  --kit-tcl $(KIT_TCL) --sta "$(STA)" --threads $(CHECK_THREADS) --limit $(MODEL_LIMIT_PS) --driven \
-	  --out $(CHECKS_OUT)/model/$(MODEL_LEVEL)
+# Each level's Liberty models against its routed netlist with the sign-off
+# parasitics, slack at the ports within MODEL_LIMIT_PS and input pin loads
+# within MODEL_CAP_LIMIT_FF. The partition is held to 1 ps. Its pin loads go
+# into the top's delays, 8 ps a femtofarad on the weakest driver of a
+# partition pin (u_engine1/cfg_wdata[11]), so 0.1 fF stays under that.
+# ENGINE_MODEL checks another set of partition models, such as the flow's.
+MODEL_LEVELS ?= rxe_engine rxe_top
+ENGINE_MODEL ?= $(HANDOFF_DIR)/rxe_engine/rxe_engine_CORNER.lib
+TOP_MODEL ?= $(HANDOFF_DIR)/rxe_top/rxe_top_CORNER.lib
+MODEL_LIMIT_PS_rxe_engine := 1
+MODEL_LIMIT_PS_rxe_top := 5
+MODEL_CAP_LIMIT_FF := 0.1
+check-model: ## each level's timing models against its routed netlist
+	@failed=""; \
+	for level in $(MODEL_LEVELS); do \
+	  if [ $$level = rxe_engine ]; then model=$(ENGINE_MODEL); spef=$(HANDOFF_SPEF_ENGINE)/CORNER.spef; libs=""; \
+	    limit=$(MODEL_LIMIT_PS_rxe_engine); \
+	  else model=$(TOP_MODEL); spef=$(HANDOFF_DIR)/rxe_top/rxe_top_CORNER.spef; libs=$(ENGINE_VIEWS)/rxe_engine_CORNER.lib; \
+	    limit=$(MODEL_LIMIT_PS_rxe_top); fi; \
+	  echo "$$level: $$model"; \
+	  $(PYTHON) checks/model_check.py --top $$level --netlist $(HANDOFF_DIR)/$$level/$$level.v --model $$model \
+	    --spef $$spef --sdc constraints/$$level.func.sdc --libs "$$libs" --corners SS FF \
+	    --kit-tcl $(KIT_TCL) --sta "$(STA)" --threads $(CHECK_THREADS) --limit $$limit \
+	    --cap-limit $(MODEL_CAP_LIMIT_FF) --driven --out $(CHECKS_OUT)/model/$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK-MODEL FAIL:$$failed"; exit 1; fi; echo "CHECK-MODEL PASS"
 
 # The hand-off SDCs in sessions of their own on the hand-off views, against
 # the sign-off slack of each mode at SS and FF; CHECK_SDC_DIR takes the SDCs
