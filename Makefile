@@ -196,12 +196,15 @@ check-power-sources: $(TOP_DIR)/floorplan/floorplan.odb ## the committed bump so
 # Whole sign-off: both levels from the sources to GDS, the sign-off command on
 # each, then the own checks; every step runs and the target fails if any did
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# The partition's views are timed on its sign-off parasitics, so they are
+# written between the partition's sign-off and the top's layout.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff: ## both levels to GDS, full sign-off, the hand-off views and the own checks
 	@failed=""; \
-	$(MAKE) eco-engine views-engine || failed="$$failed partition-flow"; \
+	$(MAKE) eco-engine || failed="$$failed partition-flow"; \
 	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-rxe_engine"; \
+	$(MAKE) views-engine || failed="$$failed partition-views"; \
 	$(MAKE) eco-top || failed="$$failed top-flow"; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
 	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-rxe_top"; \

@@ -10,6 +10,7 @@ ENGINE_VIEWS := $(ENGINE_DIR)/views
 ENGINE_VIEW_LEF := $(ENGINE_VIEWS)/rxe_engine.lef
 ENGINE_VIEW_LIBS := $(foreach corner,$(CORNERS),$(ENGINE_VIEWS)/rxe_engine_$(corner).lib)
 ENGINE_GDS := $(ENGINE_DIR)/eco/eco.gds
+ENGINE_VIEW_SPEF ?= build/signoff/rxe_engine/parasitics
 
 ENGINE_ROUTE_ENV = $(ENGINE_ENV) PYTHON_EXE=$(PYTHON_EXE) BLOCK_LEFS= BLOCK_GDS=
 TOP_ROUTE_ENV = $(PNR_ENV) SETTINGS=$(TOP_SETTINGS) SDC_FILE=constraints/rxe_top.func.sdc PYTHON_EXE=$(PYTHON_EXE) \
@@ -73,16 +74,25 @@ $(eval $(call route_level,$(ENGINE_DIR),ENGINE_ROUTE_ENV,,,SIGNOFF_SPEF_ENGINE))
 
 # Write the hand-off views from the partition after its ECO, each corner in a session of its own
 $(ENGINE_VIEWS)/inputs.sha256: $(ENGINE_DIR)/eco/eco.odb flow/engine/views_stage.tcl $(ROUTE_COMMON) \
-    constraints/rxe_engine.func.sdc pnr-force
+    constraints/rxe_engine.func.sdc tools/hooks/model_timing.tcl pnr-force
+	$(content_stamp)
+
+# Time the models on the partition's sign-off parasitics, which must be newer than its layout
+$(ENGINE_VIEWS)/parasitics.sha256: $(foreach corner,$(CORNERS),$(ENGINE_VIEW_SPEF)/$(corner).spef) pnr-force
+	@for spef in $(filter %.spef,$^); do \
+	  if [ ! $$spef -nt $(ENGINE_DIR)/eco/eco.odb ]; then \
+	    echo "views: $$spef is older than $(ENGINE_DIR)/eco/eco.odb; run the sign-off of rxe_engine again"; exit 1; fi; \
+	done
 	$(content_stamp)
 
 $(ENGINE_VIEW_LEF): $(ENGINE_VIEWS)/inputs.sha256
 	$(call run_stage,flow/engine/views_stage.tcl,$(ENGINE_VIEWS)/lef.log,\
 	  $(ENGINE_ROUTE_ENV) VIEW=lef INPUT=$(ENGINE_DIR)/eco/eco.odb OUT=$(ENGINE_VIEWS))
 
-$(ENGINE_VIEWS)/rxe_engine_%.lib: $(ENGINE_VIEWS)/inputs.sha256
+$(ENGINE_VIEWS)/rxe_engine_%.lib: $(ENGINE_VIEWS)/inputs.sha256 $(ENGINE_VIEWS)/parasitics.sha256
 	$(call run_stage,flow/engine/views_stage.tcl,$(ENGINE_VIEWS)/timing_$*.log,\
-	  $(ENGINE_ROUTE_ENV) VIEW=liberty CORNER=$* INPUT=$(ENGINE_DIR)/eco/eco.odb OUT=$(ENGINE_VIEWS))
+	  $(ENGINE_ROUTE_ENV) VIEW=liberty CORNER=$* INPUT=$(ENGINE_DIR)/eco/eco.odb OUT=$(ENGINE_VIEWS) \
+	  SPEF=$(ENGINE_VIEW_SPEF)/$*.spef)
 
 cts-engine: $(ENGINE_DIR)/cts/cts.odb
 groute-engine: $(ENGINE_DIR)/groute/groute.odb

@@ -69,11 +69,15 @@ foreach line [split [read $input] \n] {
 close $input
 close $output
 
-# Time this corner alone on the extracted wires, with the tree built
+# Time this corner alone on the sign-off parasitics, with the tree built
+# The router's own extraction gives the nets a median 12% more capacitance
+# than sign-off's, which moved the top's slack at partition pins by up to
+# 43.8 ps. The hook times the inputs of a gate one by one, as sign-off does.
 set ::clock_tree_built 1
 read_sdc $plain_sdc
 set_propagated_clock [all_clocks]
-read_extraction [file join $::env(OUT) $level.$corner.spef]
+read_spef $::env(SPEF)
+source [file join $root_dir tools hooks model_timing.tcl]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
