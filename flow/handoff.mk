@@ -88,10 +88,10 @@ handoff-top: $(HANDOFF_DIR)/rxe_top/manifest.txt ## hand-off views of rxe_top in
 handoff: handoff-engine handoff-top ## hand-off views of both levels, after the sign-off of each
 
 # Each level's Liberty models against its routed netlist with the sign-off
-# parasitics, slack at the ports within MODEL_LIMIT_PS and input pin loads
-# within MODEL_CAP_LIMIT_FF. The partition is held to 1 ps. Its pin loads go
-# into the top's delays, 8 ps a femtofarad on the weakest driver of a
-# partition pin (u_engine1/cfg_wdata[11]), so 0.1 fF stays under that.
+# parasitics: port slack within 1 ps in the partition and 5 ps at the top,
+# and input pin loads within 0.1 fF
+# A femtofarad on the partition's pins cost the top's path into
+# u_engine1/cfg_wdata[11] 8 ps, so 0.1 fF stays under 1 ps.
 # ENGINE_MODEL checks another set of partition models, such as the flow's.
 MODEL_LEVELS ?= rxe_engine rxe_top
 ENGINE_MODEL ?= $(HANDOFF_DIR)/rxe_engine/rxe_engine_CORNER.lib
