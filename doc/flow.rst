@@ -71,7 +71,8 @@ folder of your own outside the checkout.
      - ``views-engine``
      - ``flow/engine/views_stage.tcl``
      - ``views/rxe_engine.lef`` and ``rxe_engine_SS.lib``, ``_TT``, ``_FF``,
-       which the top is built with
+       which the top is built with, timed on the partition's sign-off
+       parasitics
    * - hand-off
      - ``handoff``
      - ``flow/handoff/views.tcl``, ``flow/handoff/gds.tcl``,
@@ -92,9 +93,13 @@ only what misses, and writes the layout unchanged when nothing does.
 Pass the thread counts on every call, because other runs share the machine.
 ``THREADS`` sets synthesis and the equivalence check, ``PNR_THREADS`` the
 layout stages, ``ROUTE_THREADS`` the detailed router, whose default is 8, and
-``CHECK_THREADS`` the own checks::
+``CHECK_THREADS`` the own checks. The partition's views need its sign-off
+parasitics, so the partition's sign-off, or its ``parasitics`` group alone,
+runs between its layout and the top's::
 
-    make eco-engine views-engine eco-top THREADS=4 PNR_THREADS=4 ROUTE_THREADS=4
+    make eco-engine THREADS=4 PNR_THREADS=4 ROUTE_THREADS=4
+    signoff run signoff/rxe_engine.toml --only parasitics,slack -j 4
+    make views-engine eco-top THREADS=4 PNR_THREADS=4 ROUTE_THREADS=4
 
 Settings by stage
 -----------------
@@ -340,6 +345,17 @@ corner's Liberty loaded, from the SDC without ``set_driving_cell``. With
 several corners loaded, a fast model takes slow clock-to-output times and
 hides hold misses at the top, and a driving cell on the clock port can count
 into every arc of a model.
+
+The models are timed on the partition's sign-off parasitics
+(``build/signoff/rxe_engine/parasitics``, or the folder that
+``ENGINE_VIEW_SPEF`` names), with the inputs of a gate timed one by one as
+sign-off times them. The stage fails if the parasitics are missing or older
+than the partition's layout. The router's own extraction gives the nets a
+median 12% more capacitance than sign-off's, and models written on it lay up
+to 19.9 ps and 3.9 fF from the routed netlist, which the top read as up to
+43.8 ps of slack at a partition pin. The views now equal the partition's
+hand-off models apart from their header, and ``make check-model`` compares
+both with the routed netlist.
 
 ``make handoff`` writes the views that chip integration receives, for both
 levels, into ``build/handoff/rxe_top`` and ``build/handoff/rxe_engine``. It

@@ -244,8 +244,11 @@ gave these largest differences:
      - setup 12.0 ps pessimistic, hold 10.6 ps optimistic
 
 The check passes: every port agrees within 1.0 ps, against the limit of
-5 ps. The models are written with the inputs of a gate that carry one
-signal timed one by one, as the sign-off timer times them. Written the
+5 ps. The check now also compares the capacitance of each input pin in
+the model with the load on the netlist's port, within 0.1 fF, and on the
+release layouts the top's pins agree within 0.0001 fF. The models are
+written with the inputs of a gate that carry one signal timed one by one,
+as the sign-off timer times them. Written the
 router's default way, they read the hold of ``s_axil_bready`` 5.9 ps
 pessimistic at SS in the first release run (``9918c5a``).
 
@@ -353,6 +356,19 @@ all 28,390 in the partition, had the sign-off slack to within 0.05 ps. On the
 models gave up to 43.8 ps more setup slack than the flow's views did (at
 ``u_engine1/cfg_wdata[11]`` at SS), and none of them holds the worst slack.
 The TT SDCs were written but not timed.
+
+The flow's views were the ones in error. In release 1.1 they were timed on
+the router's own extraction, which gives the partition's nets a median 12%
+more capacitance than sign-off's, and without the setting that times the
+inputs of a gate one by one. Against the routed netlist with sign-off's
+parasitics they lay up to 19.9 ps (setup at SS) and 3.87 fF
+(``cfg_wdata[11]``) off, while the hand-off models lay within 0.8 ps and
+0.0001 fF. At ``cfg_wdata[11]`` the larger pin load made about 31 of the
+43.8 ps, and the view's setup arc the other 13 ps. The flow now writes its
+views from sign-off's parasitics, and they equal the hand-off models apart
+from their header. The top's layout and sign-off will take them in the next
+release run, and until then its figures on this page are those of the
+release 1.1 views.
 
 AXI4-Lite
 ---------
@@ -605,6 +621,10 @@ logic of the partition's report register and a one-entry skid register, so
 keep the top's drive of it short.
 
 The top is timed with the partition's views from the flow (``make
-views-engine``), which are written from the flow's own extraction. The
-hand-off models of the partition are written the same way from the sign-off
-extraction. ``make check-model`` does not compare the partition's models.
+views-engine``). Both these views and the partition's hand-off models are
+written from the partition's sign-off parasitics, one corner a session, and
+are equal apart from their header. ``make check-model`` times the
+partition's routed netlist with those parasitics against its SS and FF
+models. The hand-off models agree within 0.8 ps of setup and 0.6 ps of hold
+at every port, against the limit of 1 ps, and every input pin's capacitance
+agrees within 0.0001 fF, against the limit of 0.1 fF.
