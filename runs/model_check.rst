@@ -82,7 +82,7 @@ Not checked
 
 The reset ports are timed by ``set_max_delay`` alone and are left out of the
 comparison. Shift mode was not compared. The partition's models were first
-compared at commit ``2811bf9`` (section Partition models).
+compared at commit ``1095321`` (section Partition models).
 
 Release run and further attempts
 --------------------------------
@@ -169,7 +169,7 @@ integration notes keep their hold margin for those inputs.
 Partition models
 ----------------
 
-From commit ``2811bf9``, ``make check-model`` also times the partition's
+From commit ``1095321``, ``make check-model`` also times the partition's
 routed netlist with sign-off's parasitics against its SS and FF models, port
 by port, within 1 ps. At both levels it compares each input pin's
 capacitance in the model with the load on the netlist's port (wires and
@@ -268,7 +268,7 @@ written by the view script in scratch sessions isolated the two:
 Both writers leave out ``set_driving_cell``, write one corner a session and
 read only that corner's Liberty, so none of these separated them.
 
-From commit ``a8d2e62`` the views stage reads the sign-off SPEF of its
+From commit ``a0ff551`` the views stage reads the sign-off SPEF of its
 corner and sources the hook, and fails if the SPEF is missing or older than
 the partition's layout. ``make signoff`` therefore writes the views after
 the partition's sign-off. ``make views-engine`` wrote the three new views

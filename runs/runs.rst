@@ -310,7 +310,7 @@ Figures resting on the SRAMs' single timing view are estimates.
      - runs/rc_correlation.rst
    * - partition models checked, flow's views timed on sign-off parasitics
      - rxe_engine
-     - 2811bf9 and a8d2e62 (layouts of 0fc4c73)
+     - 1095321 and a0ff551 (layouts of 0fc4c73)
      - views; model check of the release views FAIL (19.9 ps, 3.87 fF), of the
        new views and the hand-off models PASS (0.8 ps, 0.0001 fF)
      - +109.0, as at sign-off
