@@ -304,8 +304,9 @@ taken (the Fiesole-RXE correlation record, section Attempts at the causes).
 
 The worst setup slack at SS that each stage reported shows how much of its
 margin a later stage spent. These are from the release run, ``make signoff``
-on a clean checkout of commit ``0fc4c73`` (release 1.1), whose layouts equal
-those of release 1.0 (``9d86bc5``) and of the first release run (``9918c5a``).
+on a clean checkout of commit ``82bf84f`` (release 1.2). The partition's
+layout equals that of releases 1.0 and 1.1, and the top was laid out again
+on the partition's views timed with sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -315,22 +316,22 @@ those of release 1.0 (``9d86bc5``) and of the first release run (``9918c5a``).
      - ``rxe_top`` (ps)
    * - placement
      - +166.7
-     - +177.8
+     - +130.1
    * - clock tree
      - +103.8
-     - +134.4
+     - +105.2
    * - global route, after repair
      - +83.5
-     - +97.3
+     - +74.0
    * - finish, extracted in the flow
      - +106.4
-     - +127.7
+     - +95.7
    * - sign-off
      - +109.0
-     - +140.1
+     - +113.4
 
-Hold at FF was +7.5 ps in the partition and +6.5 ps at the top after the
-flow's extraction, and +8.2 ps and +6.7 ps at sign-off. The ECO stage repairs
+Hold at FF was +7.5 ps in the partition and +7.8 ps at the top after the
+flow's extraction, and +8.2 ps and +7.5 ps at sign-off. The ECO stage repairs
 a routed layout whose hold lies below 5 ps (``hold_target_eco``), so that the
 partition keeps what flat timing at the top takes from it. Neither level
 needed it in this run.

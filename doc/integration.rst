@@ -9,8 +9,8 @@ chip at its edges, and what the chip around it must provide.
 
 The layout, timing, power and check figures on this page come from the
 release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-commit ``0fc4c73`` (release 1.1). That run built both levels to GDS, signed off each of
-them (SIGNOFF PASS at both levels, setup +140.1 ps at SS and hold +6.7 ps at
+commit ``82bf84f`` (release 1.2). That run built both levels to GDS, signed off each of
+them (SIGNOFF PASS at both levels, setup +113.4 ps at SS and hold +7.5 ps at
 FF at the top), wrote the views below from the sign-off parasitics, and ran
 the project's own checks on them. The model check passed (section Port
 budgets). One own check failed: the partition's global-route correlation,
@@ -52,9 +52,10 @@ how to run it.
    * - ``manifest.txt``
      - the checksum of each file and the commit that wrote them
 
-The manifest of the release run names commit ``0fc4c73``. The recording
-sign-off wrote the same figures to its table (``runs/signoff.csv``) as the
-commit holds, so no file differed from the commit.
+The manifest of the release run names commit ``82bf84f``. The recording
+sign-off wrote the top's new figures to its table (``runs/signoff.csv``), so
+the manifest marks the views as written with changes, and the table was
+committed after the run.
 
 The SRAMs have no layout in the kit. Each SRAM cell in the GDS holds only its
 outline (layer 235/0), its pin shapes (datatype 251 on the metal layers) and

@@ -806,9 +806,9 @@ LVT first, and may use any of them for logic. It chose RVT for about 75%
 of the logic to save leakage, and every flop is LVT. SLVT must stay at most
 35% of the instances of each level (``make check-slvt``). The routed layouts
 of the release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit ``9d86bc5``, hold 0.1% SLVT in the partition (35 of 32,562
-cells) and 0.5% at the top (226 of 49,788 cells), with tap, filler and decap
-cells and macros left out.
+checkout of commit ``82bf84f`` (release 1.2), hold 0.1% SLVT in the partition
+(35 of 32,562 cells) and 1.4% at the top (737 of 51,129 cells), with tap,
+filler and decap cells and macros left out.
 
 Margins
 -------
@@ -1079,7 +1079,7 @@ partition's own drop, in its own sign-off in the release run (commit
 ``9d86bc5``), is 0.67% on VDD and 0.72% on VSS against its 1.0%. It rose from
 0.28% and 0.38% when the class maps' own M5 straps were narrowed to 0.12 um
 (the run record on the top's M4.W.3 markers). In the release run the top
-drops 0.70% on VDD and 0.97% on VSS. The first row of the table is a
+drops 0.69% on VDD and 0.95% on VSS (release 1.2, commit ``82bf84f``). The first row of the table is a
 scratch run of sign-off's ``power`` and ``ir`` checks on the routed top of
 commit ``c7adc53``, with each partition's 48.8 mW given to the drop solver.
 The second reruns that run's drop script on the same layout with the pin

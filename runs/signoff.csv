@@ -18,16 +18,16 @@ rxe_top,bench_bytes_per_cycle,16
 rxe_top,bench_bytes_per_cycle_16,12.73
 rxe_top,bench_bytes_per_cycle_32,15.09
 rxe_top,bench_bytes_per_cycle_80,16
-rxe_top,cell_area_um2,7530.21
+rxe_top,cell_area_um2,7609.91
 rxe_top,core_area_um2,114949
 rxe_top,die_area_um2,116514
 rxe_top,excepted_endpoints,16
 rxe_top,exceptions,6
-rxe_top,hold_slack_ns,0.006672
+rxe_top,hold_slack_ns,0.007488
 rxe_top,max_delays_ns,1
 rxe_top,period_ns,1.25
-rxe_top,power_mw,233.862
-rxe_top,setup_slack_ns,0.140129
+rxe_top,power_mw,233.649
+rxe_top,setup_slack_ns,0.113445
 rxe_top,synth_cells,37253
 rxe_top,timed_endpoints,45340
-rxe_top,wire_length_um,634088
+rxe_top,wire_length_um,641089
