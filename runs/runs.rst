@@ -320,3 +320,25 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 
      - 
      - runs/model_check.rst
+   * - release 1.2, make signoff on a clean checkout
+     - rxe_engine
+     - 82bf84f
+     - sign-off, SIGNOFF PASS (28 checks); --release PASS (29)
+     - +109.0
+     - 0
+     - +8.2
+     - 5 one-track edges at global route
+     - 0
+     - 201.0 x 113.1 um die (22,738 um2), 55.9%; routed DEF equal to release 1.1's
+     - runs/signoff_rxe_engine.txt, runs/signoff_release.txt
+   * - release 1.2, make signoff on a clean checkout
+     - rxe_top
+     - 82bf84f
+     - sign-off, SIGNOFF PASS (29 checks); --release PASS (30); model and hand-off SDC checks PASS, the partition's models included
+     - +113.4
+     - 0
+     - +7.5
+     - 0 at global route
+     - 0
+     - 488.2 x 238.7 um die (116,514 um2); laid out again on the partition's corrected views
+     - runs/signoff_rxe_top.txt, runs/signoff_release.txt
