@@ -23,13 +23,44 @@ include tools/tools.mk
 #   SYNTHESIS, ROUTER, SIMULATOR, EQUIVALENCE and PNR come from tools/tools.mk
 THREADS := 4
 PNR_THREADS := $(THREADS)
+
+# Speed grade: 800 (the main product, in build/) or 900 (in build/900/). Each
+# grade has its sign-off configurations, signoff/rxe_engine.toml and
+# signoff/rxe_top.toml or signoff/rxe_engine_900.toml and rxe_top_900.toml,
+# whose function modes give the clock periods and port budgets as vars, and
+# each configuration names the design file that the bench and the power run
+# read. make passes the vars to every tool in its environment.
+GRADE ?= 800
+GRADES := 800 900
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE): the grades are $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter 800,$(GRADE)),,_$(GRADE))
+BUILD := build$(if $(GRADE_SUFFIX),/$(GRADE))
+ENGINE_NAME := rxe_engine$(GRADE_SUFFIX)
+TOP_NAME := rxe_top$(GRADE_SUFFIX)
+ENGINE_CONFIG := signoff/$(ENGINE_NAME).toml
+TOP_CONFIG := signoff/$(TOP_NAME).toml
+SIGNOFF_DIR := build/signoff
+GRADE_VARS := $(shell python3 flow/grade_vars.py $(ENGINE_CONFIG) $(TOP_CONFIG))
+ifeq ($(GRADE_VARS),)
+$(error the grade's vars could not be read from $(ENGINE_CONFIG) and $(TOP_CONFIG))
+endif
+$(foreach assignment,$(GRADE_VARS),$(eval export $(assignment)))
+design_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("design", "design.json"))' $(1))
+ENGINE_DESIGN := $(call design_file,$(ENGINE_CONFIG))
+TOP_DESIGN := $(call design_file,$(TOP_CONFIG))
+# The vars as a file, rewritten only when they change, so that the stages
+# that read the constraints first rerun for a new value
+GRADE_VARS_FILE := $(BUILD)/grade.vars
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-KIT_DIR := build/kit
+KIT_DIR := $(BUILD)/kit
 KIT_TCL := $(KIT_DIR)/kit.tcl
 CELLS_TCL := flow/cells.tcl
 MARGINS_TCL := flow/margins.tcl
-ENGINE_SYNTH := build/rxe_engine/synth
-TOP_SYNTH := build/rxe_top/synth
+ENGINE_SYNTH := $(BUILD)/rxe_engine/synth
+TOP_SYNTH := $(BUILD)/rxe_top/synth
 ENGINE_NETLIST := $(ENGINE_SYNTH)/synth.v
 TOP_NETLIST := $(TOP_SYNTH)/synth.v
 
@@ -62,10 +93,15 @@ $(KIT_TCL): $(KIT_DIR)/inputs.sha256
 	python3 flow/kit/build_kit.py $(PLATFORM_DIR) $(KIT_DIR)
 	@touch $@
 
-kit: $(KIT_TCL) ## ASAP7 set-up in build/kit
+kit: $(KIT_TCL) ## ASAP7 set-up in the grade's build folder
+
+$(GRADE_VARS_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo '$(GRADE_VARS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 
 # Synthesis of the partition
-SYNTH_COMMON := tools/synth.tcl tools/tools.mk $(CELLS_TCL) $(KIT_DIR)/inputs.sha256
+SYNTH_COMMON := tools/synth.tcl tools/tools.mk $(CELLS_TCL) $(KIT_DIR)/inputs.sha256 $(GRADE_VARS_FILE)
 
 $(ENGINE_SYNTH)/inputs.sha256: private STAMP_WORDS = $(ENGINE_RTL)
 $(ENGINE_SYNTH)/inputs.sha256: $(ENGINE_RTL) constraints/rxe_engine.func.sdc $(SYNTH_COMMON) FORCE
@@ -112,8 +148,8 @@ trial: $(foreach lanes,$(TRIAL_LANES),$(ENGINE_SYNTH)/trial_lanes$(lanes)/synth.
 
 # Cells and flops of the top by unit, from the flat netlist and from a run
 # with the units kept as modules
-TOP_UNITS_SYNTH := build/rxe_top/synth_units
-TOP_SIZES := build/rxe_top/sizes
+TOP_UNITS_SYNTH := $(BUILD)/rxe_top/synth_units
+TOP_SIZES := $(BUILD)/rxe_top/sizes
 
 $(TOP_UNITS_SYNTH)/inputs.sha256: private STAMP_WORDS = $(TOP_RTL)
 $(TOP_UNITS_SYNTH)/inputs.sha256: $(TOP_RTL) constraints/rxe_top.func.sdc $(SYNTH_COMMON) tools/synth_units.tcl FORCE
@@ -163,15 +199,22 @@ check-placed-top: $(TOP_DIR)/place/placed.odb ## constraints, macros and supplie
 # Mutants and coverage run at both levels, whose benches pass
 CI_SIGNOFF_ENGINE := lock,design,bench,mutants,coverage
 CI_SIGNOFF_TOP := lock,design,bench,mutants,coverage
+# The other grade's configurations: their lock and design checks
+CI_GRADE_CONFIGS := $(foreach grade,$(GRADES),$(foreach level,rxe_engine rxe_top,signoff/$(level)$(if $(filter 800,$(grade)),,_$(grade)).toml))
+CI_SIGNOFF_OTHER_GRADE := lock,design
 signoff-ci: ## sign-off of the sources at both levels
-	signoff run signoff/rxe_engine.toml --only $(CI_SIGNOFF_ENGINE) -j $(THREADS) --out build/signoff/ci-rxe_engine
-	signoff run signoff/rxe_top.toml --only $(CI_SIGNOFF_TOP) -j $(THREADS) --out build/signoff/ci-rxe_top
+	signoff run $(ENGINE_CONFIG) --only $(CI_SIGNOFF_ENGINE) -j $(THREADS) --out $(SIGNOFF_DIR)/ci-$(ENGINE_NAME)
+	signoff run $(TOP_CONFIG) --only $(CI_SIGNOFF_TOP) -j $(THREADS) --out $(SIGNOFF_DIR)/ci-$(TOP_NAME)
+	@for config in $(filter-out $(ENGINE_CONFIG) $(TOP_CONFIG),$(CI_GRADE_CONFIGS)); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --only $(CI_SIGNOFF_OTHER_GRADE) -j $(THREADS) --out $(SIGNOFF_DIR)/ci-$$name || exit 1; \
+	done
 
 # Early sign-off of the partition on its placed DEF and of the top on its
 # synthesized netlist, since the top is placed only on the routed partition
 early: $(ENGINE_DIR)/place/placed.def $(TOP_NETLIST) ## constraints and taps of both levels before routing
-	signoff run signoff/rxe_engine.toml --early $(ENGINE_DIR)/place/placed.def -j $(THREADS) --out build/signoff/early-rxe_engine
-	signoff run signoff/rxe_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out build/signoff/early-rxe_top
+	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/place/placed.def -j $(THREADS) --out $(SIGNOFF_DIR)/early-$(ENGINE_NAME)
+	signoff run $(TOP_CONFIG) --early $(TOP_NETLIST) -j $(THREADS) --out $(SIGNOFF_DIR)/early-$(TOP_NAME)
 
 ci: signoff-ci place-engine check-placed-engine equiv-engine equiv-engine-test early ## what continuous integration runs
 	$(MAKE) check-targets CHECK_TARGET_LEVELS=rxe_engine
@@ -183,18 +226,19 @@ cases: ## regenerate tests/cases from the reference model
 .PHONY: cases
 
 # The top's bumps as sign-off's power sources, written by its floorplan stage
-# and committed, so that the configuration reads without a build
-POWER_SOURCES := signoff/rxe_top.power.toml
+# and committed for each grade, so that the configuration reads without a build
+POWER_SOURCES := signoff/$(TOP_NAME).power.toml
 power-sources: $(TOP_DIR)/floorplan/floorplan.odb ## copy the top's bump sources into signoff/
 	cp $(TOP_DIR)/floorplan/power_sources.toml $(POWER_SOURCES)
 check-power-sources: $(TOP_DIR)/floorplan/floorplan.odb ## the committed bump sources match the floorplan
 	@cmp -s $(TOP_DIR)/floorplan/power_sources.toml $(POWER_SOURCES) \
-	  || { echo "check-power-sources: $(POWER_SOURCES) differs from the floorplan's; run make power-sources"; exit 1; }
+	  || { echo "check-power-sources: $(POWER_SOURCES) differs from the floorplan's; run make power-sources GRADE=$(GRADE)"; exit 1; }
 	@echo "check-power-sources: $(POWER_SOURCES) matches the floorplan"
 .PHONY: power-sources check-power-sources
 
-# Whole sign-off: both levels from the sources to GDS, the sign-off command on
-# each, then the own checks; every step runs and the target fails if any did
+# Whole sign-off of one grade (GRADE=800 or 900): both levels from the sources
+# to GDS, the sign-off command on each, then the own checks; every step runs
+# and the target fails if any did
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 # The partition's views are timed on its sign-off parasitics, so they are
 # written between the partition's sign-off and the top's layout.
@@ -203,13 +247,13 @@ SIGNOFF_FLAGS ?=
 signoff: ## both levels to GDS, full sign-off, the hand-off views and the own checks
 	@failed=""; \
 	$(MAKE) eco-engine || failed="$$failed partition-flow"; \
-	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-rxe_engine"; \
+	signoff run $(ENGINE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(ENGINE_NAME)"; \
 	$(MAKE) views-engine || failed="$$failed partition-views"; \
 	$(MAKE) eco-top || failed="$$failed top-flow"; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
-	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-rxe_top"; \
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(TOP_NAME)"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) -k checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	echo "signoff: every level and every own check of the $(GRADE)-MHz grade passed"
 .PHONY: signoff

@@ -4,9 +4,10 @@ PYTHON ?= python3
 VERILATOR ?= verilator
 STA ?= sta
 OPENROAD ?= openroad
-KIT_TCL ?= build/kit/kit.tcl
+BUILD ?= build
+KIT_TCL ?= $(BUILD)/kit/kit.tcl
 CHECK_THREADS ?= 4
-CHECKS_OUT ?= build/checks
+CHECKS_OUT ?= $(BUILD)/checks
 
 # Four-state simulator (with its options for a netlist on the kit's cell
 # models) and the layout tool with its batch options, from the tool settings
@@ -23,26 +24,26 @@ CHECK_CELL_MODELS ?= $(ASAP7_DIR)/verilog/stdcell
 RCX_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
 
 # Sign-off outputs and flow databases
-ENGINE_SIGNOFF ?= build/signoff/rxe_engine
-TOP_SIGNOFF ?= build/signoff/rxe_top
+ENGINE_SIGNOFF ?= $(SIGNOFF_DIR)/$(ENGINE_NAME)
+TOP_SIGNOFF ?= $(SIGNOFF_DIR)/$(TOP_NAME)
 ENGINE_FINAL_V ?= $(ENGINE_SIGNOFF)/layout/final.v
 TOP_FINAL_V ?= $(TOP_SIGNOFF)/layout/final.v
 ENGINE_SPEF_SS ?= $(ENGINE_SIGNOFF)/parasitics/SS.spef
 ENGINE_SPEF_FF ?= $(ENGINE_SIGNOFF)/parasitics/FF.spef
 TOP_SPEF_SS ?= $(TOP_SIGNOFF)/parasitics/SS.spef
 TOP_SPEF_FF ?= $(TOP_SIGNOFF)/parasitics/FF.spef
-ENGINE_FINAL_DEF ?= build/rxe_engine/eco/eco.def
-TOP_FINAL_DEF ?= build/rxe_top/eco/eco.def
-ENGINE_SYNTH_NETLIST ?= build/rxe_engine/synth/synth.v
-TOP_SYNTH_NETLIST ?= build/rxe_top/synth/synth.v
-ENGINE_GROUTE_DB ?= build/rxe_engine/groute/groute.odb
-ENGINE_ABSTRACT_LEF ?= build/rxe_engine/$(ENGINE_VIEW_SOURCE)/rxe_engine.lef
+ENGINE_FINAL_DEF ?= $(BUILD)/rxe_engine/eco/eco.def
+TOP_FINAL_DEF ?= $(BUILD)/rxe_top/eco/eco.def
+ENGINE_SYNTH_NETLIST ?= $(BUILD)/rxe_engine/synth/synth.v
+TOP_SYNTH_NETLIST ?= $(BUILD)/rxe_top/synth/synth.v
+ENGINE_GROUTE_DB ?= $(BUILD)/rxe_engine/groute/groute.odb
+ENGINE_ABSTRACT_LEF ?= $(BUILD)/rxe_engine/$(ENGINE_VIEW_SOURCE)/rxe_engine.lef
 ENGINE_SDC ?= constraints/rxe_engine.func.sdc
 TOP_SDC ?= constraints/rxe_top.func.sdc
 
 # The final DEF once it exists, the placed one before
-ENGINE_CHECK_DEF ?= $(firstword $(wildcard $(ENGINE_FINAL_DEF)) build/rxe_engine/place/placed.def)
-TOP_CHECK_DEF ?= $(firstword $(wildcard $(TOP_FINAL_DEF)) build/rxe_top/place/placed.def)
+ENGINE_CHECK_DEF ?= $(firstword $(wildcard $(ENGINE_FINAL_DEF)) $(BUILD)/rxe_engine/place/placed.def)
+TOP_CHECK_DEF ?= $(firstword $(wildcard $(TOP_FINAL_DEF)) $(BUILD)/rxe_top/place/placed.def)
 
 SCAN_ENGINE_NETLIST ?= $(ENGINE_FINAL_V)
 SCAN_TOP_NETLIST ?= $(TOP_FINAL_V)
@@ -79,10 +80,10 @@ check-scan:
 check-xprop:
 	@failed=""; \
 	echo "rxe_engine RTL"; \
-	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --design designs/rxe_engine.json --extra $(SRAM_MODELS) sim/cells/*.v \
+	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --design $(ENGINE_DESIGN) --extra $(SRAM_MODELS) sim/cells/*.v \
 	  --bench checks/xprop_engine_tb.sv --out $(CHECKS_OUT)/xprop/rxe_engine_rtl,rxe_engine RTL); \
 	echo "rxe_top RTL"; \
-	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --design design.json --extra $(SRAM_MODELS) sim/cells/*.v \
+	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --design $(TOP_DESIGN) --extra $(SRAM_MODELS) sim/cells/*.v \
 	  --bench checks/xprop_top_tb.sv --case +reset=core --case +reset=axil --out $(CHECKS_OUT)/xprop/rxe_top_rtl,rxe_top RTL); \
 	echo "rxe_engine synthesized netlist"; \
 	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --netlist $(ENGINE_SYNTH_NETLIST) --gate-flags="$(SIM4_GATE_FLAGS)" \

@@ -1,7 +1,20 @@
 # rxe_engine, function mode
 
+# The speed grade's period and port budget (ps) are the function mode's vars
+# of the grade's sign-off configuration; sign-off sets them, and the flow
+# passes them on in the environment.
+foreach name {CORE_PERIOD_PS PARTITION_BUDGET_PS} {
+  if {[info exists ::$name]} {
+    set $name [set ::$name]
+  } elseif {[info exists ::env($name)]} {
+    set $name $::env($name)
+  } else {
+    error "rxe_engine.func.sdc: $name is not set (the func mode's vars of the sign-off configuration give it)"
+  }
+}
+
 # Core clock (times in ps, loads in fF)
-create_clock -name core_clk -period 1250 [get_ports clk]
+create_clock -name core_clk -period $CORE_PERIOD_PS [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -26,12 +39,13 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # The top launches every input from a register and captures every output in
-# a register. Of each such path, 750 ps lie outside the partition (the top's
-# register, buffers and the wire across the top) and 500 ps, less the
-# uncertainty, inside it.
+# a register. Of each such path, 60% of the period lie outside the partition
+# (the top's register, buffers and the wire across the top) and the rest,
+# less the uncertainty, inside it: 750 and 500 ps at 1,250 ps, 667 and 444 ps
+# at 1,111 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set top_share 750
+set top_share $PARTITION_BUDGET_PS
 
 # Reset, feed and configuration
 set inputs [get_ports -filter "direction == input" {rst feed_* cfg_* span_ready}]

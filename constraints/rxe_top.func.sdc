@@ -1,10 +1,23 @@
 # rxe_top, function mode
 
+# The speed grade's periods and port budgets (ps) are the function mode's vars
+# of the grade's sign-off configuration; sign-off sets them, and the flow
+# passes them on in the environment.
+foreach name {CORE_PERIOD_PS AXIL_PERIOD_PS RECORD_IN_BUDGET_PS RECORD_OUT_BUDGET_PS AXIL_BUDGET_PS SCAN_IDLE_BUDGET_PS} {
+  if {[info exists ::$name]} {
+    set $name [set ::$name]
+  } elseif {[info exists ::env($name)]} {
+    set $name $::env($name)
+  } else {
+    error "rxe_top.func.sdc: $name is not set (the func mode's vars of the sign-off configuration give it)"
+  }
+}
+
 # Clocks (times in ps, loads in fF)
 # axil_clk rises with every other edge of core_clk, so the two are timed
 # together as one synchronous pair.
-create_clock -name core_clk -period 1250 [get_ports clk]
-create_clock -name axil_clk -period 2500 [get_ports axil_aclk]
+create_clock -name core_clk -period $CORE_PERIOD_PS [get_ports clk]
+create_clock -name axil_clk -period $AXIL_PERIOD_PS [get_ports axil_aclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -40,35 +53,36 @@ set axil_outside [at_mean_arrival axil_clk]
 
 # Record input, west
 set record_in [get_ports -filter "direction == input" rec_in_*]
-set_input_delay {*}$core_outside -max 500 $record_in
+set_input_delay {*}$core_outside -max $RECORD_IN_BUDGET_PS $record_in
 set_input_delay {*}$core_outside -min 0 $record_in
-set_output_delay {*}$core_outside -max 500 [get_ports rec_in_ready]
+set_output_delay {*}$core_outside -max $RECORD_IN_BUDGET_PS [get_ports rec_in_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports rec_in_ready]
 
 # Record output, east
 set record_out [get_ports -filter "direction == output" rec_out_*]
-set_output_delay {*}$core_outside -max 550 $record_out
+set_output_delay {*}$core_outside -max $RECORD_OUT_BUDGET_PS $record_out
 set_output_delay {*}$core_outside -min 0 $record_out
-set_input_delay {*}$core_outside -max 550 [get_ports rec_out_ready]
+set_input_delay {*}$core_outside -max $RECORD_OUT_BUDGET_PS [get_ports rec_out_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports rec_out_ready]
 
 # AXI4-Lite slave, north
 set axil_in [get_ports -filter "direction == input" s_axil_*]
 set axil_out [get_ports -filter "direction == output" s_axil_*]
-set_input_delay {*}$axil_outside -max 1000 $axil_in
+set_input_delay {*}$axil_outside -max $AXIL_BUDGET_PS $axil_in
 set_input_delay {*}$axil_outside -min 0 $axil_in
-set_output_delay {*}$axil_outside -max 1000 $axil_out
+set_output_delay {*}$axil_outside -max $AXIL_BUDGET_PS $axil_out
 set_output_delay {*}$axil_outside -min 0 $axil_out
 
-# Scan chains, idle in this mode
-set_input_delay {*}$core_outside -max 625 [get_ports scan_in*]
+# Scan chains, idle in this mode: half the core period
+set_input_delay {*}$core_outside -max $SCAN_IDLE_BUDGET_PS [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 625 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $SCAN_IDLE_BUDGET_PS [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Asynchronous resets
-# Bound each reset's way to its synchronizer to under one core cycle, so that
-# both stages see it assert together. Release is taken in by the two stages.
+# Bound each reset's way to its synchronizer to under one core cycle of either
+# grade (1,000 ps against 1,111 and 1,250 ps), so that both stages see it
+# assert together. Release is taken in by the two stages.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axil_aresetn}]
 
 # Check no hold on the resets, which act at any time and are released through a synchronizer

@@ -1,8 +1,8 @@
 # Hand-off views of both levels
 
-HANDOFF_DIR := build/handoff
-HANDOFF_SPEF_ENGINE ?= build/signoff/rxe_engine/parasitics
-HANDOFF_SPEF_TOP ?= build/signoff/rxe_top/parasitics
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SPEF_ENGINE ?= $(SIGNOFF_DIR)/$(ENGINE_NAME)/parasitics
+HANDOFF_SPEF_TOP ?= $(SIGNOFF_DIR)/$(TOP_NAME)/parasitics
 HANDOFF_SCRIPTS := flow/handoff/views.tcl $(PNR_COMMON) flow/common/route_common.tcl
 HANDOFF_GDS_SCRIPTS := flow/handoff/gds.tcl flow/handoff/sram_abstracts.py flow/handoff/unify_cells.py \
   scripts/merge_gds.py $(KIT_TCL)
@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/eco/eco.def $(6) $(HANDOFF_GDS_SCRIPTS)
 
 # List the views with their checksums and the commit that made them
 $(HANDOFF_DIR)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES) $(HANDOFF_DIR)/$(1)/$(1).physical.v
-	@{ echo "# $(1) hand-off views, written by make handoff at commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD || echo ' with changes')"; \
+	@{ echo "# $(1) hand-off views of the $(GRADE)-MHz grade, written by make handoff at commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  cd $(HANDOFF_DIR)/$(1) && sha256sum $$(notdir $$^); } > $$@
 	@cat $$@
 endef
@@ -83,8 +83,8 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,rxe_engine,$(ENGINE_DI
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,rxe_top,$(TOP_DIR),$(mode),$(ENGINE_VIEW_LEF),\
   $(ENGINE_VIEWS)/rxe_engine_CORNER.lib)))
 
-handoff-engine: $(HANDOFF_DIR)/rxe_engine/manifest.txt ## hand-off views of rxe_engine in build/handoff
-handoff-top: $(HANDOFF_DIR)/rxe_top/manifest.txt ## hand-off views of rxe_top in build/handoff
+handoff-engine: $(HANDOFF_DIR)/rxe_engine/manifest.txt ## hand-off views of rxe_engine in the grade's handoff folder
+handoff-top: $(HANDOFF_DIR)/rxe_top/manifest.txt ## hand-off views of rxe_top in the grade's handoff folder
 handoff: handoff-engine handoff-top ## hand-off views of both levels, after the sign-off of each
 
 # Each level's Liberty models against its routed netlist with the sign-off

@@ -2,10 +2,11 @@
 
 PNR_THREADS ?= 8
 OPENROAD ?= openroad
-KIT_TCL ?= build/kit/kit.tcl
+KIT_TCL ?= $(BUILD)/kit/kit.tcl
 
-ENGINE_DIR := build/rxe_engine
-TOP_DIR := build/rxe_top
+BUILD ?= build
+ENGINE_DIR := $(BUILD)/rxe_engine
+TOP_DIR := $(BUILD)/rxe_top
 CORNERS := SS TT FF
 
 PNR_COMMON := flow/common/setup.tcl flow/common/macros.tcl flow/common/scan.tcl \
@@ -44,7 +45,7 @@ define run_stage
 endef
 
 # Engine partition
-$(ENGINE_DIR)/floorplan/inputs.sha256: $(ENGINE_DIR)/synth/synth.v constraints/rxe_engine.func.sdc \
+$(ENGINE_DIR)/floorplan/inputs.sha256: $(ENGINE_DIR)/synth/synth.v constraints/rxe_engine.func.sdc $(GRADE_VARS_FILE) \
     flow/engine/floorplan.tcl $(ENGINE_SETTINGS) $(PNR_COMMON) pnr-force
 	$(content_stamp)
 
@@ -87,7 +88,7 @@ place-engine: $(ENGINE_DIR)/place/placed.odb
 abstract-engine: $(ENGINE_DIR)/abstract/rxe_engine.lef $(foreach corner,$(CORNERS),$(ENGINE_DIR)/abstract/rxe_engine_$(corner).lib)
 
 # Top
-$(TOP_DIR)/floorplan/inputs.sha256: $(TOP_DIR)/synth/synth.v constraints/rxe_top.func.sdc $(ENGINE_LEF) \
+$(TOP_DIR)/floorplan/inputs.sha256: $(TOP_DIR)/synth/synth.v constraints/rxe_top.func.sdc $(GRADE_VARS_FILE) $(ENGINE_LEF) \
     flow/top/floorplan.tcl tools/hooks/top_floorplan.tcl $(TOP_SETTINGS) $(PNR_COMMON) pnr-force
 	$(content_stamp)
 

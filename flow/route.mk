@@ -10,7 +10,7 @@ ENGINE_VIEWS := $(ENGINE_DIR)/views
 ENGINE_VIEW_LEF := $(ENGINE_VIEWS)/rxe_engine.lef
 ENGINE_VIEW_LIBS := $(foreach corner,$(CORNERS),$(ENGINE_VIEWS)/rxe_engine_$(corner).lib)
 ENGINE_GDS := $(ENGINE_DIR)/eco/eco.gds
-ENGINE_VIEW_SPEF ?= build/signoff/rxe_engine/parasitics
+ENGINE_VIEW_SPEF ?= $(SIGNOFF_DIR)/$(ENGINE_NAME)/parasitics
 
 ENGINE_ROUTE_ENV = $(ENGINE_ENV) PYTHON_EXE=$(PYTHON_EXE) BLOCK_LEFS= BLOCK_GDS=
 TOP_ROUTE_ENV = $(PNR_ENV) SETTINGS=$(TOP_SETTINGS) SDC_FILE=constraints/rxe_top.func.sdc PYTHON_EXE=$(PYTHON_EXE) \
@@ -81,7 +81,7 @@ $(ENGINE_VIEWS)/inputs.sha256: $(ENGINE_DIR)/eco/eco.odb flow/engine/views_stage
 $(ENGINE_VIEWS)/parasitics.sha256: $(foreach corner,$(CORNERS),$(ENGINE_VIEW_SPEF)/$(corner).spef) pnr-force
 	@for spef in $(filter %.spef,$^); do \
 	  if [ ! $$spef -nt $(ENGINE_DIR)/eco/eco.odb ]; then \
-	    echo "views: $$spef is older than $(ENGINE_DIR)/eco/eco.odb; run the sign-off of rxe_engine again"; exit 1; fi; \
+	    echo "views: $$spef is older than $(ENGINE_DIR)/eco/eco.odb; run the sign-off of $(ENGINE_NAME) again"; exit 1; fi; \
 	done
 	$(content_stamp)
 

@@ -9,6 +9,8 @@ gds = "build/rxe_engine/eco/eco.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rxe_engine.func.sdc"]
+# The grade's period, and the top's share of each port path (60% of it)
+vars = { CORE_PERIOD_PS = "1250", PARTITION_BUDGET_PS = "750" }
 
 [[mode]]
 name = "shift"

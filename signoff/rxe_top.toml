@@ -10,6 +10,8 @@ gds = "build/rxe_top/eco/eco.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rxe_top.func.sdc"]
+# The grade's periods and port budgets; the scan ports, idle here, get half the core period
+vars = { CORE_PERIOD_PS = "1250", AXIL_PERIOD_PS = "2500", RECORD_IN_BUDGET_PS = "500", RECORD_OUT_BUDGET_PS = "550", AXIL_BUDGET_PS = "1000", SCAN_IDLE_BUDGET_PS = "625" }
 
 [[mode]]
 name = "shift"

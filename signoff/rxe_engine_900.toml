@@ -1,0 +1,53 @@
+# The 900-MHz grade of the partition; the 800-MHz grade is signoff/rxe_engine.toml
+include = "signoff/rxe_engine_900.limits.toml"
+design = "designs/rxe_engine_900.json"
+
+[files]
+synth = "build/900/rxe_engine/synth/synth.v"
+def = "build/900/rxe_engine/eco/eco.def"
+gds = "build/900/rxe_engine/eco/eco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_engine.func.sdc"]
+# The grade's period, and the top's share of each port path (60% of it)
+vars = { CORE_PERIOD_PS = "1111", PARTITION_BUDGET_PS = "667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/macros/fakeram7_64x21.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# The gate check binds into the design, which the design's own bench may not do
+[[extra_bench]]
+top = "rxe_engine_tb"
+files = ["tb/rxe_engine_tb.sv", "tb/rxe_engine_gate_check.sv"]
+plusargs = ["+test=lengths"]
+timescale = "1ns/1ps"
+
+[power]
+workload = "test=workload"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
