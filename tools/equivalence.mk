@@ -2,8 +2,8 @@
 
 .PHONY: equiv-engine equiv-engine-test equiv-top-test
 
-EQUIV_DIR := build/rxe_engine/equiv
-EQUIV_LAYOUT := build/rxe_engine/place/placed.odb
+EQUIV_DIR := $(BUILD)/rxe_engine/equiv
+EQUIV_LAYOUT := $(BUILD)/rxe_engine/place/placed.odb
 EQUIV_NETLIST ?= $(EQUIV_DIR)/placed.v
 EQUIV_BUDGET_S := 600
 EQUIV_RSS_GB := 8
@@ -103,14 +103,14 @@ MUTANT_PROOF = env PROOF_LIBS="$(equiv_libraries)" PROOF_THREADS=$(THREADS) PROO
 # The same proof in test mode: clock gates open, scan shift off, in a folder
 # of its own
 equiv-engine-test: ## equivalence of the placed rxe_engine with its RTL, test_mode at 1
-	@$(MAKE) --no-print-directory equiv-engine EQUIV_DIR=build/rxe_engine/equiv-test \
+	@$(MAKE) --no-print-directory equiv-engine EQUIV_DIR=$(BUILD)/rxe_engine/equiv-test \
 	  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 1}"
 
 # The routed top against its RTL in test mode, each partition a black box
 # compared at its pins. Both sides hold the partitions' scan_in pins at 0, as
 # the sign-off's comparison does: the top's chains feed them in the netlist
 # and its scan_in ports in the RTL, and with scan_en at 0 nothing reads them.
-EQUIV_TOP_DIR := build/rxe_top/equiv-test
+EQUIV_TOP_DIR := $(BUILD)/rxe_top/equiv-test
 EQUIV_TOP_LAYOUT := $(TOP_DIR)/eco/eco.odb
 EQUIV_TOP_TEST_MODE ?= 1
 # With 600 s the checker spent its share searching for a relation and gave no
