@@ -251,45 +251,134 @@ Margins
 The constraints carry 35 ps of setup and 10 ps of hold uncertainty, 20 ps
 more between the two clocks, and 5% OCV. On top of these, every repair keeps
 a margin for what the later stages still lose, down to the sign-off timer.
-Each margin is the next stage's margin plus what is lost between the two
-stages. The margins are set in ``flow/margins.tcl``.
+The setup margins of placement and the clock tree are each the next stage's
+margin plus what is lost between the two stages. The global-route margin is
+the one that the correlation check applies, so that global-route slack less
+the margin reads as the extracted slack. The routed stages' margin covers
+what the flow's timing can read above sign-off's, and the hold margins what
+hold loses after the last repair and in flat timing at the top. Whatever a
+margin holds beyond its derivation is spare. The margins are set in
+``flow/margins.tcl``.
+
+The stage figures come from the release 1.2 run, ``make signoff`` on a clean
+checkout of commit ``82bf84f``, whose figures were committed in ``f3dfa29``.
+The partition's layout in that run equals that of releases 1.0 and 1.1 byte
+for byte, and the top was laid out again on the partition's views timed with
+sign-off's parasitics. Worst slack at SS, and hold at FF, as each stage
+reported it:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - setup margin
+     - ``rxe_engine`` (ps)
+     - ``rxe_top`` (ps)
+   * - placement, setup
+     - +166.7
+     - +130.1
+   * - clock tree, setup
+     - +103.8
+     - +105.2
+   * - global route after repair, setup
+     - +83.5
+     - +74.0
+   * - finish, extracted in the flow, setup
+     - +106.4
+     - +95.7
+   * - sign-off, setup
+     - +109.0
+     - +113.4
+   * - finish, extracted in the flow, hold
+     - +7.5
+     - +7.8
+   * - sign-off, hold
+     - +8.2
+     - +7.5
+
+The global-route figures come from the run record "Wire values and
+global-route correlation", which holds the correlation figures of the release
+layout (sections Attempts at the three causes, What limits the correlation,
+and Fifth attempt).
+Its figures for the release flow were measured on release 1.0's partition,
+rebuilt at commit ``d91b7f4`` for the attempts, which equals the partition of
+releases 1.1 and 1.2 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
      - derivation
-   * - placement
+   * - placement, setup (``setup_margin_place``)
      - 65 ps
-     - the clock-tree margin, plus 30 ps for the skew of the tree still to be
-       built
-   * - clock tree
+     - The clock-tree margin plus the skew bound of 30 ps that the tree is
+       built to, which placement does not see on ideal clocks:
+       35 + 30 = 65 ps. In the release 1.2 run the worst slack fell 62.9 ps
+       from placement to the tree in the partition, 32.9 ps more than this
+       allows, and 24.9 ps at the top. The tree stage repairs to its own
+       margin, and both levels came out of it far above 35 ps.
+   * - clock tree, setup (``setup_margin_cts``)
      - 35 ps
-     - the global-route margin, plus 30 ps that routed wires cost over the
-       estimated ones
-   * - global route
+     - At least the global-route margin plus what the worst slack loses from
+       the tree to global route. In the release 1.2 run it lost 20.3 ps in
+       the partition and 31.2 ps at the top, so the margin must be at least
+       -20 + 31.2 = 11.2 ps. The other 23.8 ps are spare.
+   * - global route, setup (``setup_margin_grt``)
      - -20 ps
-     - global route reads every one of the partition's 200 worst endpoints
-       worse than extraction (7.7 to 85.8 ps, median 20.4 ps), so the margin
-       is negative, and -20 ps puts the median near zero (the Fiesole-RXE
-       correlation record)
-   * - detailed route and ECO
+     - The check allows global-route slack less the margin to lie at most
+       30 ps below and 10 ps above the extracted slack, a window of 40 ps.
+       With no margin, global route reads the 200 worst partition endpoints
+       7.7 to 85.8 ps below their extracted slack, median 20.4 ps. That
+       spread of 78.1 ps is wider than the window, so no margin brings every
+       endpoint into it. The margin is the median rounded to 5 ps, -20 ps,
+       which places the endpoints from 65.8 ps below to 12.3 ps above and
+       leaves the fewest outside the window in the record (13). At -20 ps
+       the release 1.2 run's check, which reads both corners, fails 10.
+       Being negative, the margin lets global route end below zero slack,
+       and routing gives the setup back: in the release 1.2 run the worst
+       slack rose from global route to the flow's extraction by 22.9 ps
+       (partition) and 21.7 ps (top).
+   * - detailed route and ECO, setup (``setup_margin_drt``)
      - 25 ps
-     - the difference seen on this kit between the flow's timing and the
-       sign-off timer's
-   * - every stage
-     - hold 10 ps
-     - 
+     - What the flow's routed timing can read above sign-off's. On identical
+       parasitics the router's timer reads the 400 worst register endpoints
+       from 8.8 ps below to 1.9 ps above sign-off's timer, and every output
+       port 26.3 ps below. In the release 1.2 run the flow's extracted worst
+       slack lay 2.6 ps (partition) and 17.7 ps (top) below sign-off's. The
+       margin must be at least 1.9 ps, and the other 23.1 ps are spare.
+   * - every repair, hold (``hold_margin``)
+     - 10 ps
+     - The ECO stage's hold target plus what hold loses from the last hold
+       repair, at global route, to the routed layout. On the release
+       partition the flow read hold at FF as +9.0 ps at global route and
+       +7.5 ps once routed (the record's column "release 1.1 flow" in the
+       results of attempt A5), 1.5 ps less, so the margin must be at least
+       5 + 1.5 = 6.5 ps. The other 3.5 ps are spare.
+   * - ECO, hold target (``hold_target_eco``)
+     - 5 ps
+     - What flat timing at the top takes from a partition's hold, which the
+       partition's own sign-off judges alone. The release 1.2 run's flat
+       timing passed, but no figure of it is recorded. In release 1.1's
+       (``make check-flat`` in ``make signoff`` on a clean checkout of
+       ``0fc4c73``, the same partition layout) the worst hold at FF was
+       +6.7 ps against the partition's own +8.2 ps, at most 1.5 ps less. The
+       target must be at least 1.5 ps, and the other 3.5 ps are spare.
+
+None of these margins depends on the clock period. Each is an absolute
+figure set by the differences between estimates and extraction, the tree's
+skew and the difference between the two timers, and none of these scales
+with the period. The 900-MHz grade therefore keeps the same values. This is
+to be confirmed on the 900-MHz runs, which have not yet been made.
 
 The global-route margin is negative because the estimates stay pessimistic,
 for three measured reasons. Nets under 20 um get 31% more capacitance
 (median) from gcell centres than extraction gives them, and every path
 crosses several. Clock nets get 39% more capacitance and 26% more
 resistance, which delays launch and capture alike on paths between
-registers. And the router's timer reads every output port 26.3 ps worse than
-sign-off's timer on the same parasitics, because it counts an output budget
-from the reference register's early latency. Its size follows the median
+registers. And the router's timer reads every output port worse than
+sign-off's timer on the same parasitics, by the 26.3 ps in the table above,
+because it counts an output budget from the reference register's early
+latency. Its size follows the median
 difference of the release partition, and a new block needs it derived again
 from its own printed differences, as the correlation record describes.
 
@@ -302,39 +391,8 @@ route read -2.6 to +1.4 ps from extraction, so a repair to the ECO stage's
 the target once routed. The flow kept release 1.1's 10 ps, since A5 was not
 taken (the Fiesole-RXE correlation record, section Attempts at the causes).
 
-The worst setup slack at SS that each stage reported shows how much of its
-margin a later stage spent. These are from the release run, ``make signoff``
-on a clean checkout of commit ``82bf84f`` (release 1.2). The partition's
-layout equals that of releases 1.0 and 1.1, and the top was laid out again
-on the partition's views timed with sign-off's parasitics.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - ``rxe_engine`` (ps)
-     - ``rxe_top`` (ps)
-   * - placement
-     - +166.7
-     - +130.1
-   * - clock tree
-     - +103.8
-     - +105.2
-   * - global route, after repair
-     - +83.5
-     - +74.0
-   * - finish, extracted in the flow
-     - +106.4
-     - +95.7
-   * - sign-off
-     - +109.0
-     - +113.4
-
-Hold at FF was +7.5 ps in the partition and +7.8 ps at the top after the
-flow's extraction, and +8.2 ps and +7.5 ps at sign-off. The ECO stage repairs
-a routed layout whose hold lies below 5 ps (``hold_target_eco``), so that the
-partition keeps what flat timing at the top takes from it. Neither level
-needed it in this run.
+In the release 1.2 run neither level's hold lay below the ECO stage's 5-ps
+target, so the ECO stage had no hold to repair.
 
 Views and hand-off
 ------------------

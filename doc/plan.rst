@@ -813,53 +813,139 @@ filler and decap cells and macros left out.
 Margins
 -------
 
-The constraints give 35 ps of setup and 10 ps of hold uncertainty, 20 ps more
-between the two clocks, and 5% OCV. On top of these, every repair in the flow
-keeps a margin for what the later stages still lose, down to the sign-off
-timer. A negative margin means that the later stages give setup back. The
-margins are set in ``flow/margins.tcl``, and the wire values that the
-estimates use in ``flow/layer_rc.tcl``.
+The constraints carry 35 ps of setup and 10 ps of hold uncertainty, 20 ps
+more between the two clocks, and 5% OCV. On top of these, every repair keeps
+a margin for what the later stages still lose, down to the sign-off timer.
+The setup margins of placement and the clock tree are each the next stage's
+margin plus what is lost between the two stages. The global-route margin is
+the one that the correlation check applies, so that global-route slack less
+the margin reads as the extracted slack. The routed stages' margin covers
+what the flow's timing can read above sign-off's, and the hold margins what
+hold loses after the last repair and in flat timing at the top. Whatever a
+margin holds beyond its derivation is spare. The margins are set in
+``flow/margins.tcl``.
+
+The stage figures come from the release 1.2 run, ``make signoff`` on a clean
+checkout of commit ``82bf84f``, whose figures were committed in ``f3dfa29``.
+The partition's layout in that run equals that of releases 1.0 and 1.1 byte
+for byte, and the top was laid out again on the partition's views timed with
+sign-off's parasitics. Worst slack at SS, and hold at FF, as each stage
+reported it:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - setup margin (ps)
-     - derivation
-   * - placement
-     - 65
-     - the clock-tree margin, plus 30 ps for the skew of the tree still to
-       be built
-   * - clock tree
-     - 35
-     - at least the global-route margin plus the 36 ps by which the first
-       global-route estimate read the worst endpoint below the tree's own
-       estimate (16 ps in all), so 19 ps are spare
-   * - global route
-     - -20
-     - global-route estimates read the 200 worst endpoints 15 to 98 ps
-       (median 26 ps) below their extracted slack, so any margin down to
-       -25 ps keeps every endpoint within 10 ps of optimism
-   * - detailed route
-     - 25
-     - the difference seen on this kit between the flow's timing and the
-       sign-off timer's (12 ps on the final partition, the flow reading low)
-   * - every stage
-     - hold 10
-     - 
+     - ``rxe_engine`` (ps)
+     - ``rxe_top`` (ps)
+   * - placement, setup
+     - +166.7
+     - +130.1
+   * - clock tree, setup
+     - +103.8
+     - +105.2
+   * - global route after repair, setup
+     - +83.5
+     - +74.0
+   * - finish, extracted in the flow, setup
+     - +106.4
+     - +95.7
+   * - sign-off, setup
+     - +109.0
+     - +113.4
+   * - finish, extracted in the flow, hold
+     - +7.5
+     - +7.8
+   * - sign-off, hold
+     - +8.2
+     - +7.5
 
-The global-route margin was 5 ps, derived from detailed routing giving back 20
-to 45 ps of setup. With the wire values that the set-up copies from the
-platform, the partition's global-route slack lay 18 to 82 ps below the
-extracted slack, so detailed routing gave setup back as that derivation said,
-but the 5-ps margin left 135 of the 200 worst endpoints more than 30 ps from
-it, and the best single margin for that layout (-28 ps) still left 12. With
-the calibrated wire values, gcell-center estimates and port budgets counted on
-the wires, the difference is 15 to 98 ps, and the margin of -20 ps puts 190 of
-the 200 within 30 ps and none over 5.3 ps optimistic. The ten that lie further
-out are long wires between the lanes and the fixup, which the estimates
-overstate. The measurement, its causes and the derivation of the wire values
-are in the Fiesole-RXE correlation record.
+The global-route figures come from the run record "Wire values and
+global-route correlation", which holds the correlation figures of the release
+layout (sections Attempts at the three causes, What limits the correlation,
+and Fifth attempt).
+Its figures for the release flow were measured on release 1.0's partition,
+rebuilt at commit ``d91b7f4`` for the attempts, which equals the partition of
+releases 1.1 and 1.2 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - derivation
+   * - placement, setup (``setup_margin_place``)
+     - 65 ps
+     - The clock-tree margin plus the skew bound of 30 ps that the tree is
+       built to, which placement does not see on ideal clocks:
+       35 + 30 = 65 ps. In the release 1.2 run the worst slack fell 62.9 ps
+       from placement to the tree in the partition, 32.9 ps more than this
+       allows, and 24.9 ps at the top. The tree stage repairs to its own
+       margin, and both levels came out of it far above 35 ps.
+   * - clock tree, setup (``setup_margin_cts``)
+     - 35 ps
+     - At least the global-route margin plus what the worst slack loses from
+       the tree to global route. In the release 1.2 run it lost 20.3 ps in
+       the partition and 31.2 ps at the top, so the margin must be at least
+       -20 + 31.2 = 11.2 ps. The other 23.8 ps are spare.
+   * - global route, setup (``setup_margin_grt``)
+     - -20 ps
+     - The check allows global-route slack less the margin to lie at most
+       30 ps below and 10 ps above the extracted slack, a window of 40 ps.
+       With no margin, global route reads the 200 worst partition endpoints
+       7.7 to 85.8 ps below their extracted slack, median 20.4 ps. That
+       spread of 78.1 ps is wider than the window, so no margin brings every
+       endpoint into it. The margin is the median rounded to 5 ps, -20 ps,
+       which places the endpoints from 65.8 ps below to 12.3 ps above and
+       leaves the fewest outside the window in the record (13). At -20 ps
+       the release 1.2 run's check, which reads both corners, fails 10.
+       Being negative, the margin lets global route end below zero slack,
+       and routing gives the setup back: in the release 1.2 run the worst
+       slack rose from global route to the flow's extraction by 22.9 ps
+       (partition) and 21.7 ps (top).
+   * - detailed route and ECO, setup (``setup_margin_drt``)
+     - 25 ps
+     - What the flow's routed timing can read above sign-off's. On identical
+       parasitics the router's timer reads the 400 worst register endpoints
+       from 8.8 ps below to 1.9 ps above sign-off's timer, and every output
+       port 26.3 ps below. In the release 1.2 run the flow's extracted worst
+       slack lay 2.6 ps (partition) and 17.7 ps (top) below sign-off's. The
+       margin must be at least 1.9 ps, and the other 23.1 ps are spare.
+   * - every repair, hold (``hold_margin``)
+     - 10 ps
+     - The ECO stage's hold target plus what hold loses from the last hold
+       repair, at global route, to the routed layout. On the release
+       partition the flow read hold at FF as +9.0 ps at global route and
+       +7.5 ps once routed (the record's column "release 1.1 flow" in the
+       results of attempt A5), 1.5 ps less, so the margin must be at least
+       5 + 1.5 = 6.5 ps. The other 3.5 ps are spare.
+   * - ECO, hold target (``hold_target_eco``)
+     - 5 ps
+     - What flat timing at the top takes from a partition's hold, which the
+       partition's own sign-off judges alone. The release 1.2 run's flat
+       timing passed, but no figure of it is recorded. In release 1.1's
+       (``make check-flat`` in ``make signoff`` on a clean checkout of
+       ``0fc4c73``, the same partition layout) the worst hold at FF was
+       +6.7 ps against the partition's own +8.2 ps, at most 1.5 ps less. The
+       target must be at least 1.5 ps, and the other 3.5 ps are spare.
+
+None of these margins depends on the clock period. Each is an absolute
+figure set by the differences between estimates and extraction, the tree's
+skew and the difference between the two timers, and none of these scales
+with the period. The 900-MHz grade therefore keeps the same values. This is
+to be confirmed on the 900-MHz runs, which have not yet been made.
+
+The global-route margin was 5 ps until commit ``963bbb8``, derived from
+detailed routing giving back 20 to 45 ps of setup. With the wire values that
+the set-up copies from the platform, that margin left 135 of the 200 worst
+endpoints more than 30 ps from their extracted slack. The wire values were
+then calibrated on the routed partition, the estimates taken from gcell
+centres and the port budgets counted on the wires, and the margin set to
+-20 ps. Most of the endpoints that still lie outside the window end long
+wires between the lanes and the fixup, which the estimates overstate. The
+measurement, its causes and the derivation of the wire values are in the
+Fiesole-RXE correlation record, and the wire values that the estimates use
+are in ``flow/layer_rc.tcl``.
 
 Every stage after the clock tree reads the constraints again once its wires
 are estimated or extracted, as sign-off reads them after its parasitics,
