@@ -177,3 +177,64 @@ again.
      - The second chunk of a cycle may come from the next record (the plan,
        section Substitution).
      - top bench run ``tput16`` (12.73 against the floor of 12.0)
+
+Review of the 900-MHz grade
+---------------------------
+
+The 900-MHz grade (core clock 1.111 ns, AXI4-Lite clock 2.222 ns) was
+reviewed against its limits and the plan before its first run. Each finding
+below comes with the case that fails and its fix. The grade has not yet been
+run, so the tests and runs in the last column have not yet run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - Budgets computed as shares of the period fall under the locked
+       budgets: 0.44 x 1,111 = 488.8 ps for the record output against
+       489 ps, and 0.40 x 2,222 = 888.8 ps for AXI4-Lite against 889 ps. A
+       core period computed as 1,111.1 ps exceeds the locked 1.111 ns. Each
+       makes the constraints easier than the limits.
+     - medium
+     - The period is written as 1,111 ps and every budget as a whole number
+       of picoseconds, as vars of the function mode of each configuration
+       (``CORE_PERIOD_PS``, ``AXIL_PERIOD_PS``, ``RECORD_IN_BUDGET_PS``,
+       ``RECORD_OUT_BUDGET_PS``, ``AXIL_BUDGET_PS``).
+     - sign-off ``sdc`` check of ``rxe_top_900``
+   * - S2
+     - Design files at 1.25 ns put the workload of the bench and the power
+       run 12.5% off the period at a 1.111-ns SDC, so the power check fails
+       at both levels.
+     - medium
+     - Each level has a design file of the grade's own,
+       ``designs/rxe_engine_900.json`` and ``designs/rxe_top_900.json``, at
+       1.111 and 2.222 ns, named in its configuration. The flow's
+       ``grade_vars.py`` refuses a design file whose periods differ from the
+       constraints' vars.
+     - sign-off ``power`` and ``bench`` checks of ``rxe_engine_900`` and
+       ``rxe_top_900``
+   * - S3
+     - Removing about 1,800 ``HB1xp67`` cells (106 um2) at the 800-MHz
+       outline leaves the partition 55.4% routed, under the plan's floor of
+       55.5%.
+     - medium
+     - The core height is kept, and the floorplan stage derives the width
+       for 56% from the grade's own cells, with the hold allowance
+       (``hold_buffers_per_sram_input``) derived again for the grade.
+     - floorplan and scan targets check (``make check-targets GRADE=900``)
+   * - S4
+     - The margin derivations of the flow guide and the plan do not add up
+       to the values that the flow sets: the clock-tree margin is given as
+       -20 + 30 = 10 ps in one and at least -20 + 36 = 16 ps in the other,
+       against 35 ps, and the two quote different global-route spreads.
+     - low
+     - One derivation, the same in the flow guide and the plan (section
+       Margins), from the release 1.2 run and the correlation record of the
+       release layout, with any spare stated as spare.
+     - the flow guide's margin table against ``flow/margins.tcl``
