@@ -195,7 +195,7 @@ run, so the tests and runs in the last column have not yet run on it.
      - severity
      - fix
      - test or run
-   * - S1
+   * - G1
      - Budgets computed as shares of the period fall under the locked
        budgets: 0.44 x 1,111 = 488.8 ps for the record output against
        489 ps, and 0.40 x 2,222 = 888.8 ps for AXI4-Lite against 889 ps. A
@@ -207,7 +207,7 @@ run, so the tests and runs in the last column have not yet run on it.
        (``CORE_PERIOD_PS``, ``AXIL_PERIOD_PS``, ``RECORD_IN_BUDGET_PS``,
        ``RECORD_OUT_BUDGET_PS``, ``AXIL_BUDGET_PS``).
      - sign-off ``sdc`` check of ``rxe_top_900``
-   * - S2
+   * - G2
      - Design files at 1.25 ns put the workload of the bench and the power
        run 12.5% off the period at a 1.111-ns SDC, so the power check fails
        at both levels.
@@ -219,7 +219,7 @@ run, so the tests and runs in the last column have not yet run on it.
        constraints' vars.
      - sign-off ``power`` and ``bench`` checks of ``rxe_engine_900`` and
        ``rxe_top_900``
-   * - S3
+   * - G3
      - Removing about 1,800 ``HB1xp67`` cells (106 um2) at the 800-MHz
        outline leaves the partition 55.4% routed, under the plan's floor of
        55.5%.
@@ -228,7 +228,7 @@ run, so the tests and runs in the last column have not yet run on it.
        for 56% from the grade's own cells, with the hold allowance
        (``hold_buffers_per_sram_input``) derived again for the grade.
      - floorplan and scan targets check (``make check-targets GRADE=900``)
-   * - S4
+   * - G4
      - The margin derivations of the flow guide and the plan do not add up
        to the values that the flow sets: the clock-tree margin is given as
        -20 + 30 = 10 ps in one and at least -20 + 36 = 16 ps in the other,
