@@ -6,9 +6,10 @@ set setup_margin_place 65
 set setup_margin_cts 35
 
 # Global route may end 20 ps short of zero. Its estimates read the 200 worst
-# endpoints at least 15 ps (median 26 ps) worse than sign-off's extraction, so
-# a margin down to -25 ps keeps every one within 10 ps of optimism, and -20
-# leaves 5 ps for the next layout.
+# partition endpoints 7.7 to 85.8 ps (median 20.4 ps) below sign-off's
+# extraction, a spread wider than the correlation check's 40-ps window, so the
+# margin is that median rounded to 5 ps, which leaves the fewest outside it.
+# The derivation of every margin is in the flow guide, section Margins.
 set setup_margin_grt -20
 set setup_margin_drt 25
 
