@@ -47,6 +47,8 @@ ifeq ($(GRADE_VARS),)
 $(error the grade's vars could not be read from $(ENGINE_CONFIG) and $(TOP_CONFIG))
 endif
 $(foreach assignment,$(GRADE_VARS),$(eval export $(assignment)))
+# The same names, for a run that must not see them (the hand-off SDCs stand alone)
+GRADE_UNSET := $(foreach assignment,$(GRADE_VARS),-u $(firstword $(subst =, ,$(assignment))))
 design_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("design", "design.json"))' $(1))
 ENGINE_DESIGN := $(call design_file,$(ENGINE_CONFIG))
 TOP_DESIGN := $(call design_file,$(TOP_CONFIG))

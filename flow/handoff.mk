@@ -115,7 +115,8 @@ check-model: ## each level's timing models against its routed netlist
 	if [ -n "$$failed" ]; then echo "CHECK-MODEL FAIL:$$failed"; exit 1; fi; echo "CHECK-MODEL PASS"
 
 # The hand-off SDCs in sessions of their own on the hand-off views, against
-# the sign-off slack of each mode at SS and FF; CHECK_SDC_DIR takes the SDCs
+# the sign-off slack of each mode at SS and FF, without the grade's vars in the
+# environment, since each SDC must stand alone; CHECK_SDC_DIR takes the SDCs
 # from another folder
 HANDOFF_SDC_LEVELS ?= rxe_engine rxe_top
 HANDOFF_SDC_CORNERS ?= SS FF
@@ -126,7 +127,7 @@ check-handoff-sdc: ## the hand-off SDCs alone against the sign-off slack, within
 	for level in $(HANDOFF_SDC_LEVELS); do \
 	  if [ $$level = rxe_engine ]; then signoff=$(dir $(patsubst %/,%,$(HANDOFF_SPEF_ENGINE))); libs=""; \
 	  else signoff=$(dir $(patsubst %/,%,$(HANDOFF_SPEF_TOP))); libs=$(HANDOFF_DIR)/rxe_engine/rxe_engine_CORNER.lib; fi; \
-	  $(PYTHON) checks/handoff_sdc.py --level $$level --views $(HANDOFF_DIR)/$$level \
+	  env $(GRADE_UNSET) $(PYTHON) checks/handoff_sdc.py --level $$level --views $(HANDOFF_DIR)/$$level \
 	    $(if $(CHECK_SDC_DIR),--sdc-dir $(CHECK_SDC_DIR)) --libs "$$libs" --signoff $$signoff \
 	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_SDC_CORNERS) --kit-tcl $(KIT_TCL) --sta "$(STA)" \
 	    --jobs $(CHECK_THREADS) --limit $(HANDOFF_SDC_LIMIT_PS) --out $(CHECKS_OUT)/handoff_sdc/$$level \

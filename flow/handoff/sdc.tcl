@@ -47,9 +47,30 @@ if {![string match "# *" [lindex $lines 0]]} {
 # Replace each budget reference by the register that it resolved to
 # The SDC keeps its own variable, so every set_input_delay and
 # set_output_delay below it reads as before.
+# Write the speed grade's values, which the SDC reads from the sign-off
+# configuration's vars or the environment, as plain numbers
 set written {}
 set resolved 0
+set grade_block 0
 foreach line $lines {
+  if {$grade_block} {
+    if {$line eq "\}"} {
+      set grade_block 0
+    }
+    continue
+  }
+  if {[regexp {^foreach name \{([A-Z_ ]+)\} \{$} $line -> names]} {
+    foreach name $names {
+      if {![info exists ::$name]} {
+        puts "FAIL: the grade's value $name was not set by $::env(SDC)"
+        exit 1
+      }
+      lappend written "set $name [set ::$name]"
+      puts "grade: $name [set ::$name]"
+    }
+    set grade_block 1
+    continue
+  }
   if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
     continue
   }
@@ -78,6 +99,10 @@ foreach line $lines {
     exit 1
   }
   lappend written $line
+}
+if {$grade_block} {
+  puts "FAIL: the grade's block in $::env(SDC) has no closing brace"
+  exit 1
 }
 if {$resolved == 0} {
   puts "FAIL: no port budget in $::env(SDC) counts from a mean clock arrival"
