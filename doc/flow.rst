@@ -17,8 +17,9 @@ OpenROAD.
 Stages
 ------
 
-Every stage writes into ``build/LEVEL/STAGE``. ``build`` is a link to a
-folder of your own outside the checkout.
+Every stage writes into ``build/LEVEL/STAGE``, and for the 900-MHz grade
+into ``build/900/LEVEL/STAGE`` (section Speed grades). ``build`` is a link to
+a folder of your own outside the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +394,60 @@ taken (the Fiesole-RXE correlation record, section Attempts at the causes).
 
 In the release 1.2 run neither level's hold lay below the ECO stage's 5-ps
 target, so the ECO stage had no hold to repair.
+
+Speed grades
+------------
+
+The block has two speed grades from one checkout: 800 MHz, the main product,
+and 900 MHz. ``GRADE`` picks one (``make signoff`` is ``GRADE=800``;
+``make signoff GRADE=900``). Each grade builds into a folder of its own
+(``build`` and ``build/900``), so the two can stand side by side, and its
+sign-off runs write ``build/signoff/rxe_engine`` and ``rxe_top`` or
+``rxe_engine_900`` and ``rxe_top_900``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - configurations
+     - design files
+     - build folder
+   * - 800 MHz
+     - ``signoff/rxe_engine.toml``, ``signoff/rxe_top.toml``
+     - ``designs/rxe_engine.json``, ``design.json``
+     - ``build``
+   * - 900 MHz
+     - ``signoff/rxe_engine_900.toml``, ``signoff/rxe_top_900.toml``
+     - ``designs/rxe_engine_900.json``, ``designs/rxe_top_900.json``
+     - ``build/900``
+
+The constraints are the same files for both grades, one for each level and
+mode. The grade's clock periods and port budgets come from one place: the
+vars of each configuration's function mode (``CORE_PERIOD_PS``,
+``AXIL_PERIOD_PS``, ``PARTITION_BUDGET_PS``, ``RECORD_IN_BUDGET_PS``,
+``RECORD_OUT_BUDGET_PS``, ``AXIL_BUDGET_PS`` and ``SCAN_IDLE_BUDGET_PS``, in
+whole picoseconds). Sign-off sets them when it reads an SDC. make reads them
+from the grade's two configurations with ``flow/grade_vars.py`` and passes
+them to every tool in its environment, and a stage whose inputs include them
+runs again when one changes (``build/900/grade.vars``). A function-mode SDC
+stops with an error when one is missing. The hand-off SDCs carry them as
+numbers, and their check runs with the variables taken out of the
+environment.
+
+The design file of each configuration gives the bench and the power run
+their clock periods, so it must agree with the configuration's vars.
+``flow/grade_vars.py`` compares them and stops make before any stage runs
+when a period differs, or when the two levels of a grade give one name
+different values. Pointing the 900-MHz partition's configuration at the
+800-MHz design file stops it with::
+
+    grade_vars: designs/rxe_engine.json: clk period 1.25 ns differs from CORE_PERIOD_PS = 1111 ps
+
+The cell lists, the stage scripts and the margins are one set for both
+grades (section Margins: none of the margins depends on the period). The
+top's bump model is written by its floorplan stage for each grade
+(``signoff/rxe_top.power.toml``, ``signoff/rxe_top_900.power.toml``); the two
+are equal while the die is.
 
 Views and hand-off
 ------------------

@@ -1445,3 +1445,68 @@ pays once:
    * - 80
      - 14.5
      - a partly filled last word costs a full feed transfer and output beat
+
+900-MHz grade
+-------------
+
+The 900-MHz grade serves DDR5-7200 channels, whose transfer rate over eight
+gives a core clock of 900 MHz. It is built from the RTL, floorplan scripts,
+cell lists and margins of the 800-MHz grade, which stays the main product.
+``make signoff GRADE=900`` builds it into ``build/900`` and signs it off with
+``signoff/rxe_engine_900.toml`` and ``signoff/rxe_top_900.toml``. Only the
+periods, the port budgets and the SRAMs' assumed power differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 800-MHz grade
+     - 900-MHz grade
+   * - ``core_clk`` (function mode)
+     - 1,250 ps
+     - 1,111 ps
+   * - ``axil_clk`` (function mode), divided by two
+     - 2,500 ps
+     - 2,222 ps
+   * - record input ``rec_in_*``, west, each way
+     - 500 ps (40%)
+     - 444 ps
+   * - record output ``rec_out_*``, east, each way
+     - 550 ps (44%)
+     - 489 ps
+   * - AXI4-Lite ``s_axil_*``, north, each way (share of ``axil_clk``)
+     - 1,000 ps (40%)
+     - 889 ps
+   * - top scan ports in function mode, where they are idle
+     - 625 ps (half the period)
+     - 556 ps
+   * - partition ports, outside the partition
+     - 750 ps (60%)
+     - 667 ps
+   * - scan shift, both levels
+     - 10,000 ps
+     - 10,000 ps
+   * - SRAM power for IR drop: 256x128 and 64x256, 64x21
+     - 3 mW, 0.5 mW
+     - 3.375 mW, 0.5625 mW (scaled by 900/800)
+
+The periods and budgets are whole picoseconds. A budget computed as a share
+of 1,111 ps (0.44 x 1,111 = 488.8 ps) lies under the specification's 489 ps,
+and a period of 1,111.1 ps over its 1.111 ns. Each configuration gives them
+as vars of its function mode, and the function-mode SDCs read those vars
+(sign-off sets them; make passes them on to every tool). The grade's design
+files, ``designs/rxe_top_900.json`` and ``designs/rxe_engine_900.json``, give
+the bench and the power run the same periods (1.111 and 2.222 ns), and the
+flow refuses to start when a design file's period differs from its
+configuration's vars.
+
+The partition's budgets follow from the top's as in the 800-MHz grade: of
+each path between a register of the top and a register of the partition,
+60% of the period lies outside the partition (the top's register, its
+buffers and the wire across the centre column) and the rest, less the
+uncertainty, inside it. At 1,111 ps that is 0.6 x 1,111 = 666.6 ps, written
+as 667 ps, which leaves 444 ps inside.
+
+The stage margins are the same in both grades (section Margins): each is an
+absolute figure set by what global-route estimates, the tree and the flow's
+timer read against sign-off, and none of these scales with the period.
