@@ -432,7 +432,10 @@ them to every tool in its environment, and a stage whose inputs include them
 runs again when one changes (``build/900/grade.vars``). A function-mode SDC
 stops with an error when one is missing. The hand-off SDCs carry them as
 numbers, and their check runs with the variables taken out of the
-environment.
+environment. Given copies of the 900-MHz partition's hand-off SDCs that read
+the two values from the environment instead (``CHECK_SDC_DIR``), the check
+failed both function-mode sessions with ``can't read
+"::env(CORE_PERIOD_PS)": no such variable``.
 
 The design file of each configuration gives the bench and the power run
 their clock periods, so it must agree with the configuration's vars.

@@ -57,6 +57,35 @@ sign-off wrote the top's new figures to its table (``runs/signoff.csv``), so
 the manifest marks the views as written with changes, and the table was
 committed after the run.
 
+Views by speed grade
+~~~~~~~~~~~~~~~~~~~~
+
+The block comes in two speed grades from one checkout, and each has its own
+set of views. Use the views of one grade together, never mixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - views
+     - written by
+     - clocks and port budgets in its SDCs
+   * - 800 MHz, the main product
+     - ``build/handoff/rxe_top``, ``build/handoff/rxe_engine``
+     - ``make handoff``
+     - ``core_clk`` 1,250 ps, ``axil_clk`` 2,500 ps; 500, 550 and 1,000 ps
+   * - 900 MHz, for DDR5-7200 channels
+     - ``build/900/handoff/rxe_top``, ``build/900/handoff/rxe_engine``
+     - ``make handoff GRADE=900``
+     - ``core_clk`` 1,111 ps, ``axil_clk`` 2,222 ps; 444, 489 and 889 ps
+
+Each manifest names its grade and commit. The two grades share the RTL, the
+floorplans, the pins and the die (488.2 by 238.7 um), but not the layouts:
+each grade is placed, routed and signed off on its own, so a GDS, netlist,
+SPEF or Liberty model of one grade does not describe the other. The
+function-mode SDCs give the grade's periods and budgets as numbers in
+variables at their head (``CORE_PERIOD_PS`` and the rest).
+
 The SRAMs have no layout in the kit. Each SRAM cell in the GDS holds only its
 outline (layer 235/0), its pin shapes (datatype 251 on the metal layers) and
 their labels, taken from its LEF. Replace the cells ``fakeram_256x128``,

@@ -1510,3 +1510,27 @@ as 667 ps, which leaves 444 ps inside.
 The stage margins are the same in both grades (section Margins): each is an
 absolute figure set by what global-route estimates, the tree and the flow's
 timer read against sign-off, and none of these scales with the period.
+
+Nothing in the floorplan, the clock structure or the cell lists differs
+between the grades:
+
+* Floorplan: the partition keeps its core height of 112.05 um, and the
+  floorplan stage derives the width for 56% from the grade's netlist, as
+  always. The 900-MHz netlist (11,324 um2 at synthesis, against 11,326.6
+  um2) gave a core of 199.9 by 112.05 um, the same sites and the same
+  200.988 by 113.13 um die as at 800 MHz, so the top's die stays 488.2 by
+  238.7 um. The hold allowance stays five ``BUFx2`` at each SRAM input
+  (340 um2): the routed 900-MHz partition holds 3,547 hold-repair cells
+  (800 MHz: 2,277), about 210 um2, within the allowance, and sign-off reads
+  it at 56.4%, inside the routed band of 55.5 to 56.5%.
+* Clock structure: the SRAM clocks stay beside their nearest register leaf.
+  Counted from the routed layouts, the hold-repair cells sit mostly on scan
+  links, where a flop drives the next one's scan input directly (1,395 of
+  2,277 in the 800-MHz partition, 5,639 of 7,625 at the top), and only 322
+  and 264 at SRAM inputs. Taking the SRAM clocks one or two buffer levels
+  earlier removed about 150 of the 418 cells at the 900-MHz partition's
+  SRAM inputs, 5% of all, and was not taken (the run record "900-MHz grade:
+  trial, hold-repair cells and closure").
+* Cells: the same lists. The repair stages, which work to the grade's
+  period, use more SLVT cells at 900 MHz: 3.0% of the top's instances
+  (1.4% at 800 MHz) and 14 of the partition's 32,695, against the 35% limit.
