@@ -342,3 +342,51 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 0
      - 488.2 x 238.7 um die (116,514 um2); laid out again on the partition's corrected views
      - runs/signoff_rxe_top.txt, runs/signoff_release.txt
+   * - 900-MHz trial at 1.111 ns (scratch checkout of a73129d with the
+       grade's values set by hand in the SDCs and design files)
+     - rxe_engine
+     - a73129d
+     - ECO
+     - +64.1 (flow); placement +129.2, global route +50.5
+     - 0
+     - +12.3 (flow)
+     - 6 one-track edges at global route
+     - 0
+     - 199.9 x 112.05 um core, the same die as at 800 MHz; 3,547 HB cells
+     - runs/grade900.rst
+   * - 900-MHz trial at 1.111 ns, on the trial partition's views
+     - rxe_top
+     - a73129d
+     - ECO (nothing to repair)
+     - +110.8 (flow); placement +152.5, global route +75.7
+     - 0
+     - +8.6 (flow)
+     - 2 one-track edges at global route
+     - 0
+     - 488.2 x 238.7 um die; SLVT 3.0%; 7,398 HB cells
+     - runs/grade900.rst
+   * - SRAM clocks one and two buffer levels earlier (scratch edit of the
+       tree stage on the trial's placed partition); not taken
+     - rxe_engine
+     - a73129d
+     - global route
+     - +43.5 and +53.8 (flow; +50.5 as built)
+     - 0
+     - +3.0 and +4.4 (flow; +7.2 as built)
+     - 
+     - 
+     - HB cells at SRAM inputs 418 to 265 and 264, of 2,387 in all
+     - runs/grade900.rst
+   * - 900-MHz grade, first make signoff GRADE=900
+     - rxe_engine, rxe_top
+     - 05605d5
+     - sign-off: every check passed but the record, which had no row yet
+       (and the top's levels check, which read the partition's FAIL); own
+       checks all PASS but correlation (5 of 200)
+     - +69.4 (partition), +116.2 (top); flat +101.3
+     - 0
+     - +11.9, +8.5; flat +8.5
+     - 
+     - 0
+     - partition DEF byte-identical to the trial's; 56.4% routed
+     - runs/grade900.rst

@@ -14,6 +14,21 @@ rxe_engine,setup_slack_ns,0.108996
 rxe_engine,synth_cells,27469
 rxe_engine,timed_endpoints,28390
 rxe_engine,wire_length_um,376880
+rxe_engine_900,bench_cycles,25658
+rxe_engine_900,bench_feed_to_span_cycles,10
+rxe_engine_900,bench_span_latency_cycles,6
+rxe_engine_900,cell_area_um2,5101.32
+rxe_engine_900,core_area_um2,22399.7
+rxe_engine_900,die_area_um2,22737.8
+rxe_engine_900,excepted_endpoints,0
+rxe_engine_900,exceptions,2
+rxe_engine_900,hold_slack_ns,0.011907
+rxe_engine_900,period_ns,1.111
+rxe_engine_900,power_mw,55.1089
+rxe_engine_900,setup_slack_ns,0.069355
+rxe_engine_900,synth_cells,27326
+rxe_engine_900,timed_endpoints,28390
+rxe_engine_900,wire_length_um,377587
 rxe_top,bench_bytes_per_cycle,16
 rxe_top,bench_bytes_per_cycle_16,12.73
 rxe_top,bench_bytes_per_cycle_32,15.09
@@ -31,3 +46,20 @@ rxe_top,setup_slack_ns,0.113445
 rxe_top,synth_cells,37253
 rxe_top,timed_endpoints,45340
 rxe_top,wire_length_um,641089
+rxe_top_900,bench_bytes_per_cycle,16
+rxe_top_900,bench_bytes_per_cycle_16,12.73
+rxe_top_900,bench_bytes_per_cycle_32,15.09
+rxe_top_900,bench_bytes_per_cycle_80,16
+rxe_top_900,cell_area_um2,7599.45
+rxe_top_900,core_area_um2,114949
+rxe_top_900,die_area_um2,116514
+rxe_top_900,excepted_endpoints,16
+rxe_top_900,exceptions,6
+rxe_top_900,hold_slack_ns,0.008483
+rxe_top_900,max_delays_ns,1
+rxe_top_900,period_ns,1.111
+rxe_top_900,power_mw,263.283
+rxe_top_900,setup_slack_ns,0.116228
+rxe_top_900,synth_cells,37444
+rxe_top_900,timed_endpoints,45340
+rxe_top_900,wire_length_um,650972
