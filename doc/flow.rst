@@ -368,8 +368,16 @@ releases 1.1 and 1.2 byte for byte.
 None of these margins depends on the clock period. Each is an absolute
 figure set by the differences between estimates and extraction, the tree's
 skew and the difference between the two timers, and none of these scales
-with the period. The 900-MHz grade therefore keeps the same values. This is
-to be confirmed on the 900-MHz runs, which have not yet been made.
+with the period. The 900-MHz grade therefore keeps the same values, and its
+release 1.3 run bears them out. In the partition the worst slack fell 90.8 ps
+from placement to the tree stage (62.9 ps at 800 MHz; the tree stage repairs
+to its own margin) and rose 12.1 ps from the tree stage to global route; global route with its -20 ps margin read the 200
+worst endpoints -51.3 to +8.8 ps from extraction (5 outside the window, all
+output ports); the flow's extracted worst slack lay 5.4 ps below sign-off's
+(+64.0 against +69.4 ps) and the top's 5.4 ps (+110.8 against +116.2 ps);
+hold at FF fell 2.2 ps from global route to the routed layout (7.2 to 5.0
+ps), within the 5 ps the hold margin leaves above the ECO target, and flat
+timing read the top's hold at +8.5 ps, as its own sign-off did.
 
 The global-route margin is negative because the estimates stay pessimistic,
 for three measured reasons. Nets under 20 um get 31% more capacitance
@@ -393,7 +401,10 @@ the target once routed. The flow kept release 1.1's 10 ps, since A5 was not
 taken (the Fiesole-RXE correlation record, section Attempts at the causes).
 
 In the release 1.2 run neither level's hold lay below the ECO stage's 5-ps
-target, so the ECO stage had no hold to repair.
+target, so the ECO stage had no hold to repair. In the 900-MHz partition of
+release 1.3 it read +5.0 ps, under the target by rounding, and the stage
+repaired hold to the 10-ps margin with 1,200 hold cells (run record
+"900-MHz grade: trial, hold-repair cells and closure").
 
 Speed grades
 ------------

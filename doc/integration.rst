@@ -2,19 +2,24 @@ Fiesole-RXE integration notes
 =============================
 
 Fiesole-RXE is delivered as one hardened block, ``rxe_top``, built in ASAP7
-for 800 MHz. The block contains four placed copies of its own engine
-partition, ``rxe_engine``, which you do not handle separately. The top holds
-five SRAMs of the kit and each partition nine. This page tells you what you receive, how the block meets the
-chip at its edges, and what the chip around it must provide.
+in two speed grades: 800 MHz, the main product, and 900 MHz, for DDR5-7200
+channels (section Views by speed grade). The block contains four placed
+copies of its own engine partition, ``rxe_engine``, which you do not handle
+separately. The top holds five SRAMs of the kit and each partition nine. This
+page tells you what you receive, how the block meets the chip at its edges,
+and what the chip around it must provide.
 
 The layout, timing, power and check figures on this page come from the
-release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-commit ``82bf84f`` (release 1.2). That run built both levels to GDS, signed off each of
-them (SIGNOFF PASS at both levels, setup +113.4 ps at SS and hold +7.5 ps at
-FF at the top), wrote the views below from the sign-off parasitics, and ran
-the project's own checks on them. The model check passed (section Port
-budgets). One own check failed: the partition's global-route correlation,
-which concerns the flow and not the views.
+release 1.3 run, ``make signoff SIGNOFF_FLAGS=--record`` and ``make signoff
+GRADE=900 SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``0e9a05e``,
+whose figures were committed in ``8931485``. Unless a figure names the
+900-MHz grade, it is the 800-MHz grade's; its layouts and figures equal
+release 1.2's. Both grades gave SIGNOFF PASS at both levels (800 MHz: setup
++113.4 ps at SS and hold +7.5 ps at FF at the top; 900 MHz: +116.2 ps and
++8.5 ps), the views below were written from the sign-off parasitics, and the
+project's own checks ran on them. The model checks passed (section Port
+budgets). One own check failed at each grade: the partition's global-route
+correlation, which concerns the flow and not the views.
 
 Delivered views
 ---------------
@@ -52,10 +57,10 @@ how to run it.
    * - ``manifest.txt``
      - the checksum of each file and the commit that wrote them
 
-The manifest of the release run names commit ``82bf84f``. The recording
-sign-off wrote the top's new figures to its table (``runs/signoff.csv``), so
-the manifest marks the views as written with changes, and the table was
-committed after the run.
+The manifests of the release run name commit ``0e9a05e`` and its grade. The
+recording sign-off wrote the 900-MHz figures to its table
+(``runs/signoff.csv``), so the manifests mark the views as written with
+changes, and the table was committed after the run, in ``8931485``.
 
 Views by speed grade
 ~~~~~~~~~~~~~~~~~~~~
