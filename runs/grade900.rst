@@ -211,3 +211,35 @@ narrowly); the count of ``HB`` cells rose by 1,160, 1,047 of them on scan
 links. Sign-off reads the routed partition at 56.4% (800 MHz: 55.9%), inside
 the band of 55.5 to 56.5%. The 800-MHz partition read above the target and
 had nothing to repair.
+
+Closure runs
+------------
+
+No fix beyond the budgets derived again was needed, so the grade closed in
+its first run and the release run repeated it byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``rxe_engine_900``
+     - ``rxe_top_900``
+     - own checks
+   * - first ``make signoff GRADE=900`` at eight threads, commit ``05605d5``
+     - every check passed but the record, which had no row yet: setup +69.4
+       ps, hold +11.9 ps, 55.11 mW, IR drop 0.81%, 56.4% routed
+     - every check passed but the record, and the levels check, which read
+       the partition's FAIL: setup +116.2 ps, hold +8.5 ps, 263.3 mW, IR drop
+       1.07%
+     - all PASS but correlation (5 of 200); flat timing +101.3 ps and +8.5 ps
+   * - release 1.3, ``make signoff GRADE=900 SIGNOFF_FLAGS=--record`` at six
+       threads on a clean checkout of ``0e9a05e``
+     - SIGNOFF PASS, 28 checks; the same figures, routed DEF byte-identical
+     - SIGNOFF PASS, 29 checks; the same figures, routed DEF byte-identical
+     - the same results
+
+The top's worst setup path at 900 MHz runs from ``u_subst.free_valid[1]`` to
+``u_distributor.rec_in_ready`` (+116.2 ps), and its worst hold is a scan link
+in the substitution unit's packer (+8.5 ps). The partition's worst setup is
+``span_ready`` to ``u_fixup.span_buf[1]`` (+69.4 ps), and its worst output
+``u_fixup.span_tags[140]`` to its port (+92.9 ps).

@@ -390,3 +390,31 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 0
      - partition DEF byte-identical to the trial's; 56.4% routed
      - runs/grade900.rst
+   * - release 1.3, make signoff SIGNOFF_FLAGS=--record on a clean checkout
+     - rxe_engine, rxe_top
+     - 0e9a05e (figures in 8931485)
+     - sign-off, SIGNOFF PASS (28 and 29 checks); --release PASS (29 and
+       30); own checks all PASS but correlation (10 of 200)
+     - +109.0, +113.4; flat +113.4
+     - 0
+     - +8.2, +7.5; flat +7.5
+     - as in release 1.2
+     - 0
+     - routed DEFs of both levels byte-identical to release 1.2's
+     - runs/signoff_rxe_engine.txt, runs/signoff_rxe_top.txt,
+       runs/signoff_release.txt
+   * - release 1.3, make signoff GRADE=900 SIGNOFF_FLAGS=--record on the same
+       checkout
+     - rxe_engine_900, rxe_top_900
+     - 0e9a05e (figures in 8931485)
+     - sign-off, SIGNOFF PASS (28 and 29 checks); --release PASS (29 and
+       30); own checks all PASS but correlation (5 of 200)
+     - +69.4, +116.2; flat +101.3
+     - 0
+     - +11.9, +8.5; flat +8.5
+     - 6 one-track edges (partition), 2 (top) at global route
+     - 0
+     - partition 201.0 x 113.1 um die, 56.4%; top 488.2 x 238.7 um; SLVT
+       3.0% at the top; DEFs byte-identical to the grade's first run
+     - runs/grade900.rst, runs/signoff_rxe_engine_900.txt,
+       runs/signoff_rxe_top_900.txt, runs/signoff_release.txt
