@@ -20,3 +20,7 @@ set hold_margin 10
 # this. A partition's hold reads a few picoseconds worse in flat timing at the
 # top than alone, where its own sign-off judges it.
 set hold_target_eco 5
+
+# The ECO stage repairs each endpoint under the target to this much above it,
+# what hold can lose from the router's estimate to the routed layout
+set hold_margin_eco 2

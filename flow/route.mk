@@ -58,7 +58,7 @@ $(1)/final/final.png: $(1)/final/final.odb scripts/draw_layout.tcl
 	  QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_splash scripts/draw_layout.tcl > $(1)/final/picture.log 2>&1 \
 	  || { tail -20 $(1)/final/picture.log; exit 1; }
 
-$(1)/eco/inputs.sha256: $(1)/final/final.odb flow/common/eco_stage.tcl scripts/merge_gds.py $(ROUTE_COMMON) \
+$(1)/eco/inputs.sha256: $(1)/final/final.odb flow/common/eco_stage.tcl tools/hooks/eco_hold.tcl scripts/merge_gds.py $(ROUTE_COMMON) \
     $(4) $$(wildcard $$($(5))/*.spef) pnr-force
 	$$(content_stamp)
 

@@ -58,7 +58,10 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_drt
-repair_hold
+
+# Repair hold only at the endpoints under the target, each to the target plus
+# the ECO margin, and pad no endpoint that meets it
+source [file join $root_dir tools hooks eco_hold.tcl]
 
 # Legalize only new and resized cells, holding the rest where they are
 set held {}
