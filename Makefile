@@ -175,6 +175,7 @@ FORCE:
 -include flow/pnr.mk
 -include flow/route.mk
 -include flow/handoff.mk
+include flow/change.mk
 
 # Equivalence
 include tools/equivalence.mk

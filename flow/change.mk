@@ -1,0 +1,46 @@
+# Functional ECO of the top: clearable event counters (release 1.4)
+
+# The released sources with the change applied, the same for both grades
+ECO_PATCH := eco/clear_counters.patch
+ECO_SOURCES := build/eco/src
+ECO_SOURCES_DONE := $(ECO_SOURCES)/patched
+ECO_TOP_NAME := $(TOP_NAME)_eco
+ECO_TOP_CONFIG := signoff/$(ECO_TOP_NAME).toml
+ECO_TOP_DESIGN := designs/$(ECO_TOP_NAME).json
+ECO_TOP_RTL := $(addprefix $(ECO_SOURCES)/,$(call design_files,design.json))
+ECO_DIR := $(BUILD)/rxe_top_eco
+ECO_TOP_SYNTH := $(ECO_DIR)/synth
+ECO_TOP_NETLIST := $(ECO_TOP_SYNTH)/synth.v
+
+.PHONY: eco-sources synth-top-eco
+
+$(ECO_SOURCES)/inputs.sha256: private STAMP_WORDS = patch -p1
+$(ECO_SOURCES)/inputs.sha256: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.py) FORCE
+	$(stamp_inputs)
+
+# Copy the released RTL, bench and model, then apply the change to the copies
+$(ECO_SOURCES_DONE): $(ECO_SOURCES)/inputs.sha256
+	@rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $@
+	@cp -r rtl tb model $(ECO_SOURCES)/
+	@patch -d $(ECO_SOURCES) -p1 --quiet --forward --no-backup-if-mismatch < $(ECO_PATCH) \
+	  || { echo "eco-sources: $(ECO_PATCH) does not apply to the released sources"; exit 1; }
+	@touch $@
+	@echo "eco-sources: $(ECO_PATCH) applied in $(ECO_SOURCES)"
+
+eco-sources: $(ECO_SOURCES_DONE) ## the released sources with the ECO patch applied
+
+$(ECO_TOP_RTL): $(ECO_SOURCES_DONE)
+
+# Synthesis of the patched top, the partition a black box, as files.synth of the ECO
+$(ECO_TOP_SYNTH)/inputs.sha256: private STAMP_WORDS = $(ECO_TOP_RTL)
+$(ECO_TOP_SYNTH)/inputs.sha256: $(ECO_SOURCES_DONE) constraints/rxe_top.func.sdc $(SYNTH_COMMON) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_TOP_RTL) $(filter-out FORCE $(ECO_SOURCES_DONE),$^); echo '$(STAMP_WORDS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+
+$(ECO_TOP_NETLIST): $(ECO_TOP_SYNTH)/inputs.sha256 | $(KIT_TCL)
+	@echo "synthesis of the patched rxe_top"
+	@$(call synthesize,rxe_top,$(ECO_TOP_RTL),constraints/rxe_top.func.sdc,$(ECO_TOP_SYNTH),rxe_engine,)
+	@cat $(ECO_TOP_SYNTH)/summary.txt
+
+synth-top-eco: $(ECO_TOP_NETLIST) ## synthesis of the patched top, the partition a black box
