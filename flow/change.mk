@@ -44,3 +44,20 @@ $(ECO_TOP_NETLIST): $(ECO_TOP_SYNTH)/inputs.sha256 | $(KIT_TCL)
 	@cat $(ECO_TOP_SYNTH)/summary.txt
 
 synth-top-eco: $(ECO_TOP_NETLIST) ## synthesis of the patched top, the partition a black box
+
+# The change on the released top's routed layout, with the partition's views of the grade
+CHANGE_INPUTS := $(TOP_DIR)/eco/eco.odb flow/top/change_stage.tcl tools/hooks/change_repair.tcl tools/hooks/eco_hold.tcl \
+  scripts/merge_gds.py $(ROUTE_COMMON) $(ENGINE_VIEW_LIBS) $(ENGINE_VIEW_LEF) $(ENGINE_GDS)
+
+.PHONY: change-top
+
+$(ECO_DIR)/change/inputs.sha256: $(CHANGE_INPUTS) pnr-force
+	$(content_stamp)
+
+$(ECO_DIR)/change/change.odb: $(ECO_DIR)/change/inputs.sha256
+	$(call run_stage,flow/top/change_stage.tcl,$(ECO_DIR)/change/change.log,$(TOP_ROUTE_ENV) \
+	  PNR_THREADS=$(ROUTE_THREADS) INPUT=$(TOP_DIR)/eco/eco.odb OUT=$(ECO_DIR)/change)
+
+$(ECO_DIR)/change/change.def $(ECO_DIR)/change/change.gds $(ECO_DIR)/change/change.v: $(ECO_DIR)/change/change.odb
+
+change-top: $(ECO_DIR)/change/change.odb $(ECO_TOP_NETLIST) ## the clearable counters as a functional ECO on the routed top
