@@ -63,9 +63,34 @@ reason = "outside asynchronous resets, each through its own two-stage synchroniz
 [power]
 workload = "test=workload"
 
-# The ECO starts from the released top's routed layout, which it must keep
+# The ECO starts from the released top's routed layout (its DEF), which it must keep
 [frozen]
-start = "build/rxe_top/eco/eco.odb"
+start = "build/rxe_top/eco/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_csr.clear_request*", "u_csr.clear_taken*"]
 reason = "the change's seven flops, the six clear requests on the AXI4-Lite clock and the taken flag on the core clock, are new sinks of the released clock trees, each joined to a leaf net of its own clock next to it"
+
+# The ECO's own targets, bounded from the patch's trial on release 1.3's
+# 800-MHz top: 237 cells added (192 clear gates, 38 gates of the write decode,
+# the clear requests and the taken flag, 7 flops), none removed, resized or
+# moved, and 576 nets rerouted; each bound leaves 10% for the repairs of
+# either grade (plan, section Clearable counters)
+[[goal]]
+figure = "cells_added"
+max = 260
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 634
