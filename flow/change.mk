@@ -60,4 +60,12 @@ $(ECO_DIR)/change/change.odb: $(ECO_DIR)/change/inputs.sha256
 
 $(ECO_DIR)/change/change.def $(ECO_DIR)/change/change.gds $(ECO_DIR)/change/change.v: $(ECO_DIR)/change/change.odb
 
-change-top: $(ECO_DIR)/change/change.odb $(ECO_TOP_NETLIST) ## the clearable counters as a functional ECO on the routed top
+# Pictures of the ECO'd top, the die and the box around the new cells, which are marked
+$(ECO_DIR)/change/change.png: $(ECO_DIR)/change/change.odb scripts/draw_change.tcl
+	@echo "picture $@"
+	@env KIT_TCL=$(abspath $(KIT_TCL)) DEF=$(ECO_DIR)/change/change.def START_DEF=$(TOP_DIR)/eco/eco.def PICTURE=$@ \
+	  ZOOM_PICTURE=$(ECO_DIR)/change/change_zoom.png BLOCK_LEFS="$(ENGINE_VIEW_LEF)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash scripts/draw_change.tcl > $(ECO_DIR)/change/picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/change/picture.log; exit 1; }
+
+change-top: $(ECO_DIR)/change/change.odb $(ECO_DIR)/change/change.png $(ECO_TOP_NETLIST) ## the clearable counters as a functional ECO on the routed top
