@@ -162,9 +162,9 @@ proc add_cell {master name connections {point {}}} {
   }
   set x 0
   set y 0
-  foreach point $points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
+  foreach location $points {
+    incr x [lindex $location 0]
+    incr y [lindex $location 1]
   }
   if {[llength $point] == 2} {
     $cell setLocation {*}$point
@@ -351,6 +351,17 @@ for {set n 0} {$n < 6} {incr n} {
 }
 puts "change: [llength $new_cells] cells added by the patch"
 
+# Report the worst setup and hold paths through the new nets at each corner
+proc report_change_paths {stage} {
+  foreach corner {SS FF} {
+    foreach delay {max min} {
+      puts "$stage: worst $delay path through the change at $corner"
+      report_checks -path_delay $delay -corner $corner -through [get_nets clear_*] -format full_clock_expanded -digits 1
+    }
+  }
+}
+report_change_paths patched
+
 # Repair setup and hold
 source [file join $root_dir tools hooks change_repair.tcl]
 report_corners repaired
@@ -463,3 +474,4 @@ read_extraction [file join $::env(OUT) change.spef]
 read_constraints_after_tree
 report_corners change
 report_limits change
+report_change_paths change
