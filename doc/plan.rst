@@ -1542,3 +1542,95 @@ between the grades:
 * Cells: the same lists. The repair stages, which work to the grade's
   period, use more SLVT cells at 900 MHz: 3.0% of the top's instances
   (1.4% at 800 MHz) and 14 of the partition's 32,695, against the 35% limit.
+
+Clearable counters (release 1.4)
+--------------------------------
+
+From release 1.4 a write clears an event counter (interface, section
+Registers). The change is made as a functional ECO of the routed top of each
+grade, because both grades' layouts are signed off and the change touches
+only the configuration unit: a new layout from the RTL would place, clock
+and close the whole top again for about 0.3% of its cells. The released RTL,
+bench and scripts stay as they are, so that ``make`` still builds release
+1.3's layouts. The RTL change, the bench's new tests and the model's change
+are one patch, ``eco/clear_counters.patch``, which ``make eco-sources``
+applies to copies under ``build/eco/src``. The partitions do not change.
+
+The clear crosses from the AXI4-Lite domain to the core domain at the 2:1
+synchronous ratio. A write to a counter's word, accepted outside the core
+reset with any strobe set, sets one of six registers ``clear_request`` on
+``axil_clk`` for exactly one AXI4-Lite cycle, which spans two core cycles.
+The core domain's flag ``clear_taken`` takes the OR of the six requests on
+every core edge, and the clear acts while a request is set and the flag is
+not, which is the first core cycle of the request alone. In that cycle the
+counter loads the event of the same cycle (0 or 1), so an event is never
+lost to a clear. The core reset keeps its priority. Launched on an
+``axil_clk`` edge, which is also a ``core_clk`` edge, the request reaches the
+counters in one core period (1,250 ps, or 1,111 ps at 900 MHz) as an
+ordinary single-cycle path between the related clocks, with their 20 ps of
+extra uncertainty for setup and hold.
+
+The ECO stage (``flow/top/change_stage.tcl``, ``make change-top``) edits the
+released top's routed database. It keeps the released incrementers and puts
+a clear gate at each counter register's data input, and adds the write
+decode and the clear request. Copying the cones of the resynthesized RTL
+instead would copy every 32-bit incrementer, since gate names do not match
+across two syntheses (about 600 cells added and 400 or more removed). The
+cells that the patch adds, from its trial on release 1.3's 800-MHz top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - function
+   * - ``AND2x2`` (31 a counter) and ``AO32x1`` (one a counter)
+     - 192
+     - clear gates; bit 0 loads the event of the same cycle
+   * - ``NOR2x1`` and ``INVx4``, one each a counter
+     - 12
+     - the counter's clear and its inverse, which drives 32 gates
+   * - ``AND2``, ``AND3``, ``AND4``, ``NOR2``, ``OR2``, ``NAND2``, ``NAND3`` and ``INV``
+     - 26
+     - write decode, OKAY for a counter write, request selects, the OR of the requests
+   * - ``SDFHx1``
+     - 7
+     - ``clear_request[0..5]`` on ``axil_clk``, ``clear_taken`` on ``core_clk``
+   * - all
+     - 237
+     - 192 of them clear gates
+
+The released response register gives SLVERR for a counter word, so its
+SLVERR bit is cleared for a counter write outside the core reset. Synthesis
+of the patched RTL gives 251 cells and 7 flops more than the released
+synthesis; that netlist is the reference of ``equiv`` (``files.synth``).
+
+Each new register is a scan flop on an ungated leaf net of its own clock,
+stitched behind the nearest scan flop of that clock in its chain. The stage
+then repairs setup and hold with the start cells held, legalizes the new
+cells with every start cell locked, puts back the fill that no new cell
+covers, routes only the nets whose pins changed, fills the gaps and writes
+the DEF, GDS and netlist. Sign-off's ``frozen`` check holds ports, pins, pin
+order, outline, placement and clock tree to the released layout, with the
+seven new flops allowed as new sinks of the clock trees.
+
+The ECO's own targets are bounded from the trial, which added 237 cells,
+removed, resized and moved none, and rerouted 496 nets (the 467 nets whose
+pins changed, and others that global routing took up around them). Each
+bound leaves 10% for the repairs of either grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial
+     - bound
+   * - ``cells_added``
+     - 237
+     - 260
+   * - ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - 496
+     - 546

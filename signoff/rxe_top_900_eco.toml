@@ -75,7 +75,7 @@ reason = "the change's seven flops, the six clear requests on the AXI4-Lite cloc
 # The ECO's own targets, bounded from the patch's trial on release 1.3's
 # 800-MHz top: 237 cells added (192 clear gates, 38 gates of the write decode,
 # the clear requests and the taken flag, 7 flops), none removed, resized or
-# moved, and 576 nets rerouted; each bound leaves 10% for the repairs of
+# moved, and 496 nets rerouted; each bound leaves 10% for the repairs of
 # either grade (plan, section Clearable counters)
 [[goal]]
 figure = "cells_added"
@@ -95,4 +95,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 634
+max = 546
