@@ -242,3 +242,130 @@ targets check (56.4% routed), and the flow guide's margin table against
        Margins), from the release 1.2 run and the correlation record of the
        release layout, with any spare stated as spare.
      - the flow guide's margin table against ``flow/margins.tcl``
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was reviewed after its release run. Each finding below comes
+with the case that fails, its fix in release 1.4 and the check or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The timing ECO stage repaired hold to the 10-ps margin over every
+       endpoint once the routed layout read under its 5-ps target. The
+       900-MHz partition read +5.0 ps at FF, under the target only by
+       rounding, and the stage inserted 1,200 hold cells.
+     - medium
+     - The stage repairs only the endpoints under its 5-ps target, each to
+       2 ps past it (``hold_margin_eco``), pads no endpoint that meets the
+       target and moves no cell.
+     - the ECO stage's hold cells and its hold at FF in the release run of
+       both grades' partitions
+   * - F2
+     - CI (``.ci/run`` on a fresh clone with an empty ``HOME``) took 24.4 to
+       25.4 minutes on the release commit while release runs shared the
+       machine, over the 20-minute aim.
+     - medium
+     - The independent steps of ``make ci`` run side by side at pinned
+       thread counts, with no step dropped, and a failing step fails CI and
+       shows its log.
+     - CI timed on a fresh clone on an otherwise idle machine
+   * - F3
+     - Checks that did not run: the routed tops' test-mode equivalence
+       (``make equiv-top-test``) of releases 1.2 and 1.3 and of the 900-MHz
+       grade, DRC on window draws beyond the default one for the 900-MHz
+       layouts, the TT hand-off SDCs and TT models against the netlist, and
+       the models' output pin loads.
+     - medium
+     - The test-mode equivalence of the routed top is part of ``make
+       checks`` for the top of each grade, the ECO'd top included. The other
+       three are run on the release layouts and recorded in a run record,
+       with the reason for any that cannot run.
+     - ``make checks`` of both grades, and the run record of these checks
+   * - F4
+     - The hand-off GDS of a rebuild differs from the first build's in 1,062
+       bytes, the date records of the library and of each structure, so two
+       builds of one layout give different checksums.
+     - low
+     - The hand-off stream is written without time stamps.
+     - two writes of the hand-off GDS from one layout, compared byte for
+       byte
+   * - F5
+     - The hand-off SDCs keep the constraints' comment that the grade's
+       values come from the configuration's vars, above the lines that set
+       them as numbers.
+     - low
+     - The hand-off SDC writer gives those lines a comment that fits the
+       written file.
+     - the hand-off SDCs of both grades and the hand-off SDC check
+   * - F6
+     - The README had grown to 407 lines, most of them release history,
+       where the requirements ask for a short one that opens with the
+       design, a small layout picture and the table of targets against
+       results.
+     - low
+     - The README keeps what a user of the block needs, and the history of
+       each release moves to "Fiesole-RXE releases".
+     - the README and "Fiesole-RXE releases"
+
+Review of the clearable counters
+--------------------------------
+
+Release 1.4 makes the event counters clearable as a functional ECO on the
+released top's routed layout of each grade (configurations ``rxe_top_eco``
+and ``rxe_top_900_eco``). Each finding of the change's review comes with the
+case that fails, its fix and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - Carrying the resynthesized cones into the routed database copies
+       every 32-bit incrementer, which adds about 600 cells and removes 400
+       or more, against about 250 added and none removed that the change
+       needs.
+     - serious
+     - The ECO keeps the released incrementers and adds a clear gate at the
+       data input of each counter flop, the write decode and the clear
+       request.
+     - ``frozen`` and ``equiv`` of both ECO configurations, and the ECO's
+       run record
+   * - C2
+     - A flop that the patch adds comes out as a plain flop on no scan
+       chain, and the floorplan and scan targets check reads the released
+       DEF, which does not hold it.
+     - medium
+     - The ECO adds scan flops, stitched into a chain of their own clock,
+       and the own checks read the ECO'd layout.
+     - scan flush and the floorplan and scan targets check on each ECO'd
+       top
+   * - C3
+     - The path from the AXI4-Lite register to the core (the clear request
+       to the counter) misses hold by about 15 ps at FF under its 30-ps hold
+       uncertainty, and a hold repair after routing leaves cells unrouted.
+     - medium
+     - Hold is repaired in the ECO stage before its routing.
+     - ``slack`` and ``frozen`` of both ECO configurations
+   * - C4
+     - The strobe rule and the reset table disagreed on a write with no
+       strobe during the core reset.
+     - low
+     - The core-reset rule comes first. The write is answered with SLVERR
+       and has no effect.
+     - bench runs of the ECO'd top with a clear during the core reset, with
+       no strobe and with each single strobe
