@@ -72,11 +72,13 @@ ENGINE_RTL := $(call design_files,designs/rxe_engine.json)
 TOP_RTL := $(if $(wildcard design.json),$(call design_files,design.json),$(wildcard rtl/*.sv))
 
 # Rewrite a stamp only when the contents of its inputs or the run's words
-# change, so that a stage reruns for new contents and never for a new date
+# change, so that a stage reruns for new contents and never for a new date.
+# The new stamp goes to a file named after its shell, so that makes running
+# side by side never write the same temporary file.
 define stamp_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+	@new=$@.new$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "changed: $@"; fi
 endef
 
 help: ## list the targets
@@ -99,8 +101,8 @@ kit: $(KIT_TCL) ## ASAP7 set-up in the grade's build folder
 
 $(GRADE_VARS_FILE): FORCE
 	@mkdir -p $(@D)
-	@echo '$(GRADE_VARS)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+	@new=$@.new$$$$; echo '$(GRADE_VARS)' > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "changed: $@"; fi
 
 # Synthesis of the partition
 SYNTH_COMMON := tools/synth.tcl tools/tools.mk $(CELLS_TCL) $(KIT_DIR)/inputs.sha256 $(GRADE_VARS_FILE)
@@ -190,7 +192,7 @@ check_placed = env $(1) INPUT=$(2) $(PNR) flow/common/check_placed.tcl > $(3) 2>
   if [ $$status -ne 0 ] || grep -qE 'not found|unconstrained endpoint|missing set_(input|output)_delay' $(3) \
     || ! grep -q '^CHECK PASSED' $(3); then echo "placed-design check of $(2) FAILED"; exit 1; fi
 
-.PHONY: check-placed-engine check-placed-top ci signoff-ci
+.PHONY: check-placed-engine check-placed-top
 
 check-placed-engine: $(ENGINE_DIR)/place/placed.odb ## constraints, macros and supplies of the placed partition
 	@$(call check_placed,$(ENGINE_ENV),$<,$(ENGINE_DIR)/place/check_placed.log)
@@ -198,30 +200,100 @@ check-placed-engine: $(ENGINE_DIR)/place/placed.odb ## constraints, macros and s
 check-placed-top: $(TOP_DIR)/place/placed.odb ## constraints, macros and supplies of the placed top
 	@$(call check_placed,$(TOP_ENV),$<,$(TOP_DIR)/place/check_placed.log)
 
-# Sign-off groups that continuous integration runs, each into a folder of its own
+# Early sign-off of the partition on its placed DEF and of the top on its
+# synthesized netlist, since the top is placed only on the routed partition
+early-engine: $(ENGINE_DIR)/place/placed.def ## constraints and taps of the placed partition
+	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/place/placed.def -j $(THREADS) --out $(SIGNOFF_DIR)/early-$(ENGINE_NAME)
+
+early-top: $(TOP_NETLIST) ## constraints of the synthesized top
+	signoff run $(TOP_CONFIG) --early $(TOP_NETLIST) -j $(THREADS) --out $(SIGNOFF_DIR)/early-$(TOP_NAME)
+
+early: early-engine early-top ## constraints and taps of both levels before routing
+
+# Continuous integration
+# The steps run side by side, CI_JOBS at a time, each with its output in a log
+# of its own. Each step takes at most CI_THREADS threads, but the top's
+# sign-off, the longest, takes CI_TOP_THREADS, so that any four steps together
+# stay within 6 + 3 x 3 = 15 threads, the machine's cores.
+CI_JOBS := 4
+CI_THREADS := 3
+CI_TOP_THREADS := 6
+CI_LOGS := $(BUILD)/ci
+
+# Sign-off groups, each run into a folder of its own
 # Mutants and coverage run at both levels, whose benches pass
 CI_SIGNOFF_ENGINE := lock,design,bench,mutants,coverage
 CI_SIGNOFF_TOP := lock,design,bench,mutants,coverage
-# The other grade's configurations: their lock and design checks
-CI_GRADE_CONFIGS := $(foreach grade,$(GRADES),$(foreach level,rxe_engine rxe_top,signoff/$(level)$(if $(filter 800,$(grade)),,_$(grade)).toml))
-CI_SIGNOFF_OTHER_GRADE := lock,design
-signoff-ci: ## sign-off of the sources at both levels
-	signoff run $(ENGINE_CONFIG) --only $(CI_SIGNOFF_ENGINE) -j $(THREADS) --out $(SIGNOFF_DIR)/ci-$(ENGINE_NAME)
-	signoff run $(TOP_CONFIG) --only $(CI_SIGNOFF_TOP) -j $(THREADS) --out $(SIGNOFF_DIR)/ci-$(TOP_NAME)
-	@for config in $(filter-out $(ENGINE_CONFIG) $(TOP_CONFIG),$(CI_GRADE_CONFIGS)); do \
-	  name=$$(basename $$config .toml); \
-	  signoff run $$config --only $(CI_SIGNOFF_OTHER_GRADE) -j $(THREADS) --out $(SIGNOFF_DIR)/ci-$$name || exit 1; \
-	done
+# The grade's ECO'd top: lock, design and its bench on the patched sources
+CI_SIGNOFF_ECO := lock,design,bench
+# The other configurations, the other grade's and its ECO'd top: lock and design
+CI_SIGNOFF_OTHER := lock,design
+config_for_grade = signoff/$(1)$(if $(filter 800,$(2)),,_$(2))$(3).toml
+CI_OTHER_CONFIGS := $(filter-out $(ENGINE_CONFIG) $(TOP_CONFIG) $(ECO_TOP_CONFIG),\
+  $(foreach grade,$(GRADES),$(call config_for_grade,rxe_engine,$(grade),) $(call config_for_grade,rxe_top,$(grade),) \
+    $(call config_for_grade,rxe_top,$(grade),_eco)))
+ci_signoff = signoff run $(1) --only $(2) -j $(3) --out $(SIGNOFF_DIR)/ci-$(basename $(notdir $(1)))
 
-# Early sign-off of the partition on its placed DEF and of the top on its
-# synthesized netlist, since the top is placed only on the routed partition
-early: $(ENGINE_DIR)/place/placed.def $(TOP_NETLIST) ## constraints and taps of both levels before routing
-	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/place/placed.def -j $(THREADS) --out $(SIGNOFF_DIR)/early-$(ENGINE_NAME)
-	signoff run $(TOP_CONFIG) --early $(TOP_NETLIST) -j $(THREADS) --out $(SIGNOFF_DIR)/early-$(TOP_NAME)
+# Steps, the longest chains first, since make starts them in this order
+CI_STEPS := ci-signoff-top ci-kit ci-place ci-early-engine ci-synth-top ci-early-top ci-signoff-engine \
+  ci-equiv-engine ci-equiv-engine-test ci-eco-sources ci-signoff-eco ci-signoff-other ci-check-placed ci-targets
+.PHONY: ci signoff-ci early early-engine early-top $(CI_STEPS)
 
-ci: signoff-ci place-engine check-placed-engine equiv-engine equiv-engine-test early ## what continuous integration runs
-	$(MAKE) check-targets CHECK_TARGET_LEVELS=rxe_engine
-	@echo "ci: all steps passed"
+ci-signoff-top: private CI_COMMAND = $(call ci_signoff,$(TOP_CONFIG),$(CI_SIGNOFF_TOP),$(CI_TOP_THREADS))
+ci-signoff-engine: private CI_COMMAND = $(call ci_signoff,$(ENGINE_CONFIG),$(CI_SIGNOFF_ENGINE),$(THREADS))
+ci-signoff-eco: private CI_COMMAND = $(call ci_signoff,$(ECO_TOP_CONFIG),$(CI_SIGNOFF_ECO),$(THREADS))
+ci-signoff-other: private CI_COMMAND = failed=""; for name in $(basename $(notdir $(CI_OTHER_CONFIGS))); do \
+  $(call ci_signoff,signoff/$$name.toml,$(CI_SIGNOFF_OTHER),$(THREADS)) || failed="$$failed $$name"; done; \
+  test -z "$$failed" || { echo "failed:$$failed"; false; }
+ci-eco-sources: private CI_COMMAND = $(MAKE) --no-print-directory eco-sources
+ci-kit: private CI_COMMAND = $(MAKE) --no-print-directory kit
+ci-place: private CI_COMMAND = $(MAKE) --no-print-directory place-engine
+ci-check-placed: private CI_COMMAND = $(MAKE) --no-print-directory check-placed-engine
+ci-equiv-engine: private CI_COMMAND = $(MAKE) --no-print-directory equiv-engine
+ci-equiv-engine-test: private CI_COMMAND = $(MAKE) --no-print-directory equiv-engine-test
+ci-early-engine: private CI_COMMAND = $(MAKE) --no-print-directory early-engine
+ci-synth-top: private CI_COMMAND = $(MAKE) --no-print-directory synth-top
+ci-early-top: private CI_COMMAND = $(MAKE) --no-print-directory early-top
+ci-targets: private CI_COMMAND = $(MAKE) --no-print-directory check-targets CHECK_TARGET_LEVELS=rxe_engine
+
+# Build the shared inputs in one step before the steps that read them
+ci-place ci-synth-top: ci-kit
+ci-check-placed ci-equiv-engine ci-equiv-engine-test ci-early-engine ci-targets: ci-place
+ci-early-top: ci-synth-top
+ci-signoff-eco ci-signoff-other: ci-eco-sources
+# Start the ECO'd tops' steps after the partition's placement, so that the
+# steps that read it, the longest chain after the top's sign-off, take the
+# free places first
+ci-eco-sources: ci-place
+
+# Run one step with its output in its log, and mark it passed
+$(CI_STEPS):
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/$@.passed
+	@echo "ci: $@ started"
+	@start=$$(date +%s); \
+	{ $(CI_COMMAND); } > $(CI_LOGS)/$@.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -ne 0 ]; then echo "ci: $@ FAILED after $$seconds s (exit $$status), log $(CI_LOGS)/$@.log"; exit 1; fi; \
+	echo $$seconds > $(CI_LOGS)/$@.passed; \
+	echo "ci: $@ passed in $$seconds s"
+
+signoff-ci: ci-signoff-top ci-signoff-engine ci-signoff-eco ci-signoff-other ## sign-off of the sources at both levels, and of the ECO'd tops
+
+# Every step runs, even after one fails, and the log of each failed step is shown at the end
+ci: ## what continuous integration runs
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time, logs in $(CI_LOGS)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) THREADS=$(CI_THREADS) $(CI_STEPS); \
+	seconds=$$(( $$(date +%s) - start )); failed=""; \
+	for step in $(CI_STEPS); do \
+	  [ -f $(CI_LOGS)/$$step.passed ] && continue; \
+	  failed="$$failed $$step"; \
+	  if [ -f $(CI_LOGS)/$$step.log ]; then echo "ci: log of $$step"; sed 's/^/    /' $(CI_LOGS)/$$step.log; \
+	  else echo "ci: $$step did not run, since a step that it needs failed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed, after $$seconds s"; exit 1; fi; \
+	echo "ci: all $(words $(CI_STEPS)) steps passed in $$seconds s"
 
 # Test cases from the reference model
 cases: ## regenerate tests/cases from the reference model

@@ -30,11 +30,12 @@ TOP_ENV = $(PNR_ENV) SETTINGS=$(TOP_SETTINGS) SDC_FILE=constraints/rxe_top.func.
 .PHONY: floorplan-engine place-engine abstract-engine floorplan-top place-top pictures check-floorplan pnr-force
 
 # Rewrite a stamp of the inputs' contents only when they changed, so that a
-# stage reruns for new contents and not for a new date
+# stage reruns for new contents and not for a new date (the temporary file is
+# named after its shell, for makes that run side by side)
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out pnr-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@new=$@.new$$$$; sha256sum $(filter-out pnr-force,$^) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $@"; fi
 endef
 
 # Run one stage script with its log beside its outputs
