@@ -55,7 +55,12 @@ def main():
     if empty:
         print(f"unify: FAILED: empty cells {' '.join(sorted(empty)[:20])}")
         return 1
-    layout.write(arguments.gds)
+
+    # Write without the library's and cells' dates, so that a rebuild of the
+    # same layout gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.gds, options)
     print(f"unify: {len(pairs)} copied cells merged into their originals, {moved} instances moved, "
           f"{len(list(layout.each_cell()))} cells in {arguments.gds}")
     return 0
