@@ -59,7 +59,8 @@ SRAM_MODELS := $(wildcard sim/macros/*.v)
 
 .PHONY: checks check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-handoff-sdc check-mutants
 
-checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-handoff-sdc check-mutants
+checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-handoff-sdc \
+  check-mutants equiv-top-test
 
 # Record a failed step and go on, so that every level is reported
 run_step = { $(1); } || failed="$$failed $(2)"

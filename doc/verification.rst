@@ -622,6 +622,12 @@ figures are in section Results so far.
      - the RTL
      - pass. A planted mutant that drops bit 4 of ``reach_a`` instead fails
        (not equivalent, exit 1, at register ``issue_fill_low``)
+   * - ``equiv-top-test``
+     - the routed top equals its RTL with ``test_mode`` at 1, each partition
+       a black box compared at its pins (run record "Equivalence in test
+       mode", section The routed top)
+     - the ECO stage's database of the top, and the RTL
+     - not in the release run; pass on release 1.3's tops of both grades
 
 One own check fails in the release run and is open. The correlation check
 fails because global route reads one endpoint of the partition more than

@@ -90,9 +90,26 @@ scan inputs, not 4``. With a budget of 600 s the checker searched for a
 register relation until the budget ran out and gave no answer (exit 2), so
 the job allows 1,500 s.
 
+On the release 1.3 layouts, from copies of the ECO-stage databases of both
+grades' tops, with 4 threads while other runs kept the machine's load near
+24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - ``test_mode``
+     - result
+   * - routed 800-MHz top
+     - 1
+     - EQUIVALENT, 77 s (86 s with the netlist and the reference written)
+   * - routed 900-MHz top
+     - 1
+     - EQUIVALENT, 58 s (66 s with the netlist and the reference written)
+
 Not checked
 -----------
 
 Scan shift, where the netlists' chains have no counterpart in the RTL, and
 the top's placed netlist. The top's proof is not part of ``make ci``, since
-it needs the routed top, nor of ``make checks``.
+it needs the routed top. ``make checks`` runs it.
