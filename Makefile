@@ -173,11 +173,11 @@ versions: ## print the tools' versions
 
 FORCE:
 
-# Layout stages
+# Layout stages, the ECO'd top's among them, then the hand-off views of all
 -include flow/pnr.mk
 -include flow/route.mk
--include flow/handoff.mk
 include flow/change.mk
+-include flow/handoff.mk
 
 # Equivalence
 include tools/equivalence.mk

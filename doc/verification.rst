@@ -628,6 +628,16 @@ figures are in section Results so far.
        mode", section The routed top)
      - the ECO stage's database of the top, and the RTL
      - not in the release run; pass on release 1.3's tops of both grades
+   * - ``checks-eco``
+     - the checks above that judge a top, run on the ECO'd top: scan flush
+       of its 20 chains, the four-state check of its RTL and netlist, its
+       SLVT share, flat timing, targets, models, hand-off SDCs and
+       ``equiv-top-test``, each into ``build/checks/eco``
+     - the change stage's database and DEF, the ECO'd top's sign-off
+       netlist and parasitics, its synthesized netlist and patched RTL, and
+       its hand-off views (``make handoff-eco``)
+     - not in the release run; fails on every check while those inputs are
+       missing
 
 One own check fails in the release run and is open. The correlation check
 fails because global route reads one endpoint of the partition more than
