@@ -60,6 +60,16 @@ foreach line $lines {
     continue
   }
   if {[regexp {^foreach name \{([A-Z_ ]+)\} \{$} $line -> names]} {
+    # Replace the source's comment, which says where the values come from
+    while {[llength $written] > 1 && [string match "#*" [lindex $written end]]} {
+      set written [lrange $written 0 end-1]
+    }
+    if {[info exists ::CORE_PERIOD_PS]} {
+      set grade "the [expr {round(1e6 / $::CORE_PERIOD_PS)}]-MHz grade"
+    } else {
+      set grade "the speed grade"
+    }
+    lappend written "# The values of $grade in ps, fixed when this file was written"
     foreach name $names {
       if {![info exists ::$name]} {
         puts "FAIL: the grade's value $name was not set by $::env(SDC)"
