@@ -54,9 +54,9 @@ active low.
      - ``rec_in_ready`` and ``rec_out_valid`` fall and stay low. Every record
        in the block is dropped. A record that was partly received or partly
        sent is abandoned, and both streams restart at a record boundary.
-       Counters clear. A table command under way ends with SLVERR. An access
-       to a counter or a table command during the reset is answered with
-       SLVERR and has no effect.
+       Counters clear. A table command under way ends with SLVERR. A read
+       or write of a counter, whatever its strobes, and a table command
+       during the reset are answered with SLVERR and have no effect.
      - configuration registers (``CONTROL``, ``TABLE_*``), the AXI4-Lite slave
        and all table and template contents
    * - ``axil_aresetn`` alone
@@ -396,9 +396,13 @@ Register map
 Registers are 32 bits wide at word addresses. Write strobes act byte by byte on
 read-write registers. Unused bits read 0 and ignore writes. ``CONTROL``,
 ``TABLE_SELECT`` and ``TABLE_ROW`` have all their fields in byte 0, so a write
-to them without ``wstrb[0]`` changes nothing and is answered with OKAY. An
-address that is not listed, and a write to a read-only register, is answered
-with SLVERR and has no effect.
+to them without ``wstrb[0]`` changes nothing and is answered with OKAY. A
+counter takes its strobes as a whole: any strobe clears all 32 bits, and a
+write with no strobe set changes nothing and is answered with OKAY. The
+core reset comes first, so during it a counter write is answered with SLVERR
+whatever its strobes (see section Clearing the counters). An address that is
+not listed, and a write to ``ID`` or ``STATUS``, is answered with SLVERR and
+has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -452,37 +456,38 @@ with SLVERR and has no effect.
        back 0 above them
    * - ``0x040``
      - ``RECORDS_IN``
-     - RO
+     - WC
      - 0
      - records whose first beat was accepted
    * - ``0x044``
      - ``RECORDS_OUT``
-     - RO
+     - WC
      - 0
      - records whose last beat was sent
    * - ``0x048``
      - ``MATCHES``
-     - RO
+     - WC
      - 0
      - records sent with ``rec_out_match``
    * - ``0x04c``
      - ``PARITY_ERRORS``
-     - RO
+     - WC
      - 0
      - records sent with ``rec_out_error``
    * - ``0x050``
      - ``TRUNCATED``
-     - RO
+     - WC
      - 0
      - records longer than 256 bytes
    * - ``0x054``
      - ``BAD_KEEP``
-     - RO
+     - WC
      - 0
      - records with a malformed keep mask
 
-Counters are 32 bits, wrap, and are reset by ``rst_n`` only. A counter
-counts a few core cycles after the event that it names:
+WC registers are read-only registers that a write clears. Counters are 32
+bits, wrap, and are reset by ``rst_n`` only. A counter counts a few core
+cycles after the event that it names:
 
 .. list-table::
    :header-rows: 1
@@ -497,10 +502,83 @@ counts a few core cycles after the event that it names:
    * - ``RECORDS_OUT``, ``MATCHES``, ``PARITY_ERRORS``
      - two core cycles after the record's last output beat moves
 
+A core cycle in which a counter counts, or is cleared, is the one that ends
+with the rising edge of ``clk`` at which its new value takes effect. A
+counter read returns the counts made up to the first core cycle of the
+AXI4-Lite cycle after its address transfer.
+
 ``STATUS`` has no reset value of its own: it shows the state of the block.
 ``IDLE`` is the AND of two registers of the core, so it follows the block by
 a core cycle, and it is 1 in reset. ``CONTROL``, ``TABLE_SELECT``,
 ``TABLE_ROW`` and ``TABLE_DATA*`` are reset by ``axil_aresetn`` only.
+
+Clearing the counters
+---------------------
+
+From release 1.4 a write to a counter clears it. Release 1.3 and earlier
+answered every counter write with SLVERR and left the counter as it was.
+Reads are the same in both.
+
+A write to a counter with any strobe set is answered with OKAY and clears
+all 32 bits, whatever its data. The clear acts in exactly one core cycle for
+each such write: the first core cycle of the AXI4-Lite cycle in which
+``s_axil_bvalid`` rises, which is two AXI4-Lite cycles after the cycle of the
+later of the address and data transfers. In that core cycle the counter
+loads 1 if it counts an event in it, and 0 otherwise. Other counters are not
+affected.
+
+A counter write sees ``CORE_RESET`` as it is in the AXI4-Lite cycle after the
+write's later transfer. That is the value that a ``STATUS`` read returns
+when its address transfer is in the same cycle as the write's later
+transfer, so the write is refused exactly when that read returns
+``CORE_RESET`` 1. A refused write has no effect. A write that sees
+``CORE_RESET`` 0 just before it rises clears its counter, and the core reset
+then clears every counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write that sees ``CORE_RESET`` 1, with any strobes or none
+     - SLVERR, no effect
+   * - write with no strobe set
+     - OKAY, no effect
+   * - write with any strobe set, ``wstrb`` 0001 included
+     - OKAY, all 32 bits cleared
+   * - an event counted in the core cycle of the clear
+     - counted after the clear: the counter reads 1, and no event is lost
+   * - an event counted in the core cycle before the clear
+     - cleared with the rest
+   * - another counter counts in the core cycle of the clear
+     - it counts as usual
+   * - read whose address transfer is in the cycle of the write's later
+       transfer
+     - the value before the clear
+   * - read whose address transfer is one or more cycles later
+     - the value after the clear, with the events counted since
+   * - write that sees ``CORE_RESET`` in the AXI4-Lite cycle in which it rises
+     - SLVERR, no effect
+   * - write that sees ``CORE_RESET`` in the first AXI4-Lite cycle in which
+       it is 0 after the core reset
+     - OKAY, and the counter, 0 since the reset, is cleared
+   * - write offered during an AXI4-Lite reset alone
+     - not taken while the readies are low, then served like any other
+       access once the port opens; the counters keep their values and go on
+       counting through this reset
+   * - write whose address and data were both taken before the AXI4-Lite
+       reset closed the port
+     - the counter is cleared, and the response can be lost
+
+A read whose address transfer is in the cycle of the write's later transfer
+returns the counts made up to two core cycles before the clear. An event
+counted in the core cycle just before the clear is therefore in neither the
+value read nor the counter after the clear.
+
+After ``axil_aresetn`` falls, the readies can still be offered until the
+second rising edge of ``axil_aclk``, from which they are low. A write whose
+address and data were both taken by that edge is carried out. For a counter
+the clear stands, since the AXI4-Lite reset does not reach the counters.
 
 Table commands
 --------------
@@ -582,7 +660,10 @@ Requests that meet
    * - a record scanned while ``ENABLE`` falls
      - finished and sent
    * - write and read of one register in one cycle
-     - the read returns the old value
+     - the read returns the old value, for a counter the value before the
+       clear
+   * - clear of a counter and an event that it counts in one core cycle
+     - the event is counted after the clear, so the counter reads 1
 
 Engine partition ``rxe_engine``
 -------------------------------
