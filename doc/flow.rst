@@ -68,6 +68,11 @@ a folder of your own outside the checkout.
      - ``eco-engine``, ``eco-top``
      - ``flow/common/eco_stage.tcl``
      - ``eco/eco.odb``, ``.def`` and ``.gds``: the layout that is signed off
+   * - functional ECO of the top (release 1.4 on)
+     - ``change-top``
+     - ``flow/top/change_stage.tcl``
+     - ``build/rxe_top_eco/change``: ``change.odb``, ``.def``, ``.gds``,
+       ``.v`` and pictures, the released top with the clearable counters
    * - partition views
      - ``views-engine``
      - ``flow/engine/views_stage.tcl``
@@ -90,6 +95,18 @@ The ECO stage times the routed layout with the sign-off parasitics where a
 sign-off run left them (``SIGNOFF_SPEF_ENGINE`` and ``SIGNOFF_SPEF_TOP``
 name the folder), and otherwise with the flow's own extraction. It repairs
 only what misses, and writes the layout unchanged when nothing does.
+
+The functional ECO stage is named apart from the timing ECO stage. It starts
+from the released top's routed database (``eco/eco.odb``) and the patched
+RTL's synthesis (``make synth-top-eco``), which ``equiv`` compares it with.
+It finds every object by name, so one script serves both grades. In order,
+it takes out the fill (recorded), adds the change's cells and rewires the
+counter registers' data inputs, repairs setup and hold of the new cells
+alone, legalizes them with every start cell locked, puts back the fill that
+no new cell covers, destroys the wires of the nets whose pins changed, routes
+them incrementally, fills the gaps and writes the DEF, GDS and netlist. It
+stops when a repair changed a start cell. The plan's section Clearable
+counters gives the change and its goals.
 
 Pass the thread counts on every call, because other runs share the machine.
 ``THREADS`` sets synthesis and the equivalence check, ``PNR_THREADS`` the
@@ -364,6 +381,14 @@ releases 1.1 and 1.2 byte for byte.
        ``0fc4c73``, the same partition layout) the worst hold at FF was
        +6.7 ps against the partition's own +8.2 ps, at most 1.5 ps less. The
        target must be at least 1.5 ps, and the other 3.5 ps are spare.
+   * - ECO, hold past the target (``hold_margin_eco``)
+     - 2 ps
+     - The ECO stage repairs only the endpoints under its target, each to the
+       target plus this margin, which covers what hold loses from the
+       router's estimate of a repaired net to its routed wire. On the 200
+       worst hold endpoints global route read -2.6 to +1.4 ps from extraction
+       (attempt A5 below), so at least 1.4 ps; 2 ps is that figure rounded
+       up. The other endpoints meet the target already and get no cell.
 
 None of these margins depends on the clock period. Each is an absolute
 figure set by the differences between estimates and extraction, the tree's
@@ -402,9 +427,12 @@ taken (the Fiesole-RXE correlation record, section Attempts at the causes).
 
 In the release 1.2 run neither level's hold lay below the ECO stage's 5-ps
 target, so the ECO stage had no hold to repair. In the 900-MHz partition of
-release 1.3 it read +5.0 ps, under the target by rounding, and the stage
-repaired hold to the 10-ps margin with 1,200 hold cells (run record
-"900-MHz grade: trial, hold-repair cells and closure").
+release 1.3 it read +4.97 ps, under the target by 0.03 ps, and the stage then
+repaired every endpoint to the 10-ps margin with 1,200 hold cells (run record
+"900-MHz grade: trial, hold-repair cells and closure"). From release 1.4 the
+stage repairs only the endpoints under the target, to the target plus
+``hold_margin_eco``: on the same partition it added one hold cell, and its
+routed hold at FF read +8.4 ps.
 
 Speed grades
 ------------

@@ -62,27 +62,43 @@ recording sign-off wrote the 900-MHz figures to its table
 (``runs/signoff.csv``), so the manifests mark the views as written with
 changes, and the table was committed after the run, in ``8931485``.
 
-Views by speed grade
-~~~~~~~~~~~~~~~~~~~~
+Views by speed grade and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block comes in two speed grades from one checkout, and each has its own
-set of views. Use the views of one grade together, never mixed.
+set of views. Use the views of one grade together, never mixed. From release
+1.4 the top that you receive is the ECO'd top, which adds the clearable event
+counters (interface, section Registers) to the released top's layout by a
+functional ECO. Its views are in the folder ``rxe_top_eco`` and carry the
+level's names (``rxe_top.gds``, ``rxe_top_SS.lib`` and so on). The folder
+``rxe_top`` still holds the views of the top without the change, whose layout
+equals release 1.3's at 800 MHz; use it only to compare.
 
 .. list-table::
    :header-rows: 1
 
    * - grade
-     - views
+     - top of release 1.4
+     - partition
      - written by
      - clocks and port budgets in its SDCs
    * - 800 MHz, the main product
-     - ``build/handoff/rxe_top``, ``build/handoff/rxe_engine``
+     - ``build/handoff/rxe_top_eco``
+     - ``build/handoff/rxe_engine``
      - ``make handoff``
      - ``core_clk`` 1,250 ps, ``axil_clk`` 2,500 ps; 500, 550 and 1,000 ps
    * - 900 MHz, for DDR5-7200 channels
-     - ``build/900/handoff/rxe_top``, ``build/900/handoff/rxe_engine``
+     - ``build/900/handoff/rxe_top_eco``
+     - ``build/900/handoff/rxe_engine``
      - ``make handoff GRADE=900``
      - ``core_clk`` 1,111 ps, ``axil_clk`` 2,222 ps; 444, 489 and 889 ps
+
+The 800-MHz partition of release 1.4 equals release 1.3's. The 900-MHz
+partition differs from release 1.3's only by the timing ECO stage's hold
+repair (flow guide, section Margins), so its views, and the 900-MHz top built
+on them, replace release 1.3's. The ECO'd top keeps the pins, the outline,
+the placement and the clock trees of the released top of its grade, so a
+chip that placed release 1.3 keeps its floorplan.
 
 Each manifest names its grade and commit. The two grades share the RTL, the
 floorplans, the pins and the die (488.2 by 238.7 um), but not the layouts:
