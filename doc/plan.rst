@@ -1528,9 +1528,12 @@ between the grades:
   um2) gave a core of 199.9 by 112.05 um, the same sites and the same
   200.988 by 113.13 um die as at 800 MHz, so the top's die stays 488.2 by
   238.7 um. The hold allowance stays five ``BUFx2`` at each SRAM input
-  (340 um2): the routed 900-MHz partition holds 3,547 hold-repair cells
-  (800 MHz: 2,277), about 210 um2, within the allowance, and sign-off reads
-  it at 56.4%, inside the routed band of 55.5 to 56.5%.
+  (340 um2): the routed 900-MHz partition of release 1.4 holds 2,388
+  hold-repair cells (800 MHz: 2,277), within the allowance, and sign-off
+  reads it at 56.1%, inside the routed band of 55.5 to 56.5%. Release 1.3's
+  held 3,547 and read 56.4%, since its timing ECO stage repaired every
+  endpoint for a hold that missed the target by 0.03 ps (flow guide, section
+  Margins).
 * Clock structure: the SRAM clocks stay beside their nearest register leaf.
   Counted from the routed layouts, the hold-repair cells sit mostly on scan
   links, where a flop drives the next one's scan input directly (1,395 of
