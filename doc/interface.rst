@@ -521,8 +521,8 @@ Reads are the same in both.
 
 A write to a counter with any strobe set is answered with OKAY and clears
 all 32 bits, whatever its data. The clear acts in exactly one core cycle for
-each such write: the first core cycle of the AXI4-Lite cycle in which
-``s_axil_bvalid`` rises, which is two AXI4-Lite cycles after the cycle of the
+each such write, the first core cycle of the AXI4-Lite cycle in which
+``s_axil_bvalid`` rises. That is two AXI4-Lite cycles after the cycle of the
 later of the address and data transfers. In that core cycle the counter
 loads 1 if it counts an event in it, and 0 otherwise. Other counters are not
 affected.
@@ -547,7 +547,7 @@ then clears every counter.
    * - write with any strobe set, ``wstrb`` 0001 included
      - OKAY, all 32 bits cleared
    * - an event counted in the core cycle of the clear
-     - counted after the clear: the counter reads 1, and no event is lost
+     - counted after the clear, so the counter holds 1 and no event is lost
    * - an event counted in the core cycle before the clear
      - cleared with the rest
    * - another counter counts in the core cycle of the clear
@@ -575,10 +575,11 @@ returns the counts made up to two core cycles before the clear. An event
 counted in the core cycle just before the clear is therefore in neither the
 value read nor the counter after the clear.
 
-After ``axil_aresetn`` falls, the readies can still be offered until the
-second rising edge of ``axil_aclk``, from which they are low. A write whose
-address and data were both taken by that edge is carried out. For a counter
-the clear stands, since the AXI4-Lite reset does not reach the counters.
+After ``axil_aresetn`` falls, the readies keep to their offers until the
+second rising edge of ``axil_aclk``, and are low from that edge. A counter
+write whose address and data were both taken by that edge clears its
+counter, since the AXI4-Lite reset does not reach the counters, but its
+response can be lost.
 
 Table commands
 --------------
@@ -663,7 +664,7 @@ Requests that meet
      - the read returns the old value, for a counter the value before the
        clear
    * - clear of a counter and an event that it counts in one core cycle
-     - the event is counted after the clear, so the counter reads 1
+     - the event is counted after the clear, so the counter holds 1
 
 Engine partition ``rxe_engine``
 -------------------------------
