@@ -341,7 +341,7 @@ Remove that condition from your copy, as the project's technology set-up
 does and as sign-off does for its own timer. Function mode times the same
 either way.
 
-``make check-handoff-sdc`` reads each SDC of both levels at SS and FF in a
+``make check-handoff-sdc`` reads each SDC of both levels at SS, TT and FF in a
 timer session of its own, with nothing but the files above, and fails when
 the worst setup or hold slack differs from the sign-off figure of that mode
 and corner by more than 1 ps, or when any endpoint's slack differs from
@@ -659,7 +659,7 @@ The top is timed with the partition's views from the flow (``make
 views-engine``). Both these views and the partition's hand-off models are
 written from the partition's sign-off parasitics, one corner a session, and
 are equal apart from their header. ``make check-model`` times the
-partition's routed netlist with those parasitics against its SS and FF
+partition's routed netlist with those parasitics against its SS, TT and FF
 models. The hand-off models agree within 0.8 ps of setup and 0.6 ps of hold
 at every port, against the limit of 1 ps, and every input pin's capacitance
 agrees within 0.0001 fF, against the limit of 0.1 fF.

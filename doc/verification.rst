@@ -600,13 +600,13 @@ figures are in section Results so far.
      - the final DEF, or the placed one before it exists
      - pass on the routed layouts
    * - ``check-model``
-     - setup and hold slack at every port of the top, at SS and FF, from the
+     - setup and hold slack at every port of the top, at SS, TT and FF, from the
        hand-off models against the routed netlist with its sign-off
        parasitics, within 5 ps (the integration notes, section Port budgets)
      - hand-off views, final netlist and parasitics of the top
      - pass
    * - ``check-handoff-sdc``
-     - each hand-off SDC of both levels and modes at SS and FF, in a timer
+     - each hand-off SDC of both levels and modes at SS, TT and FF, in a timer
        session of its own with only the hand-off netlist, SPEF and Liberty:
        the worst setup and hold slack against the sign-off figures, and
        every endpoint's slack against sign-off's, within 1 ps; endpoints

@@ -98,14 +98,15 @@ handoff: handoff-engine handoff-top ## hand-off views of both levels, after the 
 handoff-eco: $(HANDOFF_DIR)/rxe_top_eco/manifest.txt ## hand-off views of the ECO'd top, after its sign-off
 
 # Each level's Liberty models against its routed netlist with the sign-off
-# parasitics: port slack within 1 ps in the partition and 5 ps at the top,
-# and input pin loads within 0.1 fF
+# parasitics at every corner: port slack within 1 ps in the partition and
+# 5 ps at the top, and input pin loads within 0.1 fF
 # A femtofarad on the partition's pins cost the top's path into
 # u_engine1/cfg_wdata[11] 8 ps, so 0.1 fF stays under 1 ps.
 # ENGINE_MODEL checks another set of partition models, such as the flow's.
 # ENGINE_HANDOFF and TOP_HANDOFF are the levels' hand-off folders; the checks
 # of the ECO'd top point TOP_HANDOFF at its own.
 MODEL_LEVELS ?= rxe_engine rxe_top
+MODEL_CORNERS ?= $(CORNERS)
 ENGINE_HANDOFF ?= $(HANDOFF_DIR)/rxe_engine
 TOP_HANDOFF ?= $(HANDOFF_DIR)/rxe_top
 ENGINE_MODEL ?= $(ENGINE_HANDOFF)/rxe_engine_CORNER.lib
@@ -122,18 +123,18 @@ check-model: ## each level's timing models against its routed netlist
 	    libs=$(ENGINE_VIEWS)/rxe_engine_CORNER.lib; limit=$(MODEL_LIMIT_PS_rxe_top); fi; \
 	  echo "$$level: $$model"; \
 	  $(PYTHON) checks/model_check.py --top $$level --netlist $$views/$$level.v --model $$model \
-	    --spef $$spef --sdc constraints/$$level.func.sdc --libs "$$libs" --corners SS FF \
+	    --spef $$spef --sdc constraints/$$level.func.sdc --libs "$$libs" --corners $(MODEL_CORNERS) \
 	    --kit-tcl $(KIT_TCL) --sta "$(STA)" --threads $(CHECK_THREADS) --limit $$limit \
 	    --cap-limit $(MODEL_CAP_LIMIT_FF) --driven --out $(CHECKS_OUT)/model/$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECK-MODEL FAIL:$$failed"; exit 1; fi; echo "CHECK-MODEL PASS"
 
 # The hand-off SDCs in sessions of their own on the hand-off views, against
-# the sign-off slack of each mode at SS and FF, without the grade's vars in the
+# the sign-off slack of each mode at every corner, without the grade's vars in the
 # environment, since each SDC must stand alone; CHECK_SDC_DIR takes the SDCs
 # from another folder
 HANDOFF_SDC_LEVELS ?= rxe_engine rxe_top
-HANDOFF_SDC_CORNERS ?= SS FF
+HANDOFF_SDC_CORNERS ?= $(CORNERS)
 HANDOFF_SDC_LIMIT_PS := 1
 CHECK_SDC_DIR ?=
 check-handoff-sdc: ## the hand-off SDCs alone against the sign-off slack, within 1 ps
