@@ -293,6 +293,50 @@ cases) and ``+watchdog`` (core cycles before the run is stopped).
        them on all 32 lane slots
      - 
 
+From release 1.4 the patch ``eco/clear_counters.patch`` adds the counter
+clear's tests to copies of these runs (``make eco-sources``), which the ECO
+configurations run on the patched design. No run is dropped. The released
+``registers`` run's check that a counter write is refused now expects OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tests of the counter clear
+     - design review
+   * - ``registers``
+     - each strobe (none, 0001, 0010, 0100, 1000, 1111) on a non-zero
+       counter; a read in the clear's AXI4-Lite cycle returns the old value
+       and one a cycle later 0; an event counted one core cycle before the
+       clear, in its core cycle and one after (the counter reads 0, 1, 1);
+       ``MATCHES`` cleared while ``RECORDS_OUT`` counts in the same cycle
+     - C4
+   * - ``lengths``, ``parity``
+     - each counter cleared while idle, the other five unchanged; clears of
+       every counter in mid-traffic with a read in the clear's cycle, the
+       counts before and after each clear checked exactly
+     - 
+   * - ``core_reset``
+     - counter writes during the reset, with and without strobes, get SLVERR;
+       ``rst_n`` moved one core cycle at a time against a counter write and a
+       ``STATUS`` read, across the cycle in which ``CORE_RESET`` rises and the
+       first one after it falls: the write is refused exactly when the read
+       shows ``CORE_RESET`` at 1
+     - C4
+   * - ``axil_reset``
+     - a counter write offered during the AXI4-Lite reset is not taken; a
+       clear held across the reset's end is served after it; a clear taken at
+       the first or second edge after ``axil_aresetn`` falls still clears
+     - 
+
+Each of these faults in the patched RTL, one at a time, failed at least one
+run: a clear that lasts two core cycles, no clear, a clear that loses the
+event of its cycle, a clear one core cycle late, and a write response that
+ignores the core reset. One term is not observable: with the core-reset
+condition taken out of the clear request, every run still passes, because
+the core reset holds the counters at 0 and nothing is counted before
+``CORE_RESET`` falls.
+
 Running the benches
 ~~~~~~~~~~~~~~~~~~~
 
