@@ -343,8 +343,8 @@ case that fails, its fix and the check or run that covers it.
      - The ECO keeps the released incrementers and adds a clear gate at the
        data input of each counter flop, the write decode and the clear
        request.
-     - ``frozen`` and ``equiv`` of both ECO configurations, and the ECO's
-       run record
+     - ``frozen`` and ``equiv`` of both ECO configurations, and the run
+       record "Clearable counters: the functional ECO of both tops"
    * - C2
      - A flop that the patch adds comes out as a plain flop on no scan
        chain, and the floorplan and scan targets check reads the released
@@ -359,7 +359,10 @@ case that fails, its fix and the check or run that covers it.
        to the counter) misses hold by about 15 ps at FF under its 30-ps hold
        uncertainty, and a hold repair after routing leaves cells unrouted.
      - medium
-     - Hold is repaired in the ECO stage before its routing.
+     - Hold is repaired in the ECO stage before its routing. The request
+       passes three gates before a counter, and the routed path read +28.3
+       ps (800 MHz) and +25.7 ps (900 MHz) at FF in the stage, so no hold
+       cell was needed.
      - ``slack`` and ``frozen`` of both ECO configurations
    * - C4
      - The strobe rule and the reset table disagreed on a write with no
