@@ -17,18 +17,18 @@ rxe_engine,wire_length_um,376880
 rxe_engine_900,bench_cycles,25658
 rxe_engine_900,bench_feed_to_span_cycles,10
 rxe_engine_900,bench_span_latency_cycles,6
-rxe_engine_900,cell_area_um2,5101.32
+rxe_engine_900,cell_area_um2,5030.93
 rxe_engine_900,core_area_um2,22399.7
 rxe_engine_900,die_area_um2,22737.8
 rxe_engine_900,excepted_endpoints,0
 rxe_engine_900,exceptions,2
-rxe_engine_900,hold_slack_ns,0.011907
+rxe_engine_900,hold_slack_ns,0.008223
 rxe_engine_900,period_ns,1.111
-rxe_engine_900,power_mw,55.1089
-rxe_engine_900,setup_slack_ns,0.069355
+rxe_engine_900,power_mw,55.1002
+rxe_engine_900,setup_slack_ns,0.071091
 rxe_engine_900,synth_cells,27326
 rxe_engine_900,timed_endpoints,28390
-rxe_engine_900,wire_length_um,377587
+rxe_engine_900,wire_length_um,377060
 rxe_top,bench_bytes_per_cycle,16
 rxe_top,bench_bytes_per_cycle_16,12.73
 rxe_top,bench_bytes_per_cycle_32,15.09
@@ -50,16 +50,50 @@ rxe_top_900,bench_bytes_per_cycle,16
 rxe_top_900,bench_bytes_per_cycle_16,12.73
 rxe_top_900,bench_bytes_per_cycle_32,15.09
 rxe_top_900,bench_bytes_per_cycle_80,16
-rxe_top_900,cell_area_um2,7599.45
+rxe_top_900,cell_area_um2,7557.41
 rxe_top_900,core_area_um2,114949
 rxe_top_900,die_area_um2,116514
 rxe_top_900,excepted_endpoints,16
 rxe_top_900,exceptions,6
-rxe_top_900,hold_slack_ns,0.008483
+rxe_top_900,hold_slack_ns,0.007256
 rxe_top_900,max_delays_ns,1
 rxe_top_900,period_ns,1.111
-rxe_top_900,power_mw,263.283
-rxe_top_900,setup_slack_ns,0.116228
+rxe_top_900,power_mw,262.968
+rxe_top_900,setup_slack_ns,0.105376
 rxe_top_900,synth_cells,37444
 rxe_top_900,timed_endpoints,45340
-rxe_top_900,wire_length_um,650972
+rxe_top_900,wire_length_um,648815
+rxe_top_900_eco,bench_bytes_per_cycle,16
+rxe_top_900_eco,bench_bytes_per_cycle_16,12.73
+rxe_top_900_eco,bench_bytes_per_cycle_32,15.09
+rxe_top_900_eco,bench_bytes_per_cycle_80,16
+rxe_top_900_eco,cell_area_um2,7580.17
+rxe_top_900_eco,core_area_um2,114949
+rxe_top_900_eco,die_area_um2,116514
+rxe_top_900_eco,excepted_endpoints,16
+rxe_top_900_eco,exceptions,6
+rxe_top_900_eco,hold_slack_ns,0.006367
+rxe_top_900_eco,max_delays_ns,1
+rxe_top_900_eco,period_ns,1.111
+rxe_top_900_eco,power_mw,262.976
+rxe_top_900_eco,setup_slack_ns,0.096781
+rxe_top_900_eco,synth_cells,37508
+rxe_top_900_eco,timed_endpoints,45368
+rxe_top_900_eco,wire_length_um,650138
+rxe_top_eco,bench_bytes_per_cycle,16
+rxe_top_eco,bench_bytes_per_cycle_16,12.73
+rxe_top_eco,bench_bytes_per_cycle_32,15.09
+rxe_top_eco,bench_bytes_per_cycle_80,16
+rxe_top_eco,cell_area_um2,7632.67
+rxe_top_eco,core_area_um2,114949
+rxe_top_eco,die_area_um2,116514
+rxe_top_eco,excepted_endpoints,16
+rxe_top_eco,exceptions,6
+rxe_top_eco,hold_slack_ns,0.006339
+rxe_top_eco,max_delays_ns,1
+rxe_top_eco,period_ns,1.25
+rxe_top_eco,power_mw,233.658
+rxe_top_eco,setup_slack_ns,0.113372
+rxe_top_eco,synth_cells,37504
+rxe_top_eco,timed_endpoints,45368
+rxe_top_eco,wire_length_um,642337
