@@ -278,7 +278,8 @@ covers it.
      - The independent steps of ``make ci`` run side by side at pinned
        thread counts, with no step dropped, and a failing step fails CI and
        shows its log.
-     - CI timed on a fresh clone on an otherwise idle machine
+     - CI timed on a fresh clone on an otherwise idle machine: 479 s on
+       ``49d21a9`` ("Fiesole-RXE releases", section Release 1.4)
    * - F3
      - Checks that did not run: the routed tops' test-mode equivalence
        (``make equiv-top-test``) of releases 1.2 and 1.3 and of the 900-MHz

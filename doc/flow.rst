@@ -106,7 +106,10 @@ alone, legalizes them with every start cell locked, puts back the fill that
 no new cell covers, destroys the wires of the nets whose pins changed, routes
 them incrementally, fills the gaps and writes the DEF, GDS and netlist. It
 stops when a repair changed a start cell. The plan's section Clearable
-counters gives the change and its goals.
+counters gives the change and its goals. Its closing steps (fill, supplies,
+the router's rule check, the database, GDS and extraction) repeat the timing
+ECO stage's in a script of its own, since the released stages' scripts stay
+as they are, so that make rebuilds the released layouts unchanged.
 
 Pass the thread counts on every call, because other runs share the machine.
 ``THREADS`` sets synthesis and the equivalence check, ``PNR_THREADS`` the

@@ -10,16 +10,18 @@ page tells you what you receive, how the block meets the chip at its edges,
 and what the chip around it must provide.
 
 The layout, timing, power and check figures on this page come from the
-release 1.3 run, ``make signoff SIGNOFF_FLAGS=--record`` and ``make signoff
-GRADE=900 SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``0e9a05e``,
-whose figures were committed in ``8931485``. Unless a figure names the
-900-MHz grade, it is the 800-MHz grade's; its layouts and figures equal
-release 1.2's. Both grades gave SIGNOFF PASS at both levels (800 MHz: setup
-+113.4 ps at SS and hold +7.5 ps at FF at the top; 900 MHz: +116.2 ps and
-+8.5 ps), the views below were written from the sign-off parasitics, and the
-project's own checks ran on them. The model checks passed (section Port
-budgets). One own check failed at each grade: the partition's global-route
-correlation, which concerns the flow and not the views.
+release 1.4 run, ``make signoff SIGNOFF_FLAGS=--record`` and ``make signoff
+GRADE=900 SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``0faaf12``,
+whose figures were committed in ``c1d6c46`` ("Fiesole-RXE releases", section
+Release 1.4). Unless a figure names the 900-MHz grade, it is the 800-MHz
+grade's, and a top figure that does not name the ECO'd top is the released
+top's, from which the ECO'd top differs by 237 cells and 496 rerouted nets.
+Every configuration gave SIGNOFF PASS, the ECO'd tops included (800 MHz: setup +113.4 ps at SS and hold +6.3 ps at FF at the ECO'd top;
+900 MHz: +96.8 ps and +6.4 ps), the views below were written from the
+sign-off parasitics, and the project's own checks ran on them. The model
+checks passed (section Port budgets). One own check failed at each grade:
+the partition's global-route correlation, which concerns the flow and not
+the views.
 
 Delivered views
 ---------------
@@ -492,22 +494,25 @@ feed it.
      - value
      - run
    * - power of the block, workload at TT
-     - 233.9 mW, of which 48.95 mW in each partition
-     - release run, sign-off of both levels
+     - 233.7 mW, of which 48.95 mW in each partition; 263.0 mW and
+       55.10 mW at 900 MHz
+     - release 1.4 run, sign-off of the partition and the ECO'd top
    * - mean current in each rail at 0.70 V
-     - 334 mA, 6.7 mA a ``VDD`` bump and 9.3 mA a ``VSS`` bump
+     - 334 mA, 6.7 mA a ``VDD`` bump and 9.3 mA a ``VSS`` bump (376 mA at
+       900 MHz)
      - from the power above
    * - static IR drop budget per rail
      - 3% in all: 1.0% inside the partitions, 2.0% at the top
      - the specification
    * - static IR drop, partition
      - ``VDD`` 0.67% (4.7 mV), ``VSS`` 0.72% (5.05 mV), both at the class
-       map of lane 3
-     - release run, sign-off of the partition
+       map of lane 3; 0.75% and 0.81% at 900 MHz
+     - release 1.4 run, sign-off of the partition
    * - static IR drop, top
-     - ``VDD`` 0.70% (4.92 mV) at (227.3, 84.5) um beside bank 0, ``VSS``
-       0.97% (6.78 mV) at (215.0, 229.5) um in the centre column
-     - release run, sign-off of the top
+     - ``VDD`` 0.69% (4.85 mV) at (234.1, 110.7) um, the template SRAM's
+       supply pin, ``VSS`` 0.95% (6.62 mV) at (256.6, 237.1) um, at the top
+       edge of the centre column; 0.79% and 1.08% at 900 MHz
+     - release 1.4 run, sign-off of the ECO'd top
 
 The power and the drop assume 3.0 mW for each 256x128 and 64x256 SRAM and
 0.5 mW for each 64x21 class map, 83 mW for the 41 SRAMs of the block. The top

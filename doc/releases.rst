@@ -18,6 +18,13 @@ a reason from a report, a review or a failing test, named in its commit.
      - layouts built at
      - ``make signoff`` on a clean checkout
      - CI (``.ci/run``)
+   * - 1.4
+     - ``c1d6c46``
+     - ``0faaf12``; the 800-MHz layouts equal release 1.3's
+     - 274 minutes for each grade, the two side by side at seven threads
+       each, the ECO'd tops included
+     - 8.0 minutes (479 s) on a fresh clone of ``49d21a9`` with an empty
+       ``HOME``, alone on the machine
    * - 1.3
      - ``8931485``
      - ``0e9a05e``; the 800-MHz layouts equal release 1.2's
@@ -47,8 +54,59 @@ Release 1.4
 -----------
 
 Release 1.4 makes the event counters clearable through a functional ECO of
-the released top of both grades, and makes the timing ECO stage repair hold
-only at the endpoints under its target.
+the released top of both grades (plan, section Clearable counters), and
+makes the timing ECO stage repair hold only at the endpoints under its
+target (flow guide, section Margins). The RTL, the benches and the test cases
+of release 1.3 are unchanged; the change is the patch ``eco/clear_counters.patch``,
+which make applies to a copy under ``build/``, and the ECO stage ``make
+change-top`` on the released top's routed database.
+
+One clean checkout of commit ``0faaf12``, with ``build/`` empty, ran ``make
+signoff SIGNOFF_FLAGS=--record`` and ``make signoff GRADE=900
+SIGNOFF_FLAGS=--record`` side by side at seven threads each; each took 274
+minutes. It gave SIGNOFF PASS for all six configurations: ``rxe_engine``
+(28 checks), ``rxe_top`` (29), ``rxe_top_eco`` (30), ``rxe_engine_900`` (28),
+``rxe_top_900`` (29) and ``rxe_top_900_eco`` (30). Release commit ``c1d6c46``
+adds that run's ``runs/signoff.csv``, documents, and the TT corner in the
+model and hand-off SDC checks (``flow/handoff.mk``, which no layout reads).
+
+* 800-MHz grade: the partition and the released top are byte-identical to
+  release 1.3's (routed DEF md5 ``90bead2c...`` and ``5a5696eb...``), and
+  their figures are unchanged: setup +109.0 and +113.4 ps, hold +8.2 and
+  +7.5 ps, 48.95 and 233.65 mW.
+* 900-MHz grade, finding F1: the timing ECO stage of the partition now
+  repairs hold only at the endpoints under its 5-ps target, up to 2 ps past
+  it (``hold_margin_eco``). The routed partition holds 2,388 ``HB`` cells
+  (3,547 in release 1.3) at 56.1% routed utilization (56.4%), with hold
+  +8.2 ps at FF (+11.9) and setup +71.1 ps at SS (+69.4), 55.10 mW. The
+  released 900-MHz top, laid out again on that partition's views, reads
+  setup +105.4 ps (+116.2), hold +7.3 ps (+8.5), 262.97 mW, and an SLVT
+  share of 1.0% (3.0%).
+* The ECO'd tops: the ECO stage added 237 cells to each (192 clear gates,
+  38 other gates and 7 scan flops) and removed, resized and moved none; it
+  rerouted 496 nets at 800 MHz and 481 at 900 MHz, and needed no hold cell.
+  Sign-off read setup +113.4 ps and hold +6.3 ps at 800 MHz (233.66 mW, IR
+  drop 0.69% and 0.95%), +96.8 ps and +6.4 ps at 900 MHz (262.98 mW, 0.79%
+  and 1.08%). ``frozen``, ``equiv`` and the ECO's goals passed at both grades
+  (run record "Clearable counters: the functional ECO of both tops").
+
+Every own check passed at both grades but the partitions' global-route
+correlation: 10 of 200 endpoints at 800 MHz, as before, and 8 of 200 at
+900 MHz (5 in release 1.3), both in ``signoff/pending``. The top's checks ran
+on the released and on the ECO'd top of each grade: scan flush, four-state
+reset, SLVT share (1.4% and 1.0% at the ECO'd tops), flat timing with the
+partitions' netlists and parasitics (ECO'd tops: setup +113.4 ps at SS and
+hold +6.3 ps at FF at 800 MHz, +96.8 and +6.4 ps at 900 MHz; released
+900-MHz top +101.3 and +7.3 ps), floorplan and scan targets, the model and
+hand-off SDC checks at SS and FF, test-mode equivalence of the routed tops
+(``make equiv-top-test``) and the mutant proof. ``make signoff`` wrote the
+hand-off views of both grades, the ECO'd top's in ``rxe_top_eco``.
+
+RELEASE_BARS_AND_TT
+
+Continuous integration (``.ci/run``) took 479 s (8.0 minutes) on a fresh
+clone of ``49d21a9`` with an empty ``HOME``, alone on the 15-core machine,
+with its 14 steps four at a time (finding F2).
 
 Release 1.3
 -----------

@@ -106,3 +106,67 @@ clear gate before the counter's data input, and its worst hold at FF was
 endpoints under the 5-ps target, added no cell at either grade. The 900-MHz
 counter path is now the top's worst setup path at SS in the flow's timing
 (+89.4 ps, against +107.0 ps before the change).
+
+Release run
+-----------
+
+Run: ``make signoff SIGNOFF_FLAGS=--record`` and ``make signoff GRADE=900
+SIGNOFF_FLAGS=--record`` on a clean checkout of ``0faaf12`` (release 1.4,
+figures committed in ``c1d6c46``). ``make change-top`` ran once for each
+grade on that run's released top, and the ECO configurations signed off its
+result (``runs/signoff_rxe_top_eco.txt``, ``runs/signoff_rxe_top_900_eco.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - 800 MHz (``rxe_top_eco``)
+     - 900 MHz (``rxe_top_900_eco``)
+   * - cells added (goal: at most 260)
+     - 237
+     - 237
+   * - cells removed, resized, moved (goals: 0)
+     - 0, 0, 0
+     - 0, 0, 0
+   * - nets rerouted (goal: at most 546)
+     - 496
+     - 481
+   * - ``frozen``: ports, pins, pin order, outline, placement, clock tree
+     - 0 changes each; the clock tree's 7 changes are the new flops,
+       listed under ``except``
+     - the same
+   * - ``equiv`` against the patched RTL's synthesis
+     - PASS (6 of 6)
+     - PASS (6 of 6)
+   * - setup at SS, hold at FF (released top in brackets)
+     - +113.4 ps (+113.4), +6.3 ps (+7.5)
+     - +96.8 ps (+105.4), +6.4 ps (+7.3)
+   * - power, workload at TT
+     - 233.66 mW (233.65)
+     - 262.98 mW (262.97)
+   * - static IR drop, VDD and VSS
+     - 0.69% and 0.95%
+     - 0.79% and 1.08%
+   * - router violations, DRC on the default window draw
+     - 0, 0
+     - 0, 0
+   * - verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+
+Sign-off's worst hold at FF on the 800-MHz ECO'd top, +6.3 ps, is the scan
+link from ``u_csr.s_axil_rdata[2]`` to ``u_csr.w_data[10]``, a path that the
+change did not edit: five of the new flops joined its capture flop's leaf
+net, ``clkbuf_leaf_2_axil_aclk`` (fanout 27 to 32, 18.7 to 27.5 fF in the
+sign-off reports at FF), which delays that capture clock. The worst setup
+path at SS at 900 MHz is the counter path ``u_csr.counter[0][0]`` to
+``u_csr.counter[0][31]`` (+96.8 ps at sign-off, +89.4 ps in the flow's
+timing), which ends in a clear gate.
+
+.. image:: rxe_top_eco_change.png
+   :width: 480
+
+The 800-MHz ECO'd top, routed, with the 237 cells that the change added
+marked (``runs/rxe_top_eco_change.png``; the die in
+``runs/rxe_top_eco_routed.png``). The 900-MHz pictures are
+``runs/rxe_top_900_eco_change.png`` and ``runs/rxe_top_900_eco_routed.png``.

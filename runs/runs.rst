@@ -418,3 +418,57 @@ Figures resting on the SRAMs' single timing view are estimates.
        3.0% at the top; DEFs byte-identical to the grade's first run
      - runs/grade900.rst, runs/signoff_rxe_engine_900.txt,
        runs/signoff_rxe_top_900.txt, runs/signoff_release.txt
+   * - hold repair only under the target (finding F1), the 900-MHz
+       grade laid out again
+     - rxe_engine_900
+     - a59abdc
+     - ECO, then sign-off in the release 1.4 run
+     - +71.1 (sign-off)
+     - 0
+     - +8.2 (sign-off; +11.9 before)
+     - 6 one-track edges at global route
+     - 0
+     - 56.1% routed (56.4% before); 2,388 HB cells (3,547 before)
+     - runs/grade900.rst, runs/signoff_rxe_engine_900.txt
+   * - clearable-counter ECO, trial on release 1.3's tops (``make
+       change-top``)
+     - rxe_top (both grades)
+     - 49c1ac7 and 350d444
+     - change stage; ``frozen`` and ``equiv`` PASS at 800 MHz
+     - through the change +256.9 (800 MHz), +89.4 (900 MHz), flow
+     - 0
+     - through the change +28.3, +25.7 (flow)
+     - 
+     - 0
+     - 237 cells added, none removed, resized or moved; 467 and 465 nets
+       routed again (496 in ``frozen`` at 800 MHz)
+     - runs/clear_counters_eco.rst
+   * - release 1.4, make signoff SIGNOFF_FLAGS=--record on a clean checkout
+     - rxe_engine, rxe_top, rxe_top_eco
+     - 0faaf12 (figures in c1d6c46)
+     - sign-off, SIGNOFF PASS (28, 29 and 30 checks); own checks all PASS
+       but correlation (10 of 200)
+     - +109.0, +113.4, +113.4; flat (ECO'd top) +113.4
+     - 0
+     - +8.2, +7.5, +6.3; flat (ECO'd top) +6.3
+     - as in release 1.3
+     - 0
+     - partition and released top byte-identical to release 1.3's; ECO'd
+       top 237 cells added, 496 nets rerouted
+     - runs/signoff_rxe_engine.txt, runs/signoff_rxe_top.txt,
+       runs/signoff_rxe_top_eco.txt, runs/clear_counters_eco.rst
+   * - release 1.4, make signoff GRADE=900 SIGNOFF_FLAGS=--record on the
+       same checkout
+     - rxe_engine_900, rxe_top_900, rxe_top_900_eco
+     - 0faaf12 (figures in c1d6c46)
+     - sign-off, SIGNOFF PASS (28, 29 and 30 checks); own checks all PASS
+       but correlation (8 of 200)
+     - +71.1, +105.4, +96.8; flat +101.3 (released top), +96.8 (ECO'd top)
+     - 0
+     - +8.2, +7.3, +6.4; flat +7.3, +6.4
+     - 
+     - 0
+     - partition 56.1% routed, 2,388 HB cells; top SLVT 1.0%; ECO'd top
+       237 cells added, 481 nets rerouted
+     - runs/signoff_rxe_engine_900.txt, runs/signoff_rxe_top_900.txt,
+       runs/signoff_rxe_top_900_eco.txt, runs/clear_counters_eco.rst
