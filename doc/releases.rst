@@ -102,7 +102,22 @@ hand-off SDC checks at SS and FF, test-mode equivalence of the routed tops
 (``make equiv-top-test``) and the mutant proof. ``make signoff`` wrote the
 hand-off views of both grades, the ECO'd top's in ``rxe_top_eco``.
 
-RELEASE_BARS_AND_TT
+On a clean checkout of ``c1d6c46`` over that build, ``signoff run
+signoff/NAME.toml --release`` passed for all six configurations (29, 30 and
+31 checks at each grade, nothing open, the record check comparing the
+committed ``runs/signoff.csv``; ``runs/signoff_release.txt``). The runs of
+``rxe_top`` and ``rxe_top_eco`` took 64 minutes each at six cores, two at a
+time; their first runs, with all six sharing the machine at two cores each,
+ended with signal 9 (``rxe_top`` after 16 minutes, ``rxe_top_eco``'s router
+in its ``routing`` check, an error) and were run again, two at a time.
+
+The model and hand-off SDC checks at TT, added after the release run's
+checkout, ran on the same checkout and build for both levels and the ECO'd
+top of each grade, and passed at SS, TT and FF: at TT the models of the tops
+lie within 0.9 ps in setup and 1.1 ps in hold of their netlists, the
+partitions' within 0.7 and 0.5 ps, and the hand-off SDCs within 0.01 ps of
+sign-off (run record "Further DRC draws at 900 MHz, TT hand-off views and
+output loads", section TT checks on the views of release 1.4).
 
 Continuous integration (``.ci/run``) took 479 s (8.0 minutes) on a fresh
 clone of ``49d21a9`` with an empty ``HOME``, alone on the 15-core machine,

@@ -86,6 +86,51 @@ partition's SS model fails the model check with 413 of 414 setup slacks over
 1 ps (166.4 ps at most), and a TT SDC whose partition budget is 10 ps too
 large fails the hand-off SDC check on 936 endpoints, each 10.0 ps off.
 
+TT checks on the views of release 1.4
+-------------------------------------
+
+The release run of release 1.4 judged the models and hand-off SDCs at SS
+and FF only, since the TT corner came into both checks after its checkout.
+On a clean checkout of the release commit ``c1d6c46``, over that run's
+build, ``make check-model check-handoff-sdc`` then ran for each grade, on the
+released levels and with ``CHECK_TOP=eco`` on the ECO'd top, at SS, TT and
+FF, with three threads, while the release bars of two tops shared the
+machine. All eight runs passed. The TT figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - level
+     - models at TT, largest difference (setup, hold)
+     - hand-off SDCs at TT, endpoint checks in each mode, largest difference
+   * - 800 MHz
+     - rxe_engine
+     - 0.7 and 0.5 ps (limit 1 ps)
+     - 28,390, 0.00 ps
+   * - 800 MHz
+     - rxe_top
+     - 0.8 and 0.5 ps (limit 5 ps)
+     - 43,032, 0.00 ps
+   * - 800 MHz
+     - rxe_top, ECO'd
+     - 0.8 and 0.5 ps
+     - 43,060, 0.00 ps
+   * - 900 MHz
+     - rxe_engine
+     - 0.6 and 0.4 ps
+     - 28,390, 0.00 ps
+   * - 900 MHz
+     - rxe_top
+     - 0.9 and 1.1 ps
+     - 43,070, 0.00 ps
+   * - 900 MHz
+     - rxe_top, ECO'd
+     - 0.9 and 1.1 ps
+     - 43,098, 0.00 ps in function mode, 0.01 ps in shift mode
+
+Input pin loads agreed within 0.0001 fF at TT on every level.
+
 Output pin loads of the models
 ------------------------------
 
