@@ -299,7 +299,9 @@ covers it.
      - low
      - The hand-off stream is written without time stamps.
      - two writes of the hand-off GDS from one layout, compared byte for
-       byte
+       byte; release 1.4's 800-MHz streams against release 1.3's, which
+       differ only in date fields, zero in release 1.4 ("Fiesole-RXE
+       releases", section Release 1.4)
    * - F5
      - The hand-off SDCs keep the constraints' comment that the grade's
        values come from the configuration's vars, above the lines that set

@@ -73,7 +73,11 @@ model and hand-off SDC checks (``flow/handoff.mk``, which no layout reads).
 * 800-MHz grade: the partition and the released top are byte-identical to
   release 1.3's (routed DEF md5 ``90bead2c...`` and ``5a5696eb...``), and
   their figures are unchanged: setup +109.0 and +113.4 ps, hold +8.2 and
-  +7.5 ps, 48.95 and 233.65 mW.
+  +7.5 ps, 48.95 and 233.65 mW. Their hand-off GDS streams differ from
+  those that ``make handoff`` wrote at release 1.3 (``8931485``) only in
+  date fields: 3,640 bytes of the top's and 2,394 of the partition's, each
+  of them zero in release 1.4, which writes the streams without dates
+  (finding F4).
 * 900-MHz grade, finding F1: the timing ECO stage of the partition now
   repairs hold only at the endpoints under its 5-ps target, up to 2 ps past
   it (``hold_margin_eco``). The routed partition holds 2,388 ``HB`` cells
