@@ -426,7 +426,7 @@ Figures resting on the SRAMs' single timing view are estimates.
      - +71.1 (sign-off)
      - 0
      - +8.2 (sign-off; +11.9 before)
-     - 6 one-track edges at global route
+     - as in release 1.3 (the stages before the ECO stage are unchanged)
      - 0
      - 56.1% routed (56.4% before); 2,388 HB cells (3,547 before)
      - runs/grade900.rst, runs/signoff_rxe_engine_900.txt
