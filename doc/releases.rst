@@ -123,6 +123,10 @@ partitions' within 0.7 and 0.5 ps, and the hand-off SDCs within 0.01 ps of
 sign-off (run record "Further DRC draws at 900 MHz, TT hand-off views and
 output loads", section TT checks on the views of release 1.4).
 
+Two more DRC window draws (seeds 2 and 3) on the ECO'd top of each grade
+passed, with no class beyond those that stock blocks break (run record
+"Further DRC draws at 900 MHz, TT hand-off views and output loads").
+
 Continuous integration (``.ci/run``) took 479 s (8.0 minutes) on a fresh
 clone of ``49d21a9`` with an empty ``HOME``, alone on the 15-core machine,
 with its 14 steps four at a time (finding F2).

@@ -86,6 +86,39 @@ partition's SS model fails the model check with 413 of 414 setup slacks over
 1 ps (166.4 ps at most), and a TT SDC whose partition budget is 10 ps too
 large fails the hand-off SDC check on 936 endpoints, each 10.0 ps off.
 
+DRC on further window draws of the ECO'd tops
+---------------------------------------------
+
+After release 1.4's release bars, the ECO'd tops of both grades, as the
+release run on ``0faaf12`` built them, got two more draws each, ``signoff
+run signoff/NAME.toml --only drc --seed N -j 3`` with its own ``--out``,
+four side by side on a clean checkout of ``c1d6c46``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed
+     - windows
+     - result
+     - markers in rules that stock blocks break (not judged)
+     - time
+   * - rxe_top_eco
+     - 2, 3
+     - 236 of 1,176 each
+     - pass, each
+     - 206,789; 207,323
+     - 82 minutes each
+   * - rxe_top_900_eco
+     - 2, 3
+     - 236 of 1,176 each
+     - pass, each
+     - 209,751; 208,051
+     - 82 minutes each
+
+No draw found a class beyond those that stock blocks also break. Which of
+the drawn windows hold cells or wires of the change was not counted.
+
 TT checks on the views of release 1.4
 -------------------------------------
 

@@ -472,3 +472,25 @@ Figures resting on the SRAMs' single timing view are estimates.
        237 cells added, 481 nets rerouted
      - runs/signoff_rxe_engine_900.txt, runs/signoff_rxe_top_900.txt,
        runs/signoff_rxe_top_900_eco.txt, runs/clear_counters_eco.rst
+   * - further DRC window draws on the ECO'd tops, seeds 2 and 3
+     - rxe_top_eco, rxe_top_900_eco
+     - layouts of 0faaf12, run from c1d6c46
+     - sign-off group ``drc`` alone, PASS for each draw
+     - 
+     - 
+     - 
+     - 
+     - none beyond the stock classes
+     - 236 of 1,176 windows a draw
+     - runs/drc_tt_loads.rst
+   * - TT model and hand-off SDC checks on release 1.4's views
+     - both levels and the ECO'd top of each grade
+     - views of 0faaf12, run from c1d6c46
+     - own checks, PASS at SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - at TT within 0.9 ps (setup) and 1.1 ps (hold) at the tops
+     - runs/drc_tt_loads.rst
