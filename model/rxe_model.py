@@ -27,6 +27,10 @@ ITEM_END = 3
 
 COUNTER_NAMES = ("RECORDS_IN", "RECORDS_OUT", "MATCHES", "PARITY_ERRORS",
                  "TRUNCATED", "BAD_KEEP")
+COUNTER_BASE = 0x040
+
+OKAY = 0
+SLVERR = 2
 
 
 def parity(value):
@@ -288,12 +292,37 @@ class Result:
     counters: dict
 
 
-def run(tables, beats):
+# Counters
+
+def counter_write(counters, address, strobe, core_reset=False):
+    """Answer a write to a counter, which clears it from release 1.4 on.
+
+    A write during the core reset is refused before the strobes are looked
+    at. Any strobe clears all 32 bits, and the data is not used.
+    """
+    name = COUNTER_NAMES[(address - COUNTER_BASE) >> 2]
+    if core_reset:
+        return SLVERR
+    if strobe & 0xF:
+        counters[name] = 0
+    return OKAY
+
+
+def run(tables, beats, clears=None):
+    """Run the records in order.
+
+    clears maps a record index to the counters that are cleared before that
+    record is counted, as a write to each of them between records does.
+    """
     records = collect_records(beats)
     spans = []
     outputs = []
     counters = dict.fromkeys(COUNTER_NAMES, 0)
-    for record in records:
+    clears = clears or {}
+    for index, record in enumerate(records):
+        for name in clears.get(index, ()):
+            address = COUNTER_BASE + 4 * COUNTER_NAMES.index(name)
+            counter_write(counters, address, 0xF)
         span = span_of(tables, record.data)
         spans.append(span)
         out = substitute(tables, record.data, span)

@@ -2,6 +2,7 @@
 
 module rxe_buffer (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic [1:0]   sub_en,
   input  logic [1:0]   sub_bank0,
   input  logic [7:0]   sub_row0,
@@ -53,39 +54,47 @@ module rxe_buffer (
   end
 
   rxe_sram_256x128 u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (wr_hit[0]),
-    .addr  (bank_addr[0]),
-    .wdata (wr_data),
-    .rdata (bank_rdata[127:0])
+    .clk          (clk),
+    .clock_enable (bank_ce[0]),
+    .test_enable  (test_enable),
+    .ce           (bank_ce[0]),
+    .we           (wr_hit[0]),
+    .addr         (bank_addr[0]),
+    .wdata        (wr_data),
+    .rdata        (bank_rdata[127:0])
   );
 
   rxe_sram_256x128 u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (wr_hit[1]),
-    .addr  (bank_addr[1]),
-    .wdata (wr_data),
-    .rdata (bank_rdata[255:128])
+    .clk          (clk),
+    .clock_enable (bank_ce[1]),
+    .test_enable  (test_enable),
+    .ce           (bank_ce[1]),
+    .we           (wr_hit[1]),
+    .addr         (bank_addr[1]),
+    .wdata        (wr_data),
+    .rdata        (bank_rdata[255:128])
   );
 
   rxe_sram_256x128 u_bank2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (wr_hit[2]),
-    .addr  (bank_addr[2]),
-    .wdata (wr_data),
-    .rdata (bank_rdata[383:256])
+    .clk          (clk),
+    .clock_enable (bank_ce[2]),
+    .test_enable  (test_enable),
+    .ce           (bank_ce[2]),
+    .we           (wr_hit[2]),
+    .addr         (bank_addr[2]),
+    .wdata        (wr_data),
+    .rdata        (bank_rdata[383:256])
   );
 
   rxe_sram_256x128 u_bank3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (wr_hit[3]),
-    .addr  (bank_addr[3]),
-    .wdata (wr_data),
-    .rdata (bank_rdata[511:384])
+    .clk          (clk),
+    .clock_enable (bank_ce[3]),
+    .test_enable  (test_enable),
+    .ce           (bank_ce[3]),
+    .we           (wr_hit[3]),
+    .addr         (bank_addr[3]),
+    .wdata        (wr_data),
+    .rdata        (bank_rdata[511:384])
   );
 
 endmodule

@@ -344,6 +344,7 @@ module rxe_engine #(
   ) u_fixup (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (scan_en || test_mode),
     .done_valid    (done_valid),
     .done_state    (done_state),
     .pair_select   (pair_select),

@@ -5,6 +5,7 @@ module rxe_fixup #(
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_enable,
   input  logic [2*LANES-1:0]               done_valid,
   input  logic [12*LANES-1:0]              done_state,
   output logic [1:0]                       pair_select,
@@ -189,12 +190,14 @@ module rxe_fixup #(
   end
 
   rxe_sram_64x256 u_rules (
-    .clk   (clk),
-    .ce    (rules_ce),
-    .we    (rules_we),
-    .addr  (rules_addr),
-    .wdata (rules_wdata),
-    .rdata (row)
+    .clk          (clk),
+    .clock_enable (rules_ce),
+    .test_enable  (test_enable),
+    .ce           (rules_ce),
+    .we           (rules_we),
+    .addr         (rules_addr),
+    .wdata        (rules_wdata),
+    .rdata        (row)
   );
 
   assign rules_rdata = row;

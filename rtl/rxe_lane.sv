@@ -252,12 +252,14 @@ module rxe_lane (
   assign class_addr = tbl_active ? tbl_row_q[5:0] : f_byte[7:2];
 
   rxe_sram_64x21 u_class (
-    .clk   (clk),
-    .ce    (class_ce),
-    .we    (class_we),
-    .addr  (class_addr),
-    .wdata (tbl_wdata[20:0]),
-    .rdata (class_rdata)
+    .clk          (clk),
+    .clock_enable (class_ce),
+    .test_enable  (scan_en || test_mode),
+    .ce           (class_ce),
+    .we           (class_we),
+    .addr         (class_addr),
+    .wdata        (tbl_wdata[20:0]),
+    .rdata        (class_rdata)
   );
 
   // Stage C to T
@@ -288,12 +290,14 @@ module rxe_lane (
   assign trans_addr   = tbl_active ? tbl_row_q : {t_state, t_class[3:2]};
 
   rxe_sram_256x128 u_trans (
-    .clk   (clk),
-    .ce    (trans_ce),
-    .we    (trans_we),
-    .addr  (trans_addr),
-    .wdata (tbl_wdata),
-    .rdata (trans_rdata)
+    .clk          (clk),
+    .clock_enable (trans_ce),
+    .test_enable  (scan_en || test_mode),
+    .ce           (trans_ce),
+    .we           (trans_we),
+    .addr         (trans_addr),
+    .wdata        (tbl_wdata),
+    .rdata        (trans_rdata)
   );
 
   always_comb begin

@@ -2,6 +2,8 @@
 
 module rxe_sram_64x256 (
   input  logic         clk,
+  input  logic         clock_enable,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]  addr,
@@ -9,8 +11,18 @@ module rxe_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic gated_clk;
+
+  // Clock the macro only in its access cycles
+  rxe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

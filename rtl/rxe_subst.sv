@@ -59,12 +59,14 @@ module rxe_subst (
   logic [87:0]  tpl_items;
 
   rxe_sram_64x256 u_template (
-    .clk   (clk),
-    .ce    (tpl_en || setup_tpl_read || pool_read),
-    .we    (tpl_en && tpl_write),
-    .addr  (tpl_en ? tpl_row : (pool_read ? view_template : setup_tpl_row)),
-    .wdata (tpl_wdata),
-    .rdata (tpl_rdata)
+    .clk          (clk),
+    .clock_enable (tpl_en || setup_tpl_read || pool_read),
+    .test_enable  (test_enable),
+    .ce           (tpl_en || setup_tpl_read || pool_read),
+    .we           (tpl_en && tpl_write),
+    .addr         (tpl_en ? tpl_row : (pool_read ? view_template : setup_tpl_row)),
+    .wdata        (tpl_wdata),
+    .rdata        (tpl_rdata)
   );
 
   // Keep KIND, LENGTH and START of each item

@@ -219,6 +219,7 @@ module rxe_top (
   // Record buffer
   rxe_buffer u_buffer (
     .clk        (clk),
+    .test_enable (test_enable),
     .sub_en     (sub_en),
     .sub_bank0  (sub_bank0),
     .sub_row0   (sub_row0),
