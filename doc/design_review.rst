@@ -375,3 +375,67 @@ case that fails, its fix and the check or run that covers it.
        and has no effect.
      - bench runs of the ECO'd top with a clear during the core reset, with
        no strobe and with each single strobe
+
+Review of clock gating for power
+--------------------------------
+
+Release 1.5 takes the counter clear into the RTL and gates the clocks of the
+SRAMs and of the registers that hold their value in most cycles (plan,
+section Clock gating). The functional ECO stage and its configurations are
+retired at the head, and rows C1 to C4 stay as the record of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The transition table's gate is enabled only while a slot holds a
+       record. With ``ENABLE`` at 0 and the engine idle, which is the only
+       state in which table commands are taken, a row written through the
+       window gets no clock edge and is lost while the command answers
+       OKAY, and a read-back returns the held output. Every lane then scans
+       unloaded tables.
+     - serious
+     - Every SRAM gate also opens for configuration accesses. The
+       transition table's enable is a slot holding a record or a table
+       access to this macro, both taken from registers.
+     - the top bench's registers run, which writes and reads back every
+       table with the engine idle, and the pattern runs, which scan with
+       the loaded tables
+   * - G2
+     - Every reset is synchronous, so a flop behind a closed gate does not
+       reset. After ``rst_n`` alone in mid-traffic, with no event and every
+       clear refused, a counter's gate stays closed and ``RECORDS_IN``
+       keeps its old value where the reset table says that counters clear.
+       At power-up a gated counter stays unknown. A skid's full flag behind
+       a gate would hold a port's valid or ready wrong through reset.
+     - serious
+     - A gate's enable is its group's load enable or the reset that its
+       flops see. Valid, ready, full and state flags stay out of the gated
+       data groups.
+     - the core-reset and AXI4-Lite-reset runs in mid-traffic, which read
+       each counter and window word in the first cycle after each reset
+       ends, and the four-state reset check
+   * - G3
+     - Removing the enable muxes takes about 4,000 cells out of the
+       partition, so it synthesizes near 22,000 instances against the
+       planned 26,000, and the sizing rule could point at five lanes.
+     - medium
+     - ``LANES`` stays 4, because the 41 SRAM macros fix it. The plan's
+       sizes are corrected and nothing is padded. The SLVT share rises as
+       the count falls, from 0.1% in the partition and 1.4% at the top.
+     - the synthesis cell counts of both levels and the SLVT share check
+   * - G4
+     - The top's saving was given as about 5 mW from the banks and the
+       template store, but the banks are busy three cycles in four, so
+       gating them saves at most 2.15 mW and the template store at most
+       2.15 mW.
+     - low
+     - The estimate is corrected to at most 4.3 mW from the top's SRAMs,
+       14% of the block in all. The 10% targets stand.
+     - sign-off's power figures of both levels at both grades
