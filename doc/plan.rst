@@ -1637,3 +1637,57 @@ bound leaves 10% for the repairs of either grade:
    * - ``nets_rerouted``
      - 496
      - 546
+
+Clock gating for power (release 1.5)
+------------------------------------
+
+Release 1.5 takes the clearable counters of release 1.4 into the RTL and
+gates the clocks of the SRAMs and of the registers that hold their value in
+most cycles. Function, ports, registers, latencies and throughput stay as
+they are, and so do the released testbench and cases. At the head the
+functional ECO stage and its configurations are retired, because the clear
+is now part of the RTL. Release 1.4 and its ECO'd tops are built from their
+own release commit (``c1d6c46``). The timing ECO stage of the flow stays.
+
+Power targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 spends most of its workload power in clocks that run in every
+cycle. Each of the 41 SRAMs takes 2.69 pJ on its clock pin on every edge, with
+or without ``ce_in`` (19.4 mW in a partition at 800 MHz, 10.8 mW at the
+top), and a flop costs about 0.9 uW on its clock pin whether it loads or not.
+The targets are the revision's own and stand as goals in the project's
+configurations. Every target of the specification stays as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5 target
+   * - partition power, workload at TT (sign-off)
+     - 48.95 mW (800 MHz), 55.10 mW (900 MHz)
+     - at most 44.0 and 49.6 mW
+   * - block power, workload at TT (the top's ``power_mw``)
+     - 233.7 mW (800 MHz), 263.0 mW (900 MHz)
+     - at most 210.3 and 236.7 mW
+   * - block power at idle (``make power-idle``)
+     - measured on release 1.4's layouts
+     - at most 55% of release 1.4's at each grade
+
+The workload targets are 10% under release 1.4. The saving is estimated at
+about 7 mW a partition: about 3 mW from the word buffers and tag registers,
+1 mW from other register groups, 1 mW from clock buffers and 2 mW from the
+fixup's rule store, whose clock now runs only in the cycles that read it. At
+the workload the lanes' SRAMs are read in nearly every cycle, so their
+saving lies at idle. At the top the banks are busy three cycles in four, so
+gating them saves at most 2.15 mW, and the template store at most another
+2.15 mW. With about 1 mW from the top's register groups the top saves about
+5 mW, and the block about 33 mW or 14%, which leaves room for the gates' own
+power and for the tree through them.
+
+At idle the clocks run with tables loaded and no records and no register
+traffic. The SRAMs' assumed power and leakage, about 90 mW or 40% of release
+1.4's idle figure, cannot be gated, so the idle target asks the rest to fall
+by three quarters. The idle figure rests on the SRAMs' assumed power and on a
+typical-only SRAM model, so it is an estimate.

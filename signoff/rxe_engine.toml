@@ -50,3 +50,8 @@ input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# Release 1.5's power target at the workload, 10% under release 1.4's 48.95 mW (plan, section Power targets of release 1.5)
+[[goal]]
+figure = "power_mw"
+max = 44.0

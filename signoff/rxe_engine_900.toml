@@ -51,3 +51,8 @@ input_ns = [0.0, 0.667]
 output_ns = [0.0, 0.667]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# Release 1.5's power target at the workload, 10% under release 1.4's 55.10 mW (plan, section Power targets of release 1.5)
+[[goal]]
+figure = "power_mw"
+max = 49.6

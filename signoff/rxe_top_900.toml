@@ -64,3 +64,8 @@ reason = "outside asynchronous resets, each through its own two-stage synchroniz
 
 [power]
 workload = "test=workload"
+
+# Release 1.5's power target at the workload, 10% under release 1.4's 263.0 mW (plan, section Power targets of release 1.5)
+[[goal]]
+figure = "power_mw"
+max = 236.7
