@@ -109,3 +109,13 @@ groute-top: $(TOP_DIR)/groute/groute.odb
 route-top: $(TOP_DIR)/route/route.odb
 finish-top: $(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.png
 eco-top: $(TOP_DIR)/eco/eco.odb
+
+# Hold cells of each routed level, by the kind of pin that their chains delay
+.PHONY: hold-cells
+hold-cells: ## hold cells of both routed levels by the pins that they delay (scan links, data, SRAMs)
+	@for db in $(ENGINE_DIR)/eco/eco.odb $(TOP_DIR)/eco/eco.odb; do \
+	  [ -f $$db ] || { echo "hold-cells: FAIL $$db is missing"; exit 1; }; \
+	  env DB=$$db $(PNR) -threads 1 scripts/hold_cells.tcl > $$db.hold_cells.log 2>&1 \
+	    || { tail -5 $$db.hold_cells.log; echo "hold-cells: FAIL on $$db"; exit 1; }; \
+	  grep "^hold_cells" $$db.hold_cells.log || { echo "hold-cells: FAIL no count in $$db.hold_cells.log"; exit 1; }; \
+	done
