@@ -50,6 +50,21 @@ a reason from a report, a review or a failing test, named in its commit.
      - 45.2 minutes
      - 14.2 minutes on ``9918c5a``
 
+Building an earlier release
+---------------------------
+
+Each release is built from its own release commit, in a clone of its own
+with ``build/`` empty, by the commands that its README gives. Release 1.4's
+ECO'd tops exist only there: at ``c1d6c46``, ``make signoff`` and ``make
+signoff GRADE=900`` rebuild release 1.3's layouts, make the functional ECO of
+each top (``make change-top``) and sign off ``rxe_top_eco`` and
+``rxe_top_900_eco``, and ``make handoff`` writes the ECO'd top's views. From
+release 1.5 the counter clear is part of the RTL, and the functional ECO
+stage, its configurations and ``eco/`` are gone from the head::
+
+    git clone REPOSITORY rxe-1.4 && cd rxe-1.4 && git checkout c1d6c46
+    make signoff && make signoff GRADE=900 && make handoff && make handoff GRADE=900
+
 Release 1.4
 -----------
 
