@@ -185,6 +185,9 @@ include tools/equivalence.mk
 # Own checks
 -include checks/checks.mk
 
+# Power by kind and at idle
+include checks/power.mk
+
 # Placed-design checks: unconstrained endpoints, constraints that match
 # nothing, illegal macros and supply pins on no net
 check_placed = env $(1) INPUT=$(2) $(PNR) flow/common/check_placed.tcl > $(3) 2>&1; status=$$?; \
