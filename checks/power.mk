@@ -3,7 +3,7 @@
 # The tree that is measured: by default this project and its build folder.
 # For an earlier release, give its source checkout and build tree, and the
 # top that was delivered, for example POWER_SOURCE=../rel14src
-# POWER_BUILD=/var/cache/rxe/rel14 POWER_TOP=rxe_top_eco.
+# POWER_BUILD=../rel14src/build POWER_TOP=rxe_top_eco.
 POWER_SOURCE ?= .
 POWER_BUILD ?= build
 POWER_RUNS ?= $(POWER_BUILD)/signoff

@@ -5,9 +5,8 @@ Release 1.4's power is measured here in two ways. The first is the sign-off
 power check's own per-instance report, summed by kind of cell and by unit.
 The second is a new idle figure, with the clocks running, the tables loaded
 and no records or register traffic. The idle figure is the base of the
-release 1.5 idle target (plan, section Clock gating for power, with the
-counter clear in the RTL). Every figure is at TT on the final netlist with
-its extracted parasitics. The levels measured are the partition and the top
+release 1.5 idle target (plan, section Power targets of release 1.5).
+Every figure is at TT on the final netlist with its extracted parasitics. The levels measured are the partition and the top
 delivered at release 1.4, which is the ECO'd top (``rxe_top_eco``,
 ``rxe_top_900_eco``).
 
@@ -93,13 +92,13 @@ Commands
 --------
 
 Run from the project root, with release 1.4's sources checked out at
-``../rel14src`` (commit c1d6c46) and its build tree at
-``/var/cache/rxe/rel14``::
+``../rel14src`` (commit c1d6c46) and the release run's build folder in
+``REL14BUILD``::
 
-    make power-by-kind GRADE=800 POWER_SOURCE=../rel14src POWER_BUILD=/var/cache/rxe/rel14 POWER_TOP=rxe_top_eco POWER_OUT=build/power/rel14
-    make power-by-kind GRADE=900 POWER_SOURCE=../rel14src POWER_BUILD=/var/cache/rxe/rel14 POWER_TOP=rxe_top_900_eco POWER_OUT=build/power/rel14
-    make power-idle GRADE=800 POWER_SOURCE=../rel14src POWER_BUILD=/var/cache/rxe/rel14 POWER_TOP=rxe_top_eco
-    make power-idle GRADE=900 POWER_SOURCE=../rel14src POWER_BUILD=/var/cache/rxe/rel14 POWER_TOP=rxe_top_900_eco
+    make power-by-kind GRADE=800 POWER_SOURCE=../rel14src POWER_BUILD=$REL14BUILD POWER_TOP=rxe_top_eco POWER_OUT=build/power/rel14
+    make power-by-kind GRADE=900 POWER_SOURCE=../rel14src POWER_BUILD=$REL14BUILD POWER_TOP=rxe_top_900_eco POWER_OUT=build/power/rel14
+    make power-idle GRADE=800 POWER_SOURCE=../rel14src POWER_BUILD=$REL14BUILD POWER_TOP=rxe_top_eco
+    make power-idle GRADE=900 POWER_SOURCE=../rel14src POWER_BUILD=$REL14BUILD POWER_TOP=rxe_top_900_eco
 
 ``make power-idle`` runs ``power-idle-engine`` and then ``power-idle-top``,
 whose run reads the partition's idle report. The idle runs here were started
@@ -107,7 +106,7 @@ as the script commands that these targets give, two at a time at ``-j 2``
 (both partitions, then both tops). ``make power-idle ...
 POWER_IDLE_FLAGS=--report-only`` then read them again through make. The
 workload figures come from release 1.4's sign-off runs in
-``/var/cache/rxe/rel14/signoff/`` (``rxe_engine``, ``rxe_engine_900``,
+``$REL14BUILD/signoff/`` (``rxe_engine``, ``rxe_engine_900``,
 ``rxe_top_eco``, ``rxe_top_900_eco``).
 
 .. list-table::
