@@ -11,6 +11,8 @@ POWER_TOP ?= $(TOP_NAME)
 POWER_OUT ?= build/power
 POWER_THREADS ?= 2
 IDLE_CYCLES ?= 2000
+# The block's idle target, 55% of release 1.4's 211.80 and 238.01 mW (plan, section Power targets of release 1.5)
+IDLE_MAX_MW ?= $(if $(GRADE_SUFFIX),130.9,116.5)
 # --report-only reads the idle runs already in POWER_OUT and runs nothing
 POWER_IDLE_FLAGS ?=
 
@@ -39,5 +41,5 @@ power-idle-engine: ## power of the grade's partition at idle
 
 # The top counts each partition with the partition's own idle figure
 power-idle-top: ## power of the grade's top at idle, from the partition's idle run
-	$(call idle_power,signoff/$(POWER_TOP).toml) --block rxe_engine=$(IDLE_ENGINE_REPORT) \
+	$(call idle_power,signoff/$(POWER_TOP).toml) --block rxe_engine=$(IDLE_ENGINE_REPORT) --max-mw $(IDLE_MAX_MW) \
 	  --csv $(POWER_OUT)/kind/$(POWER_TOP)_idle.csv

@@ -1672,8 +1672,8 @@ configurations. Every target of the specification stays as it was.
      - 233.7 mW (800 MHz), 263.0 mW (900 MHz)
      - at most 210.3 and 236.7 mW
    * - block power at idle (``make power-idle``)
-     - measured on release 1.4's layouts
-     - at most 55% of release 1.4's at each grade
+     - 211.80 mW (800 MHz), 238.01 mW (900 MHz)
+     - at most 116.5 and 130.9 mW (55%)
 
 The workload targets are 10% under release 1.4. The saving is estimated at
 about 7 mW a partition: about 3 mW from the word buffers and tag registers,
@@ -1687,7 +1687,8 @@ gating them saves at most 2.15 mW, and the template store at most another
 power and for the tree through them.
 
 At idle the clocks run with tables loaded and no records and no register
-traffic. The SRAMs' assumed power and leakage, about 90 mW or 40% of release
-1.4's idle figure, cannot be gated, so the idle target asks the rest to fall
-by three quarters. The idle figure rests on the SRAMs' assumed power and on a
+traffic. Release 1.4 then draws 90.6% of its workload power at 800 MHz (run
+record "Power by kind and at idle, release 1.4"). The SRAMs' assumed power and
+leakage, 88.3 mW or 42% of that idle figure, cannot be gated, so the idle
+target asks the rest to fall by about four fifths. The idle figure rests on the SRAMs' assumed power and on a
 typical-only SRAM model, so it is an estimate.

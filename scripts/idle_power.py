@@ -257,6 +257,7 @@ def main():
     parser.add_argument("--jobs", "-j", type=int, default=2)
     parser.add_argument("--report-only", action="store_true", help="read an earlier idle run, and run nothing")
     parser.add_argument("--csv", type=Path, help="power by kind and by unit as CSV")
+    parser.add_argument("--max-mw", type=float, help="the idle target: fail above it")
     args = parser.parse_args()
     root = Path.cwd()
 
@@ -289,7 +290,14 @@ def main():
         power_by_kind.show(table, f"{name} at idle")
         if args.csv:
             power_by_kind.write_csv(table, args.csv)
-        print(f"IDLE {name} {report['figures']['power_mw']:.3f} mW over {report['figures']['workload_ns']:.1f} ns")
+        idle_mw = report['figures']['power_mw']
+        print(f"IDLE {name} {idle_mw:.3f} mW over {report['figures']['workload_ns']:.1f} ns")
+
+        # Hold the figure to the idle target
+        if args.max_mw is not None:
+            if idle_mw > args.max_mw:
+                raise Failure(f"{name} draws {idle_mw:.2f} mW at idle, over its target of {args.max_mw:.2f} mW")
+            say(f"{name} at idle: {idle_mw:.2f} mW, within its target of {args.max_mw:.2f} mW")
     except (Failure, power_by_kind.Failure, subprocess.CalledProcessError) as error:
         print(f"idle_power: FAILED: {error}", file=sys.stderr)
         return 1
