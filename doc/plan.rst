@@ -1690,5 +1690,5 @@ At idle the clocks run with tables loaded and no records and no register
 traffic. Release 1.4 then draws 90.6% of its workload power at 800 MHz (run
 record "Power by kind and at idle, release 1.4"). The SRAMs' assumed power and
 leakage, 88.3 mW or 42% of that idle figure, cannot be gated, so the idle
-target asks the rest to fall by about four fifths. The idle figure rests on the SRAMs' assumed power and on a
+target asks the rest to fall by 77%. The idle figure rests on the SRAMs' assumed power and on a
 typical-only SRAM model, so it is an estimate.
