@@ -224,28 +224,23 @@ CI_LOGS := $(BUILD)/ci
 # Mutants and coverage run at both levels, whose benches pass
 CI_SIGNOFF_ENGINE := lock,design,bench,mutants,coverage
 CI_SIGNOFF_TOP := lock,design,bench,mutants,coverage
-# The grade's ECO'd top: lock, design and its bench on the patched sources
-CI_SIGNOFF_ECO := lock,design,bench
-# The other configurations, the other grade's and its ECO'd top: lock and design
+# The other grade's configurations: lock and design
 CI_SIGNOFF_OTHER := lock,design
-config_for_grade = signoff/$(1)$(if $(filter 800,$(2)),,_$(2))$(3).toml
-CI_OTHER_CONFIGS := $(filter-out $(ENGINE_CONFIG) $(TOP_CONFIG) $(ECO_TOP_CONFIG),\
-  $(foreach grade,$(GRADES),$(call config_for_grade,rxe_engine,$(grade),) $(call config_for_grade,rxe_top,$(grade),) \
-    $(call config_for_grade,rxe_top,$(grade),_eco)))
+config_for_grade = signoff/$(1)$(if $(filter 800,$(2)),,_$(2)).toml
+CI_OTHER_CONFIGS := $(filter-out $(ENGINE_CONFIG) $(TOP_CONFIG),\
+  $(foreach grade,$(GRADES),$(call config_for_grade,rxe_engine,$(grade)) $(call config_for_grade,rxe_top,$(grade))))
 ci_signoff = signoff run $(1) --only $(2) -j $(3) --out $(SIGNOFF_DIR)/ci-$(basename $(notdir $(1)))
 
 # Steps, the longest chains first, since make starts them in this order
 CI_STEPS := ci-signoff-top ci-kit ci-place ci-early-engine ci-synth-top ci-early-top ci-signoff-engine \
-  ci-equiv-engine ci-equiv-engine-test ci-eco-sources ci-signoff-eco ci-signoff-other ci-check-placed ci-targets
+  ci-equiv-engine ci-equiv-engine-test ci-signoff-other ci-check-placed ci-targets
 .PHONY: ci signoff-ci early early-engine early-top $(CI_STEPS)
 
 ci-signoff-top: private CI_COMMAND = $(call ci_signoff,$(TOP_CONFIG),$(CI_SIGNOFF_TOP),$(CI_TOP_THREADS))
 ci-signoff-engine: private CI_COMMAND = $(call ci_signoff,$(ENGINE_CONFIG),$(CI_SIGNOFF_ENGINE),$(THREADS))
-ci-signoff-eco: private CI_COMMAND = $(call ci_signoff,$(ECO_TOP_CONFIG),$(CI_SIGNOFF_ECO),$(THREADS))
 ci-signoff-other: private CI_COMMAND = failed=""; for name in $(basename $(notdir $(CI_OTHER_CONFIGS))); do \
   $(call ci_signoff,signoff/$$name.toml,$(CI_SIGNOFF_OTHER),$(THREADS)) || failed="$$failed $$name"; done; \
   test -z "$$failed" || { echo "failed:$$failed"; false; }
-ci-eco-sources: private CI_COMMAND = $(MAKE) --no-print-directory eco-sources
 ci-kit: private CI_COMMAND = $(MAKE) --no-print-directory kit
 ci-place: private CI_COMMAND = $(MAKE) --no-print-directory place-engine
 ci-check-placed: private CI_COMMAND = $(MAKE) --no-print-directory check-placed-engine
@@ -260,11 +255,6 @@ ci-targets: private CI_COMMAND = $(MAKE) --no-print-directory check-targets CHEC
 ci-place ci-synth-top: ci-kit
 ci-check-placed ci-equiv-engine ci-equiv-engine-test ci-early-engine ci-targets: ci-place
 ci-early-top: ci-synth-top
-ci-signoff-eco ci-signoff-other: ci-eco-sources
-# Start the ECO'd tops' steps after the partition's placement, so that the
-# steps that read it, the longest chain after the top's sign-off, take the
-# free places first
-ci-eco-sources: ci-place
 
 # Run one step with its output in its log, and mark it passed
 $(CI_STEPS):
@@ -277,7 +267,7 @@ $(CI_STEPS):
 	echo $$seconds > $(CI_LOGS)/$@.passed; \
 	echo "ci: $@ passed in $$seconds s"
 
-signoff-ci: ci-signoff-top ci-signoff-engine ci-signoff-eco ci-signoff-other ## sign-off of the sources at both levels, and of the ECO'd tops
+signoff-ci: ci-signoff-top ci-signoff-engine ci-signoff-other ## sign-off of the sources at both levels, and lock and design of the other grade
 
 # Every step runs, even after one fails, and the log of each failed step is shown at the end
 ci: ## what continuous integration runs
