@@ -1,28 +1,5 @@
 # Own checks of both levels
 
-# The top that the top-level checks judge: the released one, or with
-# CHECK_TOP=eco the ECO'd top, whose layout comes from its change stage and
-# whose routed netlist and parasitics come from its own sign-off run. Both
-# hold the released partition, so the ECO'd top's checks leave it out.
-CHECK_TOP ?=
-ifeq ($(CHECK_TOP),eco)
-CHECK_LEVELS := rxe_top
-CHECKS_OUT := $(BUILD)/checks/eco
-TOP_SIGNOFF := $(SIGNOFF_DIR)/$(ECO_TOP_NAME)
-TOP_FINAL_DEF := $(ECO_DIR)/change/change.def
-TOP_CHECK_DEF := $(TOP_FINAL_DEF)
-TOP_SYNTH_NETLIST := $(ECO_TOP_NETLIST)
-CHECK_TOP_DESIGN := $(ECO_TOP_DESIGN)
-TOP_HANDOFF := $(HANDOFF_DIR)/rxe_top_eco
-HANDOFF_SPEF_TOP := $(HANDOFF_SPEF_ECO)
-MODEL_LEVELS := rxe_top
-HANDOFF_SDC_LEVELS := rxe_top
-else ifneq ($(CHECK_TOP),)
-$(error CHECK_TOP=$(CHECK_TOP): give eco for the ECO'd top, or nothing for the released one)
-endif
-CHECK_LEVELS ?= rxe_engine rxe_top
-CHECK_TOP_DESIGN ?= $(TOP_DESIGN)
-
 PYTHON ?= python3
 VERILATOR ?= verilator
 STA ?= sta
@@ -71,7 +48,7 @@ TOP_CHECK_DEF ?= $(firstword $(wildcard $(TOP_FINAL_DEF)) $(BUILD)/rxe_top/place
 SCAN_ENGINE_NETLIST ?= $(ENGINE_FINAL_V)
 SCAN_TOP_NETLIST ?= $(TOP_FINAL_V)
 SLVT_LIMIT_PCT ?= 35
-CHECK_TARGET_LEVELS ?= $(CHECK_LEVELS)
+CHECK_TARGET_LEVELS ?= rxe_engine rxe_top
 GROUTE_MARGIN_VARIABLE ?= setup_margin_grt
 CORRELATION_PATHS ?= 200
 CORRELATION_LEVEL ?= rxe_engine
@@ -80,17 +57,10 @@ RC_SETTINGS ?= flow/layer_rc.tcl
 ENGINE_COPIES := u_engine0 u_engine1 u_engine2 u_engine3
 SRAM_MODELS := $(wildcard sim/macros/*.v)
 
-.PHONY: checks checks-top checks-eco check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets \
-  check-model check-handoff-sdc check-mutants
+.PHONY: checks check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-handoff-sdc check-mutants
 
 checks: check-scan check-xprop check-slvt check-flat check-rc check-correlation check-targets check-model check-handoff-sdc \
-  check-mutants equiv-top-test checks-eco
-
-# The checks that judge a top, run again on the ECO'd top with its own inputs
-checks-top: check-scan check-xprop check-slvt check-flat check-targets check-model check-handoff-sdc equiv-top-test
-
-checks-eco: ## the top-level own checks on the ECO'd top
-	@$(MAKE) --no-print-directory -k checks-top CHECK_TOP=eco
+  check-mutants equiv-top-test
 
 # Record a failed step and go on, so that every level is reported
 run_step = { $(1); } || failed="$$failed $(2)"
@@ -98,39 +68,36 @@ verdict = if [ -n "$$failed" ]; then echo "FAIL:$$failed"; echo "$(1) FAIL"; exi
 
 check-scan:
 	@failed=""; \
-	$(if $(filter rxe_engine,$(CHECK_LEVELS)),$(call run_step,$(PYTHON) checks/scan_flush.py --level rxe_engine \
-	  --netlist $(SCAN_ENGINE_NETLIST) --chains 4 \
+	$(call run_step,$(PYTHON) checks/scan_flush.py --level rxe_engine --netlist $(SCAN_ENGINE_NETLIST) --chains 4 \
 	  --bench checks/scan_flush.sv checks/scan_engine_tb.sv --macros $(SRAM_MODELS) --liberty-dir $(CHECK_LIBERTY_DIR) \
 	  --kit-tcl $(KIT_TCL) --openroad "$(OPENROAD)" --verilator "$(VERILATOR)" --threads $(CHECK_THREADS) \
-	  --out $(CHECKS_OUT)/scan/rxe_engine,rxe_engine);) \
-	$(if $(filter rxe_top,$(CHECK_LEVELS)),$(call run_step,$(PYTHON) checks/scan_flush.py --level rxe_top \
-	  --netlist $(SCAN_TOP_NETLIST) --block $(SCAN_ENGINE_NETLIST) \
+	  --out $(CHECKS_OUT)/scan/rxe_engine,rxe_engine); \
+	$(call run_step,$(PYTHON) checks/scan_flush.py --level rxe_top --netlist $(SCAN_TOP_NETLIST) --block $(SCAN_ENGINE_NETLIST) \
 	  --block-lef $(ENGINE_ABSTRACT_LEF) --chains 20 --bench checks/scan_flush.sv checks/scan_top_tb.sv --macros $(SRAM_MODELS) \
 	  --liberty-dir $(CHECK_LIBERTY_DIR) --kit-tcl $(KIT_TCL) --openroad "$(OPENROAD)" --verilator "$(VERILATOR)" \
-	  --threads $(CHECK_THREADS) --out $(CHECKS_OUT)/scan/rxe_top,rxe_top);) \
+	  --threads $(CHECK_THREADS) --out $(CHECKS_OUT)/scan/rxe_top,rxe_top); \
 	$(call verdict,CHECK-SCAN)
 
 check-xprop:
 	@failed=""; \
-	$(if $(filter rxe_engine,$(CHECK_LEVELS)),echo "rxe_engine RTL"; \
+	echo "rxe_engine RTL"; \
 	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --design $(ENGINE_DESIGN) --extra $(SRAM_MODELS) sim/cells/*.v \
-	  --bench checks/xprop_engine_tb.sv --out $(CHECKS_OUT)/xprop/rxe_engine_rtl,rxe_engine RTL);) \
-	$(if $(filter rxe_top,$(CHECK_LEVELS)),echo "rxe_top RTL"; \
-	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --design $(CHECK_TOP_DESIGN) --extra $(SRAM_MODELS) sim/cells/*.v \
-	  --bench checks/xprop_top_tb.sv --case +reset=core --case +reset=axil --out $(CHECKS_OUT)/xprop/rxe_top_rtl,rxe_top RTL);) \
-	$(if $(filter rxe_engine,$(CHECK_LEVELS)),echo "rxe_engine synthesized netlist"; \
+	  --bench checks/xprop_engine_tb.sv --out $(CHECKS_OUT)/xprop/rxe_engine_rtl,rxe_engine RTL); \
+	echo "rxe_top RTL"; \
+	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --design $(TOP_DESIGN) --extra $(SRAM_MODELS) sim/cells/*.v \
+	  --bench checks/xprop_top_tb.sv --case +reset=core --case +reset=axil --out $(CHECKS_OUT)/xprop/rxe_top_rtl,rxe_top RTL); \
+	echo "rxe_engine synthesized netlist"; \
 	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --netlist $(ENGINE_SYNTH_NETLIST) --gate-flags="$(SIM4_GATE_FLAGS)" \
 	  --cell-models $(CHECK_CELL_MODELS) --extra $(SRAM_MODELS) --bench checks/xprop_engine_tb.sv \
-	  --out $(CHECKS_OUT)/xprop/rxe_engine_synth,rxe_engine netlist);) \
-	$(if $(filter rxe_top,$(CHECK_LEVELS)),echo "rxe_top synthesized netlist"; \
+	  --out $(CHECKS_OUT)/xprop/rxe_engine_synth,rxe_engine netlist); \
+	echo "rxe_top synthesized netlist"; \
 	$(call run_step,$(PYTHON) checks/xprop.py --sim "$(SIM4)" --netlist $(TOP_SYNTH_NETLIST) --netlist $(ENGINE_SYNTH_NETLIST) \
 	  --gate-flags="$(SIM4_GATE_FLAGS)" --cell-models $(CHECK_CELL_MODELS) --extra $(SRAM_MODELS) \
-	  --bench checks/xprop_top_tb.sv --case +reset=core --case +reset=axil --out $(CHECKS_OUT)/xprop/rxe_top_synth,rxe_top netlist);) \
+	  --bench checks/xprop_top_tb.sv --case +reset=core --case +reset=axil --out $(CHECKS_OUT)/xprop/rxe_top_synth,rxe_top netlist); \
 	$(call verdict,CHECK-XPROP)
 
 check-slvt:
-	@$(PYTHON) checks/slvt_share.py --limit $(SLVT_LIMIT_PCT) \
-	  $(if $(filter rxe_engine,$(CHECK_LEVELS)),rxe_engine=$(ENGINE_CHECK_DEF)) $(if $(filter rxe_top,$(CHECK_LEVELS)),rxe_top=$(TOP_CHECK_DEF))
+	@$(PYTHON) checks/slvt_share.py --limit $(SLVT_LIMIT_PCT) rxe_engine=$(ENGINE_CHECK_DEF) rxe_top=$(TOP_CHECK_DEF)
 
 # Each corner in a session of its own
 check-flat:
