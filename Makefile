@@ -173,10 +173,9 @@ versions: ## print the tools' versions
 
 FORCE:
 
-# Layout stages, the ECO'd top's among them, then the hand-off views of all
+# Layout stages, then the hand-off views
 -include flow/pnr.mk
 -include flow/route.mk
-include flow/change.mk
 -include flow/handoff.mk
 
 # Equivalence
@@ -302,15 +301,15 @@ check-power-sources: $(TOP_DIR)/floorplan/floorplan.odb ## the committed bump so
 .PHONY: power-sources check-power-sources
 
 # Whole sign-off of one grade (GRADE=800 or 900): both levels from the sources
-# to GDS, the sign-off command on each, the functional ECO of the top and its
-# sign-off, then the hand-off views of the ECO'd top and the own checks; every
-# step runs and the target fails if any did
+# to GDS, the sign-off command on each, then the hand-off views and the own
+# checks, the routed top's test-mode equivalence among them; every step runs
+# and the target fails if any did
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 # The partition's views are timed on its sign-off parasitics, so they are
 # written between the partition's sign-off and the top's layout.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: ## both levels to GDS, the top's functional ECO, full sign-off, the hand-off views and the own checks
+signoff: ## both levels to GDS, full sign-off, the hand-off views and the own checks
 	@failed=""; \
 	$(MAKE) eco-engine || failed="$$failed partition-flow"; \
 	signoff run $(ENGINE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(ENGINE_NAME)"; \
@@ -318,8 +317,6 @@ signoff: ## both levels to GDS, the top's functional ECO, full sign-off, the han
 	$(MAKE) eco-top || failed="$$failed top-flow"; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(TOP_NAME)"; \
-	$(MAKE) change-top || failed="$$failed change-flow"; \
-	signoff run $(ECO_TOP_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(ECO_TOP_NAME)"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) -k checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
