@@ -112,16 +112,6 @@ equiv-engine-test: ## equivalence of the placed rxe_engine with its RTL, test_mo
 # and its scan_in ports in the RTL, and with scan_en at 0 nothing reads them.
 EQUIV_TOP_DIR := $(BUILD)/rxe_top/equiv-test
 EQUIV_TOP_LAYOUT := $(TOP_DIR)/eco/eco.odb
-EQUIV_TOP_RTL := $(TOP_RTL)
-EQUIV_TOP_PROOF := equiv-top-test
-# CHECK_TOP=eco proves the ECO'd top instead: its change stage's layout
-# against the patched RTL, in a folder of its own
-ifeq ($(CHECK_TOP),eco)
-EQUIV_TOP_DIR := $(ECO_DIR)/equiv-test
-EQUIV_TOP_LAYOUT := $(ECO_DIR)/change/change.odb
-EQUIV_TOP_RTL := $(ECO_TOP_RTL)
-EQUIV_TOP_PROOF := equiv-top-test of the ECO'd top
-endif
 EQUIV_TOP_TEST_MODE ?= 1
 # With 600 s the checker spent its share searching for a relation and gave no
 # answer; with 1,500 s it proved the same pair in 16 s
@@ -144,12 +134,12 @@ $(EQUIV_TOP_DIR)/in/netlist.v: $(EQUIV_TOP_DIR)/routed.v tools/equivalence.mk
 	  echo "equiv: scan_out not taken off $@"; rm -f $@; exit 1; \
 	fi
 
-$(EQUIV_TOP_DIR)/in/rtl.v: $(EQUIV_TOP_RTL) tools/equivalence.mk | $(KIT_TCL)
+$(EQUIV_TOP_DIR)/in/rtl.v: $(TOP_RTL) tools/equivalence.mk | $(KIT_TCL)
 	@mkdir -p $(@D)
 	@echo "equiv: reference of rxe_top, rxe_engine a black box"
 	@$(SYNTHESIS) ref --top rxe_top --blackbox rxe_engine $(addprefix --lib ,$(equiv_libraries)) \
 	  --remove-port scan_out --threads $(THREADS) --findings $(EQUIV_TOP_DIR)/findings.txt \
-	  -o $@ $(EQUIV_TOP_RTL) > $(EQUIV_TOP_DIR)/reference.log 2>&1 \
+	  -o $@ $(TOP_RTL) > $(EQUIV_TOP_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_TOP_DIR)/reference.log; exit 1; }
 	@$(call hold_partition_scan_in,$@) || { rm -f $@; exit 1; }
 
@@ -180,4 +170,4 @@ endef
 
 equiv-top-test: $(EQUIV_TOP_DIR)/in/netlist.v $(EQUIV_TOP_DIR)/in/rtl.v ## equivalence of the routed rxe_top with its RTL, test_mode at 1
 	$(file > $(EQUIV_TOP_DIR)/job.yaml,$(equiv_top_job))
-	$(call prove_job,$(EQUIV_TOP_DIR),$(EQUIV_TOP_BUDGET_S),$(EQUIV_TOP_PROOF) (test_mode $(EQUIV_TOP_TEST_MODE)))
+	$(call prove_job,$(EQUIV_TOP_DIR),$(EQUIV_TOP_BUDGET_S),equiv-top-test (test_mode $(EQUIV_TOP_TEST_MODE)))
