@@ -173,10 +173,9 @@ versions: ## print the tools' versions
 
 FORCE:
 
-# Layout stages, the ECO'd top's among them, then the hand-off views of all
+# Layout stages, then the hand-off views
 -include flow/pnr.mk
 -include flow/route.mk
-include flow/change.mk
 -include flow/handoff.mk
 
 # Equivalence
@@ -227,28 +226,23 @@ CI_LOGS := $(BUILD)/ci
 # Mutants and coverage run at both levels, whose benches pass
 CI_SIGNOFF_ENGINE := lock,design,bench,mutants,coverage
 CI_SIGNOFF_TOP := lock,design,bench,mutants,coverage
-# The grade's ECO'd top: lock, design and its bench on the patched sources
-CI_SIGNOFF_ECO := lock,design,bench
-# The other configurations, the other grade's and its ECO'd top: lock and design
+# The other grade's configurations: lock and design
 CI_SIGNOFF_OTHER := lock,design
-config_for_grade = signoff/$(1)$(if $(filter 800,$(2)),,_$(2))$(3).toml
-CI_OTHER_CONFIGS := $(filter-out $(ENGINE_CONFIG) $(TOP_CONFIG) $(ECO_TOP_CONFIG),\
-  $(foreach grade,$(GRADES),$(call config_for_grade,rxe_engine,$(grade),) $(call config_for_grade,rxe_top,$(grade),) \
-    $(call config_for_grade,rxe_top,$(grade),_eco)))
+config_for_grade = signoff/$(1)$(if $(filter 800,$(2)),,_$(2)).toml
+CI_OTHER_CONFIGS := $(filter-out $(ENGINE_CONFIG) $(TOP_CONFIG),\
+  $(foreach grade,$(GRADES),$(call config_for_grade,rxe_engine,$(grade)) $(call config_for_grade,rxe_top,$(grade))))
 ci_signoff = signoff run $(1) --only $(2) -j $(3) --out $(SIGNOFF_DIR)/ci-$(basename $(notdir $(1)))
 
 # Steps, the longest chains first, since make starts them in this order
 CI_STEPS := ci-signoff-top ci-kit ci-place ci-early-engine ci-synth-top ci-early-top ci-signoff-engine \
-  ci-equiv-engine ci-equiv-engine-test ci-eco-sources ci-signoff-eco ci-signoff-other ci-check-placed ci-targets
+  ci-equiv-engine ci-equiv-engine-test ci-signoff-other ci-check-placed ci-targets
 .PHONY: ci signoff-ci early early-engine early-top $(CI_STEPS)
 
 ci-signoff-top: private CI_COMMAND = $(call ci_signoff,$(TOP_CONFIG),$(CI_SIGNOFF_TOP),$(CI_TOP_THREADS))
 ci-signoff-engine: private CI_COMMAND = $(call ci_signoff,$(ENGINE_CONFIG),$(CI_SIGNOFF_ENGINE),$(THREADS))
-ci-signoff-eco: private CI_COMMAND = $(call ci_signoff,$(ECO_TOP_CONFIG),$(CI_SIGNOFF_ECO),$(THREADS))
 ci-signoff-other: private CI_COMMAND = failed=""; for name in $(basename $(notdir $(CI_OTHER_CONFIGS))); do \
   $(call ci_signoff,signoff/$$name.toml,$(CI_SIGNOFF_OTHER),$(THREADS)) || failed="$$failed $$name"; done; \
   test -z "$$failed" || { echo "failed:$$failed"; false; }
-ci-eco-sources: private CI_COMMAND = $(MAKE) --no-print-directory eco-sources
 ci-kit: private CI_COMMAND = $(MAKE) --no-print-directory kit
 ci-place: private CI_COMMAND = $(MAKE) --no-print-directory place-engine
 ci-check-placed: private CI_COMMAND = $(MAKE) --no-print-directory check-placed-engine
@@ -263,11 +257,6 @@ ci-targets: private CI_COMMAND = $(MAKE) --no-print-directory check-targets CHEC
 ci-place ci-synth-top: ci-kit
 ci-check-placed ci-equiv-engine ci-equiv-engine-test ci-early-engine ci-targets: ci-place
 ci-early-top: ci-synth-top
-ci-signoff-eco ci-signoff-other: ci-eco-sources
-# Start the ECO'd tops' steps after the partition's placement, so that the
-# steps that read it, the longest chain after the top's sign-off, take the
-# free places first
-ci-eco-sources: ci-place
 
 # Run one step with its output in its log, and mark it passed
 $(CI_STEPS):
@@ -280,7 +269,7 @@ $(CI_STEPS):
 	echo $$seconds > $(CI_LOGS)/$@.passed; \
 	echo "ci: $@ passed in $$seconds s"
 
-signoff-ci: ci-signoff-top ci-signoff-engine ci-signoff-eco ci-signoff-other ## sign-off of the sources at both levels, and of the ECO'd tops
+signoff-ci: ci-signoff-top ci-signoff-engine ci-signoff-other ## sign-off of the sources at both levels, and lock and design of the other grade
 
 # Every step runs, even after one fails, and the log of each failed step is shown at the end
 ci: ## what continuous integration runs
@@ -315,15 +304,15 @@ check-power-sources: $(TOP_DIR)/floorplan/floorplan.odb ## the committed bump so
 .PHONY: power-sources check-power-sources
 
 # Whole sign-off of one grade (GRADE=800 or 900): both levels from the sources
-# to GDS, the sign-off command on each, the functional ECO of the top and its
-# sign-off, then the hand-off views of the ECO'd top and the own checks; every
-# step runs and the target fails if any did
+# to GDS, the sign-off command on each, then the hand-off views and the own
+# checks, the routed top's test-mode equivalence among them; every step runs
+# and the target fails if any did
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 # The partition's views are timed on its sign-off parasitics, so they are
 # written between the partition's sign-off and the top's layout.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: ## both levels to GDS, the top's functional ECO, full sign-off, the hand-off views and the own checks
+signoff: ## both levels to GDS, full sign-off, the hand-off views and the own checks
 	@failed=""; \
 	$(MAKE) eco-engine || failed="$$failed partition-flow"; \
 	signoff run $(ENGINE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(ENGINE_NAME)"; \
@@ -331,8 +320,6 @@ signoff: ## both levels to GDS, the top's functional ECO, full sign-off, the han
 	$(MAKE) eco-top || failed="$$failed top-flow"; \
 	$(MAKE) check-power-sources || failed="$$failed power-sources"; \
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(TOP_NAME)"; \
-	$(MAKE) change-top || failed="$$failed change-flow"; \
-	signoff run $(ECO_TOP_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(ECO_TOP_NAME)"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) -k checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
