@@ -31,12 +31,12 @@ module rxe_lane (
 );
 
   // Input word buffers, two words for each slot
-  logic [127:0] word_data  [2][2];
-  logic         word_marker [2][2];
-  logic [3:0]   word_final [2][2];
-  logic         word_first [2][2];
-  logic         word_last  [2][2];
-  logic [5:0]   word_buf   [2][2];
+  logic [0:1][127:0] word_data   [2];
+  logic [0:1]        word_marker [2];
+  logic [0:1][3:0]   word_final  [2];
+  logic [0:1]        word_first  [2];
+  logic [0:1]        word_last   [2];
+  logic [0:1][5:0]   word_buf    [2];
   logic [1:0]   word_valid [2];
   logic [1:0]   word_head;
   logic [1:0]   word_tail;
@@ -129,9 +129,16 @@ module rxe_lane (
   logic         class_ce;
   logic         class_we;
   logic [5:0]   class_addr;
+  logic         class_clock_enable;
   logic         trans_ce;
   logic         trans_we;
   logic [7:0]   trans_addr;
+  logic         trans_clock_enable;
+
+  // Clock gates
+  logic         test_enable;
+  logic [1:0]   word_load [2];
+  logic [1:0]   pending_load;
 
   // Slots take alternate cycles
   always_ff @(posedge clk) begin
@@ -141,15 +148,46 @@ module rxe_lane (
       phase <= ~phase;
   end
 
-  // Store each transfer at the tail of its slot's buffer
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      word_data[in_slot][word_tail[in_slot]]   <= in_data;
-      word_marker[in_slot][word_tail[in_slot]] <= in_count == 5'd0;
-      word_final[in_slot][word_tail[in_slot]]  <= in_count[4] ? 4'd15 : in_count[3:0] - 4'd1;
-      word_first[in_slot][word_tail[in_slot]]  <= in_first;
-      word_last[in_slot][word_tail[in_slot]]   <= in_last;
-      word_buf[in_slot][word_tail[in_slot]]    <= in_buf;
+  assign test_enable = scan_en || test_mode;
+
+  // Store each transfer at the tail of its slot's buffer, each word behind its
+  // own gate. The registers sit in the slot's block, so that no array is
+  // written on two clocks.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic [0:1][127:0] data;
+    logic [0:1]        marker;
+    logic [0:1][3:0]   final_index;
+    logic [0:1]        first;
+    logic [0:1]        last;
+    logic [0:1][5:0]   buffer;
+
+    assign word_data[s]   = data;
+    assign word_marker[s] = marker;
+    assign word_final[s]  = final_index;
+    assign word_first[s]  = first;
+    assign word_last[s]   = last;
+    assign word_buf[s]    = buffer;
+
+    for (genvar w = 0; w < 2; w++) begin : g_word
+      logic word_clk;
+
+      assign word_load[s][w] = in_valid && in_slot == 1'(s) && word_tail[s] == 1'(w);
+
+      rxe_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load[s][w]),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        data[w]        <= in_data;
+        marker[w]      <= in_count == 5'd0;
+        final_index[w] <= in_count[4] ? 4'd15 : in_count[3:0] - 4'd1;
+        first[w]       <= in_first;
+        last[w]        <= in_last;
+        buffer[w]      <= in_buf;
+      end
     end
   end
 
@@ -221,11 +259,27 @@ module rxe_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f_issue && f_record_end) begin
-      pending_length[f_slot] <= f_marker ? f_position : f_position + 9'd1;
-      pending_buf[f_slot]    <= word_buf[f_slot][f_head];
+  for (genvar s = 0; s < 2; s++) begin : g_pending
+    logic       pending_clk;
+    logic [8:0] length;
+    logic [5:0] buffer;
+
+    assign pending_load[s] = f_issue && f_record_end && f_slot == 1'(s);
+
+    rxe_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (pending_load[s]),
+      .test_enable (test_enable),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      length <= f_marker ? f_position : f_position + 9'd1;
+      buffer <= word_buf[s][f_head];
     end
+
+    assign pending_length[s] = length;
+    assign pending_buf[s]    = buffer;
   end
 
   // Stage F to C
@@ -250,11 +304,12 @@ module rxe_lane (
   assign class_ce   = tbl_read_class || f_class_read;
   assign class_we   = tbl_read_class && tbl_write_q;
   assign class_addr = tbl_active ? tbl_row_q[5:0] : f_byte[7:2];
+  assign class_clock_enable = class_ce;
 
   rxe_sram_64x21 u_class (
     .clk          (clk),
-    .clock_enable (class_ce),
-    .test_enable  (scan_en || test_mode),
+    .clock_enable (class_clock_enable),
+    .test_enable  (test_enable),
     .ce           (class_ce),
     .we           (class_we),
     .addr         (class_addr),
@@ -289,10 +344,15 @@ module rxe_lane (
   assign trans_we     = tbl_active && tbl_select_q == 2'd1 && tbl_write_q;
   assign trans_addr   = tbl_active ? tbl_row_q : {t_state, t_class[3:2]};
 
+  // Open the table's clock while stage T holds a byte or a table access to this
+  // macro is under way, both straight from registers. The gate's enable must
+  // settle earlier than the macro's own ce_in, by the gate's delay.
+  assign trans_clock_enable = t_valid || (tbl_active && tbl_select_q == 2'd1);
+
   rxe_sram_256x128 u_trans (
     .clk          (clk),
-    .clock_enable (trans_ce),
-    .test_enable  (scan_en || test_mode),
+    .clock_enable (trans_clock_enable),
+    .test_enable  (test_enable),
     .ce           (trans_ce),
     .we           (trans_we),
     .addr         (trans_addr),
@@ -367,8 +427,7 @@ module rxe_lane (
   // Apply the tag operations
   rxe_tag_file u_tags (
     .clk            (clk),
-    .enable         (active || tbl_en || tbl_active),
-    .test_enable    (scan_en || test_mode),
+    .test_enable    (test_enable),
     .apply_valid    (a_valid),
     .apply_slot     (a_slot),
     .apply_first    (a_first),
@@ -446,6 +505,17 @@ module rxe_lane (
     else
       tbl_rdata = trans_rdata;
   end
+
+  // Check that each table's clock is open in every access cycle
+  class_clock_open : assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    class_ce |-> class_clock_enable
+  );
+
+  trans_clock_open : assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    trans_ce |-> trans_clock_enable
+  );
 
   // Check that the sender respects the credits
   transfer_with_credit : assert property (

@@ -2,7 +2,6 @@
 
 module rxe_tag_file (
   input  logic         clk,
-  input  logic         enable,
   input  logic         test_enable,
   input  logic         apply_valid,
   input  logic         apply_slot,
@@ -15,9 +14,8 @@ module rxe_tag_file (
 
   localparam logic [8:0] UNSET = 9'd511;
 
-  logic        gated_clk;
-  logic [8:0]  tags [2][16];
-  logic [8:0]  done_copy [2][16];
+  logic [0:15][8:0] tags [2];
+  logic [0:15][8:0] done_copy [2];
   logic [8:0]  slot_tags [16];
   logic [8:0]  old_tags [16];
   logic [8:0]  new_tags [16];
@@ -25,14 +23,6 @@ module rxe_tag_file (
   logic [3:0]  destination [2];
   logic [3:0]  source [2];
   logic [8:0]  value [2];
-
-  // Gate the tag and done-copy registers
-  rxe_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (test_enable),
-    .gated_clk   (gated_clk)
-  );
 
   // Decode both operations
   always_comb begin
@@ -73,13 +63,41 @@ module rxe_tag_file (
     end
   end
 
-  // Write the slot's tags and, on its last byte, its done copy
-  always_ff @(posedge gated_clk) begin
-    if (apply_valid) begin
-      tags[apply_slot] <= new_tags;
-      if (apply_last)
-        done_copy[apply_slot] <= new_tags;
+  // Write the slot's tags and, on its last byte, its done copy, each behind a
+  // gate of its own. The registers sit in the slot's block, so that no array
+  // is written on two clocks.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic             tags_clk;
+    logic             done_clk;
+    logic [0:15][8:0] tags_q;
+    logic [0:15][8:0] done_q;
+
+    rxe_clock_gate u_tags_gate (
+      .clk         (clk),
+      .enable      (apply_valid && apply_slot == 1'(s)),
+      .test_enable (test_enable),
+      .gated_clk   (tags_clk)
+    );
+
+    rxe_clock_gate u_done_gate (
+      .clk         (clk),
+      .enable      (apply_valid && apply_slot == 1'(s) && apply_last),
+      .test_enable (test_enable),
+      .gated_clk   (done_clk)
+    );
+
+    always_ff @(posedge tags_clk) begin
+      for (int t = 0; t < 16; t++)
+        tags_q[t] <= new_tags[t];
     end
+
+    always_ff @(posedge done_clk) begin
+      for (int t = 0; t < 16; t++)
+        done_q[t] <= new_tags[t];
+    end
+
+    assign tags[s]      = tags_q;
+    assign done_copy[s] = done_q;
   end
 
   always_comb begin
