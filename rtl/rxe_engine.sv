@@ -102,6 +102,15 @@ module rxe_engine #(
   logic                 table_rules;
   logic [LANE_BITS-2:0] table_pair;
   logic [255:0]         rules_rdata;
+  logic                 staging_write;
+  logic                 staging_rules;
+  logic [255:0]         staging_row;
+  logic [7:0]           staging_load;
+
+  // Clock gates
+  logic                 test_enable;
+  logic                 feed_clk;
+  logic                 cfg_clk;
 
   // Capture the inputs
   always_ff @(posedge clk) begin
@@ -114,7 +123,24 @@ module rxe_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign test_enable = scan_en || test_mode;
+
+  // Capture a transfer's fields only with its valid, since nothing reads them in other cycles
+  rxe_clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (feed_valid),
+    .test_enable (test_enable),
+    .gated_clk   (feed_clk)
+  );
+
+  rxe_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (test_enable),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
     feed_lane_q  <= feed_lane;
     feed_slot_q  <= feed_slot;
     feed_first_q <= feed_first;
@@ -122,9 +148,12 @@ module rxe_engine #(
     feed_count_q <= feed_count;
     feed_buf_q   <= feed_buf;
     feed_data_q  <= feed_data;
-    cfg_write_q  <= cfg_write;
-    cfg_addr_q   <= cfg_addr;
-    cfg_wdata_q  <= cfg_wdata;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_write_q <= cfg_write;
+    cfg_addr_q  <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata;
   end
 
   // Decode the feed for each lane
@@ -314,6 +343,7 @@ module rxe_engine #(
 
     rxe_lane_pair u_pair (
       .clk         (clk),
+      .test_enable (test_enable),
       .load        (pair_load[p]),
       .select      ({pair_select[1] && ODD != EVEN, pair_select[0]}),
       .row_next    (row_next),
@@ -344,7 +374,7 @@ module rxe_engine #(
   ) u_fixup (
     .clk           (clk),
     .rst           (rst),
-    .test_enable   (scan_en || test_mode),
+    .test_enable   (test_enable),
     .done_valid    (done_valid),
     .done_state    (done_state),
     .pair_select   (pair_select),
@@ -414,16 +444,26 @@ module rxe_engine #(
   assign row_next = !rst && table_step[0]
                  && (table_command ? !cfg_write_q && !cfg_table_index[1] : table_read && !table_rules);
 
-  // Update the staging row
-  always_ff @(posedge clk) begin
-    if (cfg_valid_q && cfg_staging && cfg_write_q) begin
-      for (int w = 0; w < 8; w++)
-        if (cfg_word == 3'(w))
-          staging[32*w +: 32] <= cfg_wdata_q;
-    end else if (table_step[1] && table_read && table_rules)
-      staging <= rules_rdata;
-    else if (row_out)
-      staging <= {128'd0, pair_tags[144*table_pair +: 128]};
+  // Update the staging row, one gate a word. A word write takes priority over a
+  // row coming back and leaves the other words as they are.
+  assign staging_write = cfg_valid_q && cfg_staging && cfg_write_q;
+  assign staging_rules = table_step[1] && table_read && table_rules;
+  assign staging_row   = staging_rules ? rules_rdata : {128'd0, pair_tags[144*table_pair +: 128]};
+
+  for (genvar w = 0; w < 8; w++) begin : g_staging
+    logic staging_clk;
+
+    assign staging_load[w] = staging_write ? cfg_word == 3'(w) : staging_rules || row_out;
+
+    rxe_clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (staging_load[w]),
+      .test_enable (test_enable),
+      .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk)
+      staging[32*w +: 32] <= staging_write ? cfg_wdata_q : staging_row[32*w +: 32];
   end
 
   // Answer every transfer once, a table command when its row is done

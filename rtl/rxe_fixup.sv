@@ -74,6 +74,7 @@ module rxe_fixup #(
   logic                 rules_we;
   logic [5:0]           rules_addr;
   logic [255:0]         row;
+  logic                 rules_clock_enable;
 
   // Done copy of the applied record
   logic [PAIR_BITS-1:0] pair;
@@ -91,6 +92,10 @@ module rxe_fixup #(
   logic [REPORT_BITS-1:0] skid;
   logic                 skid_valid;
   logic                 out_load;
+  logic                 out_take;
+  logic                 skid_load;
+  logic                 out_clk;
+  logic                 skid_clk;
 
   // Skip the slots already in the pipeline, since their done copies stay until applied
   assign request       = done_valid & ~s1_grant & ~s2_grant;
@@ -179,6 +184,7 @@ module rxe_fixup #(
   // Read the rules for the next apply, again for a held one
   assign rules_ce = rules_active || s1_go || s2_hold;
   assign rules_we = rules_active && rules_write_q;
+  assign rules_clock_enable = rules_ce;
 
   always_comb begin
     if (rules_active)
@@ -191,7 +197,7 @@ module rxe_fixup #(
 
   rxe_sram_64x256 u_rules (
     .clk          (clk),
-    .clock_enable (rules_ce),
+    .clock_enable (rules_clock_enable),
     .test_enable  (test_enable),
     .ce           (rules_ce),
     .we           (rules_we),
@@ -256,12 +262,31 @@ module rxe_fixup #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load && (skid_valid || s2_go))
-      {span_buf, span_template, span_length, span_tags}
-        <= skid_valid ? {skid[166:161], skid[158:0]} : {report[166:161], report[158:0]};
-    else if (s2_go)
-      skid <= report;
+  assign out_take  = out_load && (skid_valid || s2_go);
+  assign skid_load = s2_go && !out_load;
+
+  // Gate the port's report fields and the skid apart, since they never load together
+  rxe_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_take),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  rxe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {span_buf, span_template, span_length, span_tags}
+      <= skid_valid ? {skid[166:161], skid[158:0]} : {report[166:161], report[158:0]};
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= report;
   end
 
   // Reset the report flags, so that they are never unknown at the port
@@ -269,10 +294,16 @@ module rxe_fixup #(
     if (rst) begin
       span_match <= 1'b0;
       span_error <= 1'b0;
-    end else if (out_load && (skid_valid || s2_go)) begin
+    end else if (out_take) begin
       span_match <= skid_valid ? skid[160] : report[160];
       span_error <= skid_valid ? skid[159] : report[159];
     end
   end
+
+  // Check that the rules table's clock is open in every access cycle
+  rules_clock_open : assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    rules_ce |-> rules_clock_enable
+  );
 
 endmodule

@@ -2,6 +2,7 @@
 
 module rxe_lane_pair (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         load,
   input  logic [1:0]   select,
   input  logic         row_next,
@@ -26,21 +27,27 @@ module rxe_lane_pair (
   logic         error_q;
   logic [5:0]   buf_q;
   logic         row_out;
+  logic         bus_clk;
 
   // Take the selected done copy as its record enters the fixup's apply stage
-  always_ff @(posedge clk) begin
-    if (load) begin
-      if (select[1]) begin
-        tags_q   <= select[0] ? odd_tags[287:144] : odd_tags[143:0];
-        length_q <= select[0] ? odd_length[17:9] : odd_length[8:0];
-        error_q  <= odd_error[select[0]];
-        buf_q    <= select[0] ? odd_buf[11:6] : odd_buf[5:0];
-      end else begin
-        tags_q   <= select[0] ? even_tags[287:144] : even_tags[143:0];
-        length_q <= select[0] ? even_length[17:9] : even_length[8:0];
-        error_q  <= even_error[select[0]];
-        buf_q    <= select[0] ? even_buf[11:6] : even_buf[5:0];
-      end
+  rxe_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (select[1]) begin
+      tags_q   <= select[0] ? odd_tags[287:144] : odd_tags[143:0];
+      length_q <= select[0] ? odd_length[17:9] : odd_length[8:0];
+      error_q  <= odd_error[select[0]];
+      buf_q    <= select[0] ? odd_buf[11:6] : odd_buf[5:0];
+    end else begin
+      tags_q   <= select[0] ? even_tags[287:144] : even_tags[143:0];
+      length_q <= select[0] ? even_length[17:9] : even_length[8:0];
+      error_q  <= even_error[select[0]];
+      buf_q    <= select[0] ? even_buf[11:6] : even_buf[5:0];
     end
   end
 
