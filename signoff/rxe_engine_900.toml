@@ -42,6 +42,13 @@ files = ["tb/rxe_engine_tb.sv", "tb/rxe_engine_gate_check.sv"]
 plusargs = ["+test=lengths"]
 timescale = "1ns/1ps"
 
+# Own rule set over every tag, with feed pauses, port stalls and a reset in traffic
+[[extra_bench]]
+top = "rxe_engine_gating_tb"
+files = ["tb/rxe_engine_gating_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=workload"
 
