@@ -326,6 +326,122 @@ latency assertion in ``rxe_engine`` checks the bound for every record that
 meets no other report: from its last table read until its report appears,
 ``span_ready`` stays high and no other done copy waits.
 
+Clock gating
+~~~~~~~~~~~~
+
+Each SRAM of the partition and each register group that shares a load enable
+sits behind its own clock gate (``rxe_clock_gate``). A gated group is written
+in an ``always_ff`` on the gate's clock with no load condition, so the gate
+stands in for the hold multiplexer of every flop in the group. Every reset of
+the partition is synchronous, so a gate whose flops had a reset would need the
+reset in its enable. None of the gated groups has one: valid, ready, full and
+state flags, and every register with a reset, stay on the free clock. The test
+enable of every gate is ``scan_en || test_mode``, so scan shift clocks every
+flop.
+
+The table counts one lane and one pair, and ``LANES`` = 4 gives four lanes and
+two pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - enable
+     - gate instance
+   * - lane word buffer, slot s word w (``word_data``, ``word_marker``,
+       ``word_final``, ``word_first``, ``word_last``, ``word_buf``)
+     - 141 each, 4 a lane
+     - ``in_valid && in_slot == s && word_tail[s] == w``
+     - ``u_laneN.g_slot[s].g_word[w].u_word_gate``
+   * - length and buffer slot kept for the done copy (``pending_length``,
+       ``pending_buf``)
+     - 15 each, 2 a lane
+     - ``f_issue && f_record_end && f_slot == s``
+     - ``u_laneN.g_pending[s].u_pending_gate``
+   * - slot tags (``tags``)
+     - 144 each, 2 a lane
+     - ``apply_valid && apply_slot == s``
+     - ``u_laneN.u_tags.g_slot[s].u_tags_gate``
+   * - done copy (``done_copy``)
+     - 144 each, 2 a lane
+     - ``apply_valid && apply_slot == s && apply_last``
+     - ``u_laneN.u_tags.g_slot[s].u_done_gate``
+   * - pair bus register (``tags_q``, ``length_q``, ``error_q``, ``buf_q``)
+     - 160 a pair
+     - ``load`` (``pair_load[p]``)
+     - ``g_pair[p].u_pair.u_bus_gate``
+   * - captured feed fields (``feed_lane_q`` to ``feed_data_q``)
+     - 144
+     - ``feed_valid``
+     - ``u_feed_gate``
+   * - captured configuration fields (``cfg_write_q``, ``cfg_addr_q``,
+       ``cfg_wdata_q``)
+     - 49
+     - ``cfg_valid``
+     - ``u_cfg_gate``
+   * - staging word w (``staging[32w+31:32w]``)
+     - 32 each, 8 words
+     - a write of word w, else a row coming back (``staging_load[w]``)
+     - ``g_staging[w].u_staging_gate``
+   * - span port fields (``span_buf``, ``span_template``, ``span_length``,
+       ``span_tags``)
+     - 165
+     - ``out_load && (skid_valid || s2_go)``
+     - ``u_fixup.u_out_gate``
+   * - skid entry (``skid``)
+     - 167
+     - ``s2_go && !out_load``
+     - ``u_fixup.u_skid_gate``
+   * - class map ``u_class``
+     - SRAM
+     - ``class_ce``
+     - ``u_laneN.u_class.u_clock_gate``
+   * - transition table ``u_trans``
+     - SRAM
+     - ``t_valid || (tbl_active && tbl_select_q == 2'd1)``
+     - ``u_laneN.u_trans.u_clock_gate``
+   * - final rules ``u_rules``
+     - SRAM
+     - ``rules_ce``
+     - ``u_fixup.u_rules.u_clock_gate``
+
+The partition has 63 gates: 54 on 5,781 of its 6,523 flops and 9 in the SRAM
+wrappers. The registers of the word buffers, the kept lengths and the tags
+stand in the generate block of their slot (``g_slot``, ``g_pending``), because
+an array written on two clocks is not mapped to flops in the sign-off's proofs.
+
+The transition table is read inside the two-cycle state loop, so its gate is
+enabled from registers alone: a byte in stage T or a table access to this
+macro. The enable is a superset of the macro's ``ce`` in every cycle, table
+writes and read-backs with the engine idle included. The class map and the
+rule store are gated by their own ``ce``, which comes from registers through a
+few gates. The capture registers of the feed and configuration ports now load
+only with their port's valid, because nothing reads them in other cycles. Note
+that ``feed_valid``, ``cfg_valid`` and ``span_ready`` therefore reach a gate's
+enable pin straight from the port, within the port budget like a register's
+data pin. In synthesis at 800 MHz every gate enable meets its setup with at
+least 271 ps to spare (``span_ready`` at ``u_out_gate``), and the three SRAM
+gates with 443 ps or more. The assertions ``class_clock_open``,
+``trans_clock_open`` and ``rules_clock_open`` check in every bench run that
+each macro's ``ce`` implies its gate's enable.
+
+The smallest group worth a gate follows from the gate's own clock power. From
+the typical Liberty of ``ICGx1_ASAP7_75t_L`` at a 20-ps clock slew, its clock
+pin (2.27 fF) and internal power come to 2.6 fJ a cycle while it is open and
+1.5 fJ while it is closed, 2.1 uW and 1.2 uW at 800 MHz. A flop costs about
+0.9 uW on its clock pin. A group of N flops that loads in a share d of the
+cycles therefore saves 0.9 N (1 - d) uW against the gate's 1.2 + 0.9 d uW,
+and it breaks even at N = (1.2 + 0.9 d) / (0.9 (1 - d)). That is 1.3 flops
+for a group that never loads, 3.7 for one that loads every other cycle and 8.3
+at three cycles in four. The rule is therefore at least 8 flops, which pays up
+to a load rate of 74%, leaves room for the gate's leaf of the clock tree, and
+removes at least 8 enable multiplexers. Every gated group loads far less often
+than that at the workload, the slot tags most often at one cycle in two. Groups
+under 8 flops keep their multiplexers: ``done_state_q`` with ``done_error_q``
+(7 a slot), ``s2_state`` with ``s2_pair`` (7), ``s1_slot`` (3) and
+``table_read``, ``table_rules`` and ``table_pair`` (3).
+
 Substitution
 ~~~~~~~~~~~~
 
