@@ -267,11 +267,11 @@ back-to-back records of 1 byte on one slot run at one per 8 cycles. This is
 the only stall besides an empty input buffer.
 
 ``rxe_tag_file`` holds the sixteen 9-bit tags of each slot and the tags of
-both done copies, behind one clock gate (``rxe_clock_gate``, an
-``ICGx1_ASAP7_75t_L``). The gate is enabled while the lane holds work (a word
-in either input buffer, a byte in stages C to A, or a busy done copy) or a
-table access is in progress. Its test enable is the OR of ``scan_en`` and
-``test_mode``, which are not registered.
+both done copies. From release 1.5 each slot's tags and each done copy stand
+behind a clock gate of their own (``rxe_clock_gate``, an
+``ICGx1_ASAP7_75t_L``), opened by a write to them (section Clock gating). The
+gates' test enable is the OR of ``scan_en`` and ``test_mode``, which are not
+registered.
 
 Fixup
 ~~~~~
@@ -821,7 +821,7 @@ inputs come from registers of the AXI4-Lite domain. Its ``cfg_*`` and
      - 1
      - test enable of the clock gate
 
-``rxe_tag_file`` has ``clk``, the gate's ``enable`` and ``test_enable``, the
+``rxe_tag_file`` has ``clk``, the gates' ``test_enable``, the
 apply stage's ``apply_valid``, ``apply_slot``, ``apply_first``,
 ``apply_last``, ``apply_position`` (8 bits) and ``apply_ops`` (20 bits) in,
 and ``done_tags`` (288 bits) out. ``rxe_clock_gate`` has ``clk``, ``enable``
