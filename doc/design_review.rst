@@ -288,9 +288,9 @@ covers it.
        the models' output pin loads.
      - medium
      - The test-mode equivalence of the routed top is part of ``make
-       checks`` for the top of each grade, the ECO'd top included. The other
-       three are run on the release layouts and recorded in a run record,
-       with the reason for any that cannot run.
+       checks`` for the top of each grade (in release 1.4, the ECO'd top's
+       as well). The other three are run on the release layouts and
+       recorded in a run record, with the reason for any that cannot run.
      - ``make checks`` of both grades, and the run record of these checks
    * - F4
      - The hand-off GDS of a rebuild differs from the first build's in 1,062
@@ -323,10 +323,11 @@ covers it.
 Review of the clearable counters
 --------------------------------
 
-Release 1.4 makes the event counters clearable as a functional ECO on the
-released top's routed layout of each grade (configurations ``rxe_top_eco``
-and ``rxe_top_900_eco``). Each finding of the change's review comes with the
-case that fails, its fix and the check or run that covers it.
+Release 1.4 made the event counters clearable as a functional ECO on the
+routed top of each grade (configurations ``rxe_top_eco`` and
+``rxe_top_900_eco``, built at ``c1d6c46``). Each finding of the change's
+review comes with the case that failed, its fix and the check or run that
+covered it.
 
 .. list-table::
    :header-rows: 1
@@ -343,30 +344,32 @@ case that fails, its fix and the check or run that covers it.
        or more, against about 250 added and none removed that the change
        needs.
      - serious
-     - The ECO keeps the released incrementers and adds a clear gate at the
+     - The ECO kept the released incrementers and added a clear gate at the
        data input of each counter flop, the write decode and the clear
        request.
-     - ``frozen`` and ``equiv`` of both ECO configurations, and the run
-       record "Clearable counters: the functional ECO of both tops"
+     - ``frozen`` and ``equiv`` of both ECO configurations in release 1.4's
+       run, and the run record "Clearable counters: the functional ECO of
+       both tops"
    * - C2
      - A flop that the patch adds comes out as a plain flop on no scan
        chain, and the floorplan and scan targets check reads the released
        DEF, which does not hold it.
      - medium
-     - The ECO adds scan flops, stitched into a chain of their own clock,
+     - The ECO added scan flops, stitched into a chain of their own clock,
        and the own checks read the ECO'd layout.
      - scan flush and the floorplan and scan targets check on each ECO'd
-       top
+       top in release 1.4's run
    * - C3
      - The path from the AXI4-Lite register to the core (the clear request
        to the counter) misses hold by about 15 ps at FF under its 30-ps hold
        uncertainty, and a hold repair after routing leaves cells unrouted.
      - medium
-     - Hold is repaired in the ECO stage before its routing. The request
+     - Hold was repaired in the ECO stage before its routing. The request
        passes three gates before a counter, and the routed path read +28.3
        ps (800 MHz) and +25.7 ps (900 MHz) at FF in the stage, so no hold
        cell was needed.
-     - ``slack`` and ``frozen`` of both ECO configurations
+     - ``slack`` and ``frozen`` of both ECO configurations in release 1.4's
+       run
    * - C4
      - The strobe rule and the reset table disagreed on a write with no
        strobe during the core reset.
@@ -374,7 +377,8 @@ case that fails, its fix and the check or run that covers it.
      - The core-reset rule comes first. The write is answered with SLVERR
        and has no effect.
      - bench runs of the ECO'd top with a clear during the core reset, with
-       no strobe and with each single strobe
+       no strobe and with each single strobe, in release 1.4's run, and the
+       ``core_reset`` run of the top bench from release 1.5
 
 Review of clock gating for power
 --------------------------------

@@ -68,11 +68,6 @@ a folder of your own outside the checkout.
      - ``eco-engine``, ``eco-top``
      - ``flow/common/eco_stage.tcl``
      - ``eco/eco.odb``, ``.def`` and ``.gds``: the layout that is signed off
-   * - functional ECO of the top (release 1.4 on)
-     - ``change-top``
-     - ``flow/top/change_stage.tcl``
-     - ``build/rxe_top_eco/change``: ``change.odb``, ``.def``, ``.gds``,
-       ``.v`` and pictures, the released top with the clearable counters
    * - partition views
      - ``views-engine``
      - ``flow/engine/views_stage.tcl``
@@ -96,20 +91,9 @@ sign-off run left them (``SIGNOFF_SPEF_ENGINE`` and ``SIGNOFF_SPEF_TOP``
 name the folder), and otherwise with the flow's own extraction. It repairs
 only what misses, and writes the layout unchanged when nothing does.
 
-The functional ECO stage is named apart from the timing ECO stage. It starts
-from the released top's routed database (``eco/eco.odb``) and the patched
-RTL's synthesis (``make synth-top-eco``), which ``equiv`` compares it with.
-It finds every object by name, so one script serves both grades. In order,
-it takes out the fill (recorded), adds the change's cells and rewires the
-counter registers' data inputs, repairs setup and hold of the new cells
-alone, legalizes them with every start cell locked, puts back the fill that
-no new cell covers, destroys the wires of the nets whose pins changed, routes
-them incrementally, fills the gaps and writes the DEF, GDS and netlist. It
-stops when a repair changed a start cell. The plan's section Clearable
-counters gives the change and its goals. Its closing steps (fill, supplies,
-the router's rule check, the database, GDS and extraction) repeat the timing
-ECO stage's in a script of its own, since the released stages' scripts stay
-as they are, so that make rebuilds the released layouts unchanged.
+Release 1.4's functional ECO of the top, which added the counter clear, is
+built at that release's own commit ("Fiesole-RXE releases", section Building
+an earlier release), since the clear is now part of the RTL.
 
 Pass the thread counts on every call, because other runs share the machine.
 ``THREADS`` sets synthesis and the equivalence check, ``PNR_THREADS`` the

@@ -9,16 +9,20 @@ separately. The top holds five SRAMs of the kit and each partition nine. This
 page tells you what you receive, how the block meets the chip at its edges,
 and what the chip around it must provide.
 
-The layout, timing, power and check figures on this page come from the
-release 1.4 run, ``make signoff SIGNOFF_FLAGS=--record`` and ``make signoff
-GRADE=900 SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``0faaf12``,
-whose figures were committed in ``c1d6c46`` ("Fiesole-RXE releases", section
-Release 1.4). Unless a figure names the 900-MHz grade, it is the 800-MHz
-grade's, and a top figure that does not name the ECO'd top is the released
-top's, from which the ECO'd top differs by 237 cells and 496 rerouted nets.
-Every configuration gave SIGNOFF PASS, the ECO'd tops included (800 MHz: setup +113.4 ps at SS and hold +6.3 ps at FF at the ECO'd top;
-900 MHz: +96.8 ps and +6.4 ps), the views below were written from the
-sign-off parasitics, and the project's own checks ran on them. The model
+The layout, timing, power and check figures on this page are release 1.4's.
+They come from its release run, ``make signoff SIGNOFF_FLAGS=--record`` and
+``make signoff GRADE=900 SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit ``0faaf12``, whose figures were committed in ``c1d6c46``
+("Fiesole-RXE releases", section Release 1.4). Release 1.5's figures will
+follow its own release run. Unless a figure names the 900-MHz grade, it is
+the 800-MHz grade's. In release 1.4 the clear of the event counters was a
+functional ECO of the routed top, so a figure labelled "release 1.4, ECO'd
+top" is that top's, and any other top figure is the top's without the
+clear, from which the ECO'd top differs by 237 cells and 496 rerouted nets.
+Every configuration of release 1.4 gave SIGNOFF PASS, the ECO'd tops
+included (release 1.4, ECO'd top: setup +113.4 ps at SS and hold +6.3 ps at
+FF at 800 MHz, +96.8 ps and +6.4 ps at 900 MHz), the views were written from
+the sign-off parasitics, and the project's own checks ran on them. The model
 checks passed (section Port budgets). One own check failed at each grade:
 the partition's global-route correlation, which concerns the flow and not
 the views.
@@ -68,39 +72,36 @@ Views by speed grade and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block comes in two speed grades from one checkout, and each has its own
-set of views. Use the views of one grade together, never mixed. From release
-1.4 the top that you receive is the ECO'd top, which adds the clearable event
-counters (interface, section Registers) to the released top's layout by a
-functional ECO. Its views are in the folder ``rxe_top_eco`` and carry the
-level's names (``rxe_top.gds``, ``rxe_top_SS.lib`` and so on). The folder
-``rxe_top`` still holds the views of the top without the change, whose layout
-equals release 1.3's at 800 MHz; use it only to compare.
+set of views. Use the views of one grade together, never mixed. The top
+that you receive is ``rxe_top``, whose RTL holds the clearable event
+counters (interface, section Registers) from release 1.5. Release 1.4
+delivered them as an ECO'd top in the folder ``rxe_top_eco``, which is built
+at that release's commit.
 
 .. list-table::
    :header-rows: 1
 
    * - grade
-     - top of release 1.4
+     - top
      - partition
      - written by
      - clocks and port budgets in its SDCs
    * - 800 MHz, the main product
-     - ``build/handoff/rxe_top_eco``
+     - ``build/handoff/rxe_top``
      - ``build/handoff/rxe_engine``
      - ``make handoff``
      - ``core_clk`` 1,250 ps, ``axil_clk`` 2,500 ps; 500, 550 and 1,000 ps
    * - 900 MHz, for DDR5-7200 channels
-     - ``build/900/handoff/rxe_top_eco``
+     - ``build/900/handoff/rxe_top``
      - ``build/900/handoff/rxe_engine``
      - ``make handoff GRADE=900``
      - ``core_clk`` 1,111 ps, ``axil_clk`` 2,222 ps; 444, 489 and 889 ps
 
-The 800-MHz partition of release 1.4 equals release 1.3's. The 900-MHz
-partition differs from release 1.3's only by the timing ECO stage's hold
-repair (flow guide, section Margins), so its views, and the 900-MHz top built
-on them, replace release 1.3's. The ECO'd top keeps the pins, the outline,
-the placement and the clock trees of the released top of its grade, so a
-chip that placed release 1.3 keeps its floorplan.
+In release 1.4 the 800-MHz partition equalled release 1.3's, and the
+900-MHz partition differed from it only by the timing ECO stage's hold
+repair (flow guide, section Margins). The ECO'd top kept the pins, the
+outline, the placement and the clock trees of the top without the clear of
+its grade.
 
 Each manifest names its grade and commit. The two grades share the RTL, the
 floorplans, the pins and the die (488.2 by 238.7 um), but not the layouts:
@@ -496,7 +497,7 @@ feed it.
    * - power of the block, workload at TT
      - 233.7 mW, of which 48.95 mW in each partition; 263.0 mW and
        55.10 mW at 900 MHz
-     - release 1.4 run, sign-off of the partition and the ECO'd top
+     - release 1.4, ECO'd top, with the partition's sign-off
    * - mean current in each rail at 0.70 V
      - 334 mA, 6.7 mA a ``VDD`` bump and 9.3 mA a ``VSS`` bump (376 mA at
        900 MHz)
@@ -512,7 +513,7 @@ feed it.
      - ``VDD`` 0.69% (4.85 mV) at (234.1, 110.7) um, the template SRAM's
        supply pin, ``VSS`` 0.95% (6.62 mV) at (256.6, 237.1) um, at the top
        edge of the centre column; 0.79% and 1.08% at 900 MHz
-     - release 1.4 run, sign-off of the ECO'd top
+     - release 1.4, ECO'd top
 
 The power and the drop assume 3.0 mW for each 256x128 and 64x256 SRAM and
 0.5 mW for each 64x21 class map, 83 mW for the 41 SRAMs of the block. The top

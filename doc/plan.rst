@@ -1550,14 +1550,9 @@ Clearable counters (release 1.4)
 --------------------------------
 
 From release 1.4 a write clears an event counter (interface, section
-Registers). The change is made as a functional ECO of the routed top of each
-grade, because both grades' layouts are signed off and the change touches
-only the configuration unit: a new layout from the RTL would place, clock
-and close the whole top again for about 0.3% of its cells. The released RTL,
-bench and scripts stay as they are, so that ``make`` still builds release
-1.3's layouts. The RTL change, the bench's new tests and the model's change
-are one patch, ``eco/clear_counters.patch``, which ``make eco-sources``
-applies to copies under ``build/eco/src``. The partitions do not change.
+Registers). From release 1.5 the clear is part of the configuration unit's
+RTL (``rtl/rxe_csr.sv``), of the top bench and of the model. The partitions
+take no part in it.
 
 The clear crosses from the AXI4-Lite domain to the core domain at the 2:1
 synchronous ratio. A write to a counter's word, accepted outside the core
@@ -1573,13 +1568,23 @@ counters in one core period (1,250 ps, or 1,111 ps at 900 MHz) as an
 ordinary single-cycle path between the related clocks, with their 20 ps of
 extra uncertainty for setup and hold.
 
-The ECO stage (``flow/top/change_stage.tcl``, ``make change-top``) edits the
-released top's routed database. It keeps the released incrementers and puts
-a clear gate at each counter register's data input, and adds the write
-decode and the clear request. Copying the cones of the resynthesized RTL
-instead would copy every 32-bit incrementer, since gate names do not match
-across two syntheses (about 600 cells added and 400 or more removed). The
-cells that the patch adds, from its trial on release 1.3's 800-MHz top:
+Release 1.4's functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 made the change as a functional ECO of the routed top of each
+grade, because both grades' layouts were signed off and the change touches
+only the configuration unit. A new layout from the RTL would have placed,
+clocked and closed the whole top again for about 0.3% of its cells. The RTL,
+the bench's tests and the model's change were one patch, applied to copies
+of the sources, and the ECO'd tops are built at that release's commit
+(``c1d6c46``).
+
+The ECO kept the released incrementers, put a clear gate at each counter
+register's data input, and added the write decode and the clear request.
+Copying the cones of the resynthesized RTL instead would have copied every
+32-bit incrementer, since gate names do not match across two syntheses
+(about 600 cells added and 400 or more removed). The cells that the patch
+added, from its trial on release 1.3's 800-MHz top:
 
 .. list-table::
    :header-rows: 1
@@ -1603,24 +1608,15 @@ cells that the patch adds, from its trial on release 1.3's 800-MHz top:
      - 237
      - 192 of them clear gates
 
-The released response register gives SLVERR for a counter word, so its
-SLVERR bit is cleared for a counter write outside the core reset. Synthesis
-of the patched RTL gives 251 cells and 7 flops more than the released
-synthesis; that netlist is the reference of ``equiv`` (``files.synth``).
-
-Each new register is a scan flop on an ungated leaf net of its own clock,
-stitched behind the nearest scan flop of that clock in its chain. The stage
-then repairs setup and hold with the start cells held, legalizes the new
-cells with every start cell locked, puts back the fill that no new cell
-covers, routes only the nets whose pins changed, fills the gaps and writes
-the DEF, GDS and netlist. Sign-off's ``frozen`` check holds ports, pins, pin
-order, outline, placement and clock tree to the released layout, with the
-seven new flops allowed as new sinks of the clock trees.
-
-The ECO's own targets are bounded from the trial, which added 237 cells,
-removed, resized and moved none, and rerouted 496 nets (the 467 nets whose
-pins changed, and others that global routing took up around them). Each
-bound leaves 10% for the repairs of either grade:
+Each new register was a scan flop on an ungated leaf net of its own clock,
+stitched into the chain of that clock. The nets whose pins changed were
+routed incrementally, and sign-off's ``frozen`` check held ports, pins,
+outline, placement and clock trees to the layout without the clear, with the
+seven new flops allowed as new sinks of the clock trees. The ECO's own
+targets were bounded from the trial, which added 237 cells, removed,
+resized and moved none, and rerouted 496 nets (the 467 nets whose pins
+changed, and others that global routing took up around them). Each bound
+left 10% for the repairs of either grade:
 
 .. list-table::
    :header-rows: 1

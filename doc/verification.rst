@@ -293,10 +293,11 @@ cases) and ``+watchdog`` (core cycles before the run is stopped).
        them on all 32 lane slots
      - 
 
-From release 1.4 the patch ``eco/clear_counters.patch`` adds the counter
-clear's tests to copies of these runs (``make eco-sources``), which the ECO
-configurations run on the patched design. No run is dropped. The released
-``registers`` run's check that a counter write is refused now expects OKAY.
+The counter clear's tests are part of these runs in the top bench
+(``tb/rxe_top_tb.sv``), and every sign-off of ``rxe_top`` runs them. In
+release 1.4 they came with the clear's patch and ran only on the ECO'd top.
+The ``registers`` run expects OKAY for a counter write, where release 1.3's
+bench expected it to be refused.
 
 .. list-table::
    :header-rows: 1
@@ -329,13 +330,13 @@ configurations run on the patched design. No run is dropped. The released
        the first or second edge after ``axil_aresetn`` falls still clears
      - 
 
-Each of these faults in the patched RTL, one at a time, failed at least one
-run: a clear that lasts two core cycles, no clear, a clear that loses the
-event of its cycle, a clear one core cycle late, and a write response that
-ignores the core reset. One term is not observable: with the core-reset
-condition taken out of the clear request, every run still passes, because
-the core reset holds the counters at 0 and nothing is counted before
-``CORE_RESET`` falls.
+Each of these faults, planted one at a time in release 1.4's RTL of the
+clear, failed at least one run: a clear that lasts two core cycles, no
+clear, a clear that loses the event of its cycle, a clear one core cycle
+late, and a write response that ignores the core reset. One term is not
+observable: with the core-reset condition taken out of the clear request,
+every run still passes, because the core reset holds the counters at 0 and
+nothing is counted before ``CORE_RESET`` falls.
 
 Running the benches
 ~~~~~~~~~~~~~~~~~~~
@@ -591,8 +592,9 @@ The own checks cover what neither the benches nor the sign-off cover. Each
 prints its progress, ends with PASS or FAIL, and fails when an input is
 missing. Each was seen to fail on a planted fault in a small stand-in
 design before it was applied to this one. Their outputs go to
-``build/checks``. ``make signoff`` runs every one of them after the sign-off
-of both levels. The last column gives the verdict of the release run, whose
+``build/checks``. The checks of the top judge ``rxe_top``, the top that is
+handed over. ``make signoff`` runs every one of them after the sign-off of
+both levels. The last column gives the verdict of the release run, whose
 figures are in section Results so far.
 
 .. list-table::
@@ -672,16 +674,6 @@ figures are in section Results so far.
        mode", section The routed top)
      - the ECO stage's database of the top, and the RTL
      - not in the release run; pass on release 1.3's tops of both grades
-   * - ``checks-eco``
-     - the checks above that judge a top, run on the ECO'd top: scan flush
-       of its 20 chains, the four-state check of its RTL and netlist, its
-       SLVT share, flat timing, targets, models, hand-off SDCs and
-       ``equiv-top-test``, each into ``build/checks/eco``
-     - the change stage's database and DEF, the ECO'd top's sign-off
-       netlist and parasitics, its synthesized netlist and patched RTL, and
-       its hand-off views (``make handoff-eco``)
-     - not in the release run; fails on every check while those inputs are
-       missing
 
 One own check fails in the release run and is open. The correlation check
 fails because global route reads one endpoint of the partition more than
