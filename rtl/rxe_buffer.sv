@@ -23,6 +23,7 @@ module rxe_buffer (
   logic [3:0] wr_hit;
   logic [3:0] fd_hit;
   logic [3:0] bank_ce;
+  logic [3:0] bank_clock_enable;
   logic [7:0] bank_addr [4];
 
   // Decode the requesters per bank
@@ -46,16 +47,24 @@ module rxe_buffer (
     end
   end
 
-  // Check the bank plans
+  // Open each bank's clock gate for its access. Every requester drives
+  // its bank and enable straight from registers, so the decode is early
+  // enough for the gate.
+  assign bank_clock_enable = bank_ce;
+
+  // Check the bank plans and the clock gates
   for (genvar k = 0; k < 4; k++) begin : gen_check
     bank_single_access : assert property (@(posedge clk)
       $isunknown({sub0_hit[k], sub1_hit[k], wr_hit[k], fd_hit[k]})
       || $onehot0({sub0_hit[k], sub1_hit[k], wr_hit[k], fd_hit[k]}));
+
+    bank_clocked : assert property (@(posedge clk)
+      bank_ce[k] |-> bank_clock_enable[k]);
   end
 
   rxe_sram_256x128 u_bank0 (
     .clk          (clk),
-    .clock_enable (bank_ce[0]),
+    .clock_enable (bank_clock_enable[0]),
     .test_enable  (test_enable),
     .ce           (bank_ce[0]),
     .we           (wr_hit[0]),
@@ -66,7 +75,7 @@ module rxe_buffer (
 
   rxe_sram_256x128 u_bank1 (
     .clk          (clk),
-    .clock_enable (bank_ce[1]),
+    .clock_enable (bank_clock_enable[1]),
     .test_enable  (test_enable),
     .ce           (bank_ce[1]),
     .we           (wr_hit[1]),
@@ -77,7 +86,7 @@ module rxe_buffer (
 
   rxe_sram_256x128 u_bank2 (
     .clk          (clk),
-    .clock_enable (bank_ce[2]),
+    .clock_enable (bank_clock_enable[2]),
     .test_enable  (test_enable),
     .ce           (bank_ce[2]),
     .we           (wr_hit[2]),
@@ -88,7 +97,7 @@ module rxe_buffer (
 
   rxe_sram_256x128 u_bank3 (
     .clk          (clk),
-    .clock_enable (bank_ce[3]),
+    .clock_enable (bank_clock_enable[3]),
     .test_enable  (test_enable),
     .ce           (bank_ce[3]),
     .we           (wr_hit[3]),

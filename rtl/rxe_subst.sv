@@ -58,16 +58,24 @@ module rxe_subst (
   logic [5:0]   view_template;
   logic [87:0]  tpl_items;
 
+  logic         tpl_ce;
+  logic         tpl_clock_enable;
+
+  assign tpl_ce = tpl_en || setup_tpl_read || pool_read;
+  assign tpl_clock_enable = tpl_ce;
+
   rxe_sram_64x256 u_template (
     .clk          (clk),
-    .clock_enable (tpl_en || setup_tpl_read || pool_read),
+    .clock_enable (tpl_clock_enable),
     .test_enable  (test_enable),
-    .ce           (tpl_en || setup_tpl_read || pool_read),
+    .ce           (tpl_ce),
     .we           (tpl_en && tpl_write),
     .addr         (tpl_en ? tpl_row : (pool_read ? view_template : setup_tpl_row)),
     .wdata        (tpl_wdata),
     .rdata        (tpl_rdata)
   );
+
+  template_clocked : assert property (@(posedge clk) tpl_ce |-> tpl_clock_enable);
 
   // Keep KIND, LENGTH and START of each item
   for (genvar k = 0; k < 8; k++) begin : g_item
