@@ -31,6 +31,7 @@ module rxe_csr (
   output logic [1:0]   s_axil_rresp,
 
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         core_reset,
   input  logic         core_reset_clean,
   output logic         enable,
@@ -258,19 +259,35 @@ module rxe_csr (
     end
   end
 
-  // Fill the data words from software or from a finished read
-  always_ff @(posedge axil_aclk) begin
-    for (int n = 0; n < 8; n++) begin
-      if (axil_reset)
-        table_data[n] <= 32'b0;
-      else if (command_wait && !core_in_reset && table_done && !command_write)
-        table_data[n] <= row_data[32*n +: 32];
-      else if (write_start && write_data_word && aw_addr[2:0] == n[2:0]) begin
-        for (int b = 0; b < 4; b++) begin
-          if (w_strb[b])
-            table_data[n][8*b +: 8] <= w_data[8*b +: 8];
-        end
+  // Fill the data words from software or from a finished read. Each byte
+  // loads through a clock gate that also opens for the reset.
+  logic read_finished;
+
+  assign read_finished = command_wait && !core_in_reset && table_done && !command_write;
+
+  for (genvar n = 0; n < 8; n++) begin : g_data_word
+    for (genvar b = 0; b < 4; b++) begin : g_data_byte
+      logic       data_clk;
+      logic [7:0] stored;
+
+      rxe_clock_gate u_data_gate (
+        .clk         (axil_aclk),
+        .enable      (axil_reset || read_finished
+                      || (write_start && write_data_word && aw_addr[2:0] == 3'(n) && w_strb[b])),
+        .test_enable (test_enable),
+        .gated_clk   (data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        if (axil_reset)
+          stored <= 8'b0;
+        else if (read_finished)
+          stored <= row_data[32*n+8*b +: 8];
+        else
+          stored <= w_data[8*b +: 8];
       end
+
+      assign table_data[n][8*b +: 8] = stored;
     end
   end
 
@@ -331,26 +348,44 @@ module rxe_csr (
 
   assign counter_clear = clear_taken ? 6'b0 : clear_request;
 
-  // Count events of the core
+  // Register the events of the core
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset)
       pulse <= 6'b0;
-      for (int n = 0; n < 6; n++)
-        counter[n] <= 32'b0;
-    end else begin
+    else
       pulse <= {count_bad_keep, count_truncated, count_error, count_match, count_out, count_in};
-      for (int n = 0; n < 6; n++) begin
-        if (counter_clear[n])
-          counter[n] <= {31'b0, pulse[n]};
-        else if (pulse[n])
-          counter[n] <= counter[n] + 32'd1;
-      end
+  end
+
+  // Count each event through a clock gate that opens for the event, the
+  // clear and the core reset, since a closed gate would keep the count
+  // through the reset
+  for (genvar n = 0; n < 6; n++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count;
+
+    rxe_clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (core_reset || counter_clear[n] || pulse[n]),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (core_reset)
+        count <= 32'b0;
+      else if (counter_clear[n])
+        count <= {31'b0, pulse[n]};
+      else
+        count <= count + 32'd1;
     end
+
+    assign counter[n] = count;
   end
 
   // Table sequencer of the core
   rxe_table_sequencer u_sequencer (
     .clk             (clk),
+    .test_enable     (test_enable),
     .core_reset      (core_reset),
     .command_request (command_request),
     .command_write   (command_write),

@@ -2,6 +2,7 @@
 
 module rxe_table_sequencer (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         core_reset,
 
   input  logic         command_request,
@@ -161,29 +162,55 @@ module rxe_table_sequencer (
   end
 
   // Copy the command in one transfer
-  always_ff @(posedge clk) begin
-    if (state == IDLE && command_request) begin
-      write       <= command_write;
-      table_index <= command_table;
-      lane        <= command_lane;
-      row         <= command_row;
-      if (command_write)
-        targets <= 4'b1111;
-      else
-        targets <= 4'b0001 << command_lane[3:2];
-    end
+  logic command_take;
+  logic command_clk;
+
+  assign command_take = state == IDLE && command_request;
+
+  rxe_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_take),
+    .test_enable (test_enable),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    write       <= command_write;
+    table_index <= command_table;
+    lane        <= command_lane;
+    row         <= command_row;
+    if (command_write)
+      targets <= 4'b1111;
+    else
+      targets <= 4'b0001 << command_lane[3:2];
   end
 
-  // Load the row, then the words read back
-  always_ff @(posedge clk) begin
-    if (state == IDLE && command_request)
-      row_data <= command_data;
-    else if (state == STAGE_WAIT && !write && all_answered) begin
-      for (int w = 0; w < 8; w++)
-        if (word == 3'(w))
-          row_data[32*w +: 32] <= read_word;
-    end else if (state == TEMPLATE_READ)
-      row_data <= tpl_rdata;
+  // Load the row, then the words read back, one clock gate a word
+  logic word_answered;
+
+  assign word_answered = state == STAGE_WAIT && !write && all_answered;
+
+  for (genvar w = 0; w < 8; w++) begin : g_row_word
+    logic        word_clk;
+    logic [31:0] stored;
+
+    rxe_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (command_take || (word_answered && word == 3'(w)) || state == TEMPLATE_READ),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (command_take)
+        stored <= command_data[32*w +: 32];
+      else if (state == TEMPLATE_READ)
+        stored <= tpl_rdata[32*w +: 32];
+      else
+        stored <= read_word;
+    end
+
+    assign row_data[32*w +: 32] = stored;
   end
 
   // Track answers
@@ -195,13 +222,21 @@ module rxe_table_sequencer (
   end
 
   // Drive a staging word or the table command
-  always_ff @(posedge clk) begin
+  logic transfer_clk;
+
+  rxe_clock_gate u_transfer_gate (
+    .clk         (clk),
+    .enable      (state == STAGE_SEND || state == TABLE_SEND),
+    .test_enable (test_enable),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    cfg_write <= write;
     if (state == STAGE_SEND) begin
-      cfg_write <= write;
       cfg_addr  <= {13'b0, word};
       cfg_wdata <= row_data[32*word +: 32];
-    end else if (state == TABLE_SEND) begin
-      cfg_write <= write;
+    end else begin
       cfg_addr  <= {3'b001, table_index, 1'b0, lane[1:0], row};
       cfg_wdata <= 32'b0;
     end

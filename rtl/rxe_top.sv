@@ -467,6 +467,7 @@ module rxe_top (
     .s_axil_rdata     (s_axil_rdata),
     .s_axil_rresp     (s_axil_rresp),
     .clk              (clk),
+    .test_enable      (test_enable),
     .core_reset       (core_reset),
     .core_reset_clean (core_reset_clean),
     .enable           (enable),
