@@ -122,11 +122,38 @@ module rxe_distributor (
       skid_count <= skid_count - 2'(skid_pop) + 2'(skid_push);
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_pop)
-      skid[0] <= skid[1];
-    if (skid_push)
-      skid[skid_index] <= in_beat;
+  // Load each skid entry through a clock gate. Entry 0 takes the beat when
+  // it is pushed there, else entry 1 when it moves up.
+  logic [1:0] skid_load;
+
+  assign skid_load[0] = skid_pop || (skid_push && !skid_index);
+  assign skid_load[1] = skid_push && skid_index;
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic  entry_clk;
+    beat_t stored;
+
+    rxe_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load[e]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    if (e == 0) begin : g_first
+      always_ff @(posedge entry_clk) begin
+        if (skid_push && !skid_index)
+          stored <= in_beat;
+        else
+          stored <= skid[1];
+      end
+    end else begin : g_second
+      always_ff @(posedge entry_clk) begin
+        stored <= in_beat;
+      end
+    end
+
+    assign skid[e] = stored;
   end
 
   // Free buffer slots
