@@ -2,6 +2,7 @@
 
 module rxe_feed (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         new_valid,
   input  logic [5:0]   new_buf,
@@ -258,19 +259,51 @@ module rxe_feed (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_current && !new_valid) begin
-      queue_words[queue_newest]      <= cur_words;
-      queue_final[queue_newest]      <= cur_final;
-      queue_last_count[queue_newest] <= cur_last_count;
+  // Load each queue entry through two clock gates: one for the record's
+  // slot and bank when it joins, one for its progress while it arrives
+  for (genvar n = 0; n < QUEUE_DEPTH; n++) begin : g_queue
+    logic joins;
+    logic place_clk;
+    logic progress_clk;
+
+    assign joins = new_valid && queue_tail == 5'(n);
+
+    rxe_clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (joins),
+      .test_enable (test_enable),
+      .gated_clk   (place_clk)
+    );
+
+    rxe_clock_gate u_progress_gate (
+      .clk         (clk),
+      .enable      (joins || (queue_current && !new_valid && queue_newest == 5'(n))),
+      .test_enable (test_enable),
+      .gated_clk   (progress_clk)
+    );
+
+    logic [5:0] stored_buf;
+    logic [1:0] stored_bank;
+    logic [4:0] stored_words;
+    logic       stored_final;
+    logic [4:0] stored_last_count;
+
+    always_ff @(posedge place_clk) begin
+      stored_buf  <= new_buf;
+      stored_bank <= new_bank;
     end
-    if (new_valid) begin
-      queue_buf[queue_tail]        <= new_buf;
-      queue_bank[queue_tail]       <= new_bank;
-      queue_words[queue_tail]      <= cur_words;
-      queue_final[queue_tail]      <= cur_final;
-      queue_last_count[queue_tail] <= cur_last_count;
+
+    always_ff @(posedge progress_clk) begin
+      stored_words      <= cur_words;
+      stored_final      <= cur_final;
+      stored_last_count <= cur_last_count;
     end
+
+    assign queue_buf[n]        = stored_buf;
+    assign queue_bank[n]       = stored_bank;
+    assign queue_words[n]      = stored_words;
+    assign queue_final[n]      = stored_final;
+    assign queue_last_count[n] = stored_last_count;
   end
 
   // Next state of every lane slot. The request for the next cycle is worked
@@ -338,21 +371,60 @@ module rxe_feed (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_words[i]      <= words_next[i];
-      slot_final[i]      <= final_next[i];
-      slot_last_count[i] <= last_count_next[i];
-      slot_empty[i]      <= final_next[i] && words_next[i] == 5'd0;
+  // Load each lane slot's record fields through a clock gate that opens
+  // when it is assigned or takes the arriving record's progress, and its
+  // position through one that opens when it is assigned or granted
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic progress_clk;
+    logic step_clk;
+
+    rxe_clock_gate u_progress_gate (
+      .clk         (clk),
+      .enable      (assign_slot[i] || (slot_current[i] && !new_valid)),
+      .test_enable (test_enable),
+      .gated_clk   (progress_clk)
+    );
+
+    rxe_clock_gate u_step_gate (
+      .clk         (clk),
+      .enable      (assign_slot[i] || grant[i]),
+      .test_enable (test_enable),
+      .gated_clk   (step_clk)
+    );
+
+    logic [4:0] stored_words;
+    logic       stored_final;
+    logic [4:0] stored_last_count;
+    logic       stored_empty;
+    logic [5:0] stored_buf;
+    logic [1:0] stored_bank;
+    logic [4:0] stored_word;
+
+    always_ff @(posedge progress_clk) begin
+      stored_words      <= words_next[i];
+      stored_final      <= final_next[i];
+      stored_last_count <= last_count_next[i];
+      stored_empty      <= final_next[i] && words_next[i] == 5'd0;
+    end
+
+    always_ff @(posedge step_clk) begin
       if (assign_slot[i]) begin
-        slot_buf[i]  <= queue_buf[queue_head];
-        slot_bank[i] <= queue_bank[queue_head];
-        slot_word[i] <= 5'd0;
-      end else if (grant[i]) begin
-        slot_bank[i] <= slot_bank[i] + 2'd1;
-        slot_word[i] <= slot_word[i] + 5'd1;
+        stored_buf  <= queue_buf[queue_head];
+        stored_bank <= queue_bank[queue_head];
+        stored_word <= 5'd0;
+      end else begin
+        stored_bank <= stored_bank + 2'd1;
+        stored_word <= stored_word + 5'd1;
       end
     end
+
+    assign slot_words[i]      = stored_words;
+    assign slot_final[i]      = stored_final;
+    assign slot_last_count[i] = stored_last_count;
+    assign slot_empty[i]      = stored_empty;
+    assign slot_buf[i]        = stored_buf;
+    assign slot_bank[i]       = stored_bank;
+    assign slot_word[i]       = stored_word;
   end
 
   // Transfer pipeline: bank access, then bank data, then the feed bus

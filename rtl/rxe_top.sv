@@ -238,6 +238,7 @@ module rxe_top (
   // Feed to the partitions
   rxe_feed u_feed (
     .clk            (clk),
+    .test_enable    (test_enable),
     .rst            (core_reset),
     .new_valid      (new_valid),
     .new_buf        (new_buf),
