@@ -726,20 +726,65 @@ module rxe_subst (
     end
   end
 
-  always_ff @(posedge clk) begin
-    chunk_data <= {rotated_b, rotated_a};
-    chunk_low <= align_low;
-    chunk_high <= align_high;
-    chunk_slot <= align_slot;
-    chunk_fill_low <= align_fill_low;
-    chunk_fill_high <= align_fill_high;
-    chunk_keep_low <= align_keep_low;
-    chunk_keep_high <= align_keep_high;
-    chunk_last_low <= align_last_low;
-    chunk_last_high <= align_last_high;
-    chunk_row <= align_row;
-    chunk_match <= align_match;
-    chunk_error <= align_error;
+  // Load the fields of chunk A and of chunk B through a clock gate each,
+  // open when that chunk is valid, because the packer reads no field of an
+  // invalid chunk
+  logic [255:0] rotated;
+
+  assign rotated = {rotated_b, rotated_a};
+
+  for (genvar c = 0; c < 2; c++) begin : g_chunk
+    logic                chunk_clk;
+    logic [127:0]        stored_data;
+    logic [15:0]         stored_low;
+    logic [15:0]         stored_high;
+    logic [SlotBits-1:0] stored_slot;
+    logic                stored_fill_low;
+    logic                stored_fill_high;
+    logic [4:0]          stored_keep_low;
+    logic [4:0]          stored_keep_high;
+    logic                stored_last_low;
+    logic                stored_last_high;
+    logic [15:0]         stored_row;
+    logic                stored_match;
+    logic                stored_error;
+
+    rxe_clock_gate u_chunk_gate (
+      .clk         (clk),
+      .enable      (align_valid[c]),
+      .test_enable (test_enable),
+      .gated_clk   (chunk_clk)
+    );
+
+    always_ff @(posedge chunk_clk) begin
+      stored_data <= rotated[128*c +: 128];
+      stored_low <= align_low[16*c +: 16];
+      stored_high <= align_high[16*c +: 16];
+      stored_slot <= align_slot[SlotBits*c +: SlotBits];
+      stored_fill_low <= align_fill_low[c];
+      stored_fill_high <= align_fill_high[c];
+      stored_keep_low <= align_keep_low[5*c +: 5];
+      stored_keep_high <= align_keep_high[5*c +: 5];
+      stored_last_low <= align_last_low[c];
+      stored_last_high <= align_last_high[c];
+      stored_row <= align_row[16*c +: 16];
+      stored_match <= align_match[c];
+      stored_error <= align_error[c];
+    end
+
+    assign chunk_data[128*c +: 128] = stored_data;
+    assign chunk_low[16*c +: 16] = stored_low;
+    assign chunk_high[16*c +: 16] = stored_high;
+    assign chunk_slot[SlotBits*c +: SlotBits] = stored_slot;
+    assign chunk_fill_low[c] = stored_fill_low;
+    assign chunk_fill_high[c] = stored_fill_high;
+    assign chunk_keep_low[5*c +: 5] = stored_keep_low;
+    assign chunk_keep_high[5*c +: 5] = stored_keep_high;
+    assign chunk_last_low[c] = stored_last_low;
+    assign chunk_last_high[c] = stored_last_high;
+    assign chunk_row[16*c +: 16] = stored_row;
+    assign chunk_match[c] = stored_match;
+    assign chunk_error[c] = stored_error;
   end
 
   // Packer and output skid
