@@ -62,5 +62,11 @@ from = ["rst_n", "axil_aresetn"]
 modes = ["func"]
 reason = "outside asynchronous resets, each through its own two-stage synchronizer"
 
+[[extra_bench]]
+top = "rxe_top_gating_tb"
+files = ["tb/rxe_top_gating_tb.sv"]
+plusargs = ["+test=window", "+test=malformed", "+test=parity"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=workload"
