@@ -396,6 +396,126 @@ substitution unit. The sequencer then raises done, holds it for at least two
 core cycles and until the request falls, and drops done and ``TABLE_BUSY`` on
 the same edge. ``TABLE_BUSY`` is a level of the core domain.
 
+Clock gating at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's SRAMs and its registers that hold their value in most cycles are
+clocked through ``rxe_clock_gate`` cells (the kit's ``ICGx1_ASAP7_75t_L``). A
+gate passes the clock in a cycle whose enable it latched while the clock was
+low, and in every cycle while ``test_enable`` (``scan_en`` or ``test_mode``)
+is 1, so scan shift clocks every flop. Each unit that holds a gate takes
+``test_enable`` from ``rxe_top``. A register behind a gate has no hold
+multiplexer, because the gate is its load enable.
+
+Each buffer bank's gate opens with the bank's ``ce``. That decode comes
+straight from the registered requests (``sub_en``, ``wr_en`` and ``fd_en``
+with their banks), so it settles early in the cycle. The template store's
+gate opens with its ``ce``, which covers the table sequencer's ``tpl_en`` as
+well as the setup's and the scheduler's reads, so rows written and read
+through the table window are clocked while the engine is idle. An assertion at
+each macro checks that ``ce`` implies the clock enable. The macro sees no edge
+in a cycle without an access, and its output then holds, which no logic reads.
+
+A register group is gated by its load enable or the reset that its flops see,
+because every reset is synchronous and a flop behind a closed gate would keep
+its value through reset. Valid, ready, full and state flags stay on the free
+clock. The chunk registers of the substitution unit used to load in every
+cycle. Their gates open only for a valid chunk, since the packer reads no
+field of an invalid one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - enable
+     - gate instance
+   * - buffer bank k
+     - macro
+     - the bank's ``ce``
+     - ``u_buffer.u_bank<k>.u_clock_gate``
+   * - template store
+     - macro
+     - ``tpl_en``, or a setup or pool read
+     - ``u_subst.u_template.u_clock_gate``
+   * - counter n (6)
+     - 32
+     - its event pulse, its clear or ``core_reset``
+     - ``u_csr.g_counter[n].u_counter_gate``
+   * - ``TABLE_DATA`` byte (32)
+     - 8
+     - a write with its strobe, a finished table read or ``axil_reset``
+     - ``u_csr.g_data_word[n].g_data_byte[b].u_data_gate``
+   * - sequencer command copy
+     - 19
+     - a request taken in ``IDLE``
+     - ``u_csr.u_sequencer.u_command_gate``
+   * - sequencer row word (8)
+     - 32
+     - a request taken, this staging word read back, or a template read
+     - ``u_csr.u_sequencer.g_row_word[w].u_word_gate``
+   * - sequencer transfer
+     - 49
+     - a staging word or table command sent
+     - ``u_csr.u_sequencer.u_transfer_gate``
+   * - skid entry (2)
+     - 151
+     - a push into the entry, or a pop for entry 0
+     - ``u_distributor.g_skid[e].u_skid_gate``
+   * - queue entry slot and bank (32)
+     - 8
+     - the record joins at this entry
+     - ``u_feed.g_queue[n].u_place_gate``
+   * - queue entry progress (32)
+     - 11
+     - the record joins, or is the newest while it arrives
+     - ``u_feed.g_queue[n].u_progress_gate``
+   * - lane slot record (32)
+     - 12
+     - assigned, or fed the arriving record's progress
+     - ``u_feed.g_slot[i].u_progress_gate``
+   * - lane slot position (32)
+     - 13
+     - assigned or granted
+     - ``u_feed.g_slot[i].u_step_gate``
+   * - chunk A and chunk B
+     - 196
+     - ``align_valid`` of the chunk
+     - ``u_subst.g_chunk[c].u_chunk_gate``
+
+These 180 gates cover 2,874 flops. With the distributor's info entries, the
+packer's slots, the setup's record queue and the scheduler's record state,
+which were gated before, the top has 520 register gates and 5 SRAM gates.
+In the synthesized 900-MHz top at SS, with ideal clocks, the latest enable (a
+lane slot's position) meets its gate's setup with 279 ps to spare and the
+template store's with 375 ps. That leaves room for the clock at a gate to run
+ahead of the clock at its flops and macros.
+
+The smallest group that pays for its gate follows from the kit's typical
+Liberty at 0.7 V. A flop whose data holds draws 0.85 fJ a cycle at its clock
+pin. A closed gate draws 1.31 fJ (1.55 flops) and an open one 2.38 fJ (2.8
+flops), its clock pin and its output arcs included. A group of n flops whose
+gate is open in a share a of cycles saves clock power when ``n (1 - a) > 1.55 (1 - a) + 2.8 a``, so 8 flops, the least that a group may have, pay while the gate is closed in
+at least 3 cycles of 10. At about 0.9 uW for a flop's clock pin at 800 MHz a
+gate costs 1.4 uW closed and 2.5 uW open. Every group above opens for a few
+cycles per record or per command. All of them close when the block is idle,
+except the lane slot and queue entry of the last record to arrive, which keep
+taking its progress until the next record starts. A lane slot's buffer index (6 flops) loads only at assignment and is too
+small for a gate of its own, so it shares the position's gate and keeps its
+hold multiplexer.
+
+Verify the gating with the top's gating testbench (``rxe_top_gating_tb``). Its
+``window`` run writes ``TABLE_DATA`` a byte at a time, checks that a core
+reset keeps the words and an AXI4-Lite reset clears them, and reads a table
+row back into every word. Its ``malformed`` and ``parity`` runs program the
+case's tables, send the case with the output held until the input backs up,
+and check every output beat and counter against the case. They then reset the
+core with no event or clear under way, check that every counter reads 0, and
+send the case eight times back to back. Each pass starts the feed queue at
+another entry, so the records that queue up near the end of the ``parity``
+case wait in every queue entry in turn while the next record arrives. A check bound to every gate cell fails a gated clock that
+rises at any time other than a rising edge of ``clk``.
+
 Module ports
 ------------
 
