@@ -238,6 +238,7 @@ module rxe_top (
   // Feed to the partitions
   rxe_feed u_feed (
     .clk            (clk),
+    .test_enable    (test_enable),
     .rst            (core_reset),
     .new_valid      (new_valid),
     .new_buf        (new_buf),
@@ -467,6 +468,7 @@ module rxe_top (
     .s_axil_rdata     (s_axil_rdata),
     .s_axil_rresp     (s_axil_rresp),
     .clk              (clk),
+    .test_enable      (test_enable),
     .core_reset       (core_reset),
     .core_reset_clean (core_reset_clean),
     .enable           (enable),
