@@ -1203,9 +1203,21 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The floorplan stage sizes the partition from its synthesized netlist. The
-core height is fixed at 112.05 um (415 rows), with a 0.54-um margin to the die
-edge, so that two partitions and a 10-um channel stack in the top. The width
-follows from the area that the routed layout will need at 56% utilization.
+core height is a setting, with a 0.54-um margin to the die edge, so that two
+partitions and a 10-um channel stack in the top. The width follows from the
+area that the routed layout will need at 56% utilization.
+
+The core height is chosen so that the top stays a 2:1 rectangle. The top's
+die is 2(h + 1.08) + 12.5 um high and 2(A/h + 1.08) + 86.2 um wide for a
+partition core of height h and area A, where 12.5 um holds the channel and
+the top's margins and 86.2 um the centre column and its gaps. Width equal to
+twice the height gives 4h^2 - 59.0h - 2A = 0. Up to release 1.4, A was
+22,399 um2 and h 112.05 um (415 rows, a 2.05:1 top). The gated netlist of
+release 1.5 needs only 20,801 um2 at that height, which would give a top of
+1.93:1, so the core height is 109.62 um (406 rows, h = 109.6 um from the
+equation) and the top comes out at 2.00:1. The class maps (11.2 um) and the
+transition tables (84.0 um) still stand in one column with 14.4 um between
+them.
 
 .. list-table::
    :header-rows: 1
