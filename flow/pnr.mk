@@ -10,7 +10,7 @@ TOP_DIR := $(BUILD)/rxe_top
 CORNERS := SS TT FF
 
 PNR_COMMON := flow/common/setup.tcl flow/common/macros.tcl flow/common/scan.tcl \
-  flow/common/report.tcl flow/cells.tcl flow/margins.tcl flow/layer_rc.tcl $(KIT_TCL)
+  flow/common/report.tcl flow/common/clock_gates.tcl flow/cells.tcl flow/margins.tcl flow/layer_rc.tcl $(KIT_TCL)
 ENGINE_SETTINGS := flow/engine/settings.tcl
 TOP_SETTINGS := flow/top/settings.tcl
 # The top is placed on the routed partition's views; ENGINE_VIEW_SOURCE=abstract

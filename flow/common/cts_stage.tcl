@@ -99,4 +99,6 @@ report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_
 report_limits cts
 report_utilization cts
 report_vt_share cts
+report_clock_gates cts
+report_clock_slew cts
 save_stage $::env(OUT) cts

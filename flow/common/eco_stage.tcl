@@ -24,6 +24,7 @@ if {$spef_dir ne "" && [file exists [file join $spef_dir SS.spef]] && [file exis
 # Count the port budgets on these wires, as sign-off does
 read_constraints_after_tree
 report_corners routed
+report_clock_gates routed
 set limit_violations [report_limits routed]
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
@@ -144,3 +145,4 @@ read_extraction [file join $::env(OUT) eco.spef]
 read_constraints_after_tree
 report_corners eco
 report_limits eco
+report_clock_gates eco

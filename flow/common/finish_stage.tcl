@@ -36,3 +36,5 @@ report_clock_skew -hold -corner FF -digits 1
 report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_expanded -digits 1
 report_limits final
+report_clock_gates final
+report_clock_slew final

@@ -109,6 +109,8 @@ report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_
 report_limits groute
 report_utilization groute
 report_vt_share groute
+report_clock_gates groute
+report_clock_slew groute
 
 # Go on to detailed routing only with setup and hold nearly met, and with no
 # overflow beyond the settings' allowance of edges over by one track

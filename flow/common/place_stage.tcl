@@ -37,4 +37,5 @@ report_setup place
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_utilization place
 report_vt_share place
+report_clock_gates place
 save_stage $::env(OUT) placed

@@ -56,3 +56,68 @@ proc report_setup {stage} {
     }
   }
 }
+
+# Print the clock gates by kind with their fanouts, and the worst gating checks:
+# setup at SS and hold at FF at the gates' enables, with the constraints' OCV and uncertainty
+proc report_clock_gates {stage} {
+  set fanouts [dict create sram {} register {}]
+  set enables {}
+  foreach gate [clock_gates] {
+    set kind [expr {[is_sram_gate $gate] ? "sram" : "register"}]
+    dict lappend fanouts $kind [llength [gate_sinks $gate]]
+    lappend enables [timer_pin [$gate findITerm ENA]]
+  }
+  foreach kind {register sram} {
+    set counts [lsort -integer [dict get $fanouts $kind]]
+    if {[llength $counts] == 0} {
+      puts "$stage: 0 $kind clock gates"
+      continue
+    }
+    set median [lindex $counts [expr {[llength $counts] / 2}]]
+    puts [format "%s: %d %s clock gates, fanout min %d median %d max %d, %d sinks" $stage [llength $counts] $kind \
+      [lindex $counts 0] $median [lindex $counts end] [tcl::mathop::+ {*}$counts]]
+  }
+  if {[llength $enables] == 0} {
+    return
+  }
+  # Time both checks at the one corner of a stage that loads one
+  foreach {corner delay label} {SS max setup FF min hold} {
+    if {[sta::find_corner $corner] eq "NULL"} {
+      set corner [[lindex [sta::corners] 0] name]
+    }
+    set path [find_timing_paths -to $enables -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
+    if {[llength $path] == 0} {
+      puts "$stage: no gating $label check at $corner"
+      continue
+    }
+    set path [lindex $path 0]
+    puts [format "%s: worst gating %s slack at %s %.1f ps at %s" $stage $label $corner \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    report_checks -to $enables -path_delay $delay -corner $corner -format full_clock_expanded -digits 1
+  }
+}
+
+# Print the largest clock slew at the registers and macros, of all and of those behind a gate,
+# over the loaded corners
+proc report_clock_slew {stage} {
+  set gated [dict create]
+  foreach gate [clock_gates] {
+    foreach iterm [gate_sinks $gate] {
+      dict set gated [get_full_name [timer_pin $iterm]] 1
+    }
+  }
+  set worst [dict create all {0.0 none} gated {0.0 none}]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set name [get_full_name $pin]
+    foreach kind [expr {[dict exists $gated $name] ? {all gated} : {all}}] {
+      if {$slew > [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slew $name]
+      }
+    }
+  }
+  foreach {kind label} {all "every clock pin" gated "behind gates"} {
+    lassign [dict get $worst $kind] slew name
+    puts [format "%s: largest clock slew, %s, %.1f ps at %s" $stage $label $slew $name]
+  }
+}

@@ -9,6 +9,7 @@ source [file join $flow_dir margins.tcl]
 source [file join $flow_dir common macros.tcl]
 source [file join $flow_dir common scan.tcl]
 source [file join $flow_dir common report.tcl]
+source [file join $flow_dir common clock_gates.tcl]
 
 # Pin the thread count, since other runs share the machine
 set_thread_count $::env(PNR_THREADS)
