@@ -20,6 +20,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_inverters {INVx4_ASAP7_75t_L INVx8_ASAP7_75t_L INVx13_ASAP7_75t_L}
 set clock_gate_cell ICGx1_ASAP7_75t_L
+# A gate with more registers than one leaf of the tree drives is cloned, each
+# clone taking a group by location (the flow guide derives the limit)
+set clock_gate_fanout 40
 
 # Hold repair
 # Take the delay cells in RVT, which leak less and are slower, so a short path

@@ -24,6 +24,9 @@ estimate_parasitics -placement
 report_setup global_placement
 release_regions
 
+# Place each clock gate at its sinks, the SRAMs' at their clock pins, and split the large ones
+place_clock_gates $clock_gate_fanout
+
 # Repair limits, then setup with the placement margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin_place
