@@ -9,71 +9,26 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 estimate_parasitics -placement
 report_corners place
 
-# Return the leaf net of a clock net's tree, through buffers alone, with a register nearest a pin
-proc nearest_leaf {root iterm} {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best $root
-  set best_distance inf
-  set nets [list $root]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} {
-        continue
-      }
-      set inst [$sink getInst]
-      set master [$inst getMaster]
-      if {[regexp {^BUF} [$master getName]]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      } elseif {[is_flop $master]} {
-        lassign [$sink getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
-  }
-  return $best
-}
-
-# Take the SRAM clock pins off their nets, since the builder would give them a macro tree of their own
-set sram_clocks {}
-foreach iterm [sram_clock_pins] {
-  lappend sram_clocks [list $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
-
-# Build the trees with bounded skew
+# Build the trees with bounded skew, through the clock gates
+# Each SRAM's gate stands at the macro's clock pin, so the builder times the
+# macro as a gated sink of the register tree and gives it no macro tree of its own.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew 30
 
-# Clock each SRAM from the parent of its nearest register leaf, through a copy of that leaf's buffer at the pin
-# A leaf that also drives the 25 fF clock pin over a long wire breaks the clock slew limit at its registers.
-foreach item $sram_clocks {
-  lassign $item iterm root
-  set leaf [nearest_leaf $root $iterm]
-  set name [[$iterm getInst] getName]
-  if {$leaf eq $root} {
-    $iterm connect $root
-    puts "cts: $name clocked from [$root getName], which has no tree"
-    continue
-  }
-  foreach term [$leaf getITerms] {
-    if {[$term isOutputSignal]} {
-      set leaf_buffer [$term getInst]
+# Buffer the output of any gate that the builder left driving its sinks directly
+foreach gate [clock_gates] {
+  set output [[$gate findITerm GCLK] getNet]
+  set direct 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      incr direct
     }
   }
-  $iterm connect [[$leaf_buffer findITerm A] getNet]
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $name/clk] \
-    -location [list [microns $x] [microns $y]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-  puts "cts: $name clocked beside [$leaf getName]"
+  if {$direct > 0} {
+    set name [$gate getName]
+    insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [string map {\[ \\[ \] \\]} [$output getName]]] \
+      -buffer_name ${name}_tree -net_name ${name}_tree
+    puts "cts: $name drove $direct clock pins with no tree, buffered"
+  }
 }
 repair_clock_nets
 estimate_parasitics -placement

@@ -63,23 +63,6 @@ proc set_route_adjustments {} {
   }
 }
 
-# Return the SRAM clock pins, which the tree builder would put on a macro tree of their own
-proc sram_clock_pins {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || ![string match fakeram* [$master getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] eq "clk"} {
-        lappend pins $iterm
-      }
-    }
-  }
-  return $pins
-}
-
 # Return the count of markers in a report of the router's checker
 proc count_markers {report_file} {
   set report [open $report_file]
