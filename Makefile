@@ -13,7 +13,7 @@ include tools/tools.mk
 #                   kit_rc_tcl and kit_tracks_tcl
 #   CELLS_TCL       cell lists, sourced by every stage: dont_use_cells,
 #                   clock_buffers, clock_root_buffer, clock_inverters,
-#                   clock_gate_cell, hold_buffers, hold_buffer, tie_high,
+#                   clock_gate_cell, clock_gate_fanout, hold_buffers, hold_buffer, tie_high,
 #                   tie_low, tap_cell, filler_cells, decap_cells, fill_cells,
 #                   scan_flop, scan_flop_map and lockup_latch
 #   MARGINS_TCL     margins in ps: setup_margin_place, setup_margin_cts,

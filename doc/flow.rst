@@ -47,11 +47,12 @@ a folder of your own outside the checkout.
    * - placement
      - ``place-engine``, ``place-top``
      - ``flow/common/place_stage.tcl``
-     - ``place/placed.odb``: chains stitched, cells placed, setup repaired
+     - ``place/placed.odb``: chains stitched, cells and clock gates placed,
+       large gates cloned, setup repaired
    * - clock tree
      - ``cts-engine``, ``cts-top``
      - ``flow/common/cts_stage.tcl``
-     - ``cts/cts.odb``: trees, setup and hold repair
+     - ``cts/cts.odb``: trees through the clock gates, setup and hold repair
    * - global route
      - ``groute-engine``, ``groute-top``
      - ``flow/common/groute_stage.tcl``
@@ -147,6 +148,9 @@ the same for every level stands in ``flow/cells.tcl`` and
    * - placement
      - ``placement_density``, ``port_buffer``, ``setup_margin_place``
      - level settings; ``flow/margins.tcl``
+   * - placement
+     - ``clock_gate_fanout``
+     - ``flow/cells.tcl``
    * - clock tree
      - tree buffers and root buffer, skew bound of 30 ps,
        ``setup_margin_cts``, ``hold_margin``
@@ -231,9 +235,10 @@ stage source it, so a list changes everywhere at once.
      - ``BUFx4`` to ``BUFx12f`` (root ``BUFx12f``), ``INVx4`` to ``INVx13``,
        all LVT
      - tree cells
-   * - ``clock_gate_cell``
-     - ``ICGx1_ASAP7_75t_L``
-     - the RTL's clock gate wrapper
+   * - ``clock_gate_cell``, ``clock_gate_fanout``
+     - ``ICGx1_ASAP7_75t_L``; 40
+     - the RTL's clock gate wrapper; the most registers behind one gate
+       before it is cloned (section Clock gates)
    * - ``hold_buffers``, ``hold_buffer``
      - ``HB1xp67`` to ``HB4xp67`` in RVT; ``BUFx2``
      - The delay cells are freed for hold repair alone. They are slower and
@@ -249,6 +254,121 @@ stage source it, so a list changes everywhere at once.
    * - ``scan_flop``, ``scan_flop_map``, ``lockup_latch``
      - ``SDFHx1`` to ``SDFHx3`` for ``DFFHQNx1`` to ``DFFHQNx3``; ``DLLx1``
      - the swap keeps each flop's drive and its stored polarity
+
+Clock gates
+-----------
+
+The RTL instantiates every clock gate through ``rxe_clock_gate``, one
+``ICGx1_ASAP7_75t_L`` each: one in front of each SRAM's clock, and one for
+each group of registers that share a load enable. Synthesis keeps them, and
+the layout stages handle them as follows.
+
+#. After the last global placement, the placement stage moves every gate to
+   the mean place of the clock pins that it drives, and an SRAM's gate to the
+   macro's clock pin. A gate with more registers than ``clock_gate_fanout``
+   (40, in ``flow/cells.tcl``) is cloned: its registers are halved along the
+   longer side of their box until each group holds at most 40, and each
+   group gets a copy of the gate on the same clock, enable and test enable,
+   placed at the group's centre. Placement's repair then sees the enables'
+   new loads, and the legalizer settles the gates with the other cells.
+#. The tree stage builds the tree through the gates. The builder counts each
+   gate's clock pin as a sink of the register tree and builds a tree below
+   each gate's output, so that an SRAM is clocked through its gate and a
+   buffer beside its pin, and its latency lies within about 10 ps of its
+   registers'. A gate that the builder leaves driving its sinks directly
+   gets a ``BUFx12f`` below it.
+
+The flow no longer takes the SRAM clock pins off the tree before it is
+built. With a gate in front of each SRAM, the pin that the older flow hung on
+a copy of the nearest register leaf was the gate's output, so each macro was
+left on its ``ICGx1`` alone: 25 fF of clock pin, 153 ps of slew at TT and a
+clock about 175 ps later than its registers', which hold repair answered with
+718 cells at the SRAM inputs (commit ``45557eb``, global route).
+
+Fanout limit
+~~~~~~~~~~~~
+
+A clone must drive no more registers than one leaf of the tree, so that the
+tree below it is a single leaf buffer. The gated registers then see a leaf's
+slew like every other register, and the gate takes the place of a leaf's
+parent, where its clock arrives as late as the tree allows and leaves its
+enable the most time.
+
+The builder aims its leaves at 37.5 ps at the registers, well inside the
+clock slew target of 60 ps at TT, and in the partition's tree a leaf then
+drives at most 46 registers. A gate's own output drives only the leaf buffer
+below it (2.4 fF of ``BUFx12f`` input and a short wire), about 25 ps of slew
+at TT, while an ``ICGx1`` reaches 60 ps at 7.7 fF, so the gate never binds
+the slew. The limit is the largest leaf, 46, less a margin, because a group
+split by location is less compact than a cluster that the builder draws
+itself. On the placed partition of commit ``45557eb``, whose four tag-file
+gates drive 576 registers each, the trees below the clones were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - clones
+     - clones with a second buffer level
+     - clock buffers
+   * - none
+     - 4 gates of 576
+     - 4
+     - 214
+   * - 64
+     - 36 of 64
+     - 36
+     - 323
+   * - 48
+     - 48 of 48
+     - 4
+     - 258
+   * - 40
+     - 60 of 38 or 39
+     - 0
+     - 248
+   * - 32
+     - 72 of 32
+     - 0
+     - 272
+   * - 16
+     - 144 of 16
+     - 0
+     - 449
+
+At 40 every clone had one leaf below it, with the fewest clock buffers of
+the limits that achieve it. Derive the limit again for another kit or tree
+buffer from the largest leaf that the builder draws.
+
+Gating checks
+~~~~~~~~~~~~~
+
+The timer infers a setup and a hold check at each gate's enable from the
+cell's Liberty. In function mode ``scan_en`` and ``test_mode`` are held at 0,
+so the test enable is off and the checks are timed like any register input,
+with the constraints' uncertainty and OCV. Each stage's log prints, after its
+timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - contents
+   * - ``STAGE: N register clock gates, fanout min, median, max``
+     - registers behind each gate, through the tree's buffers; likewise for
+       the SRAM gates
+   * - ``STAGE: worst gating setup slack at SS``
+     - worst check at the gates' enables, with its path below
+   * - ``STAGE: worst gating hold slack at FF``
+     - likewise for hold
+   * - ``STAGE: largest clock slew``
+     - over every clock pin and over those behind gates, at the slow corner
+
+The placement stage times one corner on ideal clocks, the tree stage and
+global route time both on estimated wires, and the finish stage on the
+extracted layout (``place.log``, ``cts.log``, ``groute.log``,
+``finish.log``). The ECO stage prints the gates' checks on the routed
+layout, and again after a repair.
 
 Margins
 -------
