@@ -58,8 +58,12 @@ proc is_sram_gate {gate} {
 
 # Return the timer's pin for a database pin, the instance name escaped
 proc timer_pin {iterm} {
-  set name [string map {\[ \\[ \] \\]} [[$iterm getInst] getName]]
-  return [get_pins $name/[[$iterm getMTerm] getName]]
+  set name [string map {\[ \\[ \] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "the timer finds no pin $name"
+  }
+  return $pin
 }
 
 proc pin_xy {iterm} {
