@@ -55,11 +55,17 @@ liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(equiv_libraries
 # The reference holds the word-level cells of the reference writer.
 coarse_cells: true
 # Registers pair by function, not by name. Under paired registers the checker
-# leaves them unmatched (exit 2), even on the synthesized netlist. Each power-up
-# state of the netlist must then act as some power-up state of the RTL.
+# leaves them unmatched (exit 2), even on the synthesized netlist. Each state
+# of the netlist after the reset must then act as some state of the RTL.
 mode: replace
 golden_x: free
 clock: [clk]
+# Start from eight cycles of reset. A cloned clock gate's latch powers up
+# apart from its original's, so before the first low phase of the clock a
+# clone can pass an edge that the original stops; with no reset named the
+# checker finds no relation for the clones (exit 2 after 531 s).
+reset: {rst: 1}
+reset_cycles: 8
 # Hold the mode. scan_en selects the scan chains, and test_mode opens the
 # clock gates.
 constants: $(EQUIV_CONSTANTS)
