@@ -321,7 +321,7 @@ proc stitch_chains {chains {through {}}} {
       set count [dict get $counts $chain]
       set band [lrange $flops $first [expr {$first + $count - 1}]]
       incr first $count
-      set band [serpentine $band [expr {8 * $row_height}]]
+      set band [group_by_clock_gate [serpentine $band [expr {8 * $row_height}]]]
       set band [orient_band $band [port_point "scan_in\[$chain\]"] $end_point]
       if {[dict exists $through $chain]} {
         lassign [dict get $through $chain] pin length
@@ -336,6 +336,24 @@ proc stitch_chains {chains {through {}}} {
     }
   }
   return [dict create {*}[lsort -integer -stride 2 -index 0 $lengths]]
+}
+
+# Keep the flops behind each clock gate together along a band, in the order
+# in which each group first comes, since a scan link between two gates'
+# branches needs hold cells for the skew between them
+proc group_by_clock_gate {band} {
+  set groups [dict create]
+  foreach inst $band {
+    set key free
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell} {
+        set key [[$iterm getInst] getName]
+      }
+    }
+    dict lappend groups $key $inst
+  }
+  return [concat {*}[dict values $groups]]
 }
 
 # Run a band from the end nearer its chain's start, if that shortens the wires to both ends
