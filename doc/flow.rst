@@ -278,15 +278,15 @@ the layout stages handle them as follows.
    registers'. A gate that the builder leaves driving its sinks directly
    gets a ``BUFx12f`` below it.
 
-The placement stage also stitches each chain's band of flops group by group:
-the flops behind one gate follow each other, in the order in which their
-group first comes on the band's serpentine, and the ungated flops form one
-group. A scan link between two gates' branches carries their skew, which the
-hold repair pays for with delay cells. On the gated partition of commit
-``c0e2cde``, 4,680 of its 6,447 links crossed groups before this ordering and
-3,293 of them carried hold cells; with it 848 cross, and the hold cells at
-global route fell from 4,388 to 1,676. Chain count and lengths do not
-change.
+The placement stage also stitches each chain's band of flops group by group.
+The chain follows the band's serpentine as before, but where it meets the
+first flop of a gate's group it takes the whole group, in serpentine order,
+before it goes on. A scan link between two gates' branches carries their
+skew, which the hold repair pays for with delay cells. On the gated partition
+of commit ``c0e2cde``, 4,680 of its 6,447 links crossed groups before this
+ordering and 3,293 of them carried hold cells; with it 915 cross, and the
+hold cells at global route fell from 4,388 to 1,732. Chain count and lengths
+do not change.
 
 The flow no longer takes the SRAM clock pins off the tree before it is
 built. With a gate in front of each SRAM, the pin that the older flow hung on

@@ -338,22 +338,33 @@ proc stitch_chains {chains {through {}}} {
   return [dict create {*}[lsort -integer -stride 2 -index 0 $lengths]]
 }
 
-# Keep the flops behind each clock gate together along a band, in the order
-# in which each group first comes, since a scan link between two gates'
+# Keep the flops behind each clock gate together along a band: the chain
+# takes a gate's whole group where it meets the group's first flop, and the
+# ungated flops in their own order, since a scan link between two gates'
 # branches needs hold cells for the skew between them
 proc group_by_clock_gate {band} {
+  set keys {}
   set groups [dict create]
   foreach inst $band {
-    set key free
-    set net [[$inst findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
+    set key {}
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell} {
         set key [[$iterm getInst] getName]
       }
     }
+    lappend keys $key
     dict lappend groups $key $inst
   }
-  return [concat {*}[dict values $groups]]
+  set ordered {}
+  foreach inst $band key $keys {
+    if {$key eq ""} {
+      lappend ordered $inst
+    } elseif {[dict exists $groups $key]} {
+      lappend ordered {*}[dict get $groups $key]
+      dict unset groups $key
+    }
+  }
+  return $ordered
 }
 
 # Run a band from the end nearer its chain's start, if that shortens the wires to both ends
