@@ -494,3 +494,18 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 
      - at TT within 0.9 ps (setup) and 1.1 ps (hold) at the tops
      - runs/drc_tt_loads.rst
+   * - clock gates in the flow: gated partition to the ECO stage and
+       sign-off's timing groups, gated top to global route on release 1.4's
+       partition views
+     - rxe_engine, rxe_top
+     - c8a99e1
+     - partition: ECO stage, nothing to repair; sign-off ``parasitics``,
+       ``slack``, ``clocks``, ``electrical`` PASS; top: global route
+     - +159.5 (sign-off); top +76.5 (global route)
+     - 0
+     - +7.8; top +8.6
+     - partition 2 edges over by one track; top 0
+     - 0 (partition)
+     - partition 55.9%, 1,845 HB cells, 177 clock gates; top 91.8%, 3,577 HB
+       cells, 560 clock gates
+     - runs/clock_gates.rst
