@@ -289,11 +289,12 @@ hold cells at global route fell from 4,388 to 1,732. Chain count and lengths
 do not change.
 
 The flow no longer takes the SRAM clock pins off the tree before it is
-built. With a gate in front of each SRAM, the pin that the older flow hung on
-a copy of the nearest register leaf was the gate's output, so each macro was
-left on its ``ICGx1`` alone: 25 fF of clock pin, 153 ps of slew at TT and a
-clock about 175 ps later than its registers', which hold repair answered with
-718 cells at the SRAM inputs (commit ``45557eb``, global route).
+built. With a gate in front of each SRAM, the older flow took each macro's
+pin off the gate's output, looked for a register leaf on that net after the
+tree was built, found none and put the pin back on the gate, so each macro
+was left on its ``ICGx1`` alone: 25 fF of clock pin, 153 ps of slew at TT and
+a clock about 175 ps later than its registers', which hold repair answered
+with 718 cells at the SRAM inputs (commit ``45557eb``, global route).
 
 Fanout limit
 ~~~~~~~~~~~~
