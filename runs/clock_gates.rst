@@ -173,9 +173,9 @@ median 8) and 5 SRAM gates. Its worst gating checks at global route were
 Open
 ----
 
-* The top's floorplan stops on the gated partition's views of ``c4e42a0``
-  (``Couldn't place u_subst.u_template.u_macro. Found overlap with other
-  macros``), so the top was not built on them.
+* The top's floorplan stops on the gated partition's views of ``c4e42a0``:
+  the template SRAM, placed between the partitions, overlaps the buffer
+  banks ``u_bank0`` and ``u_bank1``. The top was not built on these views.
 * The top's setup at global route fell from +137.0 to +76.5 ps with the
   grouped stitch, its worst path now a gated counter's carry in the CSR. Only
   one placement of each was run.
