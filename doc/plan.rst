@@ -1207,17 +1207,17 @@ core height is a setting, with a 0.54-um margin to the die edge, so that two
 partitions and a 10-um channel stack in the top. The width follows from the
 area that the routed layout will need at 56% utilization.
 
-The core height is chosen so that the top stays a 2:1 rectangle. The top's
-die is 2(h + 1.08) + 12.5 um high and 2(A/h + 1.08) + 86.2 um wide for a
-partition core of height h and area A, where 12.5 um holds the channel and
-the top's margins and 86.2 um the centre column and its gaps. Width equal to
-twice the height gives 4h^2 - 59.0h - 2A = 0. Up to release 1.4, A was
-22,399 um2 and h 112.05 um (415 rows, a 2.05:1 top). The gated netlist of
-release 1.5 needs only 20,801 um2 at that height, which would give a top of
-1.93:1, so the core height is 109.62 um (406 rows, h = 109.6 um from the
-equation) and the top comes out at 2.00:1. The class maps (11.2 um) and the
-transition tables (84.0 um) still stand in one column with 14.4 um between
-them.
+The core height sets the top's shape. The top's die is 2(h + 1.08) + 12.5 um
+high and 2(A/h + 1.08) + 86.2 um wide for a partition core of height h and
+area A, where 12.5 um holds the channel and the top's margins and 86.2 um the
+centre column and its gaps. Up to release 1.4, A was 22,399 um2 and h
+112.05 um (415 rows), a 2.05:1 top. The gated netlist of release 1.5 needs
+20,801 um2 at that height, which gives a core 185.6 um wide and a 1.93:1 top.
+An exact 2:1 top would need h = 109.6 um (406 rows, from 4h^2 - 59.0h - 2A =
+0), but the top's column is then 4.9 um lower, and the template store no
+longer fits between the bank pairs (it overlapped banks 0 and 1 at the top's
+floorplan, run record "Clock gates in the layout flow"). The height therefore
+stays 112.05 um, and the top stays within the requirement of about 2:1.
 
 .. list-table::
    :header-rows: 1

@@ -8,9 +8,9 @@ set target_utilization 56.0
 # so the placed layout may lie below the routed band
 set utilization_band_routed {55.5 56.5}
 set utilization_band_placed {53.0 56.5}
-# 406 rows, so that the top around four partitions of the gated netlist's
-# 20,800-um2 core stays 2:1 (plan, section Partition outline)
-set core_height 109.62
+# 415 rows; at 406 rows, for an exact 2:1 top, the template store no longer
+# fits between the bank pairs of the top's column (plan, section Partition outline)
+set core_height 112.05
 set core_space 0.54
 set port_channel 8.0
 set macro_halo 2.0
