@@ -65,7 +65,7 @@ reason = "outside asynchronous resets, each through its own two-stage synchroniz
 [[extra_bench]]
 top = "rxe_top_gating_tb"
 files = ["tb/rxe_top_gating_tb.sv"]
-plusargs = ["+test=window", "+test=malformed", "+test=parity"]
+plusargs = ["+test=window", "+test=malformed", "+test=parity", "+test=tags"]
 timescale = "1ns/1ps"
 
 [power]

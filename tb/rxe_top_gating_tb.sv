@@ -3,6 +3,8 @@
 package rxe_top_gate_tally;
   int     gates = 0;
   longint rises = 0;
+  int     test_gates = 0;
+  longint test_edges = 0;
 endpackage
 
 // Bind the check to the gate cell rather than to rxe_clock_gate, because the
@@ -10,13 +12,21 @@ endpackage
 // drops the wrapper. Judge the time of a rise only at the next falling edge of
 // clk, since the simulator may run the two events of a rising edge in either
 // order. The AXI4-Lite clock rises with clk, so one check serves both.
+// While the bench holds test_mode at 1, every gate must pass every rising
+// edge of its own clock. That check reads the bench's test_mode rather than
+// the gate's SE pin, so that a lost test enable shows.
 module rxe_top_gate_check (
+  input logic clock,
   input logic gated_clk
 );
 
   realtime clock_rise = 0.0;
   realtime gated_rise = 0.0;
   bit      risen = 1'b0;
+  realtime own_rise = 0.0;
+  bit      test_low = 1'b0;
+  bit      test_edge = 1'b0;
+  int      test_edges = 0;
 
   initial
     rxe_top_gate_tally::gates++;
@@ -41,9 +51,28 @@ module rxe_top_gate_check (
     risen = 1'b0;
   end
 
+  // Expect a rise at an edge of the gate's clock when test_mode was 1
+  // through the low phase before it and is still 1 at the edge
+  always @(posedge clock) begin
+    own_rise = $realtime;
+    test_edge = test_low && rxe_top_gating_tb.test_mode === 1'b1;
+  end
+
+  always @(negedge clock) begin
+    if (test_edge) begin
+      if (test_edges++ == 0)
+        rxe_top_gate_tally::test_gates++;
+      rxe_top_gate_tally::test_edges++;
+      if (gated_rise != own_rise)
+        $error("%m: gated clock did not rise at %0.3f ns with test_mode at 1", own_rise);
+    end
+    test_edge = 1'b0;
+    test_low = rxe_top_gating_tb.test_mode === 1'b1;
+  end
+
 endmodule
 
-bind ICGx1_ASAP7_75t_L rxe_top_gate_check u_gate_check (.gated_clk(GCLK));
+bind ICGx1_ASAP7_75t_L rxe_top_gate_check u_gate_check (.clock(CLK), .gated_clk(GCLK));
 
 module rxe_top_gating_tb;
 
@@ -119,7 +148,7 @@ module rxe_top_gating_tb;
   logic [31:0] s_axil_rdata;
   logic [1:0]  s_axil_rresp;
 
-  // Scan, held in function mode
+  // Scan, in function mode but for the test-mode window at the end of a run
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
   logic [19:0] scan_in = '0;
@@ -618,6 +647,24 @@ module rxe_top_gating_tb;
     say($sformatf("table 2 row 5 of lane %0d read back into every word", lane));
   endtask
 
+  // Hold test_mode at 1 with scan_en at 0 while the block is idle. The gate
+  // check then wants every gate to pass every edge of its clock. Gated
+  // registers load in every cycle of the window, so the run ends after it.
+  localparam int TEST_MODE_CYCLES = 12;
+
+  task automatic test_mode_window();
+    wait_cycles(4);
+    test_mode = 1'b1;
+    wait_cycles(TEST_MODE_CYCLES);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    if (rxe_top_gate_tally::test_gates != rxe_top_gate_tally::gates)
+      fail($sformatf("%0d of %0d clock gates saw test_mode at 1", rxe_top_gate_tally::test_gates,
+                     rxe_top_gate_tally::gates));
+    say($sformatf("%0d clock gates passed %0d clock edges with test_mode at 1", rxe_top_gate_tally::test_gates,
+                  rxe_top_gate_tally::test_edges));
+  endtask
+
   // Main sequence
   initial begin : main
     int seed;
@@ -644,6 +691,7 @@ module rxe_top_gating_tb;
     case (test_name)
       "malformed": test_counters("malformed");
       "parity":    test_counters("parity");
+      "tags":      test_counters("tags");
       "workload":  test_counters("workload");
       "window":    test_window();
       default:     fail($sformatf("no run named %s", test_name));
@@ -652,6 +700,7 @@ module rxe_top_gating_tb;
     if (rxe_top_gate_tally::gates == 0 || rxe_top_gate_tally::rises == 0)
       fail("no clock gate cell was found to check");
     say($sformatf("%0d clock gates checked, %0d gated clock rises", rxe_top_gate_tally::gates, rxe_top_gate_tally::rises));
+    test_mode_window();
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH PASS");
