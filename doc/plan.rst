@@ -629,8 +629,17 @@ and check every output beat and counter against the case. They then reset the
 core with no event or clear under way, check that every counter reads 0, and
 send the case eight times back to back. Each pass starts the feed queue at
 another entry, so the records that queue up near the end of the ``parity``
-case wait in every queue entry in turn while the next record arrives. A check bound to every gate cell fails a gated clock that
-rises at any time other than a rising edge of ``clk``.
+case wait in every queue entry in turn while the next record arrives. Its
+``tags`` run does the same with the ``tags`` case, whose rule set carries
+groups 5 and 6 (tags 10 to 13) into the output. A check bound to every gate
+cell fails a gated clock that rises at any time other than a rising edge of
+``clk``. At the end of every run the bench holds ``test_mode`` at 1, with
+``scan_en`` at 0 and the block idle, for 12 core cycles. The check then fails
+a gate that does not pass every rising edge of its own clock, and the run
+fails unless every gate was seen in that state. It reads the bench's
+``test_mode``, not the gate's ``SE`` pin, so a test enable lost on its way to
+a gate shows. The gated registers load in every cycle of the window, so the
+run ends after it.
 
 Module ports
 ------------

@@ -4,7 +4,7 @@ Fiesole-RXE verification
 Fiesole-RXE is checked against a reference model written in Python. The
 model scans records with the same tables that software writes, applies the
 final rules and the templates, and gives the span report, the output beats
-and the counters of every record. A generator compiles four rule sets into
+and the counters of every record. A generator compiles five rule sets into
 tables, builds test cases from them, and writes the model's answers beside
 each case. Two testbenches play the cases, one into the engine partition
 ``rxe_engine`` and one into the block ``rxe_top``. Assertions in the RTL watch
@@ -26,7 +26,7 @@ rules, and keeps the six counters. ``model/rxe_dfa.py`` compiles a rule set,
 written as a pattern with numbered groups, into a tagged DFA and its class
 map, transition table, final rules and template row.
 
-``model/gen_cases.py`` compiles the four rule sets below. Before it writes a
+``model/gen_cases.py`` compiles the five rule sets below. Before it writes a
 case, it checks each compiled rule set against Python's ``re`` on about
 1,900 strings (valid tokens, near misses, random text and random bytes), and
 it checks every record of every well-formed case the same way. A record
@@ -56,6 +56,16 @@ record are the same as ``re`` gives.
      - four dotted octets of 1 to 3 digits
      - the first three octets, then ``.0``
      - ``0x3E``
+   * - ``mac``
+     - six groups of two lower-case hex digits joined by ``:``
+     - groups 6, 5 and 4 joined by ``:``, then ``-`` and groups 2 and 1
+     - ``0x31``
+
+The other rule sets leave tags 10 to 13 (groups 5 and 6) out of the output,
+so ``mac`` is there for them. The generator stops when a transition entry of
+``mac`` writes tag 11, 12 or 13 with operation 1, because a fault in the
+tag decode of operation 0 shows in the output only through tags that
+operation 0 writes. Its seed puts all three in operation 0.
 
 Cases
 -----
@@ -118,6 +128,10 @@ The generator is seeded, so it writes the same files every time.
        and a 48-byte record with an empty last beat; the final rule row of
        state 0 sets group 0 to 0 to 0, so a record of 0 bytes leaves as the
        template alone (``=``) with ``rec_out_match`` 1
+   * - ``tags``
+     - ``mac``
+     - 160
+     - mixed text of 0 to 256 bytes, 99 of them with a match
 
 Testbenches
 -----------
@@ -419,9 +433,10 @@ reason why no test can catch it.
      - control logic
      - survivors
    * - ``rxe_top``
-     - 29 of 30 (96.7%, at least 85%), one more proved equivalent by the
-       sign-off and drawn again
-     - 19 of 20 (95%, at least 70%)
+     - 29 of 30 (96.7%, at least 85%); 26 of 30 (86.7%) by the design's own
+       bench alone
+     - 19 of 20 (95%, at least 70%); 17 of 20 (85%) by the design's own
+       bench alone
      - ``u_subst.issue_fill_low``, ``u_subst.needs_read_b``
    * - ``rxe_engine``
      - 30 of 30 (100%, at least 85%); 29 of 30 (96.7%) by the design's own
@@ -439,6 +454,52 @@ so that a record of 0 bytes leaves that lane in a state other than 0. It
 needs a record of 0 bytes on that lane and a final rule row of state 0 that
 differs from those of the states after one byte. The case ``slots`` has both,
 and row ``7950`` leaves empty instead of as the template.
+
+The clock gates of release 1.5 moved the draw at the top, and four new
+survivors are caught by the top's gating bench (``tb/rxe_top_gating_tb.sv``),
+an extra bench that counts in the mutant and coverage checks but not at a
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the other runs miss it
+     - caught by
+   * - operation 0's compare of its destination with tag 12 inverted in lane 1
+       of engine 0 (``rtl/rxe_tag_file.sv`` line 59), so that operation 0
+       writes tag 12 whenever it writes another tag, and never when it names
+       tag 12
+     - no case but ``tags`` carries tags 10 to 13 into the output
+     - run ``tags``, row ``2326`` wrong at core cycle 16,383
+   * - ``apply_slot`` held at 1 where slot 0 reads tag 11 in lane 2 of engine 3
+       (``rtl/rxe_tag_file.sv`` line 39), so that slot 0 keeps slot 1's tag 11
+     - as above
+     - run ``tags``, row ``a29b`` wrong at core cycle 16,652
+   * - the test enable held at 0 at the ``SE`` pin of the class map's gate in
+       lane 2 of engine 0 (``rtl/rxe_clock_gate.sv`` line 10)
+     - ``test_mode`` is 0 in every other run
+     - run ``window``, the gate's clock does not rise at 1,325.625 ns
+   * - the test enable of lane 3 of engine 3 held at 0 at every gate of the
+       lane (``rtl/rxe_lane.sv`` line 151)
+     - as above
+     - run ``window``, as above at the lane's pending gate
+
+Each run of that bench ends with ``test_mode`` at 1 and ``scan_en`` at 0 for
+12 idle core cycles, in which a check bound to every gate cell wants each
+gated clock to rise at every rising edge of its own clock. The check reads the
+bench's ``test_mode``, not the gate's ``SE`` pin. The sign-off sets aside a
+mutant that shows only when a gate's test pin rises, but its analysis does not
+end on the top. The window is sound in the RTL, where ``test_mode`` reaches
+only the gates' test enables. The sign-off runs extra benches in the mutant
+and coverage checks alone, never in the gate-level simulation, so the window
+never meets a netlist whose ``test_mode`` is held at 0. Played by hand on the
+900-MHz top's final netlist, from a start of zeros, runs ``window`` and
+``malformed`` passed, with the 252 gate cells of the four partitions bound;
+the top's own gates are flattened there and carry no cell name. From a
+random start both runs stopped in the first core cycle, because the bench
+judges an output beat that comes before reset has acted, so the bench as it
+stands is not fit for the gate-level simulation.
 
 Two survivors remain at the top, and one in the partition is caught only by
 the gate check. They are listed below with the argument for each. You can
