@@ -515,6 +515,46 @@ feed it.
        edge of the centre column; 0.79% and 1.08% at 900 MHz
      - release 1.4, ECO'd top
 
+For a power budget you need the block's power at the workload and at idle.
+Idle means both clocks running, the tables loaded, and no records and no
+register traffic (``make power-idle``). Release 1.4 draws at idle about 90%
+of its workload power, because every SRAM clock and nearly every flop clock
+runs in every cycle. Release 1.5 gates those clocks. Its figures below come
+from its first full build (run record "Clock gating for power: first full
+build of both grades"), which is not yet its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block power at TT
+     - release 1.4, 800 MHz
+     - release 1.4, 900 MHz
+     - release 1.5 build, 800 MHz
+     - release 1.5 build, 900 MHz
+   * - workload
+     - 233.7 mW
+     - 263.0 mW
+     - 180.6 mW
+     - 202.7 mW
+   * - idle
+     - 211.8 mW
+     - 238.0 mW
+     - 102.4 mW
+     - 115.0 mW
+   * - of which SRAMs' assumed power, at either
+     - 83.0 mW
+     - 93.4 mW
+     - 83.0 mW
+     - 93.4 mW
+
+By kind at the workload, release 1.4's partition spends 19.4 mW of its
+48.95 mW on SRAM clock pins, 17.0 mW of assumed SRAM power and 6.3 mW on
+flops; release 1.5's spends 15.8, 17.0 and 1.8 mW of 38.7 mW. The run records
+"Power by kind and at idle, release 1.4" and "Clock gating for power: first
+full build of both grades" give every kind at both grades. The SRAMs' power
+is an assumed figure on a typical-only model, so every SRAM figure, and the
+idle figures, which the SRAMs dominate, are estimates.
+
 The power and the drop assume 3.0 mW for each 256x128 and 64x256 SRAM and
 0.5 mW for each 64x21 class map, 83 mW for the 41 SRAMs of the block. The top
 counts each partition at the power of the partition's own sign-off. The drop

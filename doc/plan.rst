@@ -1505,6 +1505,43 @@ both clocks run at 10 ns.
 Sizes
 -----
 
+Release 1.5's clock gating removes the hold multiplexers of the gated
+registers, so both levels shrink while their flops and SRAMs stay. ``LANES``
+stays 4, because the 41 SRAMs fix it, and nothing is added to make up a size
+(review finding G3). The figures are sign-off's, from the first full build of
+the gated RTL (run record "Clock gating for power: first full build of both
+grades") against release 1.4's release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and grade
+     - cells at synthesis, 1.4 to 1.5
+     - placed cells, 1.4 to 1.5
+     - utilization, 1.4 to 1.5
+   * - ``rxe_engine``, 800 MHz
+     - 27,469 to 18,156
+     - 32,562 to 22,323
+     - 55.9% to 55.9%
+   * - ``rxe_engine``, 900 MHz
+     - 27,326 to 18,634
+     - 32,696 to 23,076
+     - 56.1% to 56.0%
+   * - ``rxe_top``, own logic, 800 MHz
+     - 37,253 to 35,474
+     - 51,129 to 44,690
+     - 92.1% to 91.5%
+   * - ``rxe_top``, own logic, 900 MHz
+     - 37,444 to 35,764
+     - 50,157 to 45,519
+     - 92.1% to 91.6%
+
+The partition now synthesizes 30% under its planned 26,000 instances, and
+lost 9,300 cells against the review's estimate of 4,000; 5,781 of its 6,523
+flops are gated. Its outline follows from
+the netlist at 56% (section Partition outline), and the top around it is
+459.6 by 238.7 um (1.93:1). The tables below give release 1.4's detail.
+
 The requirements estimate about 118,000 placed instances: 26,000 in each
 partition and 14,000 in the top's own logic. The design as built has about
 203,000 placed instances without filler and decap cells, 1.7 times the

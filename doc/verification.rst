@@ -367,6 +367,37 @@ The reports go to ``build/signoff/ci-rxe_engine`` and
 The group bench runs the design's own bench alone, and the partition's gate
 check runs in the groups mutants and coverage.
 
+Release 1.5 adds four testbenches beside the locked ones, all in ``tb/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - runs
+     - what it checks
+   * - ``rxe_engine_gating_tb.sv``
+     - ``+seed=1``, ``+seed=2``
+     - the partition on a rule set of its own that writes every tag with
+       offsets over the whole byte range, with feed pauses, span port stalls,
+       table read-backs while idle and a reset in mid-traffic; an extra bench
+       of both partition configurations
+   * - ``rxe_top_gating_tb.sv``
+     - ``window``, ``malformed``, ``parity``, ``tags``
+     - the gated register groups at the top (``TABLE_DATA`` bytes kept
+       through a core reset and cleared by an AXI4-Lite reset, counters
+       cleared by a core reset alone, every feed queue entry used), the
+       case ``tags``, and at the end of each run 12 cycles with
+       ``test_mode`` at 1, in which a check bound to every clock gate cell
+       requires its clock to rise at every edge; an extra bench of both top
+       configurations
+   * - ``rxe_engine_idle_tb.sv``, ``rxe_top_idle_tb.sv``
+     - one run, ``+idle_cycles=N``
+     - reset, table loading, then 2,000 idle core cycles; they give the
+       activity of ``make power-idle`` and are not sign-off benches
+
+Extra benches count in the coverage and mutant checks, but not at a release,
+where only the design's own bench counts.
+
 Assertions
 ----------
 

@@ -509,3 +509,28 @@ Figures resting on the SRAMs' single timing view are estimates.
      - partition 55.9%, 1,845 HB cells, 177 clock gates; top 91.8%, 3,577 HB
        cells, 560 clock gates
      - runs/clock_gates.rst
+   * - release 1.4 power by kind and at idle
+     - rxe_engine, rxe_top_eco, both grades
+     - layouts of 0faaf12, sources of c1d6c46
+     - sign-off ``power`` on the idle bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - block 233.66 and 262.98 mW at the workload, 211.80 and 238.01 mW at
+       idle
+     - runs/power_release14.rst
+   * - gated RTL, first full build of both grades
+     - rxe_engine, rxe_top, 800 and 900 MHz
+     - 4b775ef
+     - sign-off of both levels: all checks pass but ``record`` (not
+       written) and the top's ``levels``, which follows it
+     - +195.0, +102.2; top +149.9, +103.8
+     - 0
+     - +6.4, +8.1; top +6.5, +3.2
+     - partition 3 and 8 edges over by one track; top 1 and 3
+     - 0
+     - 38.67 and 43.39 mW a partition, 180.56 and 202.75 mW the block;
+       die 21,125 and 109,710 um2
+     - runs/clock_gating_build.rst
