@@ -7,8 +7,10 @@ rebuilds both levels from the RTL to GDS, the ECO stage included, runs the
 sign-off command on each, builds the hand-off views, runs every own check and
 writes the figures to ``runs/signoff.csv``. The release bars, ``signoff run
 signoff/NAME.toml --release``, then judge each configuration with nothing
-open. The RTL is frozen from commit ``1ef1a4f``, and a later RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+open. The RTL was frozen from commit ``1ef1a4f`` to release 1.4. Release 1.5
+changes it for the counter clear and the clock gating (design review, rows G1
+to G4), and every later RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
 
 .. list-table::
    :header-rows: 1
