@@ -264,6 +264,23 @@ The gating checks are timed as ordinary paths to each gate's enable, with
 the constraints' OCV and uncertainty, in the flow's reports of every stage.
 Sign-off's ``slack`` check times them too, with the rest of each level.
 
+Own checks
+----------
+
+``make checks`` ran in the same build at both grades. Scan flush, four-state
+reset, SLVT share (0.1% and 1.0% at 800 MHz, 0.2% and 2.4% at 900 MHz),
+layer RC, floorplan and scan targets, the models and hand-off SDCs at SS, TT
+and FF, and the mutant proof passed. Flat timing with the partitions'
+netlists and parasitics read setup +149.9 ps and hold +6.5 ps at 800 MHz,
++103.8 ps and +2.0 ps at 900 MHz. The 900-MHz top's hold, +3.2 ps in
+sign-off and +2.0 ps flat, is thin. The partitions' global-route correlation
+failed at both grades, 69 and 21 of 200 endpoints (``signoff/pending``, rows
+``correlation`` and ``correlation_900``). The routed top's test-mode
+equivalence (``make equiv-top-test``) failed at 800 MHz: the proof ended
+INCONCLUSIVE after 1,339 s of its 1,500-s limit, with no relation found
+between the registers (row ``equiv_top_test`` of ``signoff/pending``). The
+900-MHz proof had not ended when this record was written.
+
 Not checked
 -----------
 
