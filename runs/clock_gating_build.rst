@@ -279,7 +279,7 @@ failed at both grades, 69 and 21 of 200 endpoints (``signoff/pending``, rows
 equivalence (``make equiv-top-test``) failed at 800 MHz: the proof ended
 INCONCLUSIVE after 1,339 s of its 1,500-s limit, with no relation found
 between the registers (row ``equiv_top_test`` of ``signoff/pending``). The
-900-MHz proof had not ended when this record was written.
+900-MHz proof ended the same way after 1,335 s.
 
 Not checked
 -----------
