@@ -120,12 +120,15 @@ module rxe_csr (
     core_in_reset <= core_reset_clean | core_reset;
   end
 
-  // Capture write address
+  // Capture write address. The write channels stay closed while a write
+  // response is pending or a table command runs in the core domain, also one
+  // that this domain's reset has left running, so that no write takes effect
+  // while a row is being written
   always_ff @(posedge axil_aclk) begin
     if (axil_reset_clean)
       s_axil_awready <= 1'b0;
     else
-      s_axil_awready <= !s_axil_awready && !aw_full && !s_axil_bvalid && !command_wait;
+      s_axil_awready <= !s_axil_awready && !aw_full && !s_axil_bvalid && !command_wait && !table_busy;
   end
 
   always_ff @(posedge axil_aclk) begin
@@ -147,7 +150,7 @@ module rxe_csr (
     if (axil_reset_clean)
       s_axil_wready <= 1'b0;
     else
-      s_axil_wready <= !s_axil_wready && !w_full && !s_axil_bvalid && !command_wait;
+      s_axil_wready <= !s_axil_wready && !w_full && !s_axil_bvalid && !command_wait && !table_busy;
   end
 
   always_ff @(posedge axil_aclk) begin
@@ -189,13 +192,13 @@ module rxe_csr (
   end
 
   // Decode the write
-  assign write_start     = aw_full && w_full && !s_axil_bvalid && !command_wait;
+  assign write_start     = aw_full && w_full && !s_axil_bvalid && !command_wait && !table_busy;
   assign write_data_word = aw_addr[9:3] == 7'h01;
   assign write_counter   = aw_addr >= 10'h010 && aw_addr <= 10'h015;
   assign write_read_only = aw_addr == ADDR_ID || aw_addr == ADDR_STATUS;
   assign write_mapped    = aw_addr == ADDR_CONTROL || aw_addr == ADDR_TABLE_SELECT || aw_addr == ADDR_TABLE_ROW || write_data_word || write_counter;
   assign command_code    = w_strb[0] ? w_data[1:0] : 2'd0;
-  assign command_refused = enable || !core_idle || core_in_reset || table_busy || command_code == 2'd0 || command_code == 2'd3;
+  assign command_refused = enable || !core_idle || core_in_reset || command_code == 2'd0 || command_code == 2'd3;
 
   // Answer the write, or start a table command
   always_ff @(posedge axil_aclk) begin

@@ -829,7 +829,7 @@ module rxe_subst (
   // Report idle when no record is queued or in flight
   always_ff @(posedge clk) begin
     if (rst) begin
-      idle <= 1'b0;
+      idle <= 1'b1;
     end else begin
       idle <= !(setup_busy || cur_valid || (span_valid != 4'd0) || (plan_valid != 2'd0) || (issue_valid != 2'd0) || (align_valid != 2'd0) || (chunk_valid != 2'd0) || pack_busy);
     end
