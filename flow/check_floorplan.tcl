@@ -123,6 +123,45 @@ if {$in_halo > 0} {
   fail "$in_halo cells lie in macro halos"
 }
 
+# Measure the channel between the two partitions of each side, which the
+# requirements hold to at most the level's channel width
+if {[info exists partition_channel]} {
+  set die [$block getDieArea]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rxe_engine"} {
+      lappend partitions $inst
+    }
+  }
+  if {[llength $partitions] != 4} {
+    fail "[llength $partitions] partitions found, expected 4"
+  }
+  foreach side {west east} {
+    set stack {}
+    foreach inst $partitions {
+      set box [$inst getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set west [expr {$centre < ([$die xMin] + [$die xMax]) / 2}]
+      if {($side eq "west") == $west} {
+        lappend stack [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      }
+    }
+    if {[llength $stack] != 2} {
+      fail "[llength $stack] partitions on the $side side, expected 2"
+      continue
+    }
+    lassign [lsort -integer -index 0 $stack] lower upper
+    set width [microns [expr {[lindex $upper 0] - [lindex $lower 1]}]]
+    set overlap [expr {min([lindex $lower 3], [lindex $upper 3]) - max([lindex $lower 2], [lindex $upper 2])}]
+    puts [format "channel %s: %.2f um between the partitions (at most %.2f um)" $side $width $partition_channel]
+    if {$overlap <= 0} {
+      fail "the $side partitions do not face each other across a channel"
+    } elseif {$width <= 0 || $width > $partition_channel + 1e-6} {
+      fail [format "the %s channel is %.2f um wide, outside 0 to %.2f um" $side $width $partition_channel]
+    }
+  }
+}
+
 # Check each pin's side and every layer against the level's top layers
 set die [$block getDieArea]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]

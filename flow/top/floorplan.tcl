@@ -20,7 +20,9 @@ set engine_height [macro_height [dict get $engines 0]]
 set site_width [microns [$placement_site getWidth]]
 set row_height [microns [$placement_site getHeight]]
 set sites [expr {int(ceil((2 * $engine_width + $centre_column) / $site_width))}]
-set rows [expr {int(ceil((2 * $engine_height + $partition_channel) / $row_height))}]
+# Round the rows down, so that the channel between the stacked partitions stays
+# within its width
+set rows [expr {int(floor((2 * $engine_height + $partition_channel) / $row_height + 1e-6))}]
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_space
 source $kit_tracks_tcl
 align_tracks
