@@ -302,6 +302,14 @@ module rxe_csr (
   // Decode the read
   assign read_start = ar_full && !s_axil_rvalid;
 
+  // Show the reset state from the first read that sees the core reset, since
+  // the core's own registers reset a cycle later
+  logic status_idle;
+  logic status_busy;
+
+  assign status_idle = core_idle || core_in_reset;
+  assign status_busy = table_busy && !core_in_reset;
+
   always_comb begin
     read_value = 32'b0;
     read_error = 1'b0;
@@ -316,7 +324,7 @@ module rxe_csr (
       case (ar_addr)
         ADDR_ID:            read_value = BLOCK_ID;
         ADDR_CONTROL:       read_value = {31'b0, enable};
-        ADDR_STATUS:        read_value = {29'b0, table_busy, core_in_reset, core_idle};
+        ADDR_STATUS:        read_value = {29'b0, status_busy, core_in_reset, status_idle};
         ADDR_TABLE_SELECT:  read_value = {24'b0, table_lane, 2'b0, table_index};
         ADDR_TABLE_ROW:     read_value = {24'b0, table_row};
         ADDR_TABLE_COMMAND: read_value = 32'b0;
