@@ -25,7 +25,13 @@ if {$spef_dir ne "" && [file exists [file join $spef_dir SS.spef]] && [file exis
 read_constraints_after_tree
 report_corners routed
 report_clock_gates routed
+
+# Count the limits of the scan enable nets too, whose slews the function mode's
+# case analysis hides and sign-off checks on the routed wires
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 set limit_violations [report_limits routed]
+set_case_analysis 0 $test_ports
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 
@@ -57,7 +63,13 @@ foreach net [[block] getNets] {
 # Repair limits, setup and hold on the routes as they stand
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# Repair slews with a 10% margin, since a new buffer's wires are estimated
+# until they are routed (one left 325 ps against the 320-ps limit without it)
+repair_design -slew_margin 10
+unset_case_analysis $test_ports
+repair_design -slew_margin 10
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin_drt
 
 # Repair hold only at the endpoints under the target, each to the target plus
@@ -144,5 +156,7 @@ write_gds eco
 read_extraction [file join $::env(OUT) eco.spef]
 read_constraints_after_tree
 report_corners eco
+unset_case_analysis $test_ports
 report_limits eco
+set_case_analysis 0 $test_ports
 report_clock_gates eco
