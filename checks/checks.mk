@@ -153,7 +153,7 @@ check-targets:
 	    echo "FAIL: missing input $$def $$lefs $$blocks"; failed="$$failed $$level"; continue; fi; \
 	  env KIT_TCL=$(abspath $(KIT_TCL)) SETTINGS=$$settings BLOCK_LEFS="$$lefs" BLOCK_DEFS="$$blocks" DEF=$$def \
 	    timeout 1800 $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $(CHECKS_OUT)/targets/$$level.log 2>&1; \
-	  grep -E "FAIL|CHECK|utilization|^clock" $(CHECKS_OUT)/targets/$$level.log; \
+	  grep -E "FAIL|CHECK|utilization|^clock|^channel" $(CHECKS_OUT)/targets/$$level.log; \
 	  grep -q "^CHECK PASSED" $(CHECKS_OUT)/targets/$$level.log || failed="$$failed $$level"; \
 	done; \
 	$(call verdict,CHECK-TARGETS)
