@@ -434,14 +434,15 @@ matter to the interconnect in front of it:
   offers. While the slave is idle, each is high in one ``axil_aclk`` cycle of
   two, and its channel's inputs go straight into registers when it is high.
   A master must hold valid, as the protocol requires, until it meets a ready.
-* The slave takes one write and one read at a time. A write channel stays
-  closed while a write response is pending or a table command runs, and the
-  read channel while a read response is pending. Reads are served while a
-  table command runs.
+* The slave takes one write and one read at a time. The write channels stay
+  closed while a write response is pending and while a table command runs,
+  also one that an AXI4-Lite reset left running, so a write can wait a few
+  dozen core cycles for its channels. The read channel stays closed while a
+  read response is pending. Reads are served while a table command runs.
 * The response to a register write or read is valid two ``axil_aclk``
   cycles after the cycle of the later of its address and data transfers. A
-  write to ``TABLE_COMMAND`` is answered when the command ends, which takes a
-  few dozen core cycles.
+  write to ``TABLE_COMMAND`` that starts a command is answered when the
+  command ends, which takes up to a few dozen core cycles.
 * Address bits ``[1:0]``, ``s_axil_awprot`` and ``s_axil_arprot`` are
   ignored.
 * Responses are OKAY or SLVERR, never EXOKAY or DECERR. The interface

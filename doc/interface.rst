@@ -66,7 +66,12 @@ active low.
        finished and sent. No new record is accepted until ``ENABLE`` is set
        again. A table command that was started goes on to its end in the core
        domain, its response is discarded, and ``TABLE_BUSY`` stays 1 until it
-       ends.
+       ends. A ``TABLE_COMMAND`` write whose later transfer is at the first
+       rising edge of ``axil_aclk`` after the fall is judged as usual and,
+       if it starts, runs to its end (a table write in every lane). One whose
+       later transfer is at the second edge is dropped and changes nothing.
+       Neither is answered. A read command that goes on after the reset does
+       not load its row into ``TABLE_DATA``, which keeps its reset value.
      - records in flight, counters, table and template contents
 
 No port accepts a transfer while the logic behind it is in reset. A port
@@ -181,10 +186,17 @@ A record is a run of beats that ends with a beat with ``rec_in_last`` set.
 Every beat but the last carries 16 bytes. On the last beat, ``rec_in_keep`` is
 a contiguous low-order mask of 0 to 16 bytes, so a record of 0 bytes is one
 beat with ``rec_in_keep`` 0. ``rec_in_row`` is read on the first beat only.
+The block only carries it to ``rec_out_row``, so records in the block may
+share a row index.
 
 The block accepts the first beat of a record only while ``ENABLE`` is 1 and a
 buffer slot is free. Later beats of a record are accepted whatever ``ENABLE``
-is. ``rec_in_ready`` can also fall for one cycle when the input write meets a
+is. A value written to ``ENABLE`` decides from the fourth core cycle after
+the later transfer of the ``CONTROL`` write, so a first beat can still be
+accepted in the third core cycle after a write that clears it. After
+``axil_aresetn`` falls, no first beat is accepted from the sixth core cycle
+after the first rising edge of ``axil_aclk`` that follows the fall.
+``rec_in_ready`` can also fall for one cycle when the input write meets a
 substitution read on the same buffer bank.
 
 Malformed input is handled as follows. Each case is counted once per record in
@@ -218,12 +230,12 @@ Output stream
 -------------
 
 Records leave in the order in which their scan completes, which is not the
-arrival order. ``rec_out_row`` identifies each record. Every beat but the last
-carries 16 bytes with ``rec_out_keep`` all ones, and the last beat carries 1 to
-16 bytes as a low-order mask. An empty output record is one beat with
-``rec_out_keep`` 0. The bytes of ``rec_out_data`` above ``rec_out_keep`` are
-driven 0. ``rec_out_row``, ``rec_out_match`` and ``rec_out_error`` are the same
-on every beat of a record.
+arrival order. ``rec_out_row`` gives the record's row index. Every beat but
+the last carries 16 bytes with ``rec_out_keep`` all ones, and the last beat
+carries 1 to 16 bytes as a low-order mask. An empty output record is one
+beat with ``rec_out_keep`` 0. The bytes of ``rec_out_data`` above
+``rec_out_keep`` are driven 0. ``rec_out_row``, ``rec_out_match`` and
+``rec_out_error`` are the same on every beat of a record.
 
 ``rec_out_ready`` is not captured in a register. It acts in the cycle of the
 transfer, so a beat moves in exactly the cycle in which ``rec_out_valid`` and
@@ -248,11 +260,13 @@ Every record starts in state 0 with all 16 tags unset. For each byte at offset
 *p* (0 to 255), in order:
 
 1. The class map row ``byte[7:2]`` gives four 5-bit fields, and field
-   ``byte[1:0]`` gives the 4-bit class. A field whose parity is odd marks the
-   record in error.
+   ``byte[1:0]`` gives the 4-bit class. Only that field's parity is checked,
+   and odd parity marks the record in error. The parity of the other three
+   fields is ignored.
 2. The transition table row ``{state, class[3:2]}`` gives four 32-bit entries,
-   and entry ``class[1:0]`` is used. An entry whose parity is odd marks the
-   record in error. Scanning goes on with the entry as read.
+   and entry ``class[1:0]`` is used. Only that entry's parity is checked, and
+   odd parity marks the record in error. The parity of the other three
+   entries is ignored. Scanning goes on with the entry as read.
 3. The entry's next state becomes the state.
 4. The entry's two tag operations are applied. Both read the tags as they were
    before this byte. If both write one tag, operation 1 wins.
@@ -452,8 +466,8 @@ has no effect.
      - ``TABLE_DATA0`` to ``TABLE_DATA7``
      - RW
      - 0
-     - row bits ``[32n+31:32n]``; a narrower row uses the low bits and reads
-       back 0 above them
+     - row bits ``[32n+31:32n]``; they hold what software last wrote, and a
+       read command loads all eight, with 0 above the table's width
    * - ``0x040``
      - ``RECORDS_IN``
      - WC
@@ -486,8 +500,8 @@ has no effect.
      - records with a malformed keep mask
 
 WC registers are read-only registers that a write clears. Counters are 32
-bits, wrap, and are reset by ``rst_n`` only. A counter counts a few core
-cycles after the event that it names:
+bits, wrap, and are reset by ``rst_n`` only. A counter counts in the core
+cycle given here:
 
 .. list-table::
    :header-rows: 1
@@ -495,12 +509,20 @@ cycles after the event that it names:
    * - counter
      - counts
    * - ``RECORDS_IN``
-     - when the record's first beat leaves the input skid buffer, a few
-       cycles after its handshake at the port
+     - three core cycles after the record's first beat moves at the input
+       port, or later
    * - ``TRUNCATED``, ``BAD_KEEP``
-     - once per record, when its last beat leaves the input skid buffer
+     - once per record, three core cycles after its last beat moves at the
+       input port, or later
    * - ``RECORDS_OUT``, ``MATCHES``, ``PARITY_ERRORS``
      - two core cycles after the record's last output beat moves
+
+The input counters count when the beat leaves the input skid buffer. A beat
+that carries bytes waits there in every cycle in which the substitution unit
+reads the buffer bank that the beat is to be written to, and the beats behind
+it wait too. Each such cycle makes the count one core cycle later. These
+waits can follow one another for several cycles, so no latest cycle can be
+given.
 
 A core cycle in which a counter counts, or is cleared, is the one that ends
 with the rising edge of ``clk`` at which its new value takes effect. A
@@ -508,9 +530,22 @@ counter read returns the counts made up to the first core cycle of the
 AXI4-Lite cycle after its address transfer.
 
 ``STATUS`` has no reset value of its own: it shows the state of the block.
-``IDLE`` is the AND of two registers of the core, so it follows the block by
-a core cycle, and it is 1 in reset. ``CONTROL``, ``TABLE_SELECT``,
-``TABLE_ROW`` and ``TABLE_DATA*`` are reset by ``axil_aresetn`` only.
+A read returns ``IDLE`` 0 when its address transfer is at or after the edge
+at which a record's first beat moves at the input port, and ``IDLE`` 1 again
+when it is at or after the edge at which the last output beat of the last
+record in the block moves. A read returns ``TABLE_BUSY`` 1 when its address
+transfer is one or more AXI4-Lite cycles after the later transfer of a
+``TABLE_COMMAND`` write that starts a command, and ``TABLE_BUSY`` 0 again
+when it is at or after the edge at which that write's ``s_axil_bvalid``
+rises. A ``TABLE_COMMAND`` write is judged on the ``IDLE`` that a read
+returns when its address transfer is at the write's later transfer, so a
+command that races a first beat is refused when the beat moves at or before
+that edge.
+
+A read that returns ``CORE_RESET`` 1 returns ``IDLE`` 1 and ``TABLE_BUSY``
+0, from the first such read to the last.
+``CONTROL``, ``TABLE_SELECT``, ``TABLE_ROW`` and ``TABLE_DATA*`` are reset by
+``axil_aresetn`` only.
 
 Clearing the counters
 ---------------------
@@ -584,17 +619,20 @@ response can be lost.
 Table commands
 --------------
 
-A write to ``TABLE_COMMAND`` starts a command, and its write response is
-given when the command has ended. A write of the transition table, class map
-or final rules goes to every lane, since all lanes run one rule set. A read
-takes the row from the lane that ``TABLE_SELECT`` names. A read of the final
-rules comes from the partition that holds that lane, and a read of a template
-ignores the lane. A command is refused
-with SLVERR, and changes nothing, when any of these holds as it is written:
+A write to ``TABLE_COMMAND`` starts a command unless it is refused. Only a
+command that starts is answered when it ends. A refused one is answered two
+``axil_aclk`` cycles after the cycle of its later transfer, like any other
+write. A ``TABLE_COMMAND`` write offered while a command runs is taken once
+that command has ended, and is then judged. A write of the transition table,
+class map or final rules goes to every lane, since all lanes run one rule
+set. A read takes the row from the lane that ``TABLE_SELECT`` names. A read
+of the final rules comes from the partition that holds that lane, and a read
+of a template ignores the lane. A command is refused with SLVERR, and changes
+nothing, when any of these holds as it is written:
 
 * ``ENABLE`` is 1, or ``IDLE`` is 0, because every table has one port that the
   engines read in every cycle of a scan;
-* ``CORE_RESET`` or ``TABLE_BUSY`` is 1;
+* ``CORE_RESET`` is 1;
 * the code is not 1 or 2.
 
 A command that is under way when the core reset reaches the AXI4-Lite side,
@@ -624,12 +662,13 @@ answered with SLVERR returns data 0.
      - one-cycle offers: while its channel is free, each is 1 in one
        ``axil_aclk`` cycle of two, and the channel's inputs go straight into
        registers. The write channels stay closed while a write response is
-       pending or a table command runs, and the read channel while a read
+       pending and while a table command runs, also one that an AXI4-Lite
+       reset left running. The read channel stays closed while a read
        response is pending.
    * - ``s_axil_bvalid``, ``s_axil_rvalid``
      - valid two ``axil_aclk`` cycles after the cycle of the later of the
-       address and data transfers, or for ``TABLE_COMMAND`` when the command
-       ends
+       address and data transfers, except that a ``TABLE_COMMAND`` write that
+       starts a command is answered when the command ends
    * - ``s_axil_bready``, ``s_axil_rready``
      - act in the cycle of the transfer: they reach the ``s_axil_bvalid`` and
        ``s_axil_rvalid`` registers through one gate each

@@ -491,13 +491,20 @@ Configuration
 ``rxe_csr`` holds the AXI4-Lite slave and the configuration registers in the
 AXI4-Lite domain, and the counters in the core domain. It registers each
 counter pulse once, so each count lands one cycle after its pulse. ``IDLE`` is
-the AND of the distributor's and the substitution unit's idle registers.
+the AND of the distributor's and the substitution unit's idle registers, which
+both reset to 1. Those registers reset after the AXI4-Lite side sees the core
+reset, so ``STATUS`` reads ``IDLE`` as 1 and ``TABLE_BUSY`` as 0 whenever it
+reads ``CORE_RESET`` as 1.
 
 Each AXI4-Lite address and data channel is taken with a one-cycle offer: its
 ready is a register that is high in one cycle of two while the channel is
 free, so the channel's inputs go straight into registers. ``s_axil_bready``
 and ``s_axil_rready`` reach the ``s_axil_bvalid`` and ``s_axil_rvalid``
-registers through one gate.
+registers through one gate. The write channels stay closed while a write
+response is pending and while ``TABLE_BUSY`` is 1. ``TABLE_BUSY`` outlasts the
+AXI4-Lite side's wait for the command, so a command that an AXI4-Lite reset
+left running keeps every write out, ``CONTROL`` included, until the row is
+written, and no record can start a scan in the meantime.
 
 ``rxe_table_sequencer`` runs table commands in the core domain. It is
 instantiated in ``rxe_csr``. The AXI4-Lite side raises a request level and
