@@ -90,7 +90,12 @@ layout, which the pictures, the own checks and the sign-off read.
 The ECO stage times the routed layout with the sign-off parasitics where a
 sign-off run left them (``SIGNOFF_SPEF_ENGINE`` and ``SIGNOFF_SPEF_TOP``
 name the folder), and otherwise with the flow's own extraction. It repairs
-only what misses, and writes the layout unchanged when nothing does.
+only what misses, and writes the layout unchanged when nothing does. It
+counts and repairs the slews of the ``scan_en`` and ``test_mode`` nets with
+their case analysis lifted, because sign-off checks the slews of those
+constant nets in every mode while the flow's timer skips them. Slews are
+repaired to 10% under their limit, since the wires of a new buffer are only
+estimated until they are routed.
 
 Release 1.4's functional ECO of the top, which added the counter clear, is
 built at that release's own commit ("Fiesole-RXE releases", section Building
