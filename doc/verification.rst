@@ -367,7 +367,7 @@ The reports go to ``build/signoff/ci-rxe_engine`` and
 The group bench runs the design's own bench alone, and the partition's gate
 check runs in the groups mutants and coverage.
 
-Release 1.5 adds four testbenches beside the locked ones, all in ``tb/``:
+Release 1.5 adds five testbenches beside the locked ones, all in ``tb/``:
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +389,19 @@ Release 1.5 adds four testbenches beside the locked ones, all in ``tb/``:
        case ``tags``, and at the end of each run 12 cycles with
        ``test_mode`` at 1, in which a check bound to every clock gate cell
        requires its clock to rise at every edge; an extra bench of both top
+       configurations
+   * - ``rxe_top_reset_tb.sv``
+     - ``class_map_reset``, ``rules_reset``, ``core_reset_status``
+     - a class-map and a final-rules write left running by an AXI4-Lite
+       reset, at every reset offset of 0 to 7 core cycles after the command
+       and every length of 8 to 13, with a ``CONTROL`` write offered through
+       the reset and records waiting (cases ``rewrite_old``,
+       ``rewrite_class`` and ``rewrite_rules``): no write or first beat is
+       taken while ``STATUS`` reads ``TABLE_BUSY`` 1, every record leaves as
+       under the old or the new row, and as under the new row once
+       ``TABLE_BUSY`` reads 0; and core resets of 6 to 36 cycles on an idle
+       block and with records flowing, through which every ``STATUS`` read
+       that shows ``CORE_RESET`` returns 0x3; an extra bench of both top
        configurations
    * - ``rxe_engine_idle_tb.sv``, ``rxe_top_idle_tb.sv``
      - one run, ``+idle_cycles=N``
