@@ -9,12 +9,15 @@ separately. The top holds five SRAMs of the kit and each partition nine. This
 page tells you what you receive, how the block meets the chip at its edges,
 and what the chip around it must provide.
 
-The layout, timing, power and check figures on this page are release 1.4's.
-They come from its release run, ``make signoff SIGNOFF_FLAGS=--record`` and
+The outline, pin and bump figures on this page are release 1.5's, measured on
+the routed layouts of the release 1.5 build on a clean checkout of commit
+``d14e2cf``. The other layout figures and the timing, power and check figures
+are release 1.4's. They come from its release run,
+``make signoff SIGNOFF_FLAGS=--record`` and
 ``make signoff GRADE=900 SIGNOFF_FLAGS=--record`` on a clean checkout of
 commit ``0faaf12``, whose figures were committed in ``c1d6c46``
-("Fiesole-RXE releases", section Release 1.4). Release 1.5's figures will
-follow its own release run. Unless a figure names the 900-MHz grade, it is
+("Fiesole-RXE releases", section Release 1.4). The rest of release 1.5's
+figures will follow its own release run. Unless a figure names the 900-MHz grade, it is
 the 800-MHz grade's. In release 1.4 the clear of the event counters was a
 functional ECO of the routed top, so a figure labelled "release 1.4, ECO'd
 top" is that top's, and any other top figure is the top's without the
@@ -103,11 +106,12 @@ repair (flow guide, section Margins). The ECO'd top kept the pins, the
 outline, the placement and the clock trees of the top without the clear of
 its grade.
 
-Each manifest names its grade and commit. The two grades share the RTL, the
-floorplans, the pins and the die (488.2 by 238.7 um), but not the layouts:
-each grade is placed, routed and signed off on its own, so a GDS, netlist,
-SPEF or Liberty model of one grade does not describe the other. The
-function-mode SDCs give the grade's periods and budgets as numbers in
+Each manifest names its grade and commit. The two grades share the RTL and
+the floorplan scripts, but not the layouts: each grade is placed, routed and
+signed off on its own, so a GDS, LEF, netlist, SPEF or Liberty model of one
+grade does not describe the other. From release 1.5 the grades' partitions
+differ in width, so their dies and pin places differ too (section Outline and
+pins). The function-mode SDCs give the grade's periods and budgets as numbers in
 variables at their head (``CORE_PERIOD_PS`` and the rest).
 
 The SRAMs have no layout in the kit. Each SRAM cell in the GDS holds only its
@@ -125,8 +129,8 @@ same corner.
 Outline and pins
 ----------------
 
-The block is 488.16 by 238.68 um. Signal pins lie on four edges, each
-interface on one edge.
+The block is 459.648 by 238.41 um at 800 MHz and 460.404 by 238.41 um at
+900 MHz. Signal pins lie on four edges, each interface on one edge.
 
 .. list-table::
    :header-rows: 1
@@ -136,25 +140,29 @@ interface on one edge.
      - layers
      - place along the edge
    * - west
-     - ``rec_in_*``: 163 pins (``rec_in_data`` 72 on M4 and 56 on M6)
+     - ``rec_in_*``: 163 pins (``rec_in_data`` 72 on M4 and 56 on M6, or 76
+       and 52 at 900 MHz)
      - M4 and M6
-     - y = 114.3 to 124.6 um, in the channel between ``u_engine0`` and
+     - y = 114.3 to 124.2 um, in the channel between ``u_engine0`` and
        ``u_engine1``
    * - east
-     - ``rec_out_*``: 165 pins (``rec_out_data`` 70 on M4 and 58 on M6)
+     - ``rec_out_*``: 165 pins (``rec_out_data`` 70 on M4 and 58 on M6, or
+       75 and 53 at 900 MHz)
      - M4 and M6
-     - y = 114.3 to 124.6 um, in the channel between ``u_engine2`` and
+     - y = 114.3 to 124.2 um, in the channel between ``u_engine2`` and
        ``u_engine3``
    * - north
      - ``s_axil_*`` (112 pins), ``clk``, ``axil_aclk``, ``rst_n``,
        ``axil_aresetn``
-     - M5 and M7 (``clk`` on M5, ``axil_aclk``, ``rst_n`` and
-       ``axil_aresetn`` on M7)
-     - x = 226.8 to 261.3 um, over the centre column
+     - M5 and M7 (``clk`` on M7 and the other three on M5, or
+       ``axil_aresetn`` on M7 and the other three on M5 at 900 MHz)
+     - x = 212.5 to 247.1 um, over the centre column (212.9 to 247.5 um at
+       900 MHz)
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (42 pins)
      - M5 and M7
-     - x = 226.8 to 261.3 um, over the centre column
+     - x = 212.5 to 247.1 um, over the centre column (212.9 to 247.5 um at
+       900 MHz)
 
 Signals inside the block use M2 to M7. M8 and M9 carry power only. The LEF
 blocks M1 to M9 over the whole outline, so the chip routes no signal across
@@ -456,7 +464,7 @@ The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.70 V
 nominal (0.63 V at SS and 0.77 V at FF). Its grid has M1 and M2 rails, M5,
 M6 and M7 straps, and ends in an M8 and M9 mesh of 2.0-um straps with one
 strap of each rail every 10 um. The LEF gives the M9 straps of the mesh as the
-supply pins:
+supply pins, the same in both grades:
 
 .. list-table::
    :header-rows: 1
@@ -466,21 +474,21 @@ supply pins:
      - centres
      - extent in y
    * - ``VDD``
-     - 48, each 2.0 um wide
-     - x = 12.5 + 10i um (i = 0 to 47)
-     - 1.07 to 237.61 um
+     - 45, each 2.0 um wide
+     - x = 12.5 + 10i um (i = 0 to 44)
+     - 1.07 to 237.34 um
    * - ``VSS``
-     - 47, each 2.0 um wide
-     - x = 17.5 + 10i um (i = 0 to 46)
-     - 1.07 to 238.50 um
+     - 45, each 2.0 um wide
+     - x = 17.5 + 10i um (i = 0 to 44)
+     - 1.07 to 237.34 um
 
 The block's IR-drop analysis models flip-chip bumps with 16-um pads, ``VDD``
 at (12.5 + 50i, 12.5 + 50j) um from the die's lower-left corner and ``VSS``
 at the same pitch, 25 um further in both directions. Only a pad that lies
-wholly on the die is a bump, which gives 50 ``VDD`` bumps (10 columns of 5)
-and 36 ``VSS`` bumps (9 columns of 4). Each bump stands on an M9 strap of its
-own rail and is a source at three points of that strap, at the pad's centre
-and 6.4 um to either side. Chip integration must confirm this bump model or
+wholly on the die is a bump, which gives 45 ``VDD`` bumps (9 columns of 5)
+and 36 ``VSS`` bumps (9 columns of 4) on the die of either grade. Each bump
+stands on an M9 strap of its own rail and is a source at three points of that
+strap, at the pad's centre and 6.4 um to either side. Chip integration must confirm this bump model or
 give the block its real bump map.
 
 The top's M7 straps feed each partition's M6 supply pins. The partition's
@@ -500,8 +508,8 @@ feed it.
        55.10 mW at 900 MHz
      - release 1.4, ECO'd top, with the partition's sign-off
    * - mean current in each rail at 0.70 V
-     - 334 mA, 6.7 mA a ``VDD`` bump and 9.3 mA a ``VSS`` bump (376 mA at
-       900 MHz)
+     - 334 mA (376 mA at 900 MHz), 6.7 mA a ``VDD`` bump and 9.3 mA a
+       ``VSS`` bump on release 1.4's die, which held 50 ``VDD`` bumps
      - from the power above
    * - static IR drop budget per rail
      - 3% in all: 1.0% inside the partitions, 2.0% at the top
@@ -682,13 +690,14 @@ is for the integrator who places the hardened ``rxe_engine`` inside
 ``rxe_top``. Its views stand in ``build/handoff/rxe_engine``, in the same set
 as the top's.
 
-The partition is 200.988 by 113.13 um. All its ports are on the east edge,
-on M4 and M6 (horizontal), and its supply pins are eleven M6 straps of each
-net, which the top reaches from its M7 straps. The hand-off LEF gives each
-strap whole, 0.288 by 199.908 um, while the abstract that the top is built
-and signed off with (``make views-engine``) gives it in pieces (section
-Power). Every path between a register
-of the top and a register of the partition is split into 750 ps outside the
+The partition is 186.732 by 113.13 um at 800 MHz and 187.110 by 113.13 um at
+900 MHz. All its ports are on the east edge, on M4 and M6 (horizontal), and
+its supply pins are eleven M6 straps of each net, which the top reaches from
+its M7 straps. Each strap is 0.288 by 185.652 um in the routed layout
+(186.030 um long at 900 MHz). The hand-off LEF gives each strap whole, while
+the abstract that the top is built and signed off with
+(``make views-engine``) gives it in pieces (section Power). Every path between a
+register of the top and a register of the partition is split into 750 ps outside the
 partition and 500 ps, less the uncertainty, inside it, in both directions,
 with a minimum of 0. In shift the same split gives 6,000 ps outside. The
 partition's timing assumes a ``BUFx4_ASAP7_75t_L`` on every input and 5 fF on

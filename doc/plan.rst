@@ -1220,77 +1220,105 @@ Partition outline
 
 The floorplan stage sizes the partition from its synthesized netlist. The
 core height is a setting, with a 0.54-um margin to the die edge, so that two
-partitions and a 10-um channel stack in the top. The width follows from the
-area that the routed layout will need at 56% utilization.
+partitions and a channel of at most 10 um stack in the top. The width follows
+from the area that the routed layout will need at 56% utilization.
 
-The core height sets the top's shape. The top's die is 2(h + 1.08) + 12.5 um
+The core height sets the top's shape. The top's die is 2(h + 1.08) + 12.15 um
 high and 2(A/h + 1.08) + 86.2 um wide for a partition core of height h and
-area A, where 12.5 um holds the channel and the top's margins and 86.2 um the
-centre column and its gaps. Up to release 1.4, A was 22,399 um2 and h
-112.05 um (415 rows), a 2.05:1 top. The gated netlist of release 1.5 needs
-20,801 um2 at that height, which gives a core 185.6 um wide and a 1.93:1 top.
-An exact 2:1 top would need h = 109.6 um (406 rows, from 4h^2 - 59.0h - 2A =
-0), but the top's column is then 4.9 um lower, and the template store no
-longer fits between the bank pairs (it overlapped banks 0 and 1 at the top's
-floorplan, run record "Clock gates in the layout flow"). The height therefore
-stays 112.05 um, and the top stays within the requirement of about 2:1.
+area A. The 12.15 um hold the top's margins and the channel, which stays
+under 10 um because the top's core is rounded down to whole rows. The 86.2 um
+hold the centre column and its gaps. Up to release 1.4, A was 22,399 um2 and
+h 112.05 um (415 rows), a 2.05:1 top. The gated netlist of release 1.5 needs
+20,802 um2 at that height (20,845 um2 at 900 MHz), which gives a core
+185.652 um wide (186.030 um) and a 1.93:1 top. An exact 2:1 top would need
+h = 109.7 um (about 406 rows, from 4h^2 - 59.7h - 2A = 0), but the top's
+column is then 4.9 um lower, and the template store no longer fits between
+the bank pairs (it overlapped banks 0 and 1 at the top's floorplan, run record
+"Clock gates in the layout flow"). The height therefore stays 112.05 um, and
+the top stays within the requirement of about 2:1.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - area (um2)
+     - area (um2), 800 MHz
+     - area (um2), 900 MHz
      - basis
    * - SRAMs
      - 7,421
+     - 7,421
      - four 256x128, four 64x21 and one 64x256
    * - standard cells
-     - 4,555
+     - 3,703
+     - 3,725
      - the synthesized netlist, every flop counted as its scan twin
    * - growth to routing
-     - 228
+     - 185
+     - 186
      - 5.0% of the standard cells, the growth measured beyond the hold
        buffers on the routed partition of ``4e3a5c9``
    * - hold buffers
      - 340
+     - 340
      - five ``BUFx2`` at each of the 932 SRAM inputs (138 at each
        transition table, 29 at each class map, 264 at the rules SRAM)
    * - total
-     - 12,544
-     - 
+     - 11,649
+     - 11,672
+     -
    * - core
-     - 22,399
-     - the total at 56%, 199.9 by 112.05 um
+     - 20,802
+     - 20,845
+     - the total at 56%, rounded up to whole sites (185.652 by 112.05 um,
+       or 186.030 by 112.05 um at 900 MHz)
 
-The figures are from the floorplan stage of the release run (``make
-signoff`` on a clean checkout of ``9d86bc5``). The placed utilization must
-lie between 53.0% and 56.5%, since the clock tree and the hold buffers come
-after placement, and the routed one between 55.5% and 56.5%.
+The figures are from the floorplan stage of the release 1.5 build on a clean
+checkout of ``d14e2cf``. The placed utilization must lie between 53.0% and
+56.5%, since the clock tree and the hold buffers come after placement, and
+the routed one between 55.5% and 56.5%.
 
-The stated outlines are those of the routed layouts of the release run,
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-``9d86bc5``. The partition's core is 199.9 by 112.05 um and its die 201.0 by
-113.1 um (22,738 um2), with 32,562 cells routed at 55.9% utilization, tap,
-filler and decap cells aside. The top's core is 486.0 by 236.5 um and its die
-488.2 by 238.7 um (116,514 um2), 2.05:1, with 10-um channels between the
-partitions. At RTL freeze the partition's core was 205.0 um wide, and its
-routed layout at commit ``4e3a5c9`` held only 54.6%, because it grew 5.0%
-beyond its hold buffers and not 12%. The core was narrowed for that growth,
-and the floorplan check now holds the routed layout to 55.5% to 56.5% (the
-run record on the partition's 56% outline).
+The stated outlines are those of the routed layouts of the same build:
 
-Earlier, the outline followed the synthesized netlist, and the top followed
-the partition's outline. The netlist of commit ``f6f832a``, with the
-pair registers of ``rxe_lane_pair``, gives a core of 205.0 by 112.0 um. Its
-routed layout holds 40,819 cells at 55.8% utilization, with SS setup +59.9 ps
-and FF hold +5.7 ps after extraction in the flow (the run record on partition
-congestion).
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - core (um)
+     - die (um)
+     - die area (um2)
+   * - ``rxe_engine``, 800 MHz
+     - 185.652 by 112.05
+     - 186.732 by 113.13
+     - 21,125
+   * - ``rxe_engine``, 900 MHz
+     - 186.030 by 112.05
+     - 187.110 by 113.13
+     - 21,168
+   * - ``rxe_top``, 800 MHz
+     - 457.488 by 236.25
+     - 459.648 by 238.41
+     - 109,585
+   * - ``rxe_top``, 900 MHz
+     - 458.244 by 236.25
+     - 460.404 by 238.41
+     - 109,765
+
+Tap, filler and decap cells aside, the routed partition holds 22,323 cells at
+55.9% utilization, and 23,076 cells at 56.0% at 900 MHz (sign-off of the same
+build). Both tops are 1.93:1.
+
+At RTL freeze the partition's core was 205.0 um wide (commit ``f6f832a``,
+40,819 cells routed at 55.8%), and at commit ``4e3a5c9`` its routed layout
+held only 54.6%, because it grew 5.0% beyond its hold buffers and not 12%.
+The core was narrowed for that growth, and the floorplan check now holds the
+routed layout to 55.5% to 56.5% (the run records on partition congestion and
+on the partition's 56% outline).
 
 The lane channels are sized by the cell area that each lane pair really
 holds. Synthesis names only registers after their module, so the floorplan
 stage assigns every cell to a pair by its connections and sizes the two lane
-channels (36.2 um each) and the fixup region (57.2 um, with room beside the
-rules SRAM's pin edge) from the traced areas. Placement density is 0.55.
+channels and the fixup region from the traced areas (section Partition
+arrangement). Placement density is 0.55.
 
 Partition arrangement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1309,24 +1337,36 @@ flush with the north edge in its table's column, in its table's orientation.
 Each table's pin edge therefore faces the logic of its lane, and the state
 loop of section Lane stays short. The fixup between the pairs keeps the done
 copy buses off the east tables. The free width is shared between the two lane
-channels and the fixup region in proportion to their logic, which gave
-22.6 um for each lane channel and 80.2 um for the fixup. Macro halos are
-2 um, and taps stand 25 um apart. Two inclusive regions hold the cells of
-each lane pair between its two tables. Without them the placer pulled lanes 0
-and 1 into the fixup region. The regions are released after timing-driven
+channels and the fixup region for equal cell density, and the fixup region
+keeps at least the width of the rules SRAM, its halos and the cells beside
+its pin edge. In the release 1.5 build on a clean checkout of ``d14e2cf``
+this gives 26.8 um for each lane channel (27.0 um at 900 MHz) and 57.2 um for
+the fixup. Macro halos are 2 um, and taps stand 25 um apart. Two inclusive
+regions hold the cells of each lane pair between its two tables. Without them
+the placer pulled lanes 0 and 1 into the fixup region. The regions are released after timing-driven
 placement: repair, clock-tree and hold buffers join no region, and with the
 regions in place the tree's leaf buffers stood outside the lane channels,
 up to 60 um from their registers (136.6 ps sink slew and 112.9 ps skew at SS;
-45.0 ps and 19.4 ps once released). All ports are on the east edge, on M4 and M6
-(horizontal) and M5 (vertical), and signals use M2 to M6.
+45.0 ps and 19.4 ps once released). All ports are on the east edge, on M4 and
+M6, and signals use M2 to M6.
 
 Top outline and arrangement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's core is two partitions (201.0 by 113.1 um each) wide with an 84-um
-centre column between them, 486.0 um, and two partitions high with a 10-um
-channel between them, 236.5 um after rounding to rows. With its 1.08-um
-margin the die is 488.2 by 238.7 um, 2.05:1.
+The top's core is two partitions wide with an 84-um centre column between
+them, rounded up to whole sites. It is two partitions high with a channel of
+at most 10 um between them, rounded down to whole rows, so it holds 875 rows
+(236.25 um) in both grades. With its 1.08-um margin the die is 459.648 by
+238.41 um at 800 MHz and 460.404 by 238.41 um at 900 MHz (section Partition
+outline), since the 900-MHz partition is 0.378 um wider.
+
+In the release 1.5 build on a clean checkout of ``d14e2cf`` the lower
+partitions stand at y = 1.152 um and the upper ones at y = 124.224 um in both
+grades, so the channel between them measures 9.94 um on the west and on the
+east side. The requirements allow at most 10 um. The floorplan check
+(``flow/check_floorplan.tcl``, run by ``make check-targets``) measures the
+channel on each side between the partitions' outlines in the layout and fails
+one wider than 10 um.
 
 ``u_engine0`` stands in the south-west corner and ``u_engine1`` in the
 north-west (R0), ``u_engine2`` in the south-east and ``u_engine3`` in the
@@ -1350,7 +1390,7 @@ the channels and overflowed global routing. The top's logic fills the rest of
 the column, between the banks and the partitions' port edges, so the feed bus
 and the span buses run across the column and not around the partitions.
 
-The record ports stand within the 10-um channels on the west and east edges,
+The record ports stand within the channels on the west and east edges,
 between the two partitions of each side. The AXI4-Lite, clock and reset pins
 are on the north edge and the test pins on the south edge, each over the
 centre column. Top signals use M2 to M7, and M8 and M9 carry power only.
@@ -1358,22 +1398,25 @@ centre column. Top signals use M2 to M7, and M8 and M9 carry power only.
 Power
 -----
 
-The partition grid has M1 and M2 rails, M5 straps (0.12 um on a 5.4-um pitch)
+The partition grid has M1 and M2 rails, M5 straps (0.12 um on a 3.6-um pitch)
 and M6 straps (0.288 um on a 10.8-um pitch), with its supply pins on M6. The
-M6 pitch is twice the M5 pitch because M6 is the only horizontal layer over
+M6 pitch is three times the M5 pitch because M6 is the only horizontal layer over
 the transition tables, where the buses between the lane pairs and the fixup
 cross. The SRAMs' M4 supply pins are reached from the M5 straps. The top has
-the same lower grid and adds M7 straps (0.544 um on a 10.8-um pitch for each
+M1 and M2 rails and M5 and M6 straps of the same widths, both on a 5.4-um
+pitch, and adds M7 straps (0.544 um on a 10.8-um pitch for each
 rail) that also reach the partitions' M6 pins, and an M8 and M9 mesh of 2.0-um
 straps with one strap of each rail every 10 um.
 
 The bumps are modelled as flip-chip pads of 16 um, VDD at (12.5 + 50i,
 12.5 + 50j) um and VSS offset by 25 um in both directions. Only a pad that
-lies wholly on the die is a bump, so the 488.2 by 238.7 um die holds 50 VDD
-and 36 VSS bumps. The top's floorplan stage gives each bump to sign-off as
-three sources on the M9 strap under its pad, at its centre and 6.4 um to
-either side. The mesh pitch is a fifth of the bump pitch, so that both rails'
-bumps, 25 um apart, stand on straps of their own rail. Static IR drop is at
+lies wholly on the die is a bump. In the release 1.5 build on a clean
+checkout of ``d14e2cf`` the die of either grade holds 45 VDD bumps (9 columns
+of 5) and 36 VSS bumps (9 columns of 4). The top's floorplan stage gives each
+bump to sign-off as three sources on the M9 strap under its pad, at its
+centre and 6.4 um to either side. The mesh pitch is a fifth of the bump
+pitch, so that both rails' bumps, 25 um apart, stand on straps of their own
+rail. Static IR drop is at
 most 3% per rail, shared as 1.0% inside the partition and 2.0% (14 mV) at the
 top. The analysis assumes 3.0 mW for each 256x128 and 64x256 SRAM and 0.5 mW
 for each 64x21.
@@ -1381,10 +1424,11 @@ for each 64x21.
 Grid budget
 ~~~~~~~~~~~
 
-The grid is sized from the current that sign-off draws: 233.6 mW at 0.7 V,
-334 mA for each rail, of which each partition takes 48.8 mW (70 mA, about
+The grid was sized before release 1.5, on the 488.2 by 238.7 um die with 50
+VDD and 36 VSS bumps, from the current that sign-off drew: 233.6 mW at 0.7 V,
+334 mA for each rail, of which each partition took 48.8 mW (70 mA, about
 3.1 uA/um2). Every layer above M6 is 0.40 ohm a square, V6 and V7 cuts are
-8.2 ohm and V8 cuts 6.3 ohm. Each bump feeds 6.7 mA (VDD) or 9.3 mA (VSS).
+8.2 ohm and V8 cuts 6.3 ohm. Each bump fed 6.7 mA (VDD) or 9.3 mA (VSS).
 
 .. list-table::
    :header-rows: 1
@@ -1545,9 +1589,9 @@ grades") against release 1.4's release run.
 
 The partition now synthesizes 30% under its planned 26,000 instances, and
 lost 9,300 cells against the review's estimate of 4,000; 5,781 of its 6,523
-flops are gated. Its outline follows from
-the netlist at 56% (section Partition outline), and the top around it is
-459.6 by 238.7 um (1.93:1). The tables below give release 1.4's detail.
+flops are gated. Its outline follows from the netlist at 56%, and the top
+around it narrows to 1.93:1 (section Partition outline). The tables below give
+release 1.4's detail.
 
 The requirements estimate about 118,000 placed instances: 26,000 in each
 partition and 14,000 in the top's own logic. The design as built has about
@@ -1820,18 +1864,20 @@ The stage margins are the same in both grades (section Margins): each is an
 absolute figure set by what global-route estimates, the tree and the flow's
 timer read against sign-off, and none of these scales with the period.
 
-Nothing in the floorplan, the clock structure or the cell lists differs
-between the grades:
+Nothing in the floorplan scripts, the clock structure or the cell lists
+differs between the grades:
 
 * Floorplan: the partition keeps its core height of 112.05 um, and the
   floorplan stage derives the width for 56% from the grade's netlist, as
-  always. The 900-MHz netlist (11,324 um2 at synthesis, against 11,326.6
-  um2) gave a core of 199.9 by 112.05 um, the same sites and the same
-  200.988 by 113.13 um die as at 800 MHz, so the top's die stays 488.2 by
-  238.7 um. The hold allowance stays five ``BUFx2`` at each SRAM input
-  (340 um2): the routed 900-MHz partition of release 1.4 holds 2,388
-  hold-repair cells (800 MHz: 2,277), within the allowance, and sign-off
-  reads it at 56.1%, inside the routed band of 55.5 to 56.5%. Release 1.3's
+  always. In release 1.4 both grades' netlists gave the same sites, so both
+  tops shared one die. The gated 900-MHz netlist needs 3,725 um2 of cells
+  against 3,703 um2, so in the release 1.5 build on a clean checkout of
+  ``d14e2cf`` its partition is 187.110 um wide against 186.732 um, and its
+  top 460.404 um against 459.648 um (section Partition outline). The hold
+  allowance stays five ``BUFx2`` at each SRAM input (340 um2): the routed
+  900-MHz partition of release 1.4 holds 2,388 hold-repair cells (800 MHz:
+  2,277), within the allowance, and sign-off reads it at 56.1%, inside the
+  routed band of 55.5 to 56.5%. Release 1.3's
   held 3,547 and read 56.4%, since its timing ECO stage repaired every
   endpoint for a hold that missed the target by 0.03 ps (flow guide, section
   Margins).
