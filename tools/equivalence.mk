@@ -113,17 +113,34 @@ equiv-engine-test: ## equivalence of the placed rxe_engine with its RTL, test_mo
 	  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 1}"
 
 # The routed top against its RTL in test mode, each partition a black box
-# compared at its pins. Both sides hold the partitions' scan_in pins at 0, as
-# the sign-off's comparison does: the top's chains feed them in the netlist
-# and its scan_in ports in the RTL, and with scan_en at 0 nothing reads them.
+# compared at its pins, in two proofs: the synthesized netlist against the RTL
+# after the resets, registers free, and the routed netlist against the
+# synthesized one register by register. The checker found no relation between
+# the routed netlist's registers and the RTL's in one proof (exit 2 after
+# 2,963 s on the gated top), while the two steps take seconds. Both sides hold
+# the partitions' scan_in pins at 0, as the sign-off's comparison does: the
+# top's chains feed them in the netlist and its scan_in ports in the RTL, and
+# with scan_en at 0 nothing reads them.
 EQUIV_TOP_DIR := $(BUILD)/rxe_top/equiv-test
 EQUIV_TOP_LAYOUT := $(TOP_DIR)/eco/eco.odb
 EQUIV_TOP_TEST_MODE ?= 1
-# With 600 s the checker spent its share searching for a relation and gave no
-# answer; with 1,500 s it proved the same pair in 16 s
-EQUIV_TOP_BUDGET_S := 1500
+EQUIV_TOP_BUDGET_S := 900
+EQUIV_TOP_SYNTH := $(EQUIV_TOP_DIR)/synthesized
+EQUIV_TOP_ROUTED := $(EQUIV_TOP_DIR)/routed
 hold_partition_scan_in = perl -0pi -e '$$n = 0 + s/\.scan_in\((?:\{[^}]*\}|scan_in\[\d+:\d+\])\)/.scan_in(4'"'"'b0000)/g; \
   die "$(1): $$n partition scan inputs, not 4\n" unless $$n == 4' $(1)
+
+# Copy a netlist of the top without scan_out, with the partitions' scan inputs at 0
+# $(1) netlist, $(2) copy
+define top_netlist_copy
+	@mkdir -p $(dir $(2))
+	@echo "equiv: copy of $(1) without scan_out, partition scan inputs at 0"
+	@perl -0pe 's/,\s*scan_out\);/);/; s/^( *)output (\[[0-9]+:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(1) > $(2)
+	@$(call hold_partition_scan_in,$(2)) || { rm -f $(2); exit 1; }
+	@if grep -q -E '^ *output .*scan_out' $(2) || ! grep -q -E '^ *wire .*scan_out;' $(2); then \
+	  echo "equiv: scan_out not taken off $(2)"; rm -f $(2); exit 1; \
+	fi
+endef
 
 $(EQUIV_TOP_DIR)/routed.v: $(EQUIV_TOP_LAYOUT) flow/common/write_netlist.tcl flow/cells.tcl
 	@mkdir -p $(@D)
@@ -131,27 +148,31 @@ $(EQUIV_TOP_DIR)/routed.v: $(EQUIV_TOP_LAYOUT) flow/common/write_netlist.tcl flo
 	@env INPUT=$< NETLIST=$@ $(PNR) flow/common/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -20 $(@D)/netlist.log; exit 1; }
 
-$(EQUIV_TOP_DIR)/in/netlist.v: $(EQUIV_TOP_DIR)/routed.v tools/equivalence.mk
-	@mkdir -p $(@D)
-	@echo "equiv: top netlist copy without scan_out, partition scan inputs at 0"
-	@perl -0pe 's/,\s*scan_out\);/);/; s/^( *)output (\[[0-9]+:0\] )?scan_out;/$$1wire $$2scan_out;/m' $< > $@
-	@$(call hold_partition_scan_in,$@) || { rm -f $@; exit 1; }
-	@if grep -q -E '^ *output .*scan_out' $@ || ! grep -q -E '^ *wire .*scan_out;' $@; then \
-	  echo "equiv: scan_out not taken off $@"; rm -f $@; exit 1; \
-	fi
+$(EQUIV_TOP_SYNTH)/in/netlist.v: $(TOP_NETLIST) tools/equivalence.mk
+	$(call top_netlist_copy,$<,$@)
 
-$(EQUIV_TOP_DIR)/in/rtl.v: $(TOP_RTL) tools/equivalence.mk | $(KIT_TCL)
+$(EQUIV_TOP_ROUTED)/in/golden.v: $(TOP_NETLIST) tools/equivalence.mk
+	$(call top_netlist_copy,$<,$@)
+
+$(EQUIV_TOP_ROUTED)/in/netlist.v: $(EQUIV_TOP_DIR)/routed.v tools/equivalence.mk
+	$(call top_netlist_copy,$<,$@)
+
+$(EQUIV_TOP_SYNTH)/in/rtl.v: $(TOP_RTL) tools/equivalence.mk | $(KIT_TCL)
 	@mkdir -p $(@D)
 	@echo "equiv: reference of rxe_top, rxe_engine a black box"
 	@$(SYNTHESIS) ref --top rxe_top --blackbox rxe_engine $(addprefix --lib ,$(equiv_libraries)) \
-	  --remove-port scan_out --threads $(THREADS) --findings $(EQUIV_TOP_DIR)/findings.txt \
-	  -o $@ $(TOP_RTL) > $(EQUIV_TOP_DIR)/reference.log 2>&1 \
-	  || { tail -20 $(EQUIV_TOP_DIR)/reference.log; exit 1; }
+	  --remove-port scan_out --threads $(THREADS) --findings $(EQUIV_TOP_SYNTH)/findings.txt \
+	  -o $@ $(TOP_RTL) > $(EQUIV_TOP_SYNTH)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_TOP_SYNTH)/reference.log; exit 1; }
 	@$(call hold_partition_scan_in,$@) || { rm -f $@; exit 1; }
 
-# Two clocks: glitches and crossings are left to the sign-off. The resets
-# start the run; registers without one may hold what serves after it.
-define equiv_top_job
+$(EQUIV_TOP_ROUTED)/in/rtl.v.boxes: $(EQUIV_TOP_SYNTH)/in/rtl.v
+	@cp $<.boxes $@
+
+# The synthesized netlist against the RTL. Two clocks: glitches and crossings
+# are left to the sign-off. The resets start the run; registers without one
+# may hold what serves after it.
+define equiv_top_synth_job
 input_paths:
   - [in/rtl.v, in/rtl.v.boxes]
   - [in/netlist.v, in/rtl.v.boxes]
@@ -174,6 +195,34 @@ report_json: report.json
 log_file: eqcheck.log
 endef
 
-equiv-top-test: $(EQUIV_TOP_DIR)/in/netlist.v $(EQUIV_TOP_DIR)/in/rtl.v ## equivalence of the routed rxe_top with its RTL, test_mode at 1
-	$(file > $(EQUIV_TOP_DIR)/job.yaml,$(equiv_top_job))
-	$(call prove_job,$(EQUIV_TOP_DIR),$(EQUIV_TOP_BUDGET_S),equiv-top-test (test_mode $(EQUIV_TOP_TEST_MODE)))
+# The routed netlist against the synthesized one, register by register from
+# the first frame. The layout flow keeps the registers' names and copies a
+# clock gate with more than 40 registers; each copy is taken to power up as
+# its original does, and in test mode every gate passes the clock from its
+# first low phase on.
+define equiv_top_routed_job
+input_paths:
+  - [in/golden.v, in/rtl.v.boxes]
+  - [in/netlist.v, in/rtl.v.boxes]
+verilog_design1_top: rxe_top
+verilog_design2_top: rxe_top
+liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(equiv_libraries)))]
+registers: paired
+cloned_gates: allow
+golden_x: free
+clock: [clk, axil_aclk]
+control_rule: off
+constants: {scan_en: 0, test_mode: $(EQUIV_TOP_TEST_MODE)}
+budget_wall_s: $(EQUIV_TOP_BUDGET_S)
+budget_rss_gb: 16
+threads: $(THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+
+equiv-top-test: $(EQUIV_TOP_SYNTH)/in/netlist.v $(EQUIV_TOP_SYNTH)/in/rtl.v \
+    $(EQUIV_TOP_ROUTED)/in/golden.v $(EQUIV_TOP_ROUTED)/in/netlist.v $(EQUIV_TOP_ROUTED)/in/rtl.v.boxes ## equivalence of the routed rxe_top with its RTL, test_mode at 1
+	$(file > $(EQUIV_TOP_SYNTH)/job.yaml,$(equiv_top_synth_job))
+	$(file > $(EQUIV_TOP_ROUTED)/job.yaml,$(equiv_top_routed_job))
+	$(call prove_job,$(EQUIV_TOP_SYNTH),$(EQUIV_TOP_BUDGET_S),equiv-top-test synthesized against RTL (test_mode $(EQUIV_TOP_TEST_MODE)))
+	$(call prove_job,$(EQUIV_TOP_ROUTED),$(EQUIV_TOP_BUDGET_S),equiv-top-test routed against synthesized (test_mode $(EQUIV_TOP_TEST_MODE)))
