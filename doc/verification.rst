@@ -408,6 +408,12 @@ Release 1.5 adds five testbenches beside the locked ones, all in ``tb/``:
      - reset, table loading, then 2,000 idle core cycles; they give the
        activity of ``make power-idle`` and are not sign-off benches
 
+The own benches of each level share one harness, ``tb/rxe_top_harness.sv``
+and ``tb/rxe_engine_harness.sv``: the port signals, the instance, the clocks,
+the verdict tasks, and at the top the AXI4-Lite master and the loading of the
+test cases. Each is listed first in the file lists of its extra benches and
+of the idle power runs. The locked benches keep their own.
+
 Extra benches count in the coverage and mutant checks, but not at a release,
 where only the design's own bench counts.
 

@@ -13,7 +13,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import power_by_kind  # noqa: E402
 
-BENCHES = {"rxe_engine": "tb/rxe_engine_idle_tb.sv", "rxe_top": "tb/rxe_top_idle_tb.sv"}
+# Each level's idle bench, after the harness that it instantiates
+BENCHES = {
+    "rxe_engine": ["tb/rxe_engine_harness.sv", "tb/rxe_engine_idle_tb.sv"],
+    "rxe_top": ["tb/rxe_top_harness.sv", "tb/rxe_top_idle_tb.sv"],
+}
 IDLE_RUN = "+test=idle"
 CASES = Path("tests/cases/workload")
 
@@ -153,17 +157,17 @@ def derive(args, root):
             design[key] = locate_all(design[key], source, build)
     if isinstance(design.get("flow"), dict):
         design["flow"] = {key: locate_all(value, source, build) if value else value for key, value in design["flow"].items()}
-    bench = root / BENCHES[level]
-    if not bench.is_file():
-        raise Failure(f"the idle bench {bench} is missing")
+    bench = [root / name for name in BENCHES[level]]
+    if missing := [str(path) for path in bench if not path.is_file()]:
+        raise Failure(f"the idle bench's {', '.join(missing)} is missing")
     # The bench reads its case from the root that signoff runs in, so that
     # case must be the measured tree's own
     for case_file in sorted((source / CASES).glob("*")):
         if (root / CASES / case_file.name).read_bytes() != case_file.read_bytes():
             raise Failure(f"{root / CASES / case_file.name} differs from the measured tree's {case_file}")
     design["bench"] = {
-        "top": bench.stem,
-        "files": [str(bench)],
+        "top": bench[-1].stem,
+        "files": [str(path) for path in bench],
         "inc": [],
         "data": [str(CASES)],
         "seconds": 10,

@@ -44,7 +44,7 @@ timescale = "1ns/1ps"
 # Own rule set over every tag, with feed pauses, port stalls and a reset in traffic
 [[extra_bench]]
 top = "rxe_engine_gating_tb"
-files = ["tb/rxe_engine_gating_tb.sv"]
+files = ["tb/rxe_engine_harness.sv", "tb/rxe_engine_gating_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
 

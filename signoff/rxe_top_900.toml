@@ -64,13 +64,13 @@ reason = "outside asynchronous resets, each through its own two-stage synchroniz
 
 [[extra_bench]]
 top = "rxe_top_gating_tb"
-files = ["tb/rxe_top_gating_tb.sv"]
+files = ["tb/rxe_top_harness.sv", "tb/rxe_top_gating_tb.sv"]
 plusargs = ["+test=window", "+test=malformed", "+test=parity", "+test=tags"]
 timescale = "1ns/1ps"
 
 [[extra_bench]]
 top = "rxe_top_reset_tb"
-files = ["tb/rxe_top_reset_tb.sv"]
+files = ["tb/rxe_top_harness.sv", "tb/rxe_top_reset_tb.sv"]
 plusargs = ["+test=class_map_reset", "+test=rules_reset", "+test=core_reset_status"]
 timescale = "1ns/1ps"
 

@@ -4,8 +4,8 @@
 
 module rxe_engine_gating_tb;
 
-  localparam int LANES = 4;
-  localparam int SLOTS = 2 * LANES;
+  import rxe_engine_bench_pkg::*;
+
   localparam int BUFFERS = 64;
   localparam int STATES = 4;
   localparam int RECORDS = 300;
@@ -14,68 +14,8 @@ module rxe_engine_gating_tb;
 
   localparam logic [8:0] UNSET = 9'd511;
 
-  // Ports
-  logic          clk;
-  logic          rst;
-  logic          feed_valid;
-  logic [1:0]    feed_lane;
-  logic          feed_slot;
-  logic          feed_first;
-  logic          feed_last;
-  logic [4:0]    feed_count;
-  logic [5:0]    feed_buf;
-  logic [127:0]  feed_data;
-  logic [SLOTS-1:0] feed_credit;
-  logic          span_valid;
-  logic          span_ready;
-  logic [5:0]    span_buf;
-  logic          span_match;
-  logic          span_error;
-  logic [5:0]    span_template;
-  logic [8:0]    span_length;
-  logic [143:0]  span_tags;
-  logic          cfg_valid;
-  logic          cfg_write;
-  logic [15:0]   cfg_addr;
-  logic [31:0]   cfg_wdata;
-  logic          cfg_rvalid;
-  logic [31:0]   cfg_rdata;
-  logic          scan_en;
-  logic          test_mode;
-  logic [3:0]    scan_in;
-  logic [3:0]    scan_out;
-
-  rxe_engine dut (
-    .clk           (clk),
-    .rst           (rst),
-    .feed_valid    (feed_valid),
-    .feed_lane     (feed_lane),
-    .feed_slot     (feed_slot),
-    .feed_first    (feed_first),
-    .feed_last     (feed_last),
-    .feed_count    (feed_count),
-    .feed_buf      (feed_buf),
-    .feed_data     (feed_data),
-    .feed_credit   (feed_credit),
-    .span_valid    (span_valid),
-    .span_ready    (span_ready),
-    .span_buf      (span_buf),
-    .span_match    (span_match),
-    .span_error    (span_error),
-    .span_template (span_template),
-    .span_length   (span_length),
-    .span_tags     (span_tags),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_rvalid    (cfg_rvalid),
-    .cfg_rdata     (cfg_rdata),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  // Design and clock
+  rxe_engine_harness harness ();
 
   // Tables, as written
   logic [20:0]   class_rows [64];
@@ -98,7 +38,6 @@ module rxe_engine_gating_tb;
   int            slot_pending [SLOTS][$];
 
   // Bench state
-  real           period_ns;
   longint        cycle = 0;
   int            errors = 0;
   int            checked = 0;
@@ -129,18 +68,6 @@ module rxe_engine_gating_tb;
   function automatic int random_below(input int limit);
     return int'(random_word() % 32'(limit));
   endfunction
-
-  // Clock from +period_ns
-  initial begin
-    clk = 1'b0;
-    period_ns = 1.25;
-    if ($value$plusargs("period_ns=%f", period_ns))
-      $display("clock period %0.3f ns", period_ns);
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
-  end
 
   // Build a rule set that writes every tag with offsets of the whole byte range
   function automatic logic [3:0] next_state(input int state, input logic [3:0] class_number);
@@ -249,7 +176,7 @@ module rxe_engine_gating_tb;
 
   // Drive inputs in the middle of a cycle
   task automatic step();
-    @(negedge clk);
+    @(negedge harness.clk);
     drive_ready();
   endtask
 
@@ -261,28 +188,28 @@ module rxe_engine_gating_tb;
     end
     ready_left--;
     case (ready_mode)
-      0: span_ready = 1'b1;
-      1: span_ready = random_below(4) != 0;
-      default: span_ready = 1'b0;
+      0: harness.span_ready = 1'b1;
+      1: harness.span_ready = random_below(4) != 0;
+      default: harness.span_ready = 1'b0;
     endcase
   endtask
 
   task automatic idle_feed();
-    feed_valid = 1'b0;
-    feed_lane = 2'(random_word());
-    feed_slot = 1'(random_word());
-    feed_first = 1'(random_word());
-    feed_last = 1'(random_word());
-    feed_count = 5'(random_word());
-    feed_buf = 6'(random_word());
-    feed_data = {random_word(), random_word(), random_word(), random_word()};
+    harness.feed_valid = 1'b0;
+    harness.feed_lane = 2'(random_word());
+    harness.feed_slot = 1'(random_word());
+    harness.feed_first = 1'(random_word());
+    harness.feed_last = 1'(random_word());
+    harness.feed_count = 5'(random_word());
+    harness.feed_buf = 6'(random_word());
+    harness.feed_data = {random_word(), random_word(), random_word(), random_word()};
   endtask
 
   task automatic idle_cfg();
-    cfg_valid = 1'b0;
-    cfg_write = 1'(random_word());
-    cfg_addr = 16'(random_word());
-    cfg_wdata = random_word();
+    harness.cfg_valid = 1'b0;
+    harness.cfg_write = 1'(random_word());
+    harness.cfg_addr = 16'(random_word());
+    harness.cfg_wdata = random_word();
   endtask
 
   // Clear the sender and the record book, as after a reset
@@ -299,51 +226,52 @@ module rxe_engine_gating_tb;
   endtask
 
   task automatic reset_block(input int cycles);
-    rst = 1'b1;
+    harness.rst = 1'b1;
     idle_feed();
     idle_cfg();
     repeat (cycles)
       step();
-    rst = 1'b0;
+    harness.rst = 1'b0;
     forget_traffic();
     repeat (3)
       step();
   endtask
 
   // Check the outputs at each rising edge, before they change
-  always @(posedge clk) begin
+  always @(posedge harness.clk) begin
     cycle++;
     if (cycle > CYCLE_LIMIT) begin
       $display("ERROR watchdog: %0d cycles", cycle);
       $display("BENCH FAIL");
       $finish;
     end
-    if (!rst)
+    if (!harness.rst)
       watch_outputs();
   end
 
   task automatic watch_outputs();
     logic [166:0] report;
 
-    if ($isunknown({feed_credit, span_valid, cfg_rvalid}))
+    if ($isunknown({harness.feed_credit, harness.span_valid, harness.cfg_rvalid}))
       fail("control output unknown");
     for (int s = 0; s < SLOTS; s++)
-      if (feed_credit[s]) begin
+      if (harness.feed_credit[s]) begin
         credit[s]++;
         if (credit[s] > 2)
           fail($sformatf("slot %0d returned a credit it did not have", s));
       end
-    if (cfg_rvalid) begin
+    if (harness.cfg_rvalid) begin
       cfg_answers++;
-      cfg_last = cfg_rdata;
+      cfg_last = harness.cfg_rdata;
     end
 
-    report = {span_buf, span_match, span_error, span_template, span_length, span_tags};
-    if (held_valid && (!span_valid || report !== held_report))
+    report = {harness.span_buf, harness.span_match, harness.span_error, harness.span_template,
+              harness.span_length, harness.span_tags};
+    if (held_valid && (!harness.span_valid || report !== held_report))
       fail("span report changed while it waited");
-    held_valid = span_valid && !span_ready;
+    held_valid = harness.span_valid && !harness.span_ready;
     held_report = report;
-    if (span_valid && span_ready)
+    if (harness.span_valid && harness.span_ready)
       take_span();
   endtask
 
@@ -351,11 +279,12 @@ module rxe_engine_gating_tb;
     int b;
     int s;
 
-    if ($isunknown({span_buf, span_match, span_error, span_template, span_length, span_tags})) begin
+    if ($isunknown({harness.span_buf, harness.span_match, harness.span_error, harness.span_template,
+                    harness.span_length, harness.span_tags})) begin
       fail("span report holds unknown bits");
       return;
     end
-    b = int'(span_buf);
+    b = int'(harness.span_buf);
     if (!buf_busy[b]) begin
       fail($sformatf("span report for idle buffer slot %0d", b));
       return;
@@ -365,17 +294,18 @@ module rxe_engine_gating_tb;
       fail($sformatf("buffer slot %0d finished out of order on slot %0d", b, s));
     else
       void'(slot_pending[s].pop_front());
-    if (span_length != buf_length[b] || span_error || span_match != buf_match[b] ||
-        span_template != buf_template[b] || span_tags != buf_tags[b]) begin
+    if (harness.span_length != buf_length[b] || harness.span_error || harness.span_match != buf_match[b] ||
+        harness.span_template != buf_template[b] || harness.span_tags != buf_tags[b]) begin
       fail($sformatf("buffer slot %0d (length %0d) got match %b error %b template %0d tags %h",
-                     b, buf_length[b], span_match, span_error, span_template, span_tags));
+                     b, buf_length[b], harness.span_match, harness.span_error, harness.span_template,
+                     harness.span_tags));
       if (errors <= 20)
         $display("      expected match %b template %0d tags %h", buf_match[b],
                  buf_template[b], buf_tags[b]);
     end
     buf_busy[b] = 1'b0;
     checked++;
-    matched += int'(span_match);
+    matched += int'(harness.span_match);
     last_progress = cycle;
   endtask
 
@@ -386,10 +316,10 @@ module rxe_engine_gating_tb;
     int waited;
 
     answers = cfg_answers;
-    cfg_valid = 1'b1;
-    cfg_write = write;
-    cfg_addr = address;
-    cfg_wdata = data;
+    harness.cfg_valid = 1'b1;
+    harness.cfg_write = write;
+    harness.cfg_addr = address;
+    harness.cfg_wdata = data;
     step();
     idle_cfg();
     waited = 0;
@@ -511,16 +441,16 @@ module rxe_engine_gating_tb;
         data = buf_data[b][128 * slot_word[s] +: 128];
         for (int i = count; i < 16; i++)
           data[8*i +: 8] = 8'(random_word());
-        feed_valid = 1'b1;
-        feed_lane = 2'(s / 2);
-        feed_slot = 1'(s % 2);
-        feed_first = slot_word[s] == 0;
-        feed_last = slot_word[s] == record_words(b) - 1;
-        feed_count = 5'(count);
-        feed_buf = 6'(b);
-        feed_data = data;
+        harness.feed_valid = 1'b1;
+        harness.feed_lane = 2'(s / 2);
+        harness.feed_slot = 1'(s % 2);
+        harness.feed_first = slot_word[s] == 0;
+        harness.feed_last = slot_word[s] == record_words(b) - 1;
+        harness.feed_count = 5'(count);
+        harness.feed_buf = 6'(b);
+        harness.feed_data = data;
         credit[s]--;
-        if (feed_last) begin
+        if (harness.feed_last) begin
           void'(slot_queue[s].pop_front());
           slot_word[s] = 0;
         end else begin
@@ -594,7 +524,7 @@ module rxe_engine_gating_tb;
     reset_block(4);
     repeat (300) begin
       step();
-      if (span_valid)
+      if (harness.span_valid)
         fail("span_valid after a reset with no record sent");
     end
   endtask
@@ -602,15 +532,17 @@ module rxe_engine_gating_tb;
   initial begin
     int seed;
 
+    if ($test$plusargs("period_ns="))
+      $display("clock period %0.3f ns", harness.period_ns);
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
     $display("gating bench, seed %0d", seed);
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = 4'd0;
-    span_ready = 1'b0;
-    rst = 1'b1;
+    harness.scan_en = 1'b0;
+    harness.test_mode = 1'b0;
+    harness.scan_in = 4'd0;
+    harness.span_ready = 1'b0;
+    harness.rst = 1'b1;
     idle_feed();
     idle_cfg();
     build_tables();

@@ -4,82 +4,19 @@
 
 module rxe_engine_idle_tb;
 
-  localparam int LANES = 4;
-  localparam int SLOTS = 2 * LANES;
   localparam int MAX_PROG = 512;
   localparam int SETTLE_CYCLES = 100;
   localparam int ANSWER_LIMIT = 200;
   localparam int CYCLE_LIMIT = 200000;
 
-  // Ports
-  logic          clk;
-  logic          rst;
-  logic          feed_valid;
-  logic [1:0]    feed_lane;
-  logic          feed_slot;
-  logic          feed_first;
-  logic          feed_last;
-  logic [4:0]    feed_count;
-  logic [5:0]    feed_buf;
-  logic [127:0]  feed_data;
-  logic [SLOTS-1:0] feed_credit;
-  logic          span_valid;
-  logic          span_ready;
-  logic [5:0]    span_buf;
-  logic          span_match;
-  logic          span_error;
-  logic [5:0]    span_template;
-  logic [8:0]    span_length;
-  logic [143:0]  span_tags;
-  logic          cfg_valid;
-  logic          cfg_write;
-  logic [15:0]   cfg_addr;
-  logic [31:0]   cfg_wdata;
-  logic          cfg_rvalid;
-  logic [31:0]   cfg_rdata;
-  logic          scan_en;
-  logic          test_mode;
-  logic [3:0]    scan_in;
-  logic [3:0]    scan_out;
-
-  rxe_engine dut (
-    .clk           (clk),
-    .rst           (rst),
-    .feed_valid    (feed_valid),
-    .feed_lane     (feed_lane),
-    .feed_slot     (feed_slot),
-    .feed_first    (feed_first),
-    .feed_last     (feed_last),
-    .feed_count    (feed_count),
-    .feed_buf      (feed_buf),
-    .feed_data     (feed_data),
-    .feed_credit   (feed_credit),
-    .span_valid    (span_valid),
-    .span_ready    (span_ready),
-    .span_buf      (span_buf),
-    .span_match    (span_match),
-    .span_error    (span_error),
-    .span_template (span_template),
-    .span_length   (span_length),
-    .span_tags     (span_tags),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_rvalid    (cfg_rvalid),
-    .cfg_rdata     (cfg_rdata),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  // Design and clock
+  rxe_engine_harness harness ();
 
   logic [1:0]    prog_table [MAX_PROG];
   logic [7:0]    prog_row   [MAX_PROG];
   logic [255:0]  prog_data  [MAX_PROG];
   int            prog_count = 0;
 
-  real     period_ns = 1.25;
   string   case_name = "workload";
   int      idle_cycles = 2000;
   longint  cycle = 0;
@@ -94,29 +31,19 @@ module rxe_engine_idle_tb;
       $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
-  // Clock from +period_ns
-  initial begin
-    clk = 1'b0;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
-  end
-
   // Watch the outputs at each rising edge
-  always @(posedge clk) begin
+  always @(posedge harness.clk) begin
     cycle++;
-    if (!rst) begin
-      if ($isunknown({feed_credit, span_valid, cfg_rvalid}))
+    if (!harness.rst) begin
+      if ($isunknown({harness.feed_credit, harness.span_valid, harness.cfg_rvalid}))
         fail("control output unknown after reset");
-      if (cfg_rvalid) begin
+      if (harness.cfg_rvalid) begin
         cfg_answers++;
-        cfg_last_rdata = cfg_rdata;
+        cfg_last_rdata = harness.cfg_rdata;
       end
-      if (span_valid)
+      if (harness.span_valid)
         fail("span report with no record sent");
-      if (idle_window && cfg_rvalid)
+      if (idle_window && harness.cfg_rvalid)
         fail("configuration answer inside the idle window");
     end
     if (cycle > CYCLE_LIMIT) begin
@@ -127,7 +54,7 @@ module rxe_engine_idle_tb;
   end
 
   task automatic step();
-    @(negedge clk);
+    @(negedge harness.clk);
   endtask
 
   // Read the table rows of one case
@@ -166,15 +93,15 @@ module rxe_engine_idle_tb;
     int earlier = cfg_answers;
     int waited = 0;
 
-    cfg_valid = 1'b1;
-    cfg_write = write;
-    cfg_addr = address;
-    cfg_wdata = data;
+    harness.cfg_valid = 1'b1;
+    harness.cfg_write = write;
+    harness.cfg_addr = address;
+    harness.cfg_wdata = data;
     step();
-    cfg_valid = 1'b0;
-    cfg_write = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
+    harness.cfg_valid = 1'b0;
+    harness.cfg_write = 1'b0;
+    harness.cfg_addr = '0;
+    harness.cfg_wdata = '0;
     while (cfg_answers == earlier && waited < ANSWER_LIMIT) begin
       step();
       waited++;
@@ -234,33 +161,33 @@ module rxe_engine_idle_tb;
   endtask
 
   initial begin
-    rst = 1'b1;
-    feed_valid = 1'b0;
-    feed_lane = '0;
-    feed_slot = 1'b0;
-    feed_first = 1'b0;
-    feed_last = 1'b0;
-    feed_count = '0;
-    feed_buf = '0;
-    feed_data = '0;
-    span_ready = 1'b1;
-    cfg_valid = 1'b0;
-    cfg_write = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
+    harness.rst = 1'b1;
+    harness.feed_valid = 1'b0;
+    harness.feed_lane = '0;
+    harness.feed_slot = 1'b0;
+    harness.feed_first = 1'b0;
+    harness.feed_last = 1'b0;
+    harness.feed_count = '0;
+    harness.feed_buf = '0;
+    harness.feed_data = '0;
+    harness.span_ready = 1'b1;
+    harness.cfg_valid = 1'b0;
+    harness.cfg_write = 1'b0;
+    harness.cfg_addr = '0;
+    harness.cfg_wdata = '0;
+    harness.scan_en = 1'b0;
+    harness.test_mode = 1'b0;
+    harness.scan_in = '0;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     $display("idle run: case %s, %0d idle cycles, clock period %0.3f ns",
-             case_name, idle_cycles, period_ns);
+             case_name, idle_cycles, harness.period_ns);
 
     // Reset and load the tables as the workload run does
     load_rows(case_name);
     repeat (8)
       step();
-    rst = 1'b0;
+    harness.rst = 1'b0;
     repeat (4)
       step();
     program_tables();

@@ -5,134 +5,12 @@ module rxe_top_idle_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  /* verilator lint_off ZERODLY */
-
-  localparam logic [11:0] ADDR_CONTROL       = 12'h004;
-  localparam logic [11:0] ADDR_STATUS        = 12'h008;
-  localparam logic [11:0] ADDR_TABLE_SELECT  = 12'h010;
-  localparam logic [11:0] ADDR_TABLE_ROW     = 12'h014;
-  localparam logic [11:0] ADDR_TABLE_COMMAND = 12'h018;
-  localparam logic [11:0] ADDR_TABLE_DATA    = 12'h020;
-
-  localparam logic [1:0] OKAY = 2'b00;
-
-  localparam int STATUS_IDLE       = 0;
-  localparam int STATUS_TABLE_BUSY = 2;
-  localparam int COMMAND_WRITE = 1;
-  localparam int COMMAND_READ  = 2;
+  import rxe_top_bench_pkg::*;
 
   localparam int SETTLE_CYCLES = 100;
-  localparam int AXIL_TIMEOUT = 4000;
 
-  // Clocks and resets
-  real    period_ns = 1.25;
-  logic   clk = 1'b0;
-  logic   axil_aclk = 1'b0;
-  logic   rst_n = 1'b0;
-  logic   axil_aresetn = 1'b0;
-  longint cycle = 0;
-
-  // Record streams, idle throughout
-  logic         rec_in_valid = 1'b0;
-  logic         rec_in_ready;
-  logic [127:0] rec_in_data = '0;
-  logic [15:0]  rec_in_keep = '0;
-  logic         rec_in_last = 1'b0;
-  logic [15:0]  rec_in_row = '0;
-  logic         rec_out_valid;
-  logic         rec_out_ready = 1'b1;
-  logic [127:0] rec_out_data;
-  logic [15:0]  rec_out_keep;
-  logic         rec_out_last;
-  logic [15:0]  rec_out_row;
-  logic         rec_out_match;
-  logic         rec_out_error;
-
-  // AXI4-Lite
-  logic        s_axil_awvalid = 1'b0;
-  logic        s_axil_awready;
-  logic [11:0] s_axil_awaddr = '0;
-  logic [2:0]  s_axil_awprot = '0;
-  logic        s_axil_wvalid = 1'b0;
-  logic        s_axil_wready;
-  logic [31:0] s_axil_wdata = '0;
-  logic [3:0]  s_axil_wstrb = '0;
-  logic        s_axil_bvalid;
-  logic        s_axil_bready = 1'b0;
-  logic [1:0]  s_axil_bresp;
-  logic        s_axil_arvalid = 1'b0;
-  logic        s_axil_arready;
-  logic [11:0] s_axil_araddr = '0;
-  logic [2:0]  s_axil_arprot = '0;
-  logic        s_axil_rvalid;
-  logic        s_axil_rready = 1'b0;
-  logic [31:0] s_axil_rdata;
-  logic [1:0]  s_axil_rresp;
-
-  // Scan, held in function mode
-  logic        scan_en = 1'b0;
-  logic        test_mode = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
-
-  rxe_top dut (
-    .clk            (clk),
-    .axil_aclk      (axil_aclk),
-    .rst_n          (rst_n),
-    .axil_aresetn   (axil_aresetn),
-    .rec_in_valid   (rec_in_valid),
-    .rec_in_ready   (rec_in_ready),
-    .rec_in_data    (rec_in_data),
-    .rec_in_keep    (rec_in_keep),
-    .rec_in_last    (rec_in_last),
-    .rec_in_row     (rec_in_row),
-    .rec_out_valid  (rec_out_valid),
-    .rec_out_ready  (rec_out_ready),
-    .rec_out_data   (rec_out_data),
-    .rec_out_keep   (rec_out_keep),
-    .rec_out_last   (rec_out_last),
-    .rec_out_row    (rec_out_row),
-    .rec_out_match  (rec_out_match),
-    .rec_out_error  (rec_out_error),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awprot  (s_axil_awprot),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arprot  (s_axil_arprot),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
-
-  // Drive both clocks from one process, axil_aclk at twice the core period
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = 1'b1;
-      axil_aclk = ~axil_aclk;
-      #(period_ns / 2.0);
-      clk = 1'b0;
-    end
-  end
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
+  // Design and clocks, with rec_out_ready held at 1
+  rxe_top_harness #(.OUTPUT_READY(1'b1)) harness ();
 
   // Verdict
   string test_name = "idle";
@@ -144,21 +22,21 @@ module rxe_top_idle_tb;
   task automatic fail(input string reason);
     if (!finished) begin
       finished = 1'b1;
-      $display("BENCH FAIL: %s (core cycle %0d)", reason, cycle);
+      $display("BENCH FAIL: %s (core cycle %0d)", reason, harness.cycle);
       $finish;
     end
   endtask
 
   task automatic say(input string text);
-    $display("[%0d] %s", cycle, text);
+    $display("[%0d] %s", harness.cycle, text);
   endtask
 
   // Nothing may move on the outputs while the block idles
-  always @(posedge clk)
+  always @(posedge harness.clk)
     if (idle_window) begin
-      if (rec_out_valid !== 1'b0)
+      if (harness.rec_out_valid !== 1'b0)
         fail("rec_out_valid inside the idle window");
-      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+      if (harness.s_axil_bvalid !== 1'b0 || harness.s_axil_rvalid !== 1'b0)
         fail("AXI4-Lite response inside the idle window");
     end
 
@@ -188,79 +66,75 @@ module rxe_top_idle_tb;
     say($sformatf("case %s: %0d table rows", name, prog_table.size()));
   endtask
 
-  // AXI4-Lite master, driven just before each rising edge of axil_aclk
-  task automatic axil_tick();
-    do
-      @(negedge clk);
-    while (axil_aclk !== 1'b0);
-  endtask
-
+  // Own AXI4-Lite master, which parks address, data and strobes at zero after
+  // each transfer. The input levels in the idle window, and so the idle
+  // figures, depend on it, so it stays apart from the harness's master.
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data);
     bit aw_done = 1'b0;
     bit w_done = 1'b0;
     int ticks = 0;
 
-    axil_tick();
-    s_axil_awaddr = addr;
-    s_axil_wdata = data;
-    s_axil_wstrb = 4'hf;
-    s_axil_awvalid = 1'b1;
-    s_axil_wvalid = 1'b1;
-    s_axil_bready = 1'b1;
+    harness.axil_tick();
+    harness.s_axil_awaddr = addr;
+    harness.s_axil_wdata = data;
+    harness.s_axil_wstrb = 4'hf;
+    harness.s_axil_awvalid = 1'b1;
+    harness.s_axil_wvalid = 1'b1;
+    harness.s_axil_bready = 1'b1;
     while (!(aw_done && w_done)) begin
-      if (s_axil_awvalid && s_axil_awready === 1'b1)
+      if (harness.s_axil_awvalid && harness.s_axil_awready === 1'b1)
         aw_done = 1'b1;
-      if (s_axil_wvalid && s_axil_wready === 1'b1)
+      if (harness.s_axil_wvalid && harness.s_axil_wready === 1'b1)
         w_done = 1'b1;
-      axil_tick();
+      harness.axil_tick();
       if (aw_done)
-        s_axil_awvalid = 1'b0;
+        harness.s_axil_awvalid = 1'b0;
       if (w_done)
-        s_axil_wvalid = 1'b0;
+        harness.s_axil_wvalid = 1'b0;
       if (++ticks > AXIL_TIMEOUT)
         fail($sformatf("write to %h is not accepted", addr));
     end
     ticks = 0;
-    while (s_axil_bvalid !== 1'b1) begin
-      axil_tick();
+    while (harness.s_axil_bvalid !== 1'b1) begin
+      harness.axil_tick();
       if (++ticks > AXIL_TIMEOUT)
         fail($sformatf("write to %h gets no response", addr));
     end
-    if (s_axil_bresp !== OKAY)
-      fail($sformatf("write to %h answered %b", addr, s_axil_bresp));
-    axil_tick();
-    s_axil_bready = 1'b0;
-    s_axil_awaddr = '0;
-    s_axil_wdata = '0;
-    s_axil_wstrb = '0;
+    if (harness.s_axil_bresp !== OKAY)
+      fail($sformatf("write to %h answered %b", addr, harness.s_axil_bresp));
+    harness.axil_tick();
+    harness.s_axil_bready = 1'b0;
+    harness.s_axil_awaddr = '0;
+    harness.s_axil_wdata = '0;
+    harness.s_axil_wstrb = '0;
   endtask
 
   task automatic axil_read(input logic [11:0] addr, output logic [31:0] data);
     int ticks = 0;
 
-    axil_tick();
-    s_axil_araddr = addr;
-    s_axil_arvalid = 1'b1;
-    s_axil_rready = 1'b1;
-    while (s_axil_arready !== 1'b1) begin
-      axil_tick();
+    harness.axil_tick();
+    harness.s_axil_araddr = addr;
+    harness.s_axil_arvalid = 1'b1;
+    harness.s_axil_rready = 1'b1;
+    while (harness.s_axil_arready !== 1'b1) begin
+      harness.axil_tick();
       if (++ticks > AXIL_TIMEOUT)
         fail($sformatf("read of %h is not accepted", addr));
     end
-    axil_tick();
-    s_axil_arvalid = 1'b0;
+    harness.axil_tick();
+    harness.s_axil_arvalid = 1'b0;
     ticks = 0;
-    while (s_axil_rvalid !== 1'b1) begin
-      axil_tick();
+    while (harness.s_axil_rvalid !== 1'b1) begin
+      harness.axil_tick();
       if (++ticks > AXIL_TIMEOUT)
         fail($sformatf("read of %h gets no data", addr));
     end
-    data = s_axil_rdata;
-    if (s_axil_rresp !== OKAY)
-      fail($sformatf("read of %h answered %b", addr, s_axil_rresp));
-    axil_tick();
-    s_axil_rready = 1'b0;
-    s_axil_araddr = '0;
+    data = harness.s_axil_rdata;
+    if (harness.s_axil_rresp !== OKAY)
+      fail($sformatf("read of %h answered %b", addr, harness.s_axil_rresp));
+    harness.axil_tick();
+    harness.s_axil_rready = 1'b0;
+    harness.s_axil_araddr = '0;
   endtask
 
   task automatic wait_status(input int bit_index, input logic value, input string what);
@@ -272,14 +146,6 @@ module rxe_top_idle_tb;
     end
     fail($sformatf("STATUS stays %h while waiting for %s", status, what));
   endtask
-
-  function automatic int table_words(input int table_index);
-    case (table_index)
-      0:       return 1;
-      1:       return 4;
-      default: return 8;
-    endcase
-  endfunction
 
   function automatic logic [255:0] width_mask(input int table_index);
     case (table_index)
@@ -296,7 +162,7 @@ module rxe_top_idle_tb;
     for (int i = 0; i < prog_table.size(); i++) begin
       axil_write(ADDR_TABLE_SELECT, 32'(prog_table[i]));
       axil_write(ADDR_TABLE_ROW, 32'(prog_row[i]));
-      for (int w = 0; w < table_words(prog_table[i]); w++)
+      for (int w = 0; w < row_words(prog_table[i]); w++)
         axil_write(ADDR_TABLE_DATA + 12'(4 * w), prog_data[i][32*w +: 32]);
       axil_write(ADDR_TABLE_COMMAND, COMMAND_WRITE);
     end
@@ -334,13 +200,13 @@ module rxe_top_idle_tb;
   // The design's own assertions are judged only once both resets have
   // reached every unit, as in the top-level testbench
   initial
-    $assertoff(0, dut);
+    $assertoff(0, harness.dut);
 
   initial begin : main
     fork
       begin
         repeat (200000)
-          @(posedge clk);
+          @(posedge harness.clk);
         fail("watchdog after 200000 core cycles");
       end
     join_none
@@ -350,26 +216,26 @@ module rxe_top_idle_tb;
     if (test_name != "idle")
       fail($sformatf("no run named %s", test_name));
     $display("run %s: case %s, %0d idle core cycles, clk period %0.3f ns, axil_aclk period %0.3f ns",
-             test_name, case_name, idle_cycles, period_ns, 2.0 * period_ns);
+             test_name, case_name, idle_cycles, harness.period_ns, 2.0 * harness.period_ns);
 
     // Reset and load the tables
     load_rows(case_name);
     repeat (8)
-      @(negedge clk);
-    $asserton(0, dut);
-    axil_aresetn = 1'b1;
-    rst_n = 1'b1;
+      @(negedge harness.clk);
+    $asserton(0, harness.dut);
+    harness.axil_aresetn = 1'b1;
+    harness.rst_n = 1'b1;
     repeat (24)
-      @(negedge clk);
+      @(negedge harness.clk);
     program_tables();
 
     // Idle with both clocks running and every input still
     repeat (SETTLE_CYCLES)
-      @(negedge clk);
+      @(negedge harness.clk);
     idle_window = 1'b1;
     $display("FIGURE idle_start_ns %0.3f", $realtime);
     repeat (idle_cycles)
-      @(negedge clk);
+      @(negedge harness.clk);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     $display("FIGURE idle_cycles %0d", idle_cycles);
     idle_window = 1'b0;
