@@ -529,8 +529,8 @@ Idle means both clocks running, the tables loaded, and no records and no
 register traffic (``make power-idle``). Release 1.4 draws at idle about 90%
 of its workload power, because every SRAM clock and nearly every flop clock
 runs in every cycle. Release 1.5 gates those clocks. Its figures below come
-from its first full build (run record "Clock gating for power: first full
-build of both grades"), which is not yet its release run.
+from its release run (``make signoff`` and ``make power-idle`` on the
+layouts of ``d14e2cf``).
 
 .. list-table::
    :header-rows: 1
@@ -538,18 +538,18 @@ build of both grades"), which is not yet its release run.
    * - block power at TT
      - release 1.4, 800 MHz
      - release 1.4, 900 MHz
-     - release 1.5 build, 800 MHz
-     - release 1.5 build, 900 MHz
+     - release 1.5, 800 MHz
+     - release 1.5, 900 MHz
    * - workload
      - 233.7 mW
      - 263.0 mW
-     - 180.6 mW
-     - 202.7 mW
+     - 180.5 mW
+     - 202.4 mW
    * - idle
      - 211.8 mW
      - 238.0 mW
      - 102.4 mW
-     - 115.0 mW
+     - 114.7 mW
    * - of which SRAMs' assumed power, at either
      - 83.0 mW
      - 93.4 mW

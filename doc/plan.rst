@@ -1559,9 +1559,8 @@ Sizes
 Release 1.5's clock gating removes the hold multiplexers of the gated
 registers, so both levels shrink while their flops and SRAMs stay. ``LANES``
 stays 4, because the 41 SRAMs fix it, and nothing is added to make up a size
-(review finding G3). The figures are sign-off's, from the first full build of
-the gated RTL (run record "Clock gating for power: first full build of both
-grades") against release 1.4's release run.
+(review finding G3). The figures are from release 1.5's release run
+(``make signoff`` on a clean checkout of ``d14e2cf``) against release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -1579,13 +1578,13 @@ grades") against release 1.4's release run.
      - 32,696 to 23,076
      - 56.1% to 56.0%
    * - ``rxe_top``, own logic, 800 MHz
-     - 37,253 to 35,474
-     - 51,129 to 44,690
-     - 92.1% to 91.5%
-   * - ``rxe_top``, own logic, 900 MHz
-     - 37,444 to 35,764
-     - 50,157 to 45,519
+     - 37,253 to 35,542
+     - 51,129 to 44,856
      - 92.1% to 91.6%
+   * - ``rxe_top``, own logic, 900 MHz
+     - 37,444 to 35,763
+     - 50,157 to 45,409
+     - 92.1% to 91.7%
 
 The partition now synthesizes 30% under its planned 26,000 instances, and
 lost 9,300 cells against the review's estimate of 4,000; 5,781 of its 6,523
@@ -1594,9 +1593,10 @@ around it narrows to 1.93:1 (section Partition outline). The tables below give
 release 1.4's detail.
 
 The requirements estimate about 118,000 placed instances: 26,000 in each
-partition and 14,000 in the top's own logic. The design as built has about
-203,000 placed instances without filler and decap cells, 1.7 times the
-estimate. The RTL is the same four-lane design throughout, and nothing was
+partition and 14,000 in the top's own logic. Release 1.5 as built has 134,189
+placed instances at 800 MHz and 137,754 at 900 MHz, SRAMs included and
+filler, tap and decap cells aside, 1.14 and 1.17 times the estimate (release
+1.4 had about 203,000). The RTL is the same four-lane design throughout, and nothing was
 added or removed to approach a size.
 
 .. list-table::

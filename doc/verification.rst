@@ -705,8 +705,8 @@ missing. Each was seen to fail on a planted fault in a small stand-in
 design before it was applied to this one. Their outputs go to
 ``build/checks``. The checks of the top judge ``rxe_top``, the top that is
 handed over. ``make signoff`` runs every one of them after the sign-off of
-both levels. The last column gives the verdict of the release run, whose
-figures are in section Results so far.
+both levels. The last column gives the verdict in release 1.5's release run
+(``make signoff`` at both grades on a clean checkout of ``d14e2cf``).
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +714,7 @@ figures are in section Results so far.
    * - target
      - what it checks
      - input
-     - release run (``9d86bc5``)
+     - release 1.5 run (``d14e2cf``), both grades
    * - ``check-scan``
      - every chain of both levels shifts a pattern from ``scan_in`` to
        ``scan_out`` in simulation, with the chain's length and inversion,
@@ -730,12 +730,12 @@ figures are in section Results so far.
    * - ``check-slvt``
      - SLVT is at most 35% of the instances of each level
      - the final DEF, or the placed one before it exists
-     - pass on the routed layouts
+     - pass: 0.1% and 1.8% at 800 MHz, 0.2% and 2.8% at 900 MHz
    * - ``check-flat``
      - the top with the four partitions' netlists and parasitics in place of
        their timing views meets timing at SS and FF
      - final netlists and parasitics of both levels
-     - pass
+     - pass: setup +112.7 and +109.3 ps at SS, hold +4.0 and +6.0 ps at FF
    * - ``check-rc``
      - resistance and capacitance per unit length of each routing layer, from
        the extracted parasitics against the flow's estimates, within 5%, and
@@ -747,15 +747,15 @@ figures are in section Results so far.
        global-route margin, against the slack of the extracted layout, within
        30 ps and at most 10 ps optimistic
      - global-route database, final netlist and parasitics of the partition
-     - fail on 13 endpoints
+     - fail on 69 endpoints at 800 MHz and 21 at 900 MHz
    * - ``check-targets``
      - the floorplan targets of both levels: utilization band, macro
        orientations and halos, pin sides and layers, the scan chains and
        scan enable, and each chain's balance against its clock's mean
        (plan, section Scan), partition flops counted in the partition's
-       layout
+       layout, and the channel between the stacked partitions at the top
      - the final DEF, or the placed one before it exists
-     - pass on the routed layouts
+     - pass on the routed layouts; channel 9.94 um at both grades
    * - ``check-model``
      - setup and hold slack at every port of the top, at SS, TT and FF, from the
        hand-off models against the routed netlist with its sign-off
@@ -770,9 +770,9 @@ figures are in section Results so far.
        whose path meets a partition pin are reported and not judged
        (integration notes, section Timing the block with its SDCs)
      - hand-off views of both levels, sign-off report and timing tables
-     - not in the release run; pass on its layouts. A budget 10 ps too
-       large fails it at either level, and so does a reference register
-       that is not in the netlist (``runs/handoff_sdc.rst``)
+     - pass. A budget 10 ps too large fails it at either level, and so does
+       a reference register that is not in the netlist
+       (``runs/handoff_sdc.rst``)
    * - ``check-mutants``
      - each surviving mutant listed as equivalent is proved equal to the
        unit that holds it by the equivalence checker (see section Mutants)
@@ -781,24 +781,30 @@ figures are in section Results so far.
        (not equivalent, exit 1, at register ``issue_fill_low``)
    * - ``equiv-top-test``
      - the routed top equals its RTL with ``test_mode`` at 1, each partition
-       a black box compared at its pins (run record "Equivalence in test
-       mode", section The routed top)
-     - the ECO stage's database of the top, and the RTL
-     - not in the release run; pass on release 1.3's tops of both grades
+       a black box compared at its pins, in two proofs: the synthesized
+       netlist against the RTL after the resets, and the routed netlist
+       against the synthesized one register by register, each copy of a
+       clock gate taken to power up as its original (run record
+       "Equivalence in test mode", section The gated top (release 1.5))
+     - the ECO stage's database of the top, the synthesized top and the RTL
+     - the single proof of ``d14e2cf`` was stopped undecided; the two proofs
+       of ``d53f6d7`` pass on the run's tops of both grades
 
-One own check fails in the release run and is open. The correlation check
-fails because global route reads one endpoint of the partition more than
-10 ps above its extracted slack and twelve more than 30 ps below it. Section
-Results so far gives its figures. The model check failed in the first
-release run (``9918c5a``), 5.9 ps pessimistic on the SS hold of
+Two own checks failed in release 1.5's release run. The correlation check
+fails at both grades because global route reads output ports and long nets
+of the partition more than 30 ps below their extracted slack (pending rows
+``correlation`` and ``correlation_900``). The top's test-mode equivalence
+failed because its single proof was stopped undecided; its two proofs pass
+on the same layouts. The model check failed in the first release run of
+release 1.0 (``9918c5a``), 5.9 ps pessimistic on the SS hold of
 ``s_axil_bready``; the models are now written with a gate's joined inputs
 timed one by one, as sign-off times them, and it passes (see
 ``runs/model_check.rst``).
 
-``check-xprop`` ran all four steps on ``9d86bc5``. Neither the RTL nor the
-synthesized netlist of either level shows an unknown control output, the
-partition in 403 checked cycles and the top in 683 cycles of each of its
-core-reset and AXI4-Lite-reset cases.
+``check-xprop`` ran all four steps in the release 1.5 run (``d14e2cf``).
+Neither the RTL nor the synthesized netlist of either level shows an unknown
+control output, the partition in 403 checked cycles and the top in 683 cycles
+of each of its core-reset and AXI4-Lite-reset cases.
 
 ``make check-placed-engine`` and ``make check-placed-top`` check the placed
 layout of each level for unconstrained endpoints, constraints that match

@@ -107,6 +107,70 @@ grades' tops, with 4 threads while other runs kept the machine's load near
      - 1
      - EQUIVALENT, 58 s (66 s with the netlist and the reference written)
 
+The gated top (release 1.5)
+---------------------------
+
+On the gated top of release 1.5 the single proof found no relation between
+the routed netlist's registers and the RTL's. On the 800-MHz top of the
+release run (``make signoff`` on a clean checkout of ``d14e2cf``), with 2
+threads, it ended with exit 2 after 2,963 s of a 3,600-s budget: ``no
+relation between the registers was found``. The first full build of
+``4b775ef`` had ended the same way at both grades, after 1,339 and 1,335 s of
+1,500. Netlists of the same layout at each stage located the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist against the RTL, ``test_mode`` 1
+     - result
+   * - synthesized top
+     - EQUIVALENT, 12 s
+   * - placed top, scan flops stitched and 35 clock gates cloned
+     - exit 2 after 800 s of 900
+   * - placed top with the 35 clones merged back into their originals
+     - still searching after 540 s of 900 (stopped)
+   * - top after the clock tree
+     - exit 2 after 832 s of 900
+   * - routed top against the synthesized top, registers paired by name
+     - exit 2 in 66 s: only the 35 cloned gates have no partner
+   * - the same, with each clone taken to power up as its original
+       (``cloned_gates: allow``)
+     - EQUIVALENT, 8 s
+
+The checker's search for a register relation fails once the scan flops and
+the gates' placement come in, while the names survive the flow. ``make
+equiv-top-test`` therefore runs two proofs from commit ``d53f6d7``: the
+synthesized netlist against the RTL, registers free after both resets, and
+the routed netlist against the synthesized one, register by register, with
+each copy of a clock gate taken to power up as its original. In test mode a
+gate passes the clock from its first low phase on, whatever its latch held,
+so that assumption only covers the first half cycle after power-up, which
+the resets of the first proof cover.
+
+On the release run's tops, from a worktree with the layouts of ``d14e2cf``
+and 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - synthesized against RTL
+     - routed against synthesized
+   * - 800 MHz
+     - EQUIVALENT, 17 s
+     - EQUIVALENT, 9 s
+   * - 900 MHz
+     - EQUIVALENT, 20 s
+     - EQUIVALENT, 10 s
+
+An ``AND2x2`` made an ``OR2x2`` in a copy of each netlist fails each proof:
+the synthesized netlist against the RTL with NOT-EQUIVALENT (exit 1), and the
+routed netlist against the synthesized one with exit 2, ``data differs, with
+registers that no name pairs``, at ``u_subst.u_setup.span_ready[0]``. The
+release run itself ran the single proof of ``d14e2cf``, which was stopped a
+few minutes in at both grades after the runs above, so that check failed
+there.
+
 Not checked
 -----------
 

@@ -534,3 +534,52 @@ Figures resting on the SRAMs' single timing view are estimates.
      - 38.67 and 43.39 mW a partition, 180.56 and 202.75 mW the block;
        die 21,125 and 109,710 um2
      - runs/clock_gating_build.rst
+   * - release 1.5, first release run (stopped)
+     - rxe_engine, rxe_top, 800 and 900 MHz
+     - 6a97958
+     - partition sign-off PASS at both grades; the 800-MHz top failed
+       ``electrical`` (``test_mode`` pins of ``u_engine1`` and
+       ``u_engine3``, 351 ps against 320), and both runs were stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 109,585 um2 at 800 MHz, channel 9.94 um
+     - runs/reset_repairs.rst
+   * - release 1.5, release run
+     - rxe_engine, rxe_top, 800 and 900 MHz
+     - d14e2cf
+     - SIGNOFF PASS at both levels of both grades, figures recorded
+     - +195.0, +102.2; top +112.7, +109.3
+     - 0
+     - +6.4, +8.1; top +4.0, +6.0
+     - partition 3 and 8 edges over by one track; top 4 and 1
+     - 0
+     - 38.67 and 43.39 mW a partition, 180.54 and 202.37 mW the block;
+       die 21,125 and 21,168 um2 (partition), 109,585 and 109,765 um2 (top)
+     - runs/reset_repairs.rst, runs/signoff_rxe_top.txt
+   * - release 1.5 test-mode equivalence of the gated top, one proof and
+       two
+     - rxe_top, 800 and 900 MHz
+     - layouts of d14e2cf, make include of d53f6d7
+     - one proof: exit 2 after 2,963 s; two proofs: EQUIVALENT at both
+       grades
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17 and 9 s at 800 MHz, 20 and 10 s at 900 MHz
+     - runs/equivalence_test_mode.rst
+   * - release 1.5 power at idle
+     - rxe_engine, rxe_top, 800 and 900 MHz
+     - layouts of d14e2cf, run from 5178e45
+     - ``make power-idle``, within the idle targets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 20.21 and 22.68 mW, block 102.35 and 114.66 mW
+     - doc/releases.rst, section Release 1.5
