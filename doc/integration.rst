@@ -9,33 +9,31 @@ separately. The top holds five SRAMs of the kit and each partition nine. This
 page tells you what you receive, how the block meets the chip at its edges,
 and what the chip around it must provide.
 
-The outline, pin and bump figures on this page are release 1.5's, measured on
-the routed layouts of the release 1.5 build on a clean checkout of commit
-``d14e2cf``. The other layout figures and the timing, power and check figures
-are release 1.4's. They come from its release run,
+The figures on this page are release 1.5's. They come from its release run,
 ``make signoff SIGNOFF_FLAGS=--record`` and
 ``make signoff GRADE=900 SIGNOFF_FLAGS=--record`` on a clean checkout of
-commit ``0faaf12``, whose figures were committed in ``c1d6c46``
-("Fiesole-RXE releases", section Release 1.4). The rest of release 1.5's
-figures will follow its own release run. Unless a figure names the 900-MHz grade, it is
-the 800-MHz grade's. In release 1.4 the clear of the event counters was a
-functional ECO of the routed top, so a figure labelled "release 1.4, ECO'd
-top" is that top's, and any other top figure is the top's without the
-clear, from which the ECO'd top differs by 237 cells and 496 rerouted nets.
-Every configuration of release 1.4 gave SIGNOFF PASS, the ECO'd tops
-included (release 1.4, ECO'd top: setup +113.4 ps at SS and hold +6.3 ps at
-FF at 800 MHz, +96.8 ps and +6.4 ps at 900 MHz), the views were written from
-the sign-off parasitics, and the project's own checks ran on them. The model
-checks passed (section Port budgets). One own check failed at each grade:
-the partition's global-route correlation, which concerns the flow and not
-the views.
+commit ``d14e2cf`` with ``build/`` empty, and from ``make power-idle`` on
+the same build. The run's figures were committed in ``166592f``, and the
+release commit is ``5178e45`` ("Fiesole-RXE releases", section Release 1.5).
+"The release 1.5 run" below means that run. A figure of an earlier release
+names its release. Unless a figure names the 900-MHz grade, it is the
+800-MHz grade's.
+
+Both levels of both grades gave SIGNOFF PASS (setup +112.7 ps at SS and hold
++4.0 ps at FF for the top at 800 MHz, +109.3 ps and +6.0 ps at 900 MHz), the
+views were written from the sign-off parasitics, and the project's own checks
+ran on them. The model checks passed (section Port budgets). One own check
+failed at each grade: the partition's global-route correlation, which
+concerns the flow and not the views. The top's test-mode equivalence passed
+in its two-proof form (section What the block's sign-off did not check).
 
 Delivered views
 ---------------
 
 ``make handoff`` writes the views into ``build/handoff/rxe_top``, and the same
-set for the partition into ``build/handoff/rxe_engine``. The README tells you
-how to run it.
+set for the partition into ``build/handoff/rxe_engine``. ``make signoff``
+also runs it, after the sign-off of both levels. The README gives the
+commands.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +55,8 @@ how to run it.
    * - ``rxe_top.physical.v``
      - the final netlist with every cell and the supply connections, for LVS
    * - ``rxe_top_SS.spef``, ``rxe_top_TT.spef``, ``rxe_top_FF.spef``
-     - parasitics of the sign-off extraction
+     - parasitics of the sign-off extraction, the same file under three
+       names, since one set of RC rules serves every corner
    * - ``rxe_top_SS.func.sdc``, ``rxe_top_SS.shift.sdc``, and the same
        pair for TT and FF
      - the constraints of function and scan shift mode at each corner, with
@@ -66,20 +65,19 @@ how to run it.
    * - ``manifest.txt``
      - the checksum of each file and the commit that wrote them
 
-The manifests of the release run name commit ``0e9a05e`` and its grade. The
-recording sign-off wrote the 900-MHz figures to its table
-(``runs/signoff.csv``), so the manifests mark the views as written with
-changes, and the table was committed after the run, in ``8931485``.
+The manifests of the release 1.5 run name commit ``d14e2cf`` and their
+grade. The recording sign-off had already written its figures to its table
+(``runs/signoff.csv``) in the same checkout, so the manifests mark the views
+as written with changes. The table was committed after the run, in
+``166592f``.
 
-Views by speed grade and release
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Views by speed grade
+~~~~~~~~~~~~~~~~~~~~
 
 The block comes in two speed grades from one checkout, and each has its own
 set of views. Use the views of one grade together, never mixed. The top
 that you receive is ``rxe_top``, whose RTL holds the clearable event
-counters (interface, section Registers) from release 1.5. Release 1.4
-delivered them as an ECO'd top in the folder ``rxe_top_eco``, which is built
-at that release's commit.
+counters (interface, section Registers).
 
 .. list-table::
    :header-rows: 1
@@ -100,18 +98,12 @@ at that release's commit.
      - ``make handoff GRADE=900``
      - ``core_clk`` 1,111 ps, ``axil_clk`` 2,222 ps; 444, 489 and 889 ps
 
-In release 1.4 the 800-MHz partition equalled release 1.3's, and the
-900-MHz partition differed from it only by the timing ECO stage's hold
-repair (flow guide, section Margins). The ECO'd top kept the pins, the
-outline, the placement and the clock trees of the top without the clear of
-its grade.
-
 Each manifest names its grade and commit. The two grades share the RTL and
 the floorplan scripts, but not the layouts: each grade is placed, routed and
 signed off on its own, so a GDS, LEF, netlist, SPEF or Liberty model of one
-grade does not describe the other. From release 1.5 the grades' partitions
-differ in width, so their dies and pin places differ too (section Outline and
-pins). The function-mode SDCs give the grade's periods and budgets as numbers in
+grade does not describe the other. The grades' partitions differ in width,
+so their dies and pin places differ too (section Outline and pins). The
+function-mode SDCs give the grade's periods and budgets as numbers in
 variables at their head (``CORE_PERIOD_PS`` and the rest).
 
 The SRAMs have no layout in the kit. Each SRAM cell in the GDS holds only its
@@ -125,6 +117,12 @@ Each model was written in a session of its own at its corner, on the sign-off
 parasitics, from the function-mode SDC without ``set_driving_cell``. The
 partition models inside the top's models are the partition's views of the
 same corner.
+
+Release 1.5 has no ECO'd top. In release 1.4 the counter clear was a
+functional ECO of the routed top, so its views of the top with the clear
+stand in ``rxe_top_eco``, and its ``rxe_top`` lacks the clear. Only that
+release's commit builds them ("Fiesole-RXE releases", section Building an
+earlier release).
 
 Outline and pins
 ----------------
@@ -185,8 +183,9 @@ every corner. A larger skew shows as a setup or hold miss inside the block
 that the block's models cannot show to your timing run.
 
 The block's own trees take these delays from each clock port to the
-registers, as the models give them (``min_clock_tree_path`` and
-``max_clock_tree_path`` at a 0-ps slew on the clock port):
+registers for a rising edge, as the models of the release 1.5 run give them
+(``min_clock_tree_path`` and ``max_clock_tree_path`` at a 0-ps slew on the
+clock port):
 
 .. list-table::
    :header-rows: 1
@@ -194,15 +193,27 @@ registers, as the models give them (``min_clock_tree_path`` and
    * - corner
      - ``clk`` (ps)
      - ``axil_aclk`` (ps)
+     - ``clk`` at 900 MHz (ps)
+     - ``axil_aclk`` at 900 MHz (ps)
    * - SS
-     - 309.2 to 354.7
-     - 353.8 to 368.3
+     - 264.9 to 329.6
+     - 341.9 to 367.2
+     - 277.4 to 337.5
+     - 362.2 to 381.3
    * - TT
-     - 235.1 to 266.1
-     - 266.3 to 277.2
+     - 202.3 to 244.6
+     - 256.5 to 273.9
+     - 213.3 to 252.9
+     - 272.3 to 286.5
    * - FF
-     - 191.1 to 216.4
-     - 216.8 to 225.4
+     - 166.7 to 199.1
+     - 208.1 to 221.4
+     - 175.5 to 207.4
+     - 220.8 to 232.5
+
+The slowest clock transition at a register of the top is 35.8 ps at TT
+(36.2 ps at 900 MHz), and in the partition 29.9 ps (28.4 ps), against
+sign-off's limit of 60 ps.
 
 In scan shift both clocks run at 10 ns and still rise together. No other
 clock enters the block.
@@ -237,9 +248,11 @@ Port budgets
 ------------
 
 A budget is the time that the chip may use outside the block, counted from the
-mean clock arrival at the block's port registers. The block's timing assumes
-that a ``BUFx4_ASAP7_75t_L`` drives every input, clocks included, and that
-every output drives 10 fF.
+mean clock arrival at the block's port registers. In the release 1.5 run
+every port register's clock arrived within 14.4 ps of that mean for ``clk``
+and within 2.6 ps for ``axil_aclk``, at every corner of both grades. The
+block's timing assumes that a ``BUFx4_ASAP7_75t_L`` drives every input,
+clocks included, and that every output drives 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -247,24 +260,31 @@ every output drives 10 fF.
    * - ports
      - clock
      - budget outside the block in function mode (input and output)
+     - at 900 MHz
    * - ``rec_in_*``, ``rec_in_ready``
      - ``clk``
      - 500 ps
+     - 444 ps
    * - ``rec_out_*``, ``rec_out_ready``
      - ``clk``
      - 550 ps
+     - 489 ps
    * - ``s_axil_*``
      - ``axil_aclk``
      - 1,000 ps
+     - 889 ps
    * - ``scan_in``, ``scan_out``
      - ``clk``
      - 625 ps (the chains are idle)
+     - 556 ps
    * - ``rst_n``, ``axil_aresetn``
      - none
      - at most 1,000 ps from the port to the synchronizer
+     - the same
    * - ``scan_en``, ``test_mode``
      - none
      - held at 0
+     - the same
 
 The minimum delay outside the block is 0 on every port. In scan shift every
 port has half the 10-ns period, 5,000 ps, outside the block.
@@ -286,44 +306,69 @@ early and you may see it low for a cycle while the block still has room.
 The models agree with the routed netlist at the ports. ``make check-model``
 compares, for every port and pair of clocks, setup and hold slack from the
 netlist with its sign-off parasitics and from the model, under the SDC
-without driving cells, as the models were written. In the release run it
+without driving cells, as the models were written. In the release 1.5 run it
 gave these largest differences:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - grade
+     - corner
      - setup
      - hold
      - with the SDC's ``BUFx4`` driving the inputs (not judged)
-   * - SS
+   * - 800 MHz
+     - SS
+     - 0.9 ps
+     - 0.7 ps
+     - setup 16.1 ps pessimistic, hold 13.3 ps optimistic
+   * - 800 MHz
+     - TT
+     - 0.8 ps
+     - 0.6 ps
+     - setup 12.1 ps pessimistic, hold 11.0 ps optimistic
+   * - 800 MHz
+     - FF
+     - 0.7 ps
+     - 0.3 ps
+     - setup 9.2 ps pessimistic, hold 8.4 ps optimistic
+   * - 900 MHz
+     - SS
      - 1.0 ps
      - 0.8 ps
-     - setup 21.1 ps pessimistic, hold 17.4 ps optimistic
-   * - FF
+     - setup 16.2 ps pessimistic, hold 13.1 ps optimistic
+   * - 900 MHz
+     - TT
+     - 0.8 ps
+     - 0.6 ps
+     - setup 12.5 ps pessimistic, hold 11.1 ps optimistic
+   * - 900 MHz
+     - FF
      - 0.7 ps
-     - 0.5 ps
-     - setup 12.0 ps pessimistic, hold 10.6 ps optimistic
+     - 0.4 ps
+     - setup 9.4 ps pessimistic, hold 8.7 ps optimistic
 
 The check passes: every port agrees within 1.0 ps, against the limit of
-5 ps. The check now also compares the capacitance of each input pin in
-the model with the load on the netlist's port, within 0.1 fF, and on the
-release layouts the top's pins agree within 0.0001 fF. The models are
-written with the inputs of a gate that carry one signal timed one by one,
-as the sign-off timer times them. Written the
-router's default way, they read the hold of ``s_axil_bready`` 5.9 ps
-pessimistic at SS in the first release run (``9918c5a``).
+5 ps. It also compares the capacitance of each input pin in the model with
+the load on the netlist's port, within 0.1 fF, and the top's 260 input pins
+agree within 0.0001 fF at both grades. The models are written with the
+inputs of a gate that carry one signal timed one by one, as the sign-off
+timer times them. Written the router's default way, they read the hold of
+``s_axil_bready`` 5.9 ps pessimistic at SS in the first release run of
+release 1.0 (``9918c5a``).
 
 With a driving cell on the inputs, the model is optimistic for hold on the
-inputs whose first cell stands far from the pin, up to 17.4 ps at SS and
-10.6 ps at FF, both at ``rec_in_data[90]``. Most of them are bits of
-``rec_in_data`` and ``rec_in_row``, and a few are bits of ``rec_in_keep``,
-``rec_in_valid``, ``s_axil_araddr``, ``s_axil_awaddr``, ``s_axil_wdata`` and
-``scan_in``. The model holds each pin's load as one capacitance, while the
-routed netlist sees the driver's resistance working into the wire. Keep 11 ps
-of hold margin on the inputs of the west, north and south edges beyond what
-the models show at FF, or time the block at its netlist with the delivered
-SPEF.
+inputs whose first cell stands far from the pin. At FF it is up to 8.4 ps at
+``rec_in_data[127]`` (8.7 ps at ``rec_in_data[107]`` at 900 MHz), and at SS
+up to 13.3 ps at ``rec_in_data[66]`` (13.1 ps at ``rec_in_data[33]``). Most
+of the ports more than 5 ps off are bits of ``rec_in_data`` and
+``rec_in_row``, and a few are ``rec_in_last``, ``rec_in_valid`` and bits of
+``rec_in_keep``, ``s_axil_araddr``, ``s_axil_awaddr``, ``s_axil_wdata``,
+``s_axil_wstrb`` and ``scan_in``. The model holds each pin's load as one
+capacitance, while the routed netlist sees the driver's resistance working
+into the wire. Keep 9 ps of hold margin on the inputs of the west, north and
+south edges beyond what the models show at FF, or time the block at its
+netlist with the delivered SPEF.
 
 Timing the block with its SDCs
 ------------------------------
@@ -334,23 +379,32 @@ SDC gives that arrival as the register nearest the mean: every
 ``set_input_delay`` and ``set_output_delay`` names it as its
 ``-reference_pin``, and the comment above it gives the mean. The register
 differs by corner, so read the SDC of the corner that you time. Both modes
-take the same registers at the top:
+take the same registers at the top. In the release 1.5 run they were:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - grade and corner
      - ``core_clk`` register (mean arrival)
      - ``axil_clk`` register (mean arrival)
-   * - SS
-     - ``u_subst.u_pack.g_slot[10].g_byte[11].stored[0]$_DFF_P_`` (375.0 ps)
-     - ``u_csr.table_data[3][14]$_DFFE_PP_`` (390.6 ps)
-   * - TT
-     - ``u_distributor.in_record$_DFFE_PP_`` (275.5 ps)
-     - ``u_csr.table_data[6][24]$_DFFE_PP_`` (290.9 ps)
-   * - FF
-     - ``u_csr.u_sequencer.row_data[68]$_DFFE_PP_`` (219.3 ps)
-     - ``u_csr.table_data[4][18]$_DFFE_PP_`` (234.3 ps)
+   * - 800 MHz, SS
+     - ``u_subst.u_setup.s3_row[9]$_DFFE_PP_`` (351.8 ps)
+     - ``u_csr.w_data[23]$_DFFE_PP_`` (381.7 ps)
+   * - 800 MHz, TT
+     - ``u_subst.u_setup.queue_entry0[75]$_DFFE_PP_`` (257.5 ps)
+     - ``u_csr.g_data_word[2].g_data_byte[3].stored[7]$_DFF_P_`` (283.5 ps)
+   * - 800 MHz, FF
+     - ``u_distributor.wr_data[31]$_DFF_P_`` (204.6 ps)
+     - ``u_csr.g_data_word[4].g_data_byte[1].stored[1]$_DFF_P_`` (227.9 ps)
+   * - 900 MHz, SS
+     - ``u_feed.g_queue[16].stored_last_count[0]$_DFF_P_`` (364.1 ps)
+     - ``u_csr.g_data_word[3].g_data_byte[2].stored[0]$_DFF_P_`` (401.7 ps)
+   * - 900 MHz, TT
+     - ``u_distributor.gen_info[26].stored_row[4]$_DFF_P_`` (266.9 ps)
+     - ``u_csr.g_data_word[5].g_data_byte[2].stored[6]$_DFF_P_`` (298.8 ps)
+   * - 900 MHz, FF
+     - ``u_feed.g_queue[12].stored_words[0]$_DFF_P_`` (212.2 ps)
+     - ``u_csr.g_data_word[0].g_data_byte[1].stored[6]$_DFF_P_`` (239.9 ps)
 
 To time the block alone as sign-off timed it, read the kit's Liberty of one
 corner with the SRAM views and the partition's hand-off models
@@ -363,7 +417,8 @@ Time scan shift only with the clock gates' Liberty mended. In the kit's
 ``(ENA) + (!ENA * SE)``. In shift ``test_mode`` holds every gate open, and
 OpenSTA then passes no rising edge through the gate either, so the
 registers behind it have no clock. With the kit's file as shipped, 9,784 of
-the partition's 28,390 setup and hold checks were untimed in shift mode.
+the partition's 28,390 setup and hold checks on release 1.0's layouts were
+untimed in shift mode.
 Remove that condition from your copy, as the project's technology set-up
 does and as sign-off does for its own timer. Function mode times the same
 either way.
@@ -372,65 +427,76 @@ either way.
 timer session of its own, with nothing but the files above, and fails when
 the worst setup or hold slack differs from the sign-off figure of that mode
 and corner by more than 1 ps, or when any endpoint's slack differs from
-sign-off's by more than 1 ps. It leaves out the endpoints whose path meets a
-partition pin, because sign-off timed the top with the partition's views
-from the flow (section Engine partition). On the release layouts, with the
-SDCs that ``make handoff`` wrote from them, every worst slack timed alone
-equalled the sign-off figure:
+sign-off's by more than 1 ps. It reports the endpoints whose path meets a
+partition pin without judging them, because sign-off timed the top with the
+partition's views from the flow (section Engine partition). In the release
+1.5 run, with the SDCs that ``make handoff`` wrote from its layouts, every
+worst slack timed alone equalled the sign-off figure (setup and hold, ps):
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - grade
+     - level
      - mode
-     - setup at SS (ps)
-     - hold at SS (ps)
-     - setup at FF (ps)
-     - hold at FF (ps)
-   * - ``rxe_top``
+     - SS
+     - TT
+     - FF
+   * - 800 MHz
+     - ``rxe_top``
      - function
-     - +140.1
-     - +23.9
-     - +365.4
-     - +6.7
-   * - ``rxe_top``
+     - +112.7, +25.4
+     - +332.5, +14.4
+     - +391.3, +4.0
+   * - 800 MHz
+     - ``rxe_top``
      - scan shift
-     - +896.5
-     - +23.9
-     - +945.6
-     - +6.7
-   * - ``rxe_engine``
+     - +910.9, +25.4
+     - +937.3, +14.4
+     - +953.8, +4.0
+   * - 800 MHz
+     - ``rxe_engine``
      - function
-     - +109.0
-     - +24.4
-     - +268.3
-     - +8.2
-   * - ``rxe_engine``
+     - +195.0, +28.2
+     - +273.5, +15.6
+     - +313.1, +6.4
+   * - 800 MHz
+     - ``rxe_engine``
      - scan shift
-     - +3,609.0
-     - +24.4
-     - +3,768.3
-     - +8.2
+     - +3,695.0, +28.2
+     - +3,773.5, +15.6
+     - +3,813.1, +6.4
+   * - 900 MHz
+     - ``rxe_top``
+     - function
+     - +109.3, +27.1
+     - +269.4, +15.4
+     - +332.1, +6.0
+   * - 900 MHz
+     - ``rxe_top``
+     - scan shift
+     - +902.4, +27.1
+     - +930.5, +15.4
+     - +948.7, +6.0
+   * - 900 MHz
+     - ``rxe_engine``
+     - function
+     - +102.2, +28.7
+     - +195.0, +15.8
+     - +243.0, +8.1
+   * - 900 MHz
+     - ``rxe_engine``
+     - scan shift
+     - +3,658.2, +28.7
+     - +3,751.0, +15.8
+     - +3,799.0, +8.1
 
-Every setup and hold check off the partitions' pins, 43,019 at the top and
-all 28,390 in the partition, had the sign-off slack to within 0.05 ps. On the
-2,317 checks whose path meets a partition pin, the partition's hand-off
-models gave up to 43.8 ps more setup slack than the flow's views did (at
-``u_engine1/cfg_wdata[11]`` at SS), and none of them holds the worst slack.
-The TT SDCs were written but not timed.
-
-The flow's views were the ones in error. In release 1.1 they were timed on
-the router's own extraction, which gives the partition's nets a median 12%
-more capacitance than sign-off's, and without the setting that times the
-inputs of a gate one by one. Against the routed netlist with sign-off's
-parasitics they lay up to 19.9 ps (setup at SS) and 3.87 fF
-(``cfg_wdata[11]``) off, while the hand-off models lay within 0.8 ps and
-0.0001 fF. At ``cfg_wdata[11]`` the larger pin load made about 31 of the
-43.8 ps, and the view's setup arc the other 13 ps. The flow now writes its
-views from sign-off's parasitics, and they equal the hand-off models apart
-from their header. The top's layout and sign-off will take them in the next
-release run, and until then its figures on this page are those of the
-release 1.1 views.
+Every judged endpoint had the sign-off slack to within 0.01 ps: all 28,736
+in the partition, and 43,609 to 43,648 at the top, by grade and corner. The
+2,150 to 2,189 endpoints whose path meets a partition pin lay within
+0.05 ps of sign-off's, because the flow's views of the partition, with which the
+top was built and signed off, are written from the partition's sign-off
+parasitics and equal its hand-off models.
 
 AXI4-Lite
 ---------
@@ -504,33 +570,35 @@ feed it.
      - value
      - run
    * - power of the block, workload at TT
-     - 233.7 mW, of which 48.95 mW in each partition; 263.0 mW and
-       55.10 mW at 900 MHz
-     - release 1.4, ECO'd top, with the partition's sign-off
+     - 180.54 mW, of which 38.67 mW in each partition; 202.37 mW and
+       43.39 mW at 900 MHz
+     - release 1.5 run, top with the partition's sign-off
    * - mean current in each rail at 0.70 V
-     - 334 mA (376 mA at 900 MHz), 6.7 mA a ``VDD`` bump and 9.3 mA a
-       ``VSS`` bump on release 1.4's die, which held 50 ``VDD`` bumps
+     - 258 mA, 5.7 mA a ``VDD`` bump and 7.2 mA a ``VSS`` bump; 289 mA,
+       6.4 mA and 8.0 mA at 900 MHz
      - from the power above
    * - static IR drop budget per rail
      - 3% in all: 1.0% inside the partitions, 2.0% at the top
      - the specification
    * - static IR drop, partition
-     - ``VDD`` 0.67% (4.7 mV), ``VSS`` 0.72% (5.05 mV), both at the class
-       map of lane 3; 0.75% and 0.81% at 900 MHz
-     - release 1.4 run, sign-off of the partition
+     - ``VDD`` 0.63% (4.39 mV), ``VSS`` 0.67% (4.72 mV), both at the class
+       map of lane 3; 0.70% (4.91 mV) and 0.75% (5.27 mV) at 900 MHz, both
+       at the class map of lane 0
+     - release 1.5 run, sign-off of the partition
    * - static IR drop, top
-     - ``VDD`` 0.69% (4.85 mV) at (234.1, 110.7) um, the template SRAM's
-       supply pin, ``VSS`` 0.95% (6.62 mV) at (256.6, 237.1) um, at the top
-       edge of the centre column; 0.79% and 1.08% at 900 MHz
-     - release 1.4, ECO'd top
+     - ``VDD`` 0.83% (5.80 mV), ``VSS`` 1.22% (8.52 mV), both at the clock
+       buffer ``clkbuf_leaf_83_clk`` near (200.6, 116.4) um, in the centre
+       column level with the channel between the stacked partitions;
+       0.78% (5.42 mV) and 0.96% (6.70 mV) at 900 MHz, both at
+       ``clkbuf_1_0__f_clk`` near (213.9, 182.8) um
+     - release 1.5 run, sign-off of the top
 
 For a power budget you need the block's power at the workload and at idle.
 Idle means both clocks running, the tables loaded, and no records and no
 register traffic (``make power-idle``). Release 1.4 draws at idle about 90%
 of its workload power, because every SRAM clock and nearly every flop clock
 runs in every cycle. Release 1.5 gates those clocks. Its figures below come
-from its release run (``make signoff`` and ``make power-idle`` on the
-layouts of ``d14e2cf``).
+from the release 1.5 run.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +626,10 @@ layouts of ``d14e2cf``).
 
 By kind at the workload, release 1.4's partition spends 19.4 mW of its
 48.95 mW on SRAM clock pins, 17.0 mW of assumed SRAM power and 6.3 mW on
-flops; release 1.5's spends 15.8, 17.0 and 1.8 mW of 38.7 mW. The run records
+flops. In the release 1.5 run the partition spends 15.8, 17.0 and 1.8 mW of
+its 38.67 mW on them (17.7, 19.1 and 2.0 mW of 43.39 mW at 900 MHz). At
+idle the partition draws 20.21 mW (22.68 mW at 900 MHz), of which 17.0 mW
+(19.1 mW) is the SRAMs' assumed power. The run records
 "Power by kind and at idle, release 1.4" and "Clock gating for power: first
 full build of both grades" give every kind at both grades. The SRAMs' power
 is an assumed figure on a typical-only model, so every SRAM figure, and the
@@ -587,7 +658,8 @@ inverted output, and each flop's inverted output feeds the next flop's scan
 input, so a chain can invert the data that it shifts. A chain with an odd
 number of flops delivers its data inverted at ``scan_out``. The table gives
 the chains as ``make check-scan`` found them on the final netlists of the
-release run, where every chain flushed without error.
+release 1.5 run, the same at both grades, where every chain flushed without
+error.
 
 .. list-table::
    :header-rows: 1
@@ -597,9 +669,14 @@ release run, where every chain flushed without error.
      - through
      - flops
      - inverting
-   * - 4k, 4k+1 and 4k+2 (k = 0 to 3)
+   * - 0
      - ``clk``
-     - the top's core logic, then chains 0, 1 and 2 of ``u_engine`` k
+     - the top's core logic, then chain 0 of ``u_engine0``
+     - 1,893: 262 of the top's and 1,631 in the partition
+     - yes
+   * - 4k (k = 1 to 3), 4k+1 and 4k+2 (k = 0 to 3)
+     - ``clk``
+     - the top's core logic, then chain 0, 1 or 2 of ``u_engine`` k
      - 1,892: 261 of the top's and 1,631 in the partition
      - no
    * - 4k+3 (k = 0 to 3)
@@ -610,7 +687,7 @@ release run, where every chain flushed without error.
    * - 16
      - ``axil_aclk``
      - the top's AXI4-Lite logic
-     - 377
+     - 383
      - yes
    * - 17, 18 and 19
      - ``clk``
@@ -655,17 +732,19 @@ What the block's sign-off did not check
   metal to the cells' pins and extracted no device. The partitions were
   traced to their pins at the top.
 * Antenna rules, which the kit does not give.
-* DRC outside the windows that the deck drew: each draw takes 51 of the
-  partition's 252 windows and 236 of the top's 1,176. Beside sign-off's own
-  draw, four more at the partition and six more at the top passed
-  (``runs/drc_seeds.rst``); the draws overlap, and the windows that they
-  covered together were not counted. Markers of the rules that the
-  platform's own blocks also break (11 rules with 26,138 markers in the
-  partition, 16 rules with 205,584 at the top, in sign-off's own draw) were
-  counted and not judged.
+* DRC outside the windows that the deck drew. In the release 1.5 run the
+  draw took 46 of the partition's 228 windows at either grade, and 221 of the
+  top's 1,104 (226 of 1,128 at 900 MHz). The further draws of the run record
+  "DRC on further window draws of the release layouts" passed on release
+  1.0's layouts. Markers of the rules that the platform's own blocks also
+  break were counted and not judged: 11 rules with 25,718 markers in the
+  partition and 16 rules with 189,462 at the top (10 with 25,645 and 14 with
+  184,843 at 900 MHz).
 * Flat timing: the top's sign-off timed each partition by its Liberty view.
   The project's own flat timing (``make check-flat``) times the top with the
-  partitions' netlists and parasitics in place.
+  partitions' netlists and parasitics in place. In the release 1.5 run it
+  gave setup +112.7 ps at SS and hold +4.0 ps at FF (+109.3 and +6.0 ps at
+  900 MHz), the sign-off figures.
 * Crosstalk: no noise or crosstalk analysis was run, and the router's repair
   against crosstalk was turned off at the top.
 * Electromigration and peak current, for want of current limits.
@@ -675,11 +754,15 @@ What the block's sign-off did not check
 * Equivalence in test mode and scan shift: sign-off proved the netlists
   equal to the RTL with ``scan_en`` and ``test_mode`` at 0 only, and at the
   top with the partitions' ``scan_in`` pins at 0 too. The project's own
-  proof shows the
-  partition's placed and routed netlists and the top's routed netlist
-  (partitions as black boxes) equal to the RTL with ``test_mode`` at 1
-  (``runs/equivalence_test_mode.rst``). Scan shift is not proved. In the
-  RTL, ``test_mode`` reaches only the clock gates' test enables.
+  proof of the top with ``test_mode`` at 1, partitions as black boxes, has
+  two steps: the synthesized netlist against the RTL, and the routed netlist
+  against the synthesized one, register by register. Both passed on the
+  release 1.5 run's tops of both grades. The run itself ran the older
+  single proof, which was stopped undecided (run record "Equivalence in test
+  mode", section The gated top (release 1.5)). The partition's netlists were
+  proved with ``test_mode`` at 1 on release 1.0's layouts, not on release
+  1.5's. Scan shift is not proved. In the RTL, ``test_mode`` reaches only
+  the clock gates' test enables.
 
 Engine partition
 ----------------
@@ -687,8 +770,8 @@ Engine partition
 You do not need this section for chip integration, where the partition is
 inside the block and nothing about it changes what the chip must provide. It
 is for the integrator who places the hardened ``rxe_engine`` inside
-``rxe_top``. Its views stand in ``build/handoff/rxe_engine``, in the same set
-as the top's.
+``rxe_top``. Its views stand in ``build/handoff/rxe_engine``
+(``build/900/handoff/rxe_engine`` at 900 MHz), in the same set as the top's.
 
 The partition is 186.732 by 113.13 um at 800 MHz and 187.110 by 113.13 um at
 900 MHz. All its ports are on the east edge, on M4 and M6 (horizontal), and
@@ -697,9 +780,10 @@ its M7 straps. Each strap is 0.288 by 185.652 um in the routed layout
 (186.030 um long at 900 MHz). The hand-off LEF gives each strap whole, while
 the abstract that the top is built and signed off with
 (``make views-engine``) gives it in pieces (section Power). Every path between a
-register of the top and a register of the partition is split into 750 ps outside the
-partition and 500 ps, less the uncertainty, inside it, in both directions,
-with a minimum of 0. In shift the same split gives 6,000 ps outside. The
+register of the top and a register of the partition is split into 750 ps
+outside the partition and 500 ps, less the uncertainty, inside it (667 and
+444 ps at 900 MHz), in both directions, with a minimum of 0. In shift the
+same split gives 6,000 ps outside at either grade. The
 partition's timing assumes a ``BUFx4_ASAP7_75t_L`` on every input and 5 fF on
 every output.
 
@@ -732,6 +816,7 @@ views-engine``). Both these views and the partition's hand-off models are
 written from the partition's sign-off parasitics, one corner a session, and
 are equal apart from their header. ``make check-model`` times the
 partition's routed netlist with those parasitics against its SS, TT and FF
-models. The hand-off models agree within 0.8 ps of setup and 0.6 ps of hold
-at every port, against the limit of 1 ps, and every input pin's capacitance
-agrees within 0.0001 fF, against the limit of 0.1 fF.
+models. In the release 1.5 run the hand-off models agreed within 0.7 ps of
+setup and 0.6 ps of hold at every port at both grades, against the limit of
+1 ps, and every input pin's capacitance agreed within 0.0001 fF, against the
+limit of 0.1 fF.
