@@ -9,8 +9,9 @@ writes the figures to ``runs/signoff.csv``. The release bars, ``signoff run
 signoff/NAME.toml --release``, then judge each configuration with nothing
 open. The RTL was frozen from commit ``1ef1a4f`` to release 1.4. Release 1.5
 changes it for the counter clear and the clock gating (design review, rows G1
-to G4), and every later RTL change needs a reason from a report, a review or
-a failing test, named in its commit.
+to G4) and for two reset faults that a test showed (run record "Reset repairs
+and the partition channel"), and every later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,14 @@ a failing test, named in its commit.
      - layouts built at
      - ``make signoff`` on a clean checkout
      - CI (``.ci/run``)
+   * - 1.5
+     - ``5178e45``
+     - ``d14e2cf``
+     - 148.8 minutes (800 MHz) and 148.5 minutes (900 MHz), the two grades
+       side by side at seven threads each, the top's single test-mode proof
+       stopped at the end
+     - 13.3 minutes (800 s) on a fresh clone of ``5178e45`` with an empty
+       ``HOME``, while the release bars of both tops shared the machine
    * - 1.4
      - ``c1d6c46``
      - ``0faaf12``; the 800-MHz layouts equal release 1.3's
@@ -66,6 +75,84 @@ stage, its configurations and ``eco/`` are gone from the head::
 
     git clone REPOSITORY rxe-1.4 && cd rxe-1.4 && git checkout c1d6c46
     make signoff && make signoff GRADE=900 && make handoff && make handoff GRADE=900
+
+Release 1.5
+-----------
+
+Release 1.5 takes the counter clear into the RTL and gates the clocks of the
+SRAMs and of the register groups for power (plan, section Clock gating for
+power (release 1.5)). It also keeps the AXI4-Lite write channels closed while
+a table command runs, also one that an AXI4-Lite reset left running, reads
+``STATUS`` as ``IDLE`` 1 and ``TABLE_BUSY`` 0 whenever it reads
+``CORE_RESET`` 1, and rounds the top's rows down so that the channel between
+the stacked partitions is 9.94 um (run record "Reset repairs and the
+partition channel"). Release 1.4's functional ECO stage and its
+configurations are gone.
+
+One clean checkout of commit ``d14e2cf``, with ``build/`` empty, ran ``make
+signoff SIGNOFF_FLAGS=--record`` and ``make signoff GRADE=900
+SIGNOFF_FLAGS=--record`` side by side at seven threads each; they took
+148.8 and 148.5 minutes. Both gave SIGNOFF PASS for ``rxe_engine``
+(27 checks) and ``rxe_top`` (28), and the figures are committed as
+``166592f``. An earlier run on ``6a97958`` was stopped when the 800-MHz top
+failed ``electrical`` on the slews of its ``test_mode`` net, which the flow
+did not see; the timing ECO stage now repairs them (run record "Reset repairs
+and the partition channel").
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 800 MHz
+     - 900 MHz
+   * - setup at SS, partition and top
+     - +195.0 and +112.7 ps
+     - +102.2 and +109.3 ps
+   * - hold at FF, partition and top
+     - +6.4 and +4.0 ps
+     - +8.1 and +6.0 ps
+   * - flat timing of the top with the partitions' netlists, setup and hold
+     - +112.7 and +4.0 ps
+     - +109.3 and +6.0 ps
+   * - power at the workload (TT), partition and block
+     - 38.67 and 180.54 mW
+     - 43.39 and 202.37 mW
+   * - block power at idle (``make power-idle``)
+     - 102.35 mW
+     - 114.66 mW
+   * - static IR drop at the top, VDD and VSS
+     - 0.83% and 1.22%
+     - 0.78% and 0.96%
+   * - die, partition and top
+     - 21,125 and 109,585 um2
+     - 21,168 and 109,765 um2
+   * - SLVT share, partition and top
+     - 0.1% and 1.8%
+     - 0.2% and 2.8%
+
+Every own check passed at both grades but two. The partitions' global-route
+correlation failed, with 69 of the 200 worst endpoints outside its window at
+800 MHz and 21 at 900 MHz, as in the first full build (``correlation`` and
+``correlation_900`` in ``signoff/pending``). The top's test-mode equivalence
+of ``d14e2cf`` was one proof, which the first full build had seen end
+undecided, and it was stopped a few minutes in. Its two proofs of
+``d53f6d7`` passed on the run's tops of both grades (run record "Equivalence
+in test mode", section The gated top (release 1.5)). Scan flush, four-state
+reset, SLVT share, flat timing, layer RC, the floorplan and scan targets
+with the measured channel, the model and hand-off SDC checks at SS, TT and
+FF, and the mutant proof passed. ``make signoff`` wrote the hand-off views of
+both grades, and ``make power-idle`` on the same build gave the idle power
+above.
+
+On a clean checkout of release commit ``5178e45`` over that build, ``signoff
+run signoff/NAME.toml --release`` passed for all four configurations (29
+checks for each partition and 30 for each top, nothing open, the record check
+comparing the committed ``runs/signoff.csv``; ``runs/signoff_release.txt``).
+The four ran side by side, the partitions at three threads (49 and 46 minutes)
+and the tops at four (100 and 99 minutes). At a release only the design's own
+benches count: they catch 26 of 30 and 17 of 20 mutants at the top (86.7% and
+85.0%) and 29 of 30 and 19 of 20 in the partition, and cover 99.9% and 99.6%
+of the top's lines and branches.
 
 Release 1.4
 -----------
