@@ -27,8 +27,9 @@ report, a review or a failing test, named in its commit.
      - 148.8 minutes (800 MHz) and 148.5 minutes (900 MHz), the two grades
        side by side at seven threads each, the top's single test-mode proof
        stopped at the end
-     - 13.3 minutes (800 s) on a fresh clone of ``5178e45`` with an empty
-       ``HOME``, while the release bars of both tops shared the machine
+     - 11.8 minutes (708 s) on a fresh clone of ``974e37f`` with an empty
+       ``HOME``, alone on the machine; 13.3 minutes on ``5178e45`` while the
+       release bars of both tops shared it
    * - 1.4
      - ``c1d6c46``
      - ``0faaf12``; the 800-MHz layouts equal release 1.3's
